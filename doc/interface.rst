@@ -1,0 +1,613 @@
+Hopeite-NCS interface specification
+===================================
+
+Hopeite-NCS shreds row-major nested records into columnar pages. Records
+arrive as field tokens on the record input, each leaf is given its
+repetition and definition levels, absent leaves are filled in as nulls, and
+every leaf entry is packed into the page of its column. Full pages leave on
+the page output. A 32-bit register port loads the schema and the column
+settings and reports status.
+
+This document defines everything that can be seen at the ports and the
+registers. The Python reference model in ``model/`` follows it exactly, and
+the testbench compares the design against that model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 850 MHz (1.176 ns). All stream ports are timed to it.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous to both clocks.
+   * - ``reg_clk``
+     - in
+     - Register port clock, 100 MHz, asynchronous to ``clk``.
+   * - ``reg_rst_n``
+     - in
+     - Register port reset, active low, asynchronous to both clocks.
+
+Both resets are synchronized inside the block, assertion and release alike,
+so no output changes asynchronously to its own clock. Both clocks must run
+while a reset is asserted.
+
+Core reset alone (``rst_n`` low, ``reg_rst_n`` high) clears the whole core
+domain: the record buffer, the walker, the emit path, all lane pages and
+statistics, the page arbiter, the counters, the control register, the
+schema table and the column settings. Open records and unsent pages are
+lost. ``rec_tready`` and ``pg_tvalid`` are held low from the first
+``clk`` edge at which the synchronized reset is seen until the walker and
+lanes have left reset, so no beat is taken or offered while the logic behind
+the port is in reset. A beat that completes before that edge is part of the
+traffic that the reset discards. The register port keeps running: an access
+that reaches the core domain while it is in reset waits, and completes
+(``reg_ack`` rises) after the core leaves reset. ``reg_ack`` is driven from a
+``reg_clk`` flop and is not raised while the ``reg_clk`` copy of the core
+reset is asserted. An acknowledge that is already high stays high until the
+requester lowers ``reg_req``, so the handshake is never broken from the
+block's side.
+
+Register reset alone (``reg_rst_n`` low, ``rst_n`` high) clears the
+``reg_clk`` front end: ``reg_ack`` falls at the first ``reg_clk`` edge that
+sees the synchronized reset, and a request in progress is abandoned. If the
+core domain had already received that request, the core still carries it out
+(a write takes effect, a read result is dropped). The core domain and the
+streams are not affected.
+
+Minimum reset lengths. Each reset must stay low for at least 60 ns
+(6 periods of ``reg_clk``, 51 periods of ``clk``). Core reset passes two
+synchronizer flops, one register at the partition boundary and one more
+cycle to clear every pipeline stage, which is 4 ``clk`` cycles (4.7 ns); its
+copy into ``reg_clk`` needs two ``reg_clk`` edges to assert and the
+handshake's return to idle needs two more in each domain, which sets the
+60 ns figure with one period of margin. Register reset needs two
+``reg_clk`` edges to assert plus the handshake's return to idle, which is
+covered by the same figure. A request may start in the first ``reg_clk``
+cycle after ``reg_rst_n`` rises, and a beat may be offered in the first
+``clk`` cycle after ``rst_n`` rises; both are taken once the logic behind
+the port has left reset.
+
+Record input
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``rec_tvalid``
+     - 1
+     - in
+     - AXI4-Stream valid
+   * - ``rec_tready``
+     - 1
+     - out
+     - AXI4-Stream ready. Never depends on ``rec_tvalid`` in the same cycle.
+   * - ``rec_tdata``
+     - 256
+     - in
+     - Two token slots, slot 0 in bits 127:0, taken first
+   * - ``rec_tlast``
+     - 1
+     - in
+     - Last beat of a record
+
+A beat is taken at a ``clk`` edge where ``rec_tvalid`` and ``rec_tready``
+are both high.
+
+Token slot (128 bits, little-endian bit numbering within the slot):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - ``value``
+     - Leaf value, low bits used up to the column's width
+   * - 69:64
+     - ``field_id``
+     - Schema node of the leaf, or of the group for kind 2
+   * - 71:70
+     - ``kind``
+     - 0 empty slot, 1 leaf, 2 empty group instance, 3 reserved
+   * - 75:72
+     - ``opens``
+     - Groups on the node's path that begin a new instance just before it
+   * - 79:76
+     - ``closes``
+     - Groups on the node's path that end just after it
+   * - 127:80
+     - reserved
+     - Zero
+
+For a leaf at depth ``d``, ``opens = o`` means that the groups at depths
+``d-o`` to ``d-1`` on its path begin new instances before the leaf, and
+``closes = c`` means that the groups at depths ``d-1`` down to ``d-c`` end
+after it. For kind 2 on a group at depth ``k``, ``opens`` counts the
+enclosing groups at depths ``k-o`` to ``k-1`` that open first, then the
+group itself opens and closes with no leaf inside it, then ``closes`` counts
+the enclosing groups at depths ``k-1`` down to ``k-c`` that end. The root
+(node 0, depth 0) is never counted: it opens with the record and closes with
+``rec_tlast``. So ``o`` and ``c`` are at most the node's depth less one.
+
+``rec_tlast`` ends the record after the last non-empty slot of its beat. At
+that point every group that is still open ends, innermost first, and then
+the root. A beat with ``rec_tlast`` and two empty slots is legal and is
+called an end step. A beat without ``rec_tlast`` and with two empty slots is
+taken and has no effect.
+
+A record is given in schema order. Within a group instance, children appear
+in ascending node order, every instance of a repeated child is contiguous,
+and a group instance is opened only by the token that begins it. A record
+has at most 64 entries, nulls included, and nesting of at most 15 groups
+below the root.
+
+A slot of kind 3, a kind 1 slot that names a group, or a kind 2 slot that
+names a leaf is dropped as if it were empty and sets the matching bit of
+``WALKER_ERROR``. Such a record is otherwise processed as far as it is well formed.
+
+Schema
+------
+
+The schema is a table of 64 nodes, numbered in pre-order: node 0 is the
+root, and a group's subtree is the contiguous range from the group to its
+``last`` node. Each node is one 32-bit register (see the register map):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``leaf``
+     - 1 for a leaf, 0 for a group
+   * - 2:1
+     - ``repetition``
+     - 0 required, 1 optional, 2 repeated
+   * - 7:3
+     - ``depth``
+     - 0 for the root; a leaf may be at depth 16, a group at most at 15
+   * - 12:8
+     - ``def_level``
+     - Optional and repeated nodes on the path from the root, this node included
+   * - 17:13
+     - ``rep_level``
+     - Repeated nodes on the path from the root, this node included
+   * - 23:18
+     - ``last``
+     - Last node of the subtree (the node itself for a leaf)
+   * - 25:24
+     - ``lane``
+     - Lane of a leaf's column
+   * - 29:26
+     - ``column``
+     - Column within the lane, below ``COLUMNS``
+   * - 31:30
+     - reserved
+     - Zero
+
+The host writes the levels, depths and ranges. The block does not check them
+against each other. Every group must contain at least one leaf. Nodes that
+the schema does not use must lie outside the root's range. Two leaves may
+share one column only if they never appear in the same record.
+
+Levels and nulls
+----------------
+
+Each leaf entry carries a repetition level (rep) and a definition level
+(def) in the sense of the Dremel encoding, as five-bit numbers from 0 to 16.
+
+A present leaf gets ``def`` equal to its node's ``def_level``. Its ``rep``
+is found as follows.
+
+1. If the token opens groups, let ``g`` be the shallowest one opened, at
+   depth ``k``. If ``g`` is repeated and the last instance opened at depth
+   ``k`` inside the current instance at depth ``k-1`` was an instance of
+   ``g``, the new instance is a repeat and its level is ``g``'s
+   ``rep_level``. Otherwise the new instance inherits the level of the
+   instance at depth ``k-1``. Every deeper group that the token opens
+   inherits the same level, and the leaf takes it.
+2. If the token opens nothing, the leaf is a repeat when it is a repeated
+   leaf and the previous leaf placed directly in the same parent instance
+   was the same leaf. A repeat gets the leaf's own ``rep_level``. Any other
+   leaf takes the level of its parent's instance.
+
+The root's instance has level 0, so the first entry of each column in a
+record has ``rep = 0``.
+
+When a group instance ends, every leaf of the group's subtree that has no
+entry in that instance gets a null entry. All the nulls of one token
+(including those of ``rec_tlast``) are emitted after the token's own leaf,
+in ascending node order. A null for leaf ``L`` takes ``def`` and ``rep``
+from the innermost ending group that contains ``L``: ``def`` is that
+group's ``def_level`` and ``rep`` is the level of the instance that ends.
+The root's ``def_level`` is 0. Kind 2 therefore gives one null for every
+leaf of the group, with the group's ``def_level`` and the level of the new,
+empty instance.
+
+Each null is an entry of its column, with no value. Entries are counted the
+same way whether present or null.
+
+Example. Schema ``repeated G { optional a; repeated H { required z } }``
+(root 0, G 1, a 2, H 3, z 4; def levels 1, 2, 2, 2; rep levels 1, 1, 2, 2).
+Record ``G{a=1, H{z=1}}, G{H{z=2}, H{z=3}}`` is the token stream
+``a=1 (opens 1)``, ``z=1 (opens 1, closes 2)``, ``z=2 (opens 2, closes 1)``,
+``z=3 (opens 1, closes 2)`` with ``rec_tlast``. Column a gets
+``1 (rep 0, def 2)`` and ``null (rep 1, def 1)``; column z gets
+``1 (0, 2)``, ``2 (1, 2)`` and ``3 (2, 2)``.
+
+Throughput and latency
+----------------------
+
+The walker takes one token per cycle and emits one entry per cycle, nulls
+included. While it emits nulls it takes no token. A token that produces no
+entry (a group-only close with nothing missing) costs no cycle of its own
+beyond its slot. An end step that produces no null costs one cycle, in which
+a commit-only transfer is sent. A beat that carries two non-empty slots
+keeps ``rec_tready`` low for one cycle afterwards.
+
+The latency of an entry is counted from the ``clk`` edge that takes its
+beat to the edge at which the lane SRAM captures the entry's value word (or
+level word for a null). For an entry that waits behind no other (record
+buffer empty, no null fill or earlier token ahead of it, every ready high)
+the latency is at most 12 cycles; the design gives 9, plus at most 2 of
+write merging. An entry that waits behind others is delayed by the emit
+rate only, one cycle per entry ahead of it.
+
+The committed-record counter rises for a record once every entry of the
+record has been written to lane SRAM. The register ``COMMIT_LATENCY`` holds
+the largest number of ``clk`` cycles seen from taking a record's last beat
+to its commit, which for a record that waits behind no other is at most 12.
+
+Lane pages
+----------
+
+Each of the four lanes serves ``COLUMNS`` columns (8 in this revision). A
+column has its own settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - ``width``
+     - Value width code: 0 is 1 bit, 1 is 8, 2 is 16, 3 is 32, 4 is 64
+   * - 3
+     - ``signed``
+     - Statistics compare values as signed numbers
+   * - 6:4
+     - ``rep_bits``
+     - Bits of each entry's rep level in the level page, 0 to 5
+   * - 9:7
+     - ``def_bits``
+     - Bits of each entry's def level in the level page, 0 to 5
+   * - 31:10
+     - reserved
+     - Zero
+
+A value keeps its low ``width`` bits. Levels keep their low ``rep_bits`` and
+``def_bits`` bits. The host chooses widths that hold every level the column
+can carry. A column with zero level bits must not receive nulls.
+
+A page of one column is a sequence of 64-bit words: four header words, the
+level words, then the value words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 15:0
+     - Entries in the page, nulls included
+   * - 0
+     - 31:16
+     - Null entries
+   * - 0
+     - 47:32
+     - Records: entries with ``rep = 0``
+   * - 0
+     - 63:48
+     - Page sequence number of the column, from 0 after reset, modulo 65536
+   * - 1
+     - 3:0
+     - Column
+   * - 1
+     - 6:4
+     - Width code
+   * - 1
+     - 7
+     - Signed
+   * - 1
+     - 10:8
+     - ``rep_bits``
+   * - 1
+     - 13:11
+     - ``def_bits``
+   * - 1
+     - 31:16
+     - Level words in the page
+   * - 1
+     - 47:32
+     - Value words in the page
+   * - 1
+     - 55:48
+     - Format version, 1
+   * - 2
+     - 63:0
+     - Minimum of the page's values (sign- or zero-extended), 0 if none
+   * - 3
+     - 63:0
+     - Maximum of the page's values, 0 if none
+
+All other header bits are zero. Level entries are ``rep_bits + def_bits``
+wide, rep in the low bits, and fill each level word from bit 0 upwards with
+as many whole entries as fit in 64 bits. Values fill each value word from
+bit 0 upwards, ``64 / width`` to a word; nulls take no value bits. Unused
+bits are zero. A page with zero-width levels has no level words.
+
+Page capacity. Each column owns ``256 / COLUMNS`` words (32) of each value
+SRAM and ``64 / COLUMNS`` words (8) of each half of the level SRAM, and
+alternates its pages between the two (ping-pong). A page closes right after
+the entry that leaves it without room for one more value of the column's
+width, or without room for one more level entry, or that brings its entry
+count to 4095. A page also closes when a flush reaches the lane and the
+page holds at least one entry.
+
+Closed pages are sent whole, one lane's pages in the order in which they
+closed; pages closed in the same cycle go in ascending column order.
+
+Drain bound. Each lane SRAM has one port, shared by fill writes and page
+reads. Over any stretch of traffic, the writes that a lane's columns need
+plus the reads of the pages they close must fit in the cycles of each of
+that lane's SRAMs; otherwise the lane slows the emit bus and throughput
+falls below one entry per cycle. A value word is written once it is full
+or after it has waited two cycles, so a column whose entries arrive every
+cycle writes at most once per cycle into its value SRAM and, for 8-bit or
+narrower level entries, once per eight entries into the level SRAM. A lane
+that takes one 32-bit value per cycle uses about 0.9 of its value SRAMs'
+cycles and keeps the rate; one that takes a 64-bit value every cycle cannot,
+and the stream then runs at the drain rate of the lane's output.
+
+Page output
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``pg_tvalid``
+     - 1
+     - out
+     - AXI4-Stream valid
+   * - ``pg_tready``
+     - 1
+     - in
+     - AXI4-Stream ready
+   * - ``pg_tdata``
+     - 256
+     - out
+     - Four page words, word ``4i`` in bits 63:0
+   * - ``pg_tkeep``
+     - 32
+     - out
+     - Valid bytes; all ones except on a page's last beat
+   * - ``pg_tlast``
+     - 1
+     - out
+     - Last beat of a page
+   * - ``pg_tid``
+     - 6
+     - out
+     - Lane in bits 5:4, column in bits 3:0
+
+Each page leaves as ``ceil(words / 4)`` beats. Bytes are little-endian: byte
+0 of a word is bits 7:0, and byte ``b`` of the beat is ``pg_tdata[8b+7:8b]``.
+A last beat with ``n`` valid words has ``pg_tkeep`` bits ``8n-1:0`` set and
+zero data above them. Beats of different lanes may interleave, and the
+arbiter takes complete beats from the lanes in round-robin order. Beats of
+one page are never interleaved with beats of another page of the same lane,
+so ``pg_tid`` with ``pg_tlast`` delimits every page.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``reg_req``
+     - 1
+     - in
+     - Request, held high until ``reg_ack`` rises
+   * - ``reg_ack``
+     - 1
+     - out
+     - Acknowledge, held high until ``reg_req`` falls
+   * - ``reg_we``
+     - 1
+     - in
+     - Write when high
+   * - ``reg_addr``
+     - 12
+     - in
+     - Word address
+   * - ``reg_wdata``
+     - 32
+     - in
+     - Write data
+   * - ``reg_rdata``
+     - 32
+     - out
+     - Read data, valid while ``reg_ack`` is high
+
+The port is a four-phase handshake on ``reg_clk``. The requester raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, the block
+raises ``reg_ack`` once the access is done, the requester lowers ``reg_req``,
+and the block lowers ``reg_ack``. A new request starts only after
+``reg_ack`` has fallen. Every access is carried out in the core domain, in
+the order received. An address that holds no register reads 0 and ignores
+writes, and is still acknowledged.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x4E435301
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - Bit 0 ``enable``, bit 1 ``flush`` (write 1 to request; reads 1 until done)
+   * - 0x002
+     - ``STATUS``
+     - R
+     - Bit 0 ``idle``, bit 1 ``in_record``, bit 2 ``flush_pending``
+   * - 0x003
+     - ``ERROR``
+     - R, W1C
+     - Bit 0 ``refused``: a schema or column write while not idle
+   * - 0x004
+     - ``RECORDS_ACCEPTED``
+     - R
+     - Records whose last beat was taken
+   * - 0x005
+     - ``RECORDS_COMMITTED``
+     - R
+     - Records whose entries are all in lane SRAM
+   * - 0x006
+     - ``PAGES_SENT``
+     - R
+     - Pages whose last beat left on ``pg_``
+   * - 0x007
+     - ``COMMIT_LATENCY``
+     - R, W clears
+     - Largest last-beat-to-commit latency seen, in ``clk`` cycles
+   * - 0x400 + n
+     - ``SCHEMA[n]``
+     - RW
+     - Schema node ``n``, 0 to 63
+   * - 0x440
+     - ``WALKER_STATUS``
+     - R
+     - Bit 0: the walker holds no step or entry
+   * - 0x441
+     - ``WALKER_ERROR``
+     - R, W1C
+     - Bit 0 reserved kind, bit 1 kind does not match the node
+   * - 0x800 + 0x100 l + c
+     - ``COLUMN[l][c]``
+     - RW
+     - Settings of lane ``l``, column ``c``
+   * - 0x840 + 0x100 l
+     - ``LANE_STATUS[l]``
+     - R
+     - Bit 0: the lane holds no entry and no page
+   * - 0x841 + 0x100 l
+     - ``LANE_COMMITS[l]``
+     - R
+     - Record commits seen by lane ``l``
+
+Counters are 32 bits and wrap. ``ERROR`` bits are sticky until written with
+1. Schema and column registers read back what was written and are cleared
+by core reset.
+
+Control and idle
+----------------
+
+``enable`` lets records in. Clearing it takes effect at the next record
+boundary: a record whose first beat was taken is taken to its end, and then
+``rec_tready`` stays low. Setting it lets the next record in.
+
+``idle`` is high when ``enable`` is low, no record is open at the input, the
+record buffer, the walker, the emit path and the lane pipelines are empty,
+no column holds an open page, and every closed page has been sent.
+
+A schema or column write is carried out only while ``idle`` is high. Any
+other time it is refused: the register keeps its value, ``ERROR.refused``
+is set, and the access is still acknowledged. Reads are always allowed.
+
+``flush`` closes every open page, but only after every entry taken before
+the flush request has reached lane SRAM. The request waits until the input
+is between records and the record buffer, the walker and the emit path are
+empty; the lanes then close every page that holds an entry. With ``enable``
+high and records arriving without a gap this point may never come, so a
+host that wants all data out clears ``enable``, sets ``flush`` and waits for
+``idle``. A flush written while one is pending is merged with it. The
+``flush`` bit reads 1 until the lanes have been told to close their pages.
+
+Ordering cases
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Schema or column write during traffic, or after ``enable`` is cleared but before ``idle``
+     - Refused, ``ERROR.refused`` set, pages unchanged
+   * - Schema or column write at ``idle``
+     - Carried out; the next record uses it
+   * - ``flush`` while pages are draining
+     - Pages already closed keep their order; the flush closes the open pages after them
+   * - Two lanes with a complete beat at the arbiter in one cycle
+     - Round-robin, both sent, order between lanes free
+   * - Register access while the core is in reset
+     - Waits, completes after the core leaves reset
+   * - Register access while ``reg_rst_n`` is asserted
+     - Not acknowledged; the request is ignored until the reset ends
+   * - Request or beat in the first cycle after a reset ends
+     - Taken as soon as the logic behind the port is out of reset, never lost
+
+Test ports
+----------
+
+``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``. With
+``test_mode`` low the block works as above and ``scan_out`` is driven low.
+In scan shift (``test_mode`` and ``scan_en`` high) the eight chains shift at
+100 MHz on both clocks; chains 0 to 6 are on ``clk`` and chain 7 on
+``reg_clk``. ``test_mode`` bypasses the reset synchronizers and opens the
+clock gates while ``scan_en`` is high.
+
+Second stepping: run-length coded levels
+----------------------------------------
+
+The second stepping adds run-length coding of levels in each lane and
+changes nothing else at the ports. Per column, an entry whose (rep, def)
+pair equals the previous entry's extends a 12-bit run counter instead of
+packing a new level entry, and the page's level section starts with a
+run-length header. The commit rule above still holds: the level word that
+holds the open run (its pair and current count) is written through to lane
+SRAM within the same two-cycle merge limit as any other partial word, so a
+record's entries are in SRAM when its commit is counted, even while the run
+stays open. Page close then only finalizes the run. The detailed page format
+of the second stepping is defined with its RTL drop.

@@ -1,0 +1,1 @@
+"""Hopeite-NCS reference model."""

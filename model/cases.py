@@ -1,0 +1,412 @@
+"""Test cases: schemas, records and how their beats are packed."""
+
+import random
+from dataclasses import dataclass, field
+
+from model.dremel import stripe
+from model.schema import Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
+from model.tokens import encode_record, pack_record
+
+MAX_RECORD_ENTRIES = 64
+WIDTHS = (1, 8, 16, 32, 64)
+REPEAT_COUNTS = (0, 1, 1, 2, 3)
+
+
+@dataclass
+class Record:
+    data: dict
+    beats: list
+
+
+@dataclass
+class Case:
+    name: str
+    schema: Schema
+    records: list = field(default_factory=list)
+
+    def add(self, data, final_closes=True, end_step=False, single=False, rng=None, noise=None):
+        if record_entries(self.schema, data) > MAX_RECORD_ENTRIES:
+            raise ValueError(f"{self.name}: record has more than {MAX_RECORD_ENTRIES} entries")
+        tokens = encode_record(self.schema, data, final_closes, noise)
+        self.records.append(Record(data, pack_record(tokens, end_step, single, rng)))
+
+    def beats(self):
+        return [beat for record in self.records for beat in record.beats]
+
+
+def record_entries(schema, data):
+    return sum(len(entries) for entries in stripe(schema, data).values())
+
+
+def value_range(width, signed):
+    if signed:
+        return -(1 << (width - 1)), (1 << (width - 1)) - 1
+    return 0, (1 << width) - 1
+
+
+def random_value(rng, leaf):
+    low, high = value_range(leaf.width, leaf.signed)
+    if rng.random() < 0.3:
+        return rng.choice([low, high, min(max(-1, low), high), 0])
+    return rng.randint(low, high)
+
+
+def chain(names, repetition, inner):
+    for name in reversed(names):
+        inner = Group(name, repetition, [inner])
+    return inner
+
+
+def flat():
+    rng = random.Random(1001)
+    leaves = []
+    for i in range(32):
+        combination = i % 20
+        leaves.append(Leaf(f"f{i}",
+                           OPTIONAL if combination >= 10 else REQUIRED,
+                           WIDTHS[combination % 5],
+                           signed=(combination // 5) % 2 == 1,
+                           lane=i % 4,
+                           column=i // 4))
+    case = Case("flat", Schema(Group("root", REQUIRED, leaves)))
+
+    for _ in range(100):
+        data = {}
+        for leaf in leaves:
+            if leaf.repetition == REQUIRED or rng.random() < 0.7:
+                data[leaf.name] = random_value(rng, leaf)
+        case.add(data)
+    return case
+
+
+def deep_optional():
+    rng = random.Random(1002)
+    names = [f"o{k}" for k in range(1, 16)]
+    leaf = Leaf("leaf", OPTIONAL, 64, signed=True, lane=2, column=7)
+    identifier = Leaf("id", REQUIRED, 16, lane=0, column=0)
+    case = Case("deep_optional",
+                Schema(Group("root", REQUIRED, [identifier, chain(names, OPTIONAL, leaf)])))
+
+    variants = [(depth, False) for depth in range(16)] + [(15, True)]
+    records = []
+    for depth, present in variants:
+        for packing in range(4):
+            content = {"leaf": random_value(rng, leaf)} if present else {}
+            for k in range(15, 0, -1):
+                content = {f"o{k}": content} if k <= depth else {}
+            records.append((content, packing))
+    rng.shuffle(records)
+
+    for number, (content, packing) in enumerate(records):
+        data = {"id": number, **content}
+        case.add(data, final_closes=packing & 1 == 0, end_step=packing & 2 != 0)
+    return case
+
+
+def deep_repeated():
+    rng = random.Random(1003)
+    names = [f"r{k}" for k in range(1, 16)]
+    leaf = Leaf("v", REPEATED, 16, signed=True, lane=1, column=3)
+    identifier = Leaf("id", REQUIRED, 32, lane=0, column=0)
+    case = Case("deep_repeated",
+                Schema(Group("root", REQUIRED, [identifier, chain(names, REPEATED, leaf)])))
+
+    def level(k, wide):
+        if k == 16:
+            return [random_value(rng, leaf) for _ in range(rng.choice([0, 1, 1, 2, 3, 4]))]
+        weights = [1, 8, 2, 1] if wide == k else [1, 10, 1, 0.3]
+        count = rng.choices(range(4), weights)[0]
+        key = "v" if k == 15 else f"r{k + 1}"
+        return [{key: level(k + 1, wide)} for _ in range(count)]
+
+    while len(case.records) < 80:
+        data = {"id": len(case.records), "r1": level(1, rng.randint(1, 15))}
+        if record_entries(case.schema, data) <= MAX_RECORD_ENTRIES:
+            case.add(data, final_closes=rng.random() < 0.5)
+    return case
+
+
+def empty_instances():
+    rng = random.Random(1004)
+    root = Group("root", REQUIRED, [
+        Group("r", REPEATED, [Leaf("x", OPTIONAL, 32, lane=0, column=0)]),
+        Group("t", OPTIONAL, [
+            Group("u", REPEATED, [
+                Leaf("p", OPTIONAL, 8, signed=True, lane=1, column=0),
+                Leaf("q", OPTIONAL, 16, lane=2, column=0),
+            ]),
+        ]),
+    ])
+    case = Case("empty_instances", Schema(root))
+
+    directed = [
+        {"r": [{"x": 1}, {}, {"x": 2}]},
+        {"r": []},
+        {},
+        {"r": [{}]},
+        {"r": [{}, {}]},
+        {"r": [{}, {"x": 3}, {}]},
+        {"t": {}},
+        {"t": {"u": [{}]}},
+        {"t": {"u": [{}, {"p": -1}, {}]}},
+        {"r": [{"x": 5}], "t": {"u": [{"q": 7}, {}]}},
+        {"r": [{}], "t": {"u": [{}, {}]}},
+    ]
+    for data in directed:
+        case.add(data)
+        case.add(data, final_closes=False, end_step=True)
+
+    for _ in range(80):
+        data = {}
+        if rng.random() < 0.7:
+            data["r"] = [{"x": rng.getrandbits(32)} if rng.random() < 0.4 else {}
+                         for _ in range(rng.randint(0, 5))]
+        if rng.random() < 0.6:
+            instances = []
+            for _ in range(rng.randint(0, 4)):
+                instance = {}
+                if rng.random() < 0.35:
+                    instance["p"] = rng.randint(-128, 127)
+                if rng.random() < 0.35:
+                    instance["q"] = rng.getrandbits(16)
+                instances.append(instance)
+            data["t"] = {"u": instances}
+        case.add(data, final_closes=rng.random() < 0.5, rng=rng)
+    return case
+
+
+def nested_repeats():
+    rng = random.Random(1005)
+    root = Group("root", REQUIRED, [
+        Group("g", REPEATED, [
+            Leaf("a", REQUIRED, 8, lane=0, column=1),
+            Group("h", REPEATED, [Leaf("z", REQUIRED, 16, lane=1, column=1)]),
+        ]),
+        Leaf("x", REPEATED, 32, lane=2, column=2),
+        Leaf("y", REPEATED, 32, signed=True, lane=3, column=3),
+    ])
+    case = Case("nested_repeats", Schema(root))
+
+    directed = [
+        {"g": [{"a": 1, "h": [{"z": 1}]}, {"a": 2, "h": [{"z": 2}]}]},
+        {"x": [1, 2], "y": [5]},
+        {"g": [{"a": 1, "h": [{"z": 1}, {"z": 2}]}, {"a": 2}, {"a": 3, "h": [{"z": 3}]}]},
+        {"x": [7], "y": [-1, -2, -3]},
+        {"g": [{"a": 9}], "x": [1, 2, 3]},
+    ]
+    for data in directed:
+        case.add(data)
+        case.add(data, single=True)
+
+    for _ in range(100):
+        groups = []
+        for _ in range(rng.choice([0, 1, 1, 2, 3, 4])):
+            h = [{"z": rng.getrandbits(16)} for _ in range(rng.choice([0, 1, 2, 3]))]
+            groups.append({"a": rng.getrandbits(8), "h": h})
+        data = {"g": groups,
+                "x": [rng.getrandbits(32) for _ in range(rng.choice([0, 1, 2, 3]))],
+                "y": [rng.randint(-2**31, 2**31 - 1) for _ in range(rng.choice([0, 1, 2]))]}
+        case.add(data, final_closes=rng.random() < 0.5)
+    return case
+
+
+def end_step():
+    rng = random.Random(1006)
+    root = Group("root", REQUIRED, [
+        Leaf("id", REQUIRED, 16, lane=0, column=2),
+        Group("g", OPTIONAL, [
+            Leaf("p", OPTIONAL, 32, lane=1, column=2),
+            Leaf("q", REPEATED, 8, lane=2, column=3),
+        ]),
+        Leaf("s", OPTIONAL, 64, signed=True, lane=3, column=4),
+    ])
+    case = Case("end_step", Schema(root))
+
+    for number in range(60):
+        data = {"id": number}
+        # Every leaf has its entries before the end step here, and the end step emits none.
+        if number % 3 == 0:
+            data["g"] = {"p": rng.getrandbits(32), "q": [rng.getrandbits(8)] * (number % 2 + 1)}
+            data["s"] = rng.randint(-2**63, 2**63 - 1)
+            case.add(data, end_step=True)
+            continue
+
+        if rng.random() < 0.6:
+            group = {"q": [rng.getrandbits(8) for _ in range(rng.randint(0, 3))]}
+            if rng.random() < 0.6:
+                group["p"] = rng.getrandbits(32)
+            data["g"] = group
+        if rng.random() < 0.5:
+            data["s"] = rng.randint(-2**63, 2**63 - 1)
+        case.add(data, final_closes=rng.random() < 0.5, end_step=True)
+    return case
+
+
+def random_schema(rng, minimum_nodes):
+    while True:
+        counts = {"nodes": 1, "leaves": 0}
+
+        def leaf():
+            counts["nodes"] += 1
+            counts["leaves"] += 1
+            return Leaf(f"n{counts['nodes']}", rng.choice([REQUIRED, OPTIONAL, REPEATED]),
+                        rng.choice(WIDTHS), signed=rng.random() < 0.5)
+
+        def group(depth):
+            counts["nodes"] += 1
+            node = Group(f"n{counts['nodes']}", rng.choice([REQUIRED, OPTIONAL, REPEATED]))
+            for _ in range(rng.randint(1, 4)):
+                if depth < 5 and rng.random() < 0.45:
+                    node.children.append(group(depth + 1))
+                else:
+                    node.children.append(leaf())
+            return node
+
+        root = Group("root", REQUIRED, [])
+        for _ in range(rng.randint(2, 6)):
+            root.children.append(group(1) if rng.random() < 0.6 else leaf())
+
+        if minimum_nodes <= counts["nodes"] <= 64 and counts["leaves"] <= 32:
+            break
+
+    slots = [(lane, column) for lane in range(4) for column in range(8)]
+    rng.shuffle(slots)
+    schema_leaves = []
+
+    def collect(node):
+        if isinstance(node, Leaf):
+            schema_leaves.append(node)
+        else:
+            for child in node.children:
+                collect(child)
+
+    collect(root)
+    for node, (lane, column) in zip(schema_leaves, slots):
+        node.lane, node.column = lane, column
+    return Schema(root)
+
+
+def random_data(rng, group, choices):
+    data = {}
+    for child in group.children:
+        if child.repetition == REQUIRED:
+            count = 1
+        elif child.repetition == OPTIONAL:
+            count = int(rng.random() < 0.6)
+        else:
+            count = rng.choice(REPEAT_COUNTS[:choices])
+        if isinstance(child, Leaf):
+            items = [random_value(rng, child) for _ in range(count)]
+        else:
+            items = [random_data(rng, child, choices) for _ in range(count)]
+        if child.repetition == REPEATED:
+            if items or rng.random() < 0.5:
+                data[child.name] = items
+        elif items:
+            data[child.name] = items[0]
+    return data
+
+
+def random_case(name, seed, minimum_nodes):
+    rng = random.Random(seed)
+    case = Case(name, random_schema(rng, minimum_nodes))
+    while len(case.records) < 150:
+        # fewer repeats on each retry
+        for choices in range(len(REPEAT_COUNTS), 0, -1):
+            data = random_data(rng, case.schema.root, choices)
+            if record_entries(case.schema, data) <= MAX_RECORD_ENTRIES:
+                break
+        case.add(data, final_closes=rng.random() < 0.5, rng=rng, noise=rng)
+    return case
+
+
+def workload():
+    rng = random.Random(1009)
+    dense = (4, 4)
+    root = Group("root", REQUIRED, [
+        Leaf("id", REQUIRED, 64, lane=1, column=0),
+        Leaf("ts", OPTIONAL, 32, signed=True, lane=2, column=0),
+        Group("points", REPEATED, [
+            Leaf("x", REQUIRED, 32, signed=True, lane=0, column=0, level_bits=dense),
+            Leaf("y", OPTIONAL, 32, signed=True, lane=0, column=1, level_bits=dense),
+            Leaf("tags", REPEATED, 32, lane=0, column=2, level_bits=dense),
+        ]),
+        Group("matrix", REPEATED, [
+            Group("row", REPEATED, [
+                Leaf("cell", OPTIONAL, 32, lane=0, column=3, level_bits=dense),
+            ]),
+        ]),
+        Group("meta", OPTIONAL, [
+            Leaf("name", OPTIONAL, 16, lane=3, column=0),
+            Leaf("flags", REPEATED, 1, lane=3, column=1),
+            Leaf("score", OPTIONAL, 8, signed=True, lane=2, column=1),
+        ]),
+        Leaf("extra", OPTIONAL, 64, lane=1, column=1),
+    ])
+    case = Case("workload", Schema(root))
+
+    def int32():
+        return rng.randint(-2**31, 2**31 - 1)
+
+    while len(case.records) < 360:
+        points = []
+        for _ in range(rng.randint(4, 9)):
+            point = {"x": int32(), "tags": [rng.getrandbits(32) for _ in range(rng.randint(0, 4))]}
+            if rng.random() < 0.8:
+                point["y"] = int32()
+            points.append(point)
+        matrix = []
+        for _ in range(rng.randint(0, 3)):
+            rows = []
+            for _ in range(rng.randint(0, 3)):
+                rows.append({"cell": int32()} if rng.random() < 0.85 else {})
+            matrix.append({"row": rows})
+        data = {"id": rng.getrandbits(64), "points": points, "matrix": matrix}
+        if rng.random() < 0.7:
+            data["ts"] = int32()
+        if rng.random() < 0.6:
+            data["meta"] = {"name": rng.getrandbits(16),
+                            "flags": [rng.getrandbits(1) for _ in range(rng.randint(0, 3))],
+                            "score": rng.randint(-128, 127)}
+        if rng.random() < 0.3:
+            data["extra"] = rng.getrandbits(64)
+
+        entries = record_entries(case.schema, data)
+        if 44 <= entries <= MAX_RECORD_ENTRIES:
+            case.add(data)
+    return case
+
+
+def wide_list():
+    rng = random.Random(1010)
+    leaf = Leaf("v", REPEATED, 64, signed=True, lane=2, column=5)
+    case = Case("wide_list", Schema(Group("root", REQUIRED, [leaf])))
+    for _ in range(30):
+        case.add({"v": [random_value(rng, leaf) for _ in range(64)]})
+    return case
+
+
+def single_beat():
+    rng = random.Random(1011)
+    first = Leaf("a", REQUIRED, 32, lane=1, column=2)
+    second = Leaf("b", REQUIRED, 64, signed=True, lane=3, column=6)
+    case = Case("single_beat", Schema(Group("root", REQUIRED, [first, second])))
+    for _ in range(150):
+        case.add({"a": random_value(rng, first), "b": random_value(rng, second)})
+    return case
+
+
+def all_cases():
+    return [
+        flat(),
+        deep_optional(),
+        deep_repeated(),
+        empty_instances(),
+        nested_repeats(),
+        end_step(),
+        random_case("random_1", 2001, 24),
+        random_case("random_2", 2002, 52),
+        workload(),
+        wide_list(),
+        single_beat(),
+    ]

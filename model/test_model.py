@@ -1,0 +1,415 @@
+"""Tests of the reference model and of the committed vectors."""
+
+import filecmp
+import random
+import tempfile
+import unittest
+from pathlib import Path
+
+from model import cases, generate
+from model.dremel import stripe
+from model.lanes import Column, Lanes
+from model.schema import ColumnSettings, Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
+from model.tokens import EMPTY_GROUP, LEAF, RESERVED, Beat, Token, decode_slot, encode_record, pack_record
+from model.walker import ERROR_KIND_MISMATCH, ERROR_RESERVED_KIND, Entry, Walker, shred
+
+COMMITTED = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def masked(schema, node, value):
+    if value is None:
+        return None
+    return value & ((1 << schema.nodes[node].description.width) - 1)
+
+
+def by_column(schema, entries):
+    columns = {node.index: [] for node in schema.leaves()}
+    for entry in entries:
+        columns[entry.node].append((masked(schema, entry.node, entry.value), entry.rep, entry.definition))
+    return columns
+
+
+def striped(schema, data):
+    columns = stripe(schema, data)
+    return {node: [(masked(schema, node, value), rep, definition) for value, rep, definition in entries]
+            for node, entries in columns.items()}
+
+
+def shred_records(schema, records, **packing):
+    beats = []
+    for data in records:
+        beats += pack_record(encode_record(schema, data), **packing)
+    return shred(schema, beats)
+
+
+def example_schema():
+    return Schema(Group("root", REQUIRED, [
+        Group("g", REPEATED, [
+            Leaf("a", OPTIONAL, 32),
+            Group("h", REPEATED, [Leaf("z", REQUIRED, 32)]),
+        ]),
+    ]))
+
+
+class SchemaTest(unittest.TestCase):
+    def test_example_levels(self):
+        schema = example_schema()
+        self.assertEqual([node.def_level for node in schema.nodes[1:]], [1, 2, 2, 2])
+        self.assertEqual([node.rep_level for node in schema.nodes[1:]], [1, 1, 2, 2])
+        self.assertEqual([node.last for node in schema.nodes], [4, 4, 2, 4, 4])
+
+    def test_node_word_layout(self):
+        leaf = Leaf("v", REPEATED, 16, lane=3, column=5)
+        schema = Schema(Group("root", REQUIRED, [Group("g", OPTIONAL, [leaf])]))
+        word = schema.nodes[2].word()
+        self.assertEqual(word & 1, 1)
+        self.assertEqual(word >> 1 & 0x3, REPEATED)
+        self.assertEqual(word >> 3 & 0x1F, 2)
+        self.assertEqual(word >> 8 & 0x1F, 2)
+        self.assertEqual(word >> 13 & 0x1F, 1)
+        self.assertEqual(word >> 18 & 0x3F, 2)
+        self.assertEqual(word >> 24 & 0x3, 3)
+        self.assertEqual(word >> 26 & 0xF, 5)
+        self.assertEqual(word >> 30, 0)
+        self.assertEqual(schema.nodes[0].word(), 2 << 18)
+
+    def test_minimum_level_bits(self):
+        flat = Schema(Group("root", REQUIRED, [Leaf("v", REQUIRED, 8, lane=0, column=0)]))
+        self.assertEqual(flat.column_settings()[(0, 0)], ColumnSettings(8, False, 0, 0))
+
+        for level, bits in [(1, 1), (2, 2), (3, 2), (4, 3), (8, 4), (15, 4), (16, 5)]:
+            leaf = Leaf("v", OPTIONAL, 8, lane=0, column=0)
+            schema = Schema(Group("root", REQUIRED, [cases.chain([f"g{k}" for k in range(1, level)],
+                                                                  OPTIONAL, leaf)]))
+            settings = schema.column_settings()[(0, 0)]
+            self.assertEqual(settings.def_bits, bits, level)
+            self.assertEqual(settings.rep_bits, 0)
+
+    def test_settings_word(self):
+        self.assertEqual(ColumnSettings(64, True, 5, 5).word(), 4 | 1 << 3 | 5 << 4 | 5 << 7)
+        self.assertEqual(ColumnSettings(1, False, 0, 0).word(), 0)
+
+    def test_rejects_shared_column(self):
+        with self.assertRaises(ValueError):
+            Schema(Group("root", REQUIRED, [Leaf("a", lane=0, column=1), Leaf("b", lane=0, column=1)]))
+
+    def test_rejects_too_deep(self):
+        groups = [f"g{k}" for k in range(1, 17)]
+        with self.assertRaises(ValueError):
+            Schema(Group("root", REQUIRED, [cases.chain(groups, OPTIONAL, Leaf("v"))]))
+
+
+class TokenTest(unittest.TestCase):
+    def test_slot_layout(self):
+        token = Token(LEAF, 37, 0x1234, opens=5, closes=9)
+        bits = token.slot()
+        self.assertEqual(bits & (2**64 - 1), 0x1234)
+        self.assertEqual(bits >> 64 & 0x3F, 37)
+        self.assertEqual(bits >> 70 & 0x3, LEAF)
+        self.assertEqual(bits >> 72 & 0xF, 5)
+        self.assertEqual(bits >> 76 & 0xF, 9)
+        self.assertEqual(bits >> 80, 0)
+        self.assertEqual(decode_slot(bits), token)
+
+    def test_example_tokens(self):
+        schema = example_schema()
+        record = {"g": [{"a": 1, "h": [{"z": 1}]}, {"h": [{"z": 2}, {"z": 3}]}]}
+        tokens = encode_record(schema, record)
+        self.assertEqual([(t.node, t.value, t.opens, t.closes) for t in tokens],
+                         [(2, 1, 1, 0), (4, 1, 1, 2), (4, 2, 2, 1), (4, 3, 1, 2)])
+        implicit = encode_record(schema, record, final_closes=False)
+        self.assertEqual(implicit[-1].closes, 0)
+
+    def test_empty_instance_tokens(self):
+        schema = Schema(Group("root", REQUIRED, [Group("r", REPEATED, [Leaf("x", OPTIONAL)])]))
+        tokens = encode_record(schema, {"r": [{"x": 1}, {}, {"x": 2}]})
+        self.assertEqual([(t.kind, t.node, t.opens, t.closes) for t in tokens],
+                         [(LEAF, 2, 1, 1), (EMPTY_GROUP, 1, 0, 0), (LEAF, 2, 1, 1)])
+
+    def test_packing(self):
+        tokens = [Token(LEAF, 1, n) for n in range(3)]
+        beats = pack_record(tokens)
+        self.assertEqual(len(beats), 2)
+        self.assertEqual([beat.last for beat in beats], [False, True])
+        self.assertEqual(beats[1].slot1, 0)
+        self.assertEqual(len(pack_record(tokens, single=True)), 3)
+        stepped = pack_record(tokens, end_step=True)
+        self.assertEqual(len(stepped), 3)
+        self.assertEqual((stepped[-1].slot0, stepped[-1].slot1, stepped[-1].last), (0, 0, True))
+        self.assertEqual(len(pack_record([])), 1)
+
+    def test_beat_bits(self):
+        beat = Beat(1, 2, True)
+        self.assertEqual(beat.bits(), 1 << 256 | 2 << 128 | 1)
+
+
+class WalkerTest(unittest.TestCase):
+    def test_specification_example(self):
+        schema = example_schema()
+        record = {"g": [{"a": 1, "h": [{"z": 1}]}, {"h": [{"z": 2}, {"z": 3}]}]}
+        walker = shred_records(schema, [record])
+        columns = by_column(schema, walker.records[0].entries)
+        self.assertEqual(columns[2], [(1, 0, 2), (None, 1, 1)])
+        self.assertEqual(columns[4], [(1, 0, 2), (2, 1, 2), (3, 2, 2)])
+
+    def test_empty_instance(self):
+        schema = Schema(Group("root", REQUIRED, [Group("r", REPEATED, [Leaf("x", OPTIONAL)])]))
+        walker = shred_records(schema, [{"r": [{"x": 1}, {}, {"x": 2}]}, {"r": []}, {}])
+        self.assertEqual(by_column(schema, walker.records[0].entries)[2],
+                         [(1, 0, 2), (None, 1, 1), (2, 1, 2)])
+        for record in walker.records[1:]:
+            self.assertEqual(record.beats, 1)
+            self.assertEqual(by_column(schema, record.entries)[2], [(None, 0, 0)])
+
+    def test_nested_repeats(self):
+        schema = Schema(Group("root", REQUIRED, [
+            Group("g", REPEATED, [
+                Leaf("a", REQUIRED, 8),
+                Group("h", REPEATED, [Leaf("z", REQUIRED, 8)]),
+            ]),
+            Leaf("x", REPEATED, 8),
+            Leaf("y", REPEATED, 8),
+        ]))
+        record = {"g": [{"a": 1, "h": [{"z": 1}]}, {"a": 2, "h": [{"z": 2}]}],
+                  "x": [1, 2], "y": [5]}
+        columns = by_column(schema, shred_records(schema, [record]).records[0].entries)
+        self.assertEqual(columns[4], [(1, 0, 2), (2, 1, 2)])
+        self.assertEqual(columns[5], [(1, 0, 1), (2, 1, 1)])
+        self.assertEqual(columns[6], [(5, 0, 1)])
+
+    def test_nulls_of_tlast_join_last_token(self):
+        schema = Schema(Group("root", REQUIRED, [
+            Leaf("a", OPTIONAL),
+            Group("g", OPTIONAL, [Leaf("b", OPTIONAL), Leaf("c", OPTIONAL)]),
+            Leaf("d", OPTIONAL),
+        ]))
+        tokens = encode_record(schema, {"g": {"b": 7}}, final_closes=False)
+        beats = pack_record(tokens)
+        self.assertEqual(beats[0].slot1, 0)
+        entries = shred(schema, beats).records[0].entries
+        self.assertEqual([(entry.node, entry.value, entry.rep, entry.definition) for entry in entries],
+                         [(3, 7, 0, 2), (1, None, 0, 0), (4, None, 0, 1), (5, None, 0, 0)])
+
+    def test_end_step(self):
+        schema = Schema(Group("root", REQUIRED, [Leaf("a", REQUIRED), Leaf("b", OPTIONAL)]))
+        walker = Walker(schema)
+        beats = pack_record(encode_record(schema, {"a": 1, "b": 2}), end_step=True)
+        self.assertEqual([len(walker.take_beat(beat)) for beat in beats], [2, 0])
+        beats = pack_record(encode_record(schema, {"a": 1}), end_step=True)
+        self.assertEqual([len(walker.take_beat(beat)) for beat in beats], [1, 1])
+        self.assertEqual([(record.beats, len(record.entries)) for record in walker.records],
+                         [(2, 2), (2, 2)])
+
+    def test_idle_beat_inside_record(self):
+        schema = Schema(Group("root", REQUIRED, [Leaf("a", REQUIRED), Leaf("b", REQUIRED)]))
+        first = Token(LEAF, 1, 5).slot()
+        second = Token(LEAF, 2, 6).slot()
+        walker = shred(schema, [Beat(first, 0), Beat(), Beat(0, second, True)])
+        self.assertEqual(len(walker.records), 1)
+        self.assertEqual(walker.records[0].beats, 3)
+        self.assertEqual([entry.value for entry in walker.records[0].entries], [5, 6])
+
+    def test_bad_slots_are_dropped(self):
+        schema = Schema(Group("root", REQUIRED, [
+            Group("g", OPTIONAL, [Leaf("a", OPTIONAL)]),
+            Leaf("b", OPTIONAL),
+        ]))
+        good = Token(LEAF, 2, 3, opens=1, closes=1).slot()
+        walker = shred(schema, [Beat(good, Token(RESERVED, 3, 9).slot(), True)])
+        self.assertEqual(walker.errors, ERROR_RESERVED_KIND)
+        entries = walker.records[0].entries
+        self.assertEqual([(entry.node, entry.value) for entry in entries], [(2, 3), (3, None)])
+
+        walker = shred(schema, [Beat(Token(LEAF, 1, 1).slot(), Token(EMPTY_GROUP, 3).slot(), True)])
+        self.assertEqual(walker.errors, ERROR_KIND_MISMATCH)
+        self.assertEqual([(entry.node, entry.definition) for entry in walker.records[0].entries],
+                         [(2, 0), (3, 0)])
+
+    def test_levels_reach_sixteen(self):
+        optional = cases.deep_optional()
+        definitions = {entry.definition for record in generate.run_model(optional).records
+                       for entry in record.entries if entry.node == optional.schema.leaves()[1].index}
+        self.assertEqual(definitions, set(range(17)))
+
+        repeated = cases.deep_repeated()
+        leaf = repeated.schema.leaves()[1].index
+        reps = {entry.rep for record in generate.run_model(repeated).records
+                for entry in record.entries if entry.node == leaf}
+        self.assertIn(16, reps)
+        self.assertEqual(repeated.schema.nodes[leaf].rep_level, 16)
+
+
+class CrossCheckTest(unittest.TestCase):
+    def assert_matches_striping(self, case):
+        expected = generate.run_model(case)
+        self.assertEqual(len(expected.records), len(case.records))
+        for number, (record, result) in enumerate(zip(case.records, expected.records)):
+            self.assertEqual(by_column(case.schema, result.entries), striped(case.schema, record.data),
+                             f"{case.name} record {number}")
+
+    def test_cases(self):
+        for case in cases.all_cases():
+            with self.subTest(case=case.name):
+                self.assert_matches_striping(case)
+
+    def test_more_random_schemas(self):
+        for seed in range(3000, 3012):
+            with self.subTest(seed=seed):
+                self.assert_matches_striping(cases.random_case(f"seed{seed}", seed, 8))
+
+    def test_detects_broken_walker(self):
+        class NoRepeatWalker(Walker):
+            def _open(self, path, first, deepest):
+                super()._open(path, first, deepest)
+                for instance in self.stack[first:]:
+                    instance.level = self.stack[first - 1].level
+
+        case = cases.nested_repeats()
+        walker = NoRepeatWalker(case.schema)
+        for beat in case.beats():
+            walker.take_beat(beat)
+        mismatches = sum(by_column(case.schema, result.entries) != striped(case.schema, record.data)
+                         for record, result in zip(case.records, walker.records))
+        self.assertGreater(mismatches, 0)
+
+
+def page_entry(value, rep, definition, column=0):
+    return Entry(1, 0, column, value, rep, definition)
+
+
+class PageTest(unittest.TestCase):
+    def test_page_format(self):
+        column = Column(0, 3, ColumnSettings(16, True, 1, 2))
+        for item in [page_entry(5, 0, 2), page_entry(None, 1, 1), page_entry(-3 & (2**64 - 1), 1, 2)]:
+            self.assertIsNone(column.take(item))
+        words = column.close().words
+        self.assertEqual(words[0], 3 | 1 << 16 | 1 << 32)
+        self.assertEqual(words[1], 3 | 2 << 4 | 1 << 7 | 1 << 8 | 2 << 11 | 1 << 16 | 1 << 32 | 1 << 48)
+        self.assertEqual(words[2], 2**64 - 3)
+        self.assertEqual(words[3], 5)
+        self.assertEqual(words[4], 4 | 3 << 3 | 5 << 6)
+        self.assertEqual(words[5], 5 | 0xFFFD << 16)
+        self.assertEqual(len(words), 6)
+
+        column.take(page_entry(1, 0, 2))
+        self.assertEqual(column.close().words[0] >> 48, 1)
+
+    def test_unsigned_statistics_and_no_values(self):
+        column = Column(1, 0, ColumnSettings(8, False, 0, 1))
+        column.take(page_entry(0xFF, 0, 1))
+        column.take(page_entry(0x01, 0, 1))
+        words = column.close().words
+        self.assertEqual((words[2], words[3]), (1, 0xFF))
+
+        column.take(page_entry(None, 0, 0))
+        words = column.close().words
+        self.assertEqual(words[1] >> 16 & 0xFFFF, 1)
+        self.assertEqual(words[1] >> 32 & 0xFFFF, 0)
+        self.assertEqual((words[2], words[3]), (0, 0))
+        self.assertEqual(len(words), 5)
+
+    def test_zero_width_levels(self):
+        column = Column(0, 0, ColumnSettings(32, False, 0, 0))
+        column.take(page_entry(1, 0, 0))
+        words = column.close().words
+        self.assertEqual(words[1] >> 16 & 0xFFFF, 0)
+        self.assertEqual(len(words), 5)
+        with self.assertRaises(ValueError):
+            column.take(page_entry(None, 0, 0))
+
+    def capacity(self, settings, make, columns=8):
+        column = Column(0, 0, settings, columns)
+        for count in range(1, 20000):
+            page = column.take(make(count))
+            if page is not None:
+                return count, len(page.words)
+        return None
+
+    def test_capacity(self):
+        def value(count):
+            return page_entry(count, 0, 1)
+
+        self.assertEqual(self.capacity(ColumnSettings(64, False, 0, 0), value), (32, 36))
+        self.assertEqual(self.capacity(ColumnSettings(32, False, 4, 4), value), (64, 44))
+        self.assertEqual(self.capacity(ColumnSettings(1, False, 1, 1), value), (256, 16))
+        self.assertEqual(self.capacity(ColumnSettings(8, False, 0, 5), value), (96, 24))
+        self.assertEqual(self.capacity(ColumnSettings(8, False, 0, 1), value), (256, 40))
+        self.assertEqual(self.capacity(ColumnSettings(1, False, 0, 0), value), (2048, 36))
+        self.assertEqual(self.capacity(ColumnSettings(1, False, 0, 0), value, columns=1), (4095, 68))
+
+        def null(count):
+            return page_entry(None, 0, 0)
+
+        self.assertEqual(self.capacity(ColumnSettings(64, False, 0, 1), null), (512, 12))
+
+    def test_close_order_and_flush(self):
+        settings = {(0, 0): ColumnSettings(64, False, 0, 0),
+                    (0, 5): ColumnSettings(8, False, 0, 0),
+                    (0, 2): ColumnSettings(8, False, 0, 0),
+                    (1, 0): ColumnSettings(8, False, 0, 0)}
+        lanes = Lanes(settings)
+        for count in range(40):
+            lanes.take(Entry(1, 0, 5, count, 0, 0))
+            lanes.take(Entry(2, 0, 0, count, 0, 0))
+            lanes.take(Entry(3, 0, 2, count, 0, 0))
+        lanes.take(Entry(4, 1, 0, 1, 0, 0))
+        lanes.flush()
+        self.assertEqual([page.column for page in lanes.pages[0]], [0, 0, 2, 5])
+        self.assertEqual([page.words[0] & 0xFFFF for page in lanes.pages[0]], [32, 8, 40, 40])
+        self.assertEqual([page.column for page in lanes.pages[1]], [0])
+
+
+class VectorTest(unittest.TestCase):
+    def test_generator_is_deterministic_and_committed(self):
+        if not COMMITTED.is_dir():
+            self.fail(f"{COMMITTED} is missing, run python3 -m model.generate")
+        with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:
+            for folder in (first, second):
+                generate.write_all(Path(folder))
+            for name in sorted(path.name for path in Path(first).iterdir()):
+                for left, right in [(first, second), (first, COMMITTED)]:
+                    comparison = filecmp.dircmp(Path(left) / name, Path(right) / name)
+                    self.assertEqual(comparison.left_only + comparison.right_only, [], name)
+                    _, mismatch, errors = filecmp.cmpfiles(Path(left) / name, Path(right) / name,
+                                                           comparison.common_files, shallow=False)
+                    self.assertEqual(mismatch + errors, [], f"{name} differs from {right}")
+            committed = {path.name for path in COMMITTED.iterdir() if path.is_dir()}
+            self.assertEqual(committed, {path.name for path in Path(first).iterdir()})
+
+    def test_file_formats(self):
+        for folder in sorted(path for path in COMMITTED.iterdir() if path.is_dir()):
+            with self.subTest(case=folder.name):
+                files = {name: (folder / f"{name}.mem").read_text().split()
+                         for name in ("regs", "beats", "pages", "records", "meta")}
+                widths = {"regs": 12, "beats": 65, "pages": 20, "records": 16, "meta": 32}
+                for name, lines in files.items():
+                    self.assertTrue(all(len(line) == widths[name] for line in lines), name)
+                    int("".join(lines), 16)
+                for name in ("regs", "beats", "pages", "records"):
+                    self.assertEqual(files[name][-1], "F" * widths[name], name)
+
+                meta = int(files["meta"][0], 16)
+                records = [int(line, 16) for line in files["records"][:-1]]
+                starts = [line for line in files["pages"][:-1] if line.startswith("01")]
+                self.assertEqual(meta >> 96, len(records))
+                self.assertEqual(meta >> 64 & 0xFFFFFFFF, len(files["beats"]) - 1)
+                self.assertEqual(meta >> 64 & 0xFFFFFFFF, sum(record >> 32 for record in records))
+                self.assertEqual(meta >> 32 & 0xFFFFFFFF, sum(record & 0xFFFFFFFF for record in records))
+                self.assertEqual(meta & 0xFFFFFFFF, len(starts))
+                self.assertTrue(all(0 < record & 0xFFFFFFFF <= 64 for record in records))
+
+                lanes = [int(line, 16) >> 68 & 0x3 for line in starts]
+                self.assertEqual(lanes, sorted(lanes))
+                self.assertEqual(files["regs"][-2], "1001" + "00000001")
+
+    def test_sizes(self):
+        sizes = {}
+        for folder in COMMITTED.iterdir():
+            if folder.is_dir():
+                sizes[folder.name] = int((folder / "meta.mem").read_text(), 16) >> 32 & 0xFFFFFFFF
+        self.assertTrue(15000 <= sizes["workload"] <= 20000, sizes["workload"])
+        self.assertLess(sum(sizes.values()), 60000)
+
+
+if __name__ == "__main__":
+    unittest.main()
