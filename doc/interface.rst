@@ -267,14 +267,15 @@ write merging. An entry that waits behind others is delayed by the emit
 rate only, one cycle per entry ahead of it.
 
 The committed-record counter rises for a record once every entry of the
-record has been written to lane SRAM. The register ``COMMIT_LATENCY`` holds
+record has reached lane SRAM in this sense (its value word, or its level
+word for a null). The register ``COMMIT_LATENCY`` holds
 the largest number of ``clk`` cycles seen from taking a record's last beat
 to its commit, which for a record that waits behind no other is at most 12.
 
 Lane pages
 ----------
 
-Each of the four lanes serves ``COLUMNS`` columns (8 in this revision). A
+Each of the four lanes serves ``COLUMNS`` columns (6 in this revision). A
 column has its own settings:
 
 .. list-table::
@@ -361,8 +362,8 @@ as many whole entries as fit in 64 bits. Values fill each value word from
 bit 0 upwards, ``64 / width`` to a word; nulls take no value bits. Unused
 bits are zero. A page with zero-width levels has no level words.
 
-Page capacity. Each column owns ``256 / COLUMNS`` words (32) of each value
-SRAM and ``64 / COLUMNS`` words (8) of each half of the level SRAM, and
+Page capacity. Each column owns ``256 / COLUMNS`` words (42) of each value
+SRAM and ``64 / COLUMNS`` words (10) of each half of the level SRAM, and
 alternates its pages between the two (ping-pong). A page closes right after
 the entry that leaves it without room for one more value of the column's
 width, or without room for one more level entry, or that brings its entry
@@ -375,14 +376,19 @@ closed; pages closed in the same cycle go in ascending column order.
 Drain bound. Each lane SRAM has one port, shared by fill writes and page
 reads. Over any stretch of traffic, the writes that a lane's columns need
 plus the reads of the pages they close must fit in the cycles of each of
-that lane's SRAMs; otherwise the lane slows the emit bus and throughput
-falls below one entry per cycle. A value word is written once it is full
-or after it has waited two cycles, so a column whose entries arrive every
-cycle writes at most once per cycle into its value SRAM and, for 8-bit or
-narrower level entries, once per eight entries into the level SRAM. A lane
-that takes one 32-bit value per cycle uses about 0.9 of its value SRAMs'
-cycles and keeps the rate; one that takes a 64-bit value every cycle cannot,
-and the stream then runs at the drain rate of the lane's output.
+that lane's SRAMs, and the words of the pages they close must fit in the
+cycles of the lane's page port; otherwise the lane slows the emit bus and
+throughput falls below one entry per cycle. A value word is written once it
+is full or after it has waited two cycles. A level word is written once it
+is full, once it holds a null that has waited two cycles, or when its page
+closes. For example, a lane that takes one 32-bit value with 8 bits of
+levels every cycle writes a value word every second cycle and a level word
+every eighth, and its page port carries 44 words for every 64 entries, so
+it keeps the rate. A lane that takes a 64-bit value every cycle into one
+column moves one value word per entry plus each page's header and level
+words on its single page port, so it runs below one entry per cycle (about
+0.85 with ``COLUMNS`` at 6). Nulls spread over many columns of one lane cost one level
+write each and can exceed the level SRAM's cycles in the same way.
 
 Page output
 -----------
@@ -538,8 +544,8 @@ Register map
      - Record commits seen by lane ``l``
 
 Counters are 32 bits and wrap. ``ERROR`` bits are sticky until written with
-1. Schema and column registers read back what was written and are cleared
-by core reset.
+1. Schema and column registers read back their defined fields as written,
+with reserved bits as 0, and are cleared by core reset.
 
 Control and idle
 ----------------
@@ -605,9 +611,10 @@ The second stepping adds run-length coding of levels in each lane and
 changes nothing else at the ports. Per column, an entry whose (rep, def)
 pair equals the previous entry's extends a 12-bit run counter instead of
 packing a new level entry, and the page's level section starts with a
-run-length header. The commit rule above still holds: the level word that
+run-length header. The latency and commit rules above still hold: a null
+that only extends a run has no word of its own, so the level word that
 holds the open run (its pair and current count) is written through to lane
-SRAM within the same two-cycle merge limit as any other partial word, so a
-record's entries are in SRAM when its commit is counted, even while the run
-stays open. Page close then only finalizes the run. The detailed page format
+SRAM within the same two-cycle limit as a level word holding a null. A
+record's entries are then in SRAM when its commit is counted, even while
+the run stays open. Page close then only finalizes the run. The detailed page format
 of the second stepping is defined with its RTL drop.

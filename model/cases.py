@@ -4,7 +4,7 @@ import random
 from dataclasses import dataclass, field
 
 from model.dremel import stripe
-from model.schema import Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
+from model.schema import COLUMNS, LANES, Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
 from model.tokens import encode_record, pack_record
 
 MAX_RECORD_ENTRIES = 64
@@ -60,7 +60,7 @@ def chain(names, repetition, inner):
 def flat():
     rng = random.Random(1001)
     leaves = []
-    for i in range(32):
+    for i in range(LANES * COLUMNS):
         combination = i % 20
         leaves.append(Leaf(f"f{i}",
                            OPTIONAL if combination >= 10 else REQUIRED,
@@ -82,7 +82,7 @@ def flat():
 def deep_optional():
     rng = random.Random(1002)
     names = [f"o{k}" for k in range(1, 16)]
-    leaf = Leaf("leaf", OPTIONAL, 64, signed=True, lane=2, column=7)
+    leaf = Leaf("leaf", OPTIONAL, 64, signed=True, lane=2, column=COLUMNS - 1)
     identifier = Leaf("id", REQUIRED, 16, lane=0, column=0)
     case = Case("deep_optional",
                 Schema(Group("root", REQUIRED, [identifier, chain(names, OPTIONAL, leaf)])))
@@ -266,10 +266,10 @@ def random_schema(rng, minimum_nodes):
         for _ in range(rng.randint(2, 6)):
             root.children.append(group(1) if rng.random() < 0.6 else leaf())
 
-        if minimum_nodes <= counts["nodes"] <= 64 and counts["leaves"] <= 32:
+        if minimum_nodes <= counts["nodes"] <= 64 and counts["leaves"] <= LANES * COLUMNS:
             break
 
-    slots = [(lane, column) for lane in range(4) for column in range(8)]
+    slots = [(lane, column) for lane in range(LANES) for column in range(COLUMNS)]
     rng.shuffle(slots)
     schema_leaves = []
 
@@ -389,7 +389,7 @@ def wide_list():
 def single_beat():
     rng = random.Random(1011)
     first = Leaf("a", REQUIRED, 32, lane=1, column=2)
-    second = Leaf("b", REQUIRED, 64, signed=True, lane=3, column=6)
+    second = Leaf("b", REQUIRED, 64, signed=True, lane=3, column=COLUMNS - 1)
     case = Case("single_beat", Schema(Group("root", REQUIRED, [first, second])))
     for _ in range(150):
         case.add({"a": random_value(rng, first), "b": random_value(rng, second)})
@@ -405,7 +405,7 @@ def all_cases():
         nested_repeats(),
         end_step(),
         random_case("random_1", 2001, 24),
-        random_case("random_2", 2002, 52),
+        random_case("random_2", 2002, 44),
         workload(),
         wide_list(),
         single_beat(),

@@ -9,7 +9,7 @@ from pathlib import Path
 from model import cases, generate
 from model.dremel import stripe
 from model.lanes import Column, Lanes
-from model.schema import ColumnSettings, Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
+from model.schema import COLUMNS, ColumnSettings, Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
 from model.tokens import EMPTY_GROUP, LEAF, RESERVED, Beat, Token, decode_slot, encode_record, pack_record
 from model.walker import ERROR_KIND_MISMATCH, ERROR_RESERVED_KIND, Entry, Walker, shred
 
@@ -348,14 +348,15 @@ class PageTest(unittest.TestCase):
                     (0, 2): ColumnSettings(8, False, 0, 0),
                     (1, 0): ColumnSettings(8, False, 0, 0)}
         lanes = Lanes(settings)
-        for count in range(40):
+        region = 256 // COLUMNS
+        for count in range(region + 8):
             lanes.take(Entry(1, 0, 5, count, 0, 0))
             lanes.take(Entry(2, 0, 0, count, 0, 0))
             lanes.take(Entry(3, 0, 2, count, 0, 0))
         lanes.take(Entry(4, 1, 0, 1, 0, 0))
         lanes.flush()
         self.assertEqual([page.column for page in lanes.pages[0]], [0, 0, 2, 5])
-        self.assertEqual([page.words[0] & 0xFFFF for page in lanes.pages[0]], [32, 8, 40, 40])
+        self.assertEqual([page.words[0] & 0xFFFF for page in lanes.pages[0]], [region, 8, region + 8, region + 8])
         self.assertEqual([page.column for page in lanes.pages[1]], [0])
 
 

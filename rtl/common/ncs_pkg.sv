@@ -2,7 +2,7 @@
 package ncs_pkg;
 
   // Leaf columns per lane
-  localparam int COLUMNS = 8;
+  localparam int COLUMNS = 6;
 
   localparam int LANES = 4;
   localparam int LEVEL_WIDTH = 5;
