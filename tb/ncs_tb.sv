@@ -1,0 +1,792 @@
+`timescale 1ns/1ps
+
+// Hopeite-NCS top-level testbench
+module ncs_tb;
+  import ncs_tb_pkg::*;
+
+  localparam real REG_CLK_PERIOD_NS = 10.0;
+  localparam real RESET_MIN_NS = 60.0;
+  localparam int STALL_CYCLES = 20000;
+  localparam int IDLE_POLLS = 400;
+  localparam int LATENCY_GAP_CYCLES = 40;
+  localparam int LATENCY_LIMIT = 12;
+  localparam int WINDOW_SKIP = 8;
+
+  real clk_period_ns = 1.176;
+  string test_name = "";
+  int unsigned seed = 1;
+  real deadline_ns = 0.0;
+
+  // Case totals from meta.mem
+  logic [127:0] meta [1];
+  int case_records = 0;
+  int case_beats = 0;
+  longint case_entries = 0;
+  int case_pages = 0;
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic         rec_tvalid;
+  logic         rec_tready;
+  logic [255:0] rec_tdata;
+  logic         rec_tlast;
+  logic         pg_tvalid;
+  logic         pg_tready;
+  logic [255:0] pg_tdata;
+  logic [31:0]  pg_tkeep;
+  logic         pg_tlast;
+  logic [5:0]   pg_tid;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_we;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  always #(clk_period_ns / 2.0) clk = ~clk;
+  always #(REG_CLK_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+
+  ncs_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .rec_tvalid(rec_tvalid),
+    .rec_tready(rec_tready),
+    .rec_tdata (rec_tdata),
+    .rec_tlast (rec_tlast),
+    .pg_tvalid (pg_tvalid),
+    .pg_tready (pg_tready),
+    .pg_tdata  (pg_tdata),
+    .pg_tkeep  (pg_tkeep),
+    .pg_tlast  (pg_tlast),
+    .pg_tid    (pg_tid),
+    .reg_req   (reg_req),
+    .reg_ack   (reg_ack),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  ncs_tb_record_driver u_records (
+    .clk       (clk),
+    .rec_tvalid(rec_tvalid),
+    .rec_tready(rec_tready),
+    .rec_tdata (rec_tdata),
+    .rec_tlast (rec_tlast)
+  );
+
+  ncs_tb_page_monitor u_pages (
+    .clk      (clk),
+    .pg_tvalid(pg_tvalid),
+    .pg_tready(pg_tready),
+    .pg_tdata (pg_tdata),
+    .pg_tkeep (pg_tkeep),
+    .pg_tlast (pg_tlast),
+    .pg_tid   (pg_tid)
+  );
+
+  ncs_tb_register_driver u_registers (
+    .reg_clk  (reg_clk),
+    .rst_n    (rst_n),
+    .reg_rst_n(reg_rst_n),
+    .reg_req  (reg_req),
+    .reg_we   (reg_we),
+    .reg_addr (reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack  (reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // Stream ports under core reset
+  logic [2:0] core_reset_history = '0;
+  bit check_known = 0;
+
+  always @(posedge clk) begin
+    if (core_reset_history[2] && rec_tready !== 1'b0) begin
+      fail("rec_tready not low in core reset");
+    end
+    if (core_reset_history[2] && pg_tvalid !== 1'b0) begin
+      fail("pg_tvalid not low in core reset");
+    end
+    if (check_known) begin
+      if ($isunknown({rec_tready, pg_tvalid})) begin
+        fail("rec_tready or pg_tvalid unknown");
+      end
+      if (scan_out !== 8'h00) begin
+        fail($sformatf("scan_out %h in functional mode", scan_out));
+      end
+    end
+    core_reset_history <= {core_reset_history[1:0], !rst_n};
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > deadline_ns) begin
+        fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, $realtime));
+        Report::finish_run();
+      end
+    end
+  end
+
+  function automatic void extend_deadline(real budget_ns);
+    deadline_ns = $realtime + budget_ns;
+  endfunction
+
+  // Move to a clk falling edge well away from both reg_clk edges
+  task automatic wait_quiet();
+    real phase;
+    do begin
+      @(negedge clk);
+      phase = $realtime - (REG_CLK_PERIOD_NS / 2.0) * $floor($realtime / (REG_CLK_PERIOD_NS / 2.0));
+    end while (phase < 0.5 || phase > REG_CLK_PERIOD_NS / 2.0 - 0.5);
+  endtask
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // Resets
+  task automatic assert_resets(bit core, bit register);
+    wait_quiet();
+    if (core) begin
+      rst_n = 1'b0;
+      u_records.stop();
+      u_pages.ignore_traffic();
+    end
+    if (register) begin
+      reg_rst_n = 1'b0;
+      u_registers.abandon = 1;
+      u_registers.drop_now();
+    end
+  endtask
+
+  // Called exactly RESET_MIN_NS or more after assert_resets, which keeps both clocks' edges clear
+  task automatic release_resets(bit core, bit register);
+    if (core) begin
+      rst_n = 1'b1;
+    end
+    if (register) begin
+      reg_rst_n = 1'b1;
+      u_registers.abandon = 0;
+    end
+  endtask
+
+  // A beat may still complete at the third clk edge of a core reset; from then on the port is quiet
+  // until traffic starts again
+  task automatic silence_pages_after_reset();
+    wait_clk(3);
+    @(negedge clk);
+    u_pages.expect_silence();
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    release_resets(1, 1);
+    u_pages.check_protocol = 1;
+    u_registers.check_handshake = 1;
+    wait_clk(4);
+    check_known = 1;
+    u_registers.check_known = 1;
+  endtask
+
+  task automatic core_reset_between_cases();
+    assert_resets(1, 0);
+    #(RESET_MIN_NS);
+    release_resets(1, 0);
+    silence_pages_after_reset();
+  endtask
+
+  // Case files
+  task automatic load_case(string name);
+    meta[0] = {32{FILL_NIBBLE}};
+    $readmemh(case_path(name, "meta.mem"), meta);
+    if (meta[0] === {32{FILL_NIBBLE}}) begin
+      fail($sformatf("%s: meta.mem missing", name));
+    end
+    case_records = int'(meta[0][127:96]);
+    case_beats = int'(meta[0][95:64]);
+    case_entries = longint'(meta[0][63:32]);
+    case_pages = int'(meta[0][31:0]);
+
+    u_records.load(name, seed);
+    u_pages.load(name, seed);
+
+    if (u_records.vectors.record_count != case_records || u_records.vectors.beat_count != case_beats
+        || u_records.vectors.entry_count != case_entries || u_pages.reference.page_count != case_pages) begin
+      fail($sformatf("%s: vector files disagree with meta.mem", name));
+    end
+    $display("case %s: %0d records, %0d beats, %0d entries, %0d pages", name, case_records,
+             case_beats, case_entries, case_pages);
+
+    extend_deadline(40000.0 + clk_period_ns * (40.0 * case_entries + 8.0 * case_beats)
+                    + 100.0 * u_pages.reference.page_count * clk_period_ns);
+  endtask
+
+  // Traffic
+  task automatic start_traffic(int gap_percent, int ready_percent);
+    u_pages.ready_percent = ready_percent;
+    u_records.start(gap_percent);
+  endtask
+
+  task automatic wait_traffic_done();
+    while (!u_records.done()) begin
+      @(posedge clk);
+      if (u_records.cycle - u_records.last_take_cycle > longint'(STALL_CYCLES)) begin
+        fail($sformatf("record input stalled after %0d of %0d beats", u_records.beats_taken,
+                       u_records.vectors.beat_count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_beats(int beats);
+    while (u_records.beats_taken < beats) begin
+      @(posedge clk);
+      if (u_records.cycle - u_records.last_take_cycle > longint'(STALL_CYCLES)) begin
+        fail($sformatf("record input stalled after %0d of %0d beats", u_records.beats_taken,
+                       u_records.vectors.beat_count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int i = 0; i < IDLE_POLLS; i++) begin
+      u_registers.read(ADDR_STATUS, status);
+      if (status[0]) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS never idle, last read %h", status));
+  endtask
+
+  // Counter reads during traffic, bounded by what the ports showed before and after
+  task automatic check_counters_in_traffic();
+    logic [31:0] committed;
+    logic [31:0] accepted;
+    logic [31:0] pages;
+    int low;
+
+    u_registers.read(ADDR_RECORDS_COMMITTED, committed);
+    low = u_records.records_taken;
+    u_registers.read(ADDR_RECORDS_ACCEPTED, accepted);
+    if (accepted < low || accepted > u_records.records_taken) begin
+      fail($sformatf("RECORDS_ACCEPTED %0d outside %0d to %0d", accepted, low, u_records.records_taken));
+    end
+    if (committed > accepted) begin
+      fail($sformatf("RECORDS_COMMITTED %0d ahead of RECORDS_ACCEPTED %0d", committed, accepted));
+    end
+    low = u_pages.pages_received;
+    u_registers.read(ADDR_PAGES_SENT, pages);
+    if (pages < low || pages > u_pages.pages_received) begin
+      fail($sformatf("PAGES_SENT %0d outside %0d to %0d", pages, low, u_pages.pages_received));
+    end
+  endtask
+
+  // Registers read at the end of every case
+  localparam int FINAL_READS = 16;
+
+  function automatic void final_read(int index, output logic [11:0] address, output logic [31:0] value,
+                                     output logic [31:0] mask, output string label);
+    mask = '1;
+    case (index)
+      0: begin address = ADDR_STATUS; value = 32'h1; mask = 32'h7; label = "STATUS"; end
+      1: begin address = ADDR_CONTROL; value = 32'h0; mask = 32'h3; label = "CONTROL"; end
+      2: begin address = ADDR_ERROR; value = 32'h0; mask = 32'h1; label = "ERROR"; end
+      3: begin address = ADDR_RECORDS_ACCEPTED; value = case_records; label = "RECORDS_ACCEPTED"; end
+      4: begin address = ADDR_RECORDS_COMMITTED; value = case_records; label = "RECORDS_COMMITTED"; end
+      5: begin address = ADDR_PAGES_SENT; value = case_pages; label = "PAGES_SENT"; end
+      6: begin address = ADDR_WALKER_STATUS; value = 32'h1; mask = 32'h1; label = "WALKER_STATUS"; end
+      7: begin address = ADDR_WALKER_ERROR; value = 32'h0; mask = 32'h3; label = "WALKER_ERROR"; end
+      default: begin
+        if (index % 2 == 0) begin
+          address = ADDR_LANE_STATUS + 12'((index - 8) / 2 * 'h100);
+          value = 32'h1;
+          mask = 32'h1;
+          label = $sformatf("LANE_STATUS[%0d]", (index - 8) / 2);
+        end else begin
+          address = ADDR_LANE_COMMITS + 12'((index - 8) / 2 * 'h100);
+          value = case_records;
+          label = $sformatf("LANE_COMMITS[%0d]", (index - 8) / 2);
+        end
+      end
+    endcase
+  endfunction
+
+  // End of traffic: disable, flush, wait for idle, then every count
+  task automatic finish_case(string name, bit flush = 1);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    string label;
+
+    if (flush) begin
+      u_registers.write(ADDR_CONTROL, 32'h2);
+    end
+    wait_idle();
+    for (int i = 0; i < FINAL_READS; i++) begin
+      final_read(i, address, value, mask, label);
+      u_registers.read_expect(address, value, mask, {name, ": ", label});
+    end
+    if (u_records.beats_taken != case_beats) begin
+      fail($sformatf("%s: %0d beats taken, %0d sent", name, u_records.beats_taken, case_beats));
+    end
+    u_pages.check_complete();
+    $display("case %s: done at %0.0f ns", name, $realtime);
+  endtask
+
+  task automatic check_id();
+    u_registers.read_expect(ADDR_ID, ID_VALUE, '1, "ID");
+  endtask
+
+  // Cases run one after another, a core reset between them
+  task automatic test_cases(string first_case, string second_case, int gap_percent, int ready_percent);
+    string names [$];
+
+    names.push_back(first_case);
+    if (second_case != "") begin
+      names.push_back(second_case);
+    end
+    power_up();
+    check_id();
+    foreach (names[i]) begin
+      if (i > 0) begin
+        core_reset_between_cases();
+      end
+      load_case(names[i]);
+      u_registers.configure(names[i]);
+      start_traffic(gap_percent, ready_percent);
+      wait_traffic_done();
+      finish_case(names[i]);
+    end
+  endtask
+
+  // Register traffic during the stream and refused configuration (DR-6, DR-7)
+  task automatic test_random2();
+    string name;
+    int schema_address;
+    int column_address;
+
+    name = "random_2";
+    power_up();
+    check_id();
+    load_case(name);
+    u_registers.configure(name);
+    schema_address = u_registers.written_address(int'(ADDR_SCHEMA) + 1, int'(ADDR_SCHEMA) + 63);
+    column_address = u_registers.written_address(int'(ADDR_COLUMN), int'(ADDR_COLUMN) + 'h30F);
+    if (schema_address < 0 || column_address < 0) begin
+      fail("random_2 writes no schema node or column to refuse");
+      return;
+    end
+    start_traffic(25, 60);
+
+    // Reads in traffic
+    wait_beats(case_beats / 5);
+    check_counters_in_traffic();
+    u_registers.read_expect(ADDR_STATUS, 32'h0, 32'h1, "STATUS in traffic");
+    u_registers.read_expect(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL in traffic");
+    u_registers.read_expect(ADDR_UNUSED, 32'h0, '1, "unused address");
+    u_registers.write(ADDR_UNUSED, 32'hFFFF_FFFF);
+    u_registers.read_expect(ADDR_UNUSED, 32'h0, '1, "unused address after a write");
+
+    // Refused schema write, then ERROR cleared only by a 1
+    u_registers.write(12'(schema_address), u_registers.written[schema_address] ^ 32'h0000_0001);
+    u_registers.read_expect(ADDR_ERROR, 32'h1, 32'h1, "ERROR after a refused schema write");
+    u_registers.read_expect(12'(schema_address), u_registers.written[schema_address], '1,
+                            "schema node after a refused write");
+    u_registers.write(ADDR_ERROR, 32'h0);
+    u_registers.read_expect(ADDR_ERROR, 32'h1, 32'h1, "ERROR after writing 0");
+    u_registers.write(ADDR_ERROR, 32'h1);
+    u_registers.read_expect(ADDR_ERROR, 32'h0, 32'h1, "ERROR after writing 1");
+
+    // Refused column write
+    check_counters_in_traffic();
+    u_registers.write(12'(column_address), u_registers.written[column_address] ^ 32'h0000_0008);
+    u_registers.read_expect(12'(column_address), u_registers.written[column_address], '1,
+                            "column after a refused write");
+    u_registers.read_expect(ADDR_ERROR, 32'h1, 32'h1, "ERROR after a refused column write");
+    u_registers.write(ADDR_ERROR, 32'h1);
+
+    // Counters until the last beat
+    while (!u_records.done()) begin
+      check_counters_in_traffic();
+      if (u_records.cycle - u_records.last_take_cycle > longint'(STALL_CYCLES)) begin
+        fail("record input stalled");
+        break;
+      end
+    end
+
+    // Refused after enable is cleared but before idle; pages held back keep idle low
+    u_pages.hold_low = 1;
+    wait_clk(4);
+    if (u_pages.pages_outstanding() == 0) begin
+      fail("random_2 leaves no page to hold back for the refused write after disable");
+    end
+    u_registers.write(ADDR_CONTROL, 32'h2);
+    u_registers.write(12'(column_address), u_registers.written[column_address] ^ 32'h0000_0001);
+    u_registers.read_expect(ADDR_STATUS, 32'h0, 32'h1, "STATUS with pages held back");
+    u_registers.read_expect(ADDR_ERROR, 32'h1, 32'h1, "ERROR after a write before idle");
+    u_registers.read_expect(12'(column_address), u_registers.written[column_address], '1,
+                            "column after a write before idle");
+    u_registers.write(ADDR_ERROR, 32'h1);
+    u_pages.hold_low = 0;
+    finish_case(name, 0);
+  endtask
+
+  // Sustained rate, entries per clk cycle, over records WINDOW_SKIP to N-1-WINDOW_SKIP. The first
+  // WINDOW_SKIP records are committed before the window opens, so it starts from an empty pipeline.
+  // From then on the input is never starved, and the record buffer fills with the null backlog, so
+  // the input rate overstates the processing rate; the window therefore ends at the commit of its
+  // last record, which the counter reads place to within half a read.
+  task automatic test_sustained(string name, bit workload);
+    int first;
+    int last;
+    longint entries;
+    logic [31:0] committed;
+    longint before_cycle;
+    longint previous_cycle;
+    longint sample_cycle;
+    real rate;
+
+    power_up();
+    check_id();
+    load_case(name);
+    u_registers.configure(name);
+    first = WINDOW_SKIP;
+    last = case_records - 1 - WINDOW_SKIP;
+    if (last <= first) begin
+      fail($sformatf("%s: %0d records are too few for the steady-state window", name, case_records));
+      return;
+    end
+
+    // Warm-up records, committed before the window
+    u_pages.ready_percent = 100;
+    u_records.start_records(0, first);
+    wait_beats(u_records.vectors.record_first_beat[first]);
+    do begin
+      u_registers.read(ADDR_RECORDS_COMMITTED, committed);
+    end while (committed < first && u_records.cycle - u_records.last_take_cycle < longint'(STALL_CYCLES));
+
+    // Window, input never starved
+    u_records.start(0);
+    while (u_records.records_taken <= last) begin
+      @(posedge clk);
+    end
+    previous_cycle = u_records.cycle;
+    do begin
+      before_cycle = u_records.cycle;
+      u_registers.read(ADDR_RECORDS_COMMITTED, committed);
+      sample_cycle = (before_cycle + u_records.cycle) / 2;
+      if (committed <= last) begin
+        previous_cycle = sample_cycle;
+      end
+    end while (committed <= last && u_records.cycle - u_records.last_take_cycle < longint'(STALL_CYCLES));
+
+    entries = 0;
+    for (int r = first; r <= last; r++) begin
+      entries += longint'(u_records.vectors.record_entries[r]);
+    end
+    sample_cycle = (previous_cycle + sample_cycle) / 2;
+    rate = real'(entries) / real'(sample_cycle - u_records.record_first_cycle[first]);
+    $display("%s: %0d entries of records %0d to %0d, from the first beat at cycle %0d to the commit near cycle %0d",
+             name, entries, first, last, u_records.record_first_cycle[first], sample_cycle);
+    if (workload) begin
+      $display("FIGURE leaves_per_cycle %0.4f", rate);
+    end else begin
+      $display("%s: %0.4f entries per cycle", name, rate);
+    end
+    wait_traffic_done();
+    finish_case(name);
+  endtask
+
+  // Unwaited records one at a time, each committed within the gap after it (DR-4, DR-7)
+  task automatic test_latency();
+    string name;
+    logic [31:0] latency;
+    logic [31:0] largest;
+
+    name = "single_beat";
+    power_up();
+    check_id();
+    load_case(name);
+    u_registers.configure(name);
+    u_pages.ready_percent = 100;
+    largest = 0;
+    for (int r = 0; r < case_records; r++) begin
+      u_records.start_records(r, r + 1);
+      wait_beats(u_records.vectors.record_first_beat[r + 1]);
+      wait_clk(LATENCY_GAP_CYCLES);
+      u_registers.read_expect(ADDR_RECORDS_COMMITTED, r + 1, '1,
+                              $sformatf("RECORDS_COMMITTED %0d cycles after record %0d", LATENCY_GAP_CYCLES, r));
+      u_registers.read(ADDR_COMMIT_LATENCY, latency);
+      u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
+      if (latency < 1 || latency > LATENCY_LIMIT) begin
+        fail($sformatf("record %0d: COMMIT_LATENCY %0d outside 1 to %0d", r, latency, LATENCY_LIMIT));
+      end
+      if (latency > largest) begin
+        largest = latency;
+      end
+    end
+    $display("FIGURE entry_latency %0d", largest);
+    finish_case(name);
+  endtask
+
+  // Reset at the minimum length; a beat and the configuration start the moment it ends
+  task automatic restart_after_reset(string name, bit register, int gap_percent);
+    assert_resets(1, register);
+    #(RESET_MIN_NS);
+    load_case(name);
+    u_records.start(gap_percent);
+    release_resets(1, register);
+    u_records.offer_now();
+    fork
+      u_registers.configure(name, 1);
+      silence_pages_after_reset();
+    join
+    wait_traffic_done();
+    finish_case(name);
+  endtask
+
+  // Core reset alone in mid-traffic, then clean traffic from the first cycle after it (DR-9)
+  task automatic test_core_reset();
+    string name;
+    int schema_address;
+    logic [31:0] accepted;
+    bit acknowledged;
+    bit access_done;
+
+    name = "random_1";
+    power_up();
+    check_id();
+    load_case(name);
+    u_registers.configure(name);
+    schema_address = u_registers.written_address(int'(ADDR_SCHEMA), int'(ADDR_SCHEMA) + 63);
+    start_traffic(20, 60);
+
+    // Reset with a page on its way and an access waiting for the core
+    wait_beats(case_beats / 2);
+    while (!u_pages.page_in_progress() && !u_records.done()) begin
+      @(negedge clk);
+    end
+    if (!u_pages.page_in_progress()) begin
+      fail("random_1 gives no page in progress for the core reset");
+    end
+    assert_resets(1, 0);
+    access_done = 0;
+    fork
+      begin
+        u_registers.access(1'b0, ADDR_RECORDS_ACCEPTED, 32'h0, accepted, acknowledged);
+        access_done = 1;
+      end
+      begin
+        silence_pages_after_reset();
+        #(5.0 * RESET_MIN_NS);
+        if (access_done) begin
+          fail("register access completed in core reset");
+        end
+        wait_quiet();
+        release_resets(1, 0);
+      end
+    join
+    if (accepted !== 32'h0) begin
+      fail($sformatf("access from core reset read RECORDS_ACCEPTED %h", accepted));
+    end
+
+    // Everything cleared
+    u_registers.read_expect(ADDR_CONTROL, 32'h0, 32'h3, "CONTROL after core reset");
+    u_registers.read_expect(ADDR_STATUS, 32'h1, 32'h7, "STATUS after core reset");
+    u_registers.read_expect(ADDR_PAGES_SENT, 32'h0, '1, "PAGES_SENT after core reset");
+    u_registers.read_expect(ADDR_RECORDS_COMMITTED, 32'h0, '1, "RECORDS_COMMITTED after core reset");
+    u_registers.read_expect(ADDR_COMMIT_LATENCY, 32'h0, '1, "COMMIT_LATENCY after core reset");
+    u_registers.read_expect(12'(schema_address), 32'h0, '1, "schema node after core reset");
+    u_registers.read_expect(ADDR_COLUMN, 32'h0, '1, "column after core reset");
+    wait_clk(200);
+
+    // Again in mid-traffic, at the minimum length
+    load_case(name);
+    u_registers.configure(name);
+    start_traffic(20, 60);
+    wait_beats(case_beats / 3);
+    restart_after_reset(name, 0, 20);
+  endtask
+
+  // Register reset alone in mid-access while the stream runs (DR-9)
+  task automatic test_register_reset();
+    string name;
+    logic [31:0] data;
+    bit acknowledged;
+
+    name = "random_1";
+    power_up();
+    check_id();
+    load_case(name);
+    u_registers.configure(name);
+    start_traffic(20, 70);
+    wait_beats(case_beats / 4);
+
+    // Request held through the reset is taken after it
+    u_registers.request(1'b0, ADDR_ID, 32'h0);
+    repeat (3) @(posedge reg_clk);
+    wait_quiet();
+    reg_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    reg_rst_n = 1'b1;
+    u_registers.wait_ack(data, acknowledged);
+    if (acknowledged) begin
+      u_registers.finish_request();
+    end
+    if (data !== ID_VALUE) begin
+      fail($sformatf("request held through register reset read %h", data));
+    end
+    check_counters_in_traffic();
+
+    // Request dropped by the reset, a new one in the first cycle after it
+    fork
+      u_registers.access(1'b0, ADDR_RECORDS_ACCEPTED, 32'h0, data, acknowledged);
+      begin
+        repeat (5) @(posedge reg_clk);
+        assert_resets(0, 1);
+        #(RESET_MIN_NS);
+        release_resets(0, 1);
+      end
+    join
+    u_registers.access(1'b0, ADDR_ID, 32'h0, data, acknowledged, 1);
+    if (data !== ID_VALUE) begin
+      fail($sformatf("access in the first cycle after register reset read %h", data));
+    end
+    check_counters_in_traffic();
+    u_registers.read_expect(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL after register reset");
+
+    wait_traffic_done();
+    finish_case(name);
+  endtask
+
+  // One reset during a register transfer: core alone, register alone or both
+  task automatic reset_in_transfer(bit core, bit register, int offset);
+    logic [31:0] data;
+    logic [31:0] pattern;
+    bit acknowledged;
+
+    pattern = 32'h0000_0102 + 32'(offset);
+    u_registers.write(ADDR_SCHEMA + 12'd5, pattern);
+    fork
+      begin
+        u_registers.access(1'b0, ADDR_ID, 32'h0, data, acknowledged);
+        if (acknowledged && data !== ID_VALUE) begin
+          fail($sformatf("ID read across a reset at offset %0d read %h", offset, data));
+        end
+        if (!acknowledged && !register) begin
+          fail($sformatf("access across a core reset at offset %0d not completed", offset));
+        end
+      end
+      begin
+        @(posedge reg_clk);
+        repeat (offset) @(posedge reg_clk);
+        assert_resets(core, register);
+        #(RESET_MIN_NS);
+        release_resets(core, register);
+        if (core) begin
+          u_records.offer_now();
+        end
+        if (register) begin
+          u_registers.access(1'b0, ADDR_ID, 32'h0, data, acknowledged, 1);
+          if (data !== ID_VALUE) begin
+            fail($sformatf("access in the first cycle after reset at offset %0d read %h", offset, data));
+          end
+        end
+        if (core) begin
+          silence_pages_after_reset();
+        end
+      end
+    join
+    u_registers.read_expect(ADDR_SCHEMA + 12'd5, core ? 32'h0 : pattern, '1,
+                            $sformatf("schema node after reset at offset %0d", offset));
+  endtask
+
+  // Both resets from a random start, and each reset in every cycle of a register transfer (DR-9)
+  task automatic test_both_resets();
+    string name;
+    int transfer;
+
+    name = "nested_repeats";
+    power_up();
+    check_id();
+    transfer = u_registers.transfer_cycles;
+    $display("register transfer: %0d reg_clk cycles", transfer);
+    load_case(name);
+    u_records.refuse_takes = 1;
+    u_records.start(0);
+    extend_deadline(20000.0 * (transfer + 2));
+
+    // A beat waits behind enable the whole time
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int offset = 0; offset <= transfer + 1; offset++) begin
+        reset_in_transfer(mode != 1, mode != 0, offset);
+      end
+    end
+    u_registers.read_expect(ADDR_RECORDS_ACCEPTED, 32'h0, '1, "RECORDS_ACCEPTED with enable low");
+
+    restart_after_reset(name, 1, 10);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 1.176;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "flat";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    deadline_ns = 100000.0;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+    case (test_name)
+      // DR-8 flat records at full rate
+      "flat": test_cases("flat", "", 0, 100);
+      // DR-10 fifteen optional and fifteen repeated levels
+      "deep": test_cases("deep_optional", "deep_repeated", 20, 70);
+      // DR-1 empty instances, all-absent records and end steps
+      "empty": test_cases("empty_instances", "end_step", 20, 70);
+      // DR-2 nested repetition
+      "nested": test_cases("nested_repeats", "", 10, 50);
+      // DR-2 and DR-3 random schemas under back-pressure
+      "random_1": test_cases("random_1", "", 30, 50);
+      // DR-6 and DR-7 register traffic in the stream
+      "random_2": test_random2();
+      // DR-5 over the drain bound
+      "wide_list": test_sustained("wide_list", 0);
+      // DR-3, DR-4 and DR-5 sustained throughput
+      "workload": test_sustained("workload", 1);
+      // DR-4 and DR-7 commit latency
+      "latency": test_latency();
+      // DR-9 resets
+      "core_reset": test_core_reset();
+      "register_reset": test_register_reset();
+      "both_resets": test_both_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    Report::finish_run();
+  end
+
+endmodule
