@@ -1,0 +1,77 @@
+# Hopeite-NCS walker partition: modes func and shift (SIGNOFF_MODE)
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 1176
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test controls
+if {$mode eq "shift"} {
+    set test_level 1
+} else {
+    set test_level 0
+}
+set_case_analysis $test_level [get_ports test_mode]
+set_case_analysis $test_level [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The SRAM view is typical only, so it takes twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
+
+# Port drive and load
+# Timing views are written without the driver, which would add its delay to every arc.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Port budgets
+# A partition port is flop to flop across the top: a quarter of the period on
+# each side and half for the top's wire, so 0.75 of it lies outside.
+set budget [expr {0.75 * $period}]
+
+# Record input
+# It reaches the walker through the top's port buffers and reset gating, with
+# no register: the top's own budget at its pins plus 150 ps for that strip.
+if {$mode eq "shift"} {
+    set record_budget 4150
+} else {
+    set record_budget 680
+}
+set_input_delay {*}$outside -max $record_budget [get_ports {rec_tvalid rec_tlast rec_tdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {rec_tvalid rec_tlast rec_tdata*}]
+set_output_delay {*}$outside -max $record_budget [get_ports rec_tready]
+set_output_delay {*}$outside -min 0 [get_ports rec_tready]
+
+# Emit bus
+set_input_delay {*}$outside -max $budget [get_ports em_ready]
+set_input_delay {*}$outside -min 0 [get_ports em_ready]
+set_output_delay {*}$outside -max $budget [get_ports {em_valid em_lane* em_col* em_null em_value* em_rep* em_def* em_commit em_idle}]
+set_output_delay {*}$outside -min 0 [get_ports {em_valid em_lane* em_col* em_null em_value* em_rep* em_def* em_commit em_idle}]
+
+# Configuration
+set_input_delay {*}$outside -max $budget [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}$outside -max $budget [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# Reset and scan
+set_input_delay {*}$outside -max $budget [get_ports {rst_n scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in*}]
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,31 @@
+# Technology, cells and the slow corner views
+set platform $::env(PLATFORM_DIR)
+set level $::env(LEVEL)
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)/$level
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+if {$level eq "top"} {
+    foreach partition $::env(PARTITIONS) {
+        read_lef $::env(BUILD_DIR)/[string map {ncs_ ""} $partition]/$partition.lef
+    }
+}
+
+foreach vt {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+foreach macro $::env(MACROS) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+if {$level eq "top"} {
+    foreach partition $::env(PARTITIONS) {
+        read_liberty $::env(BUILD_DIR)/[string map {ncs_ ""} $partition]/$partition.lib
+    }
+}
