@@ -1,0 +1,34 @@
+# Tools that run each step; included by the Makefile
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+PICTURE_TOOL := openroad
+
+# $(call synthesize,LEVEL)
+define synthesize
+	DESIGN=$(DESIGN_$(1)) RTL_FILES="$(SOURCES_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+	MACROS="$(MACROS_$(1))" SDC_FILE=$(SDC_$(1)) NETLIST=$(BUILD)/$(1)/synth.v \
+	REPORT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(SYNTHESIS_TOOL) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+endef
+
+# $(call layout,LEVEL,STAGE): runs flow/STAGE.tcl on the level
+define layout
+	LEVEL=$(1) $(LEVEL_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+	-log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
+	|| { grep -E "ERROR|Error" $(BUILD)/$(1)/$(2).log | head -20; tail -5 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+
+# $(call picture,LEVEL)
+define picture
+	LEVEL=$(1) $(LEVEL_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit \
+	-log $(BUILD)/$(1)/picture.log flow/picture.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+endef
+
+# $(call unmatched_constraints,LEVEL,STAGE): fails where the timer found no object for a name in the SDC
+define unmatched_constraints
+	@! grep -E "STA-0(35[0-9]|36[0-9])\].* not found" $(BUILD)/$(1)/$(2).log \
+	|| { echo "$(1): constraints name objects that the netlist lacks"; exit 1; }
+endef
