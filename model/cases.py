@@ -348,7 +348,7 @@ def workload():
     def int32():
         return rng.randint(-2**31, 2**31 - 1)
 
-    while len(case.records) < 360:
+    while len(case.records) < 2400:
         points = []
         for _ in range(rng.randint(4, 9)):
             point = {"x": int32(), "tags": [rng.getrandbits(32) for _ in range(rng.randint(0, 4))]}
@@ -396,6 +396,24 @@ def single_beat():
     return case
 
 
+def deep_closes():
+    rng = random.Random(1012)
+    repetitions = (REPEATED, OPTIONAL, REQUIRED)
+    leaf = Leaf("v", OPTIONAL, 32, signed=True, lane=3, column=2)
+    groups = [Group(f"c{k}", repetitions[k % 3]) for k in range(1, 16)]
+    for outer, inner in zip(groups, groups[1:] + [leaf]):
+        outer.children.append(inner)
+    case = Case("deep_closes", Schema(Group("root", REQUIRED, [groups[0]])))
+
+    # One token a record: the leaf opens all 15 groups and closes them again
+    for _ in range(40):
+        content = {"v": random_value(rng, leaf)}
+        for group in reversed(groups):
+            content = {group.name: [content] if group.repetition == REPEATED else content}
+        case.add(content, single=True)
+    return case
+
+
 def all_cases():
     return [
         flat(),
@@ -409,4 +427,5 @@ def all_cases():
         workload(),
         wide_list(),
         single_beat(),
+        deep_closes(),
     ]

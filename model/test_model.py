@@ -238,6 +238,18 @@ class WalkerTest(unittest.TestCase):
         self.assertIn(16, reps)
         self.assertEqual(repeated.schema.nodes[leaf].rep_level, 16)
 
+    def test_deep_closes(self):
+        case = cases.deep_closes()
+        leaf = case.schema.leaves()[0]
+        self.assertEqual(leaf.depth, 16)
+        for record in case.records:
+            self.assertEqual(len(record.beats), 1)
+            beat = record.beats[0]
+            token = decode_slot(beat.slot0)
+            self.assertEqual((token.kind, token.node, token.opens, token.closes), (LEAF, leaf.index, 15, 15))
+            self.assertEqual((beat.slot1, beat.last), (0, True))
+        self.assertEqual(generate.run_model(case).entries, len(case.records))
+
 
 class CrossCheckTest(unittest.TestCase):
     def assert_matches_striping(self, case):
@@ -408,8 +420,8 @@ class VectorTest(unittest.TestCase):
         for folder in COMMITTED.iterdir():
             if folder.is_dir():
                 sizes[folder.name] = int((folder / "meta.mem").read_text(), 16) >> 32 & 0xFFFFFFFF
-        self.assertTrue(15000 <= sizes["workload"] <= 20000, sizes["workload"])
-        self.assertLess(sum(sizes.values()), 60000)
+        self.assertTrue(105000 <= sizes["workload"] <= 125000, sizes["workload"])
+        self.assertLess(sum(sizes.values()), 140000)
 
 
 if __name__ == "__main__":

@@ -8,9 +8,12 @@ module ncs_tb;
   localparam real RESET_MIN_NS = 60.0;
   localparam int STALL_CYCLES = 20000;
   localparam int IDLE_POLLS = 400;
+  localparam int DRAIN_CYCLES = 2000;
   localparam int LATENCY_GAP_CYCLES = 40;
   localparam int LATENCY_LIMIT = 12;
   localparam int WINDOW_SKIP = 8;
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int REGISTER_RESET_EDGES = 2;
 
   real clk_period_ns = 1.176;
   string test_name = "";
@@ -194,10 +197,21 @@ module ncs_tb;
     u_pages.expect_silence();
   endtask
 
+  // The design may start in any state, and its assertions are held off from time 0 until both
+  // synchronized resets have reached every register that they guard
   task automatic power_up();
+    real start_ns;
+
+    start_ns = $realtime;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    #(RESET_MIN_NS);
+    fork
+      repeat (CORE_RESET_EDGES) @(posedge clk);
+      repeat (REGISTER_RESET_EDGES) @(posedge reg_clk);
+    join
+    @(negedge clk);
+    $asserton;
+    #(RESET_MIN_NS - ($realtime - start_ns));
     release_resets(1, 1);
     u_pages.check_protocol = 1;
     u_registers.check_handshake = 1;
@@ -272,6 +286,9 @@ module ncs_tb;
     for (int i = 0; i < IDLE_POLLS; i++) begin
       u_registers.read(ADDR_STATUS, status);
       if (status[0]) begin
+        if (u_pages.pages_outstanding() != 0 || u_pages.page_in_progress()) begin
+          fail($sformatf("STATUS idle with %0d pages not yet sent", u_pages.pages_outstanding()));
+        end
         return;
       end
     end
@@ -379,7 +396,134 @@ module ncs_tb;
     end
   endtask
 
-  // Register traffic during the stream and refused configuration (DR-6, DR-7)
+  task automatic counters_until(int beats);
+    while (u_records.beats_taken < beats) begin
+      check_counters_in_traffic();
+      if (u_records.cycle - u_records.last_take_cycle > longint'(STALL_CYCLES)) begin
+        fail("record input stalled");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_flush_done();
+    logic [31:0] control;
+    for (int i = 0; i < IDLE_POLLS; i++) begin
+      u_registers.read(ADDR_CONTROL, control);
+      if (!control[1]) begin
+        return;
+      end
+    end
+    fail("CONTROL.flush never cleared");
+  endtask
+
+  // Enable cleared after the second beat of a record of eight beats or more, the first that has not
+  // started from the given one on. The rest of the record goes in at full rate, the next record
+  // waits, and with pages open and no flush, idle stays low and a schema write is refused (R2-4).
+  task automatic disable_in_record(int from_record, int schema_address);
+    int record;
+    int next_first_beat;
+    int remaining;
+    int allowed_cycles;
+    longint resume_cycle;
+    logic [31:0] walker_status;
+
+    record = from_record > u_records.records_taken + 1 ? from_record : u_records.records_taken + 1;
+    while (record < case_records - 1 && u_records.vectors.record_first_beat[record + 1]
+           - u_records.vectors.record_first_beat[record] < 8) begin
+      record++;
+    end
+    if (record >= case_records - 1) begin
+      fail($sformatf("no record of eight beats from record %0d on", from_record));
+      return;
+    end
+    next_first_beat = u_records.vectors.record_first_beat[record + 1];
+
+    // Stop in the record and clear enable
+    u_records.stop_beat = u_records.vectors.record_first_beat[record] + 2;
+    counters_until(u_records.stop_beat);
+    u_registers.write(ADDR_CONTROL, 32'h0);
+    u_registers.read_expect(ADDR_STATUS, 32'h2, 32'h7, "STATUS with enable cleared in a record");
+
+    // Rest of the record, with the next record's first beat on offer behind it. The record buffer
+    // has drained by now, so only the cycle after each two-slot beat may hold rec_tready low.
+    remaining = next_first_beat - u_records.stop_beat;
+    allowed_cycles = remaining + 2;
+    for (int b = u_records.stop_beat; b < next_first_beat; b++) begin
+      if (u_records.vectors.beats[b][71:70] != 2'd0 && u_records.vectors.beats[b][199:198] != 2'd0) begin
+        allowed_cycles++;
+      end
+    end
+    $display("enable cleared in record %0d with %0d of its beats to come", record, remaining);
+    u_records.refuse_from = next_first_beat;
+    u_records.gap_percent = 0;
+    u_records.stop_beat = next_first_beat + 1;
+    resume_cycle = u_records.cycle;
+    wait_beats(next_first_beat);
+    if (u_records.record_last_cycle[record] - resume_cycle > longint'(allowed_cycles)) begin
+      fail($sformatf("record %0d: last %0d beats took %0d cycles after enable was cleared, %0d allowed",
+                     record, remaining, u_records.record_last_cycle[record] - resume_cycle, allowed_cycles));
+    end
+
+    // Open pages keep idle low
+    for (int i = 0; i < IDLE_POLLS; i++) begin
+      u_registers.read(ADDR_WALKER_STATUS, walker_status);
+      if (walker_status[0]) begin
+        break;
+      end
+    end
+    wait_clk(DRAIN_CYCLES);
+    if (u_pages.pages_outstanding() == 0) begin
+      fail("random_2 leaves no open page at the disabled record");
+    end
+    u_registers.read_expect(ADDR_STATUS, 32'h0, 32'h7, "STATUS with enable low and pages open");
+    u_registers.write(12'(schema_address), u_registers.written[schema_address] ^ 32'h0000_0001);
+    u_registers.read_expect(ADDR_ERROR, 32'h1, 32'h1, "ERROR after a schema write with pages open");
+    u_registers.read_expect(12'(schema_address), u_registers.written[schema_address], '1,
+                            "schema node after a write with pages open");
+    u_registers.write(ADDR_ERROR, 32'h1);
+    if (u_records.beats_taken != next_first_beat) begin
+      fail($sformatf("%0d beats taken with enable low, expected %0d", u_records.beats_taken, next_first_beat));
+    end
+
+    // Enable again
+    u_records.refuse_from = -1;
+    u_records.stop_beat = u_records.vectors.beat_count;
+    u_registers.write(ADDR_CONTROL, 32'h1);
+  endtask
+
+  // Pages back up, and with one of them part sent and the last record open, a flush is written. It
+  // stays pending until the record has ended, and the pages that were closed before it go first.
+  task automatic flush_in_last_record();
+    int last_first_beat;
+    int waited;
+
+    last_first_beat = u_records.vectors.record_first_beat[case_records - 1];
+    if (case_beats - last_first_beat < 2) begin
+      fail("random_2's last record has one beat, so no flush can be written inside it");
+      return;
+    end
+    u_pages.ready_percent = 20;
+    u_records.stop_beat = last_first_beat + 1;
+    counters_until(u_records.stop_beat);
+
+    waited = 0;
+    while (!u_pages.page_in_progress() && waited < STALL_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!u_pages.page_in_progress()) begin
+      fail("no page in progress for the flush");
+    end
+    u_pages.hold_low = 1;
+    u_registers.write(ADDR_CONTROL, 32'h3);
+    u_registers.read_expect(ADDR_CONTROL, 32'h3, 32'h3, "CONTROL with a flush pending in a record");
+    u_registers.read_expect(ADDR_STATUS, 32'h6, 32'h7, "STATUS with a flush pending in a record");
+    u_pages.hold_low = 0;
+    u_pages.ready_percent = 60;
+  endtask
+
+  // Register traffic during the stream, refused configuration, disable and flush (DR-6, DR-7, R2-4)
   task automatic test_random2();
     string name;
     int schema_address;
@@ -425,18 +569,18 @@ module ncs_tb;
     u_registers.read_expect(ADDR_ERROR, 32'h1, 32'h1, "ERROR after a refused column write");
     u_registers.write(ADDR_ERROR, 32'h1);
 
-    // Counters until the last beat
-    while (!u_records.done()) begin
-      check_counters_in_traffic();
-      if (u_records.cycle - u_records.last_take_cycle > longint'(STALL_CYCLES)) begin
-        fail("record input stalled");
-        break;
-      end
-    end
+    // Disable in a record, then the stream again
+    disable_in_record(case_records / 2, schema_address);
+    u_records.gap_percent = 25;
+
+    // Flush while pages drain, the last record still open
+    flush_in_last_record();
+    u_records.stop_beat = u_records.vectors.beat_count;
+    counters_until(case_beats);
+    u_pages.hold_low = 1;
+    wait_flush_done();
 
     // Refused after enable is cleared but before idle; pages held back keep idle low
-    u_pages.hold_low = 1;
-    wait_clk(4);
     if (u_pages.pages_outstanding() == 0) begin
       fail("random_2 leaves no page to hold back for the refused write after disable");
     end
@@ -451,20 +595,32 @@ module ncs_tb;
     finish_case(name, 0);
   endtask
 
-  // Sustained rate, entries per clk cycle, over records WINDOW_SKIP to N-1-WINDOW_SKIP. The first
-  // WINDOW_SKIP records are committed before the window opens, so it starts from an empty pipeline.
-  // From then on the input is never starved, and the record buffer fills with the null backlog, so
-  // the input rate overstates the processing rate; the window therefore ends at the commit of its
-  // last record, which the counter reads place to within half a read.
+  // Sustained rate in entries per clk cycle. Records stream from the first one with the input never
+  // starved and RECORDS_COMMITTED read back to back, so the record buffer holds a backlog all
+  // through the window. The window runs from the commit of record WINDOW_SKIP to the commit of the
+  // record WINDOW_SKIP before the last, and each end is placed halfway between the two reads that
+  // saw the counter pass it. Both ends are found the same way, so the delay from a read's middle to
+  // its sample in the core cancels. The uncertainty is half of each of those two read intervals,
+  // plus one cycle at each end for the sample's phase within its read.
   task automatic test_sustained(string name, bit workload);
     int first;
     int last;
     longint entries;
     logic [31:0] committed;
-    longint before_cycle;
-    longint previous_cycle;
-    longint sample_cycle;
+    bit acknowledged;
+    bit started;
+    longint read_start;
+    real previous_read;
+    real this_read;
+    real window_start;
+    real window_end;
+    real start_error;
+    real end_error;
+    real window;
+    real uncertainty;
     real rate;
+    real rate_error;
+    real figure;
 
     power_up();
     check_id();
@@ -477,76 +633,105 @@ module ncs_tb;
       return;
     end
 
-    // Warm-up records, committed before the window
     u_pages.ready_percent = 100;
-    u_records.start_records(0, first);
-    wait_beats(u_records.vectors.record_first_beat[first]);
-    do begin
-      u_registers.read(ADDR_RECORDS_COMMITTED, committed);
-    end while (committed < first && u_records.cycle - u_records.last_take_cycle < longint'(STALL_CYCLES));
-
-    // Window, input never starved
     u_records.start(0);
-    while (u_records.records_taken <= last) begin
-      @(posedge clk);
-    end
-    previous_cycle = u_records.cycle;
-    do begin
-      before_cycle = u_records.cycle;
-      u_registers.read(ADDR_RECORDS_COMMITTED, committed);
-      sample_cycle = (before_cycle + u_records.cycle) / 2;
-      if (committed <= last) begin
-        previous_cycle = sample_cycle;
-      end
-    end while (committed <= last && u_records.cycle - u_records.last_take_cycle < longint'(STALL_CYCLES));
 
+    // Commit counter polled from the first record on
+    started = 0;
+    previous_read = -1.0;
+    forever begin
+      read_start = u_records.cycle;
+      u_registers.access(1'b0, ADDR_RECORDS_COMMITTED, 32'h0, committed, acknowledged, previous_read >= 0.0);
+      this_read = real'(read_start + u_records.cycle) / 2.0;
+      if (!started && committed > first) begin
+        if (previous_read < 0.0) begin
+          fail($sformatf("%s: record %0d committed before the first read", name, first));
+          return;
+        end
+        window_start = (previous_read + this_read) / 2.0;
+        start_error = (this_read - previous_read) / 2.0 + 1.0;
+        started = 1;
+      end
+      if (committed > last) begin
+        window_end = (previous_read + this_read) / 2.0;
+        end_error = (this_read - previous_read) / 2.0 + 1.0;
+        break;
+      end
+      if (u_records.cycle - u_records.last_take_cycle > longint'(STALL_CYCLES)) begin
+        fail($sformatf("%s: %0d records committed, stalled", name, committed));
+        return;
+      end
+      previous_read = this_read;
+    end
+
+    // Rate and figure
     entries = 0;
-    for (int r = first; r <= last; r++) begin
+    for (int r = first + 1; r <= last; r++) begin
       entries += longint'(u_records.vectors.record_entries[r]);
     end
-    sample_cycle = (previous_cycle + sample_cycle) / 2;
-    rate = real'(entries) / real'(sample_cycle - u_records.record_first_cycle[first]);
-    $display("%s: %0d entries of records %0d to %0d, from the first beat at cycle %0d to the commit near cycle %0d",
-             name, entries, first, last, u_records.record_first_cycle[first], sample_cycle);
+    window = window_end - window_start;
+    uncertainty = start_error + end_error;
+    rate = real'(entries) / window;
+    rate_error = real'(entries) / (window - uncertainty) - rate;
+    $display("%s: %0d entries of records %0d to %0d in %0.1f cycles +/- %0.1f, %0.5f +/- %0.5f entries per cycle",
+             name, entries, first + 1, last, window, uncertainty, rate, rate_error);
+
+    // A rate that rounds to 1.000 while its lower bound is under 0.999 is shown as 0.999
     if (workload) begin
-      $display("FIGURE leaves_per_cycle %0.4f", rate);
-    end else begin
-      $display("%s: %0.4f entries per cycle", name, rate);
+      figure = $floor(rate * 1000.0 + 0.5) / 1000.0;
+      if (rate - rate_error < 0.999 && figure > 0.999) begin
+        figure = 0.999;
+      end
+      $display("FIGURE leaves_per_cycle %0.3f", figure);
     end
     wait_traffic_done();
     finish_case(name);
   endtask
 
-  // Unwaited records one at a time, each committed within the gap after it (DR-4, DR-7)
+  // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
+  // come first, then single tokens that open and close 15 groups (DR-4, DR-7).
   task automatic test_latency();
-    string name;
+    string names [2];
     logic [31:0] latency;
     logic [31:0] largest;
+    logic [31:0] case_largest;
 
-    name = "single_beat";
+    names = '{"single_beat", "deep_closes"};
     power_up();
     check_id();
-    load_case(name);
-    u_registers.configure(name);
-    u_pages.ready_percent = 100;
     largest = 0;
-    for (int r = 0; r < case_records; r++) begin
-      u_records.start_records(r, r + 1);
-      wait_beats(u_records.vectors.record_first_beat[r + 1]);
-      wait_clk(LATENCY_GAP_CYCLES);
-      u_registers.read_expect(ADDR_RECORDS_COMMITTED, r + 1, '1,
-                              $sformatf("RECORDS_COMMITTED %0d cycles after record %0d", LATENCY_GAP_CYCLES, r));
-      u_registers.read(ADDR_COMMIT_LATENCY, latency);
-      u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
-      if (latency < 1 || latency > LATENCY_LIMIT) begin
-        fail($sformatf("record %0d: COMMIT_LATENCY %0d outside 1 to %0d", r, latency, LATENCY_LIMIT));
+    foreach (names[i]) begin
+      if (i > 0) begin
+        core_reset_between_cases();
       end
-      if (latency > largest) begin
-        largest = latency;
+      load_case(names[i]);
+      u_registers.configure(names[i]);
+      u_pages.ready_percent = 100;
+      case_largest = 0;
+      for (int r = 0; r < case_records; r++) begin
+        u_records.start_records(r, r + 1);
+        wait_beats(u_records.vectors.record_first_beat[r + 1]);
+        wait_clk(LATENCY_GAP_CYCLES);
+        u_registers.read_expect(ADDR_RECORDS_COMMITTED, r + 1, '1,
+                                $sformatf("%s: RECORDS_COMMITTED %0d cycles after record %0d", names[i],
+                                          LATENCY_GAP_CYCLES, r));
+        u_registers.read(ADDR_COMMIT_LATENCY, latency);
+        u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
+        if (latency < 1 || latency > LATENCY_LIMIT) begin
+          fail($sformatf("%s record %0d: COMMIT_LATENCY %0d outside 1 to %0d", names[i], r, latency,
+                         LATENCY_LIMIT));
+        end
+        if (latency > case_largest) begin
+          case_largest = latency;
+        end
       end
+      $display("%s: COMMIT_LATENCY at most %0d", names[i], case_largest);
+      if (case_largest > largest) begin
+        largest = case_largest;
+      end
+      finish_case(names[i]);
     end
     $display("FIGURE entry_latency %0d", largest);
-    finish_case(name);
   endtask
 
   // Reset at the minimum length; a beat and the configuration start the moment it ends
@@ -732,7 +917,7 @@ module ncs_tb;
     transfer = u_registers.transfer_cycles;
     $display("register transfer: %0d reg_clk cycles", transfer);
     load_case(name);
-    u_records.refuse_takes = 1;
+    u_records.refuse_from = 0;
     u_records.start(0);
     extend_deadline(20000.0 * (transfer + 2));
 
@@ -748,6 +933,7 @@ module ncs_tb;
   endtask
 
   initial begin
+    $assertoff;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
       clk_period_ns = 1.176;
     end
@@ -771,7 +957,7 @@ module ncs_tb;
       "nested": test_cases("nested_repeats", "", 10, 50);
       // DR-2 and DR-3 random schemas under back-pressure
       "random_1": test_cases("random_1", "", 30, 50);
-      // DR-6 and DR-7 register traffic in the stream
+      // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
       "random_2": test_random2();
       // DR-5 over the drain bound
       "wide_list": test_sustained("wide_list", 0);

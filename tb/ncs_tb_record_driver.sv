@@ -15,7 +15,7 @@ module ncs_tb_record_driver
 
   // Offer control
   bit active = 0;
-  bit refuse_takes = 0;
+  int refuse_from = -1;
   int next_beat = 0;
   int stop_beat = 0;
   int gap_percent = 0;
@@ -26,7 +26,6 @@ module ncs_tb_record_driver
   int beats_taken = 0;
   int records_taken = 0;
   longint last_take_cycle = 0;
-  longint record_first_cycle [MAX_RECORDS];
   longint record_last_cycle [MAX_RECORDS];
 
   initial begin
@@ -38,7 +37,7 @@ module ncs_tb_record_driver
   function automatic void load(string case_name, int unsigned seed);
     vectors.load(case_name);
     active = 0;
-    refuse_takes = 0;
+    refuse_from = -1;
     next_beat = 0;
     stop_beat = vectors.beat_count;
     beats_taken = 0;
@@ -83,20 +82,23 @@ module ncs_tb_record_driver
     return beats_taken == vectors.beat_count;
   endfunction
 
+  // From beat refuse_from on, enable is low and rec_tready must stay low
+  function automatic bit refusing();
+    return refuse_from >= 0 && next_beat >= refuse_from;
+  endfunction
+
   // Offer and take
   always @(posedge clk) begin
     cycle++;
 
+    if (refusing() && rec_tready !== 1'b0) begin
+      fail($sformatf("rec_tready %b with enable low, beat %0d on offer", rec_tready, next_beat));
+    end
+
     if (rec_tvalid && rec_tready) begin
-      if (refuse_takes) begin
-        fail("record beat taken while enable is low");
-      end
       if (next_beat >= vectors.beat_count) begin
         fail("record beat taken with no beat offered");
       end else begin
-        if (next_beat == vectors.record_first_beat[vectors.beat_record[next_beat]]) begin
-          record_first_cycle[vectors.beat_record[next_beat]] = cycle;
-        end
         if (vectors.beats[next_beat][256]) begin
           record_last_cycle[vectors.beat_record[next_beat]] = cycle;
           records_taken++;
