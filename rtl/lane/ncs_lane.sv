@@ -2,7 +2,7 @@
 // An entry taken at input register edge T is merged into its column's pack registers at T+1, and its
 // value word (its level word for a null) is written to memory at T+2, or up to two edges later when
 // the word waits to merge with the next entries. The lane never stalls an entry it has taken, so
-// em_ready falls instead while a column could close a page whose other bank still waits for the reader.
+// em_ready falls instead while a column's next entries could overtake the reader in a bank it refills.
 module ncs_lane
   import ncs_pkg::*;
 (
@@ -156,6 +156,7 @@ module ncs_lane
   logic [COLUMNS-1:0][1:0]        level_push_slack;
   logic [COLUMNS-1:0]             close;
   logic [COLUMNS-1:0]             hold;
+  logic [COLUMNS-1:0]             flush_blocked;
   logic [COLUMNS-1:0]             pending;
   logic [COLUMNS-1:0]             active;
   logic [COLUMNS-1:0][1:0][11:0]  header_entries;
@@ -256,6 +257,56 @@ module ncs_lane
     stats_value <= value_extended;
   end
 
+  // Flush
+  // A flush closes every open page in one cycle, which keeps their order. It waits while a column's
+  // open page sits in a bank whose previous page is still being read, and the input is held meanwhile.
+  logic flush_waiting;
+  logic flush_request;
+  logic flush_stalled;
+  logic column_flush;
+
+  assign flush_request = in_flush || flush_waiting;
+  assign flush_stalled = flush_request && flush_blocked != '0;
+  assign column_flush = flush_request && !flush_stalled;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_waiting <= 1'b0;
+    end else begin
+      flush_waiting <= flush_stalled;
+    end
+  end
+
+  // Open input cycles
+  // An entry can reach the input register only three edges after em_ready was high, because the
+  // emit stage registers the ready and then its own output.
+  logic [2:0] ready_history;
+  logic       lane_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_history <= '0;
+    end else begin
+      ready_history <= {ready_history[1:0], em_ready};
+    end
+  end
+
+  assign lane_open = ready_history[2];
+
+  // Reader position
+  logic               reader_active;
+  logic [3:0]         reader_column;
+  logic               reader_bank;
+  logic [5:0]         reader_level_passed;
+  logic [5:0]         reader_value_passed;
+  logic [COLUMNS-1:0] reader_here;
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      reader_here[c] = reader_active && reader_column == 4'(c);
+    end
+  end
+
   // Columns
   logic [COLUMNS-1:0] value_grant;
   logic [COLUMNS-1:0] level_grant;
@@ -270,12 +321,13 @@ module ncs_lane
       .reset             (reset),
       .scan_en           (scan_en),
       .settings          (settings[c]),
+      .lane_open         (lane_open),
       .entry_valid       (column_entry[c]),
       .entry_null        (in_null),
       .entry_record      (in_rep == 5'd0),
       .value_shifted     (value_shifted),
       .level_shifted     (level_shifted),
-      .flush             (in_flush),
+      .flush             (column_flush),
       .stats_valid       (stats_valid[c]),
       .stats_bank        (stats_bank),
       .stats_value       (stats_value),
@@ -283,6 +335,10 @@ module ncs_lane
       .level_grant       (level_grant[c]),
       .page_done         (page_done[c]),
       .page_done_bank    (page_done_bank),
+      .reader_here       (reader_here[c]),
+      .reader_bank       (reader_bank),
+      .reader_level_passed(reader_level_passed),
+      .reader_value_passed(reader_value_passed),
       .value_offset      (value_offset[c]),
       .level_offset      (level_offset[c]),
       .bank              (bank[c]),
@@ -304,6 +360,7 @@ module ncs_lane
       .level_push_slack  (level_push_slack[c]),
       .close             (close[c]),
       .hold              (hold[c]),
+      .flush_blocked     (flush_blocked[c]),
       .pending           (pending[c]),
       .active            (active[c]),
       .header_entries    (header_entries[c]),
@@ -479,6 +536,11 @@ module ncs_lane
     .level_data        (level_sram_rdata),
     .page_done         (page_done),
     .page_done_bank    (page_done_bank),
+    .read_active       (reader_active),
+    .read_column       (reader_column),
+    .read_bank         (reader_bank),
+    .read_level_passed (reader_level_passed),
+    .read_value_passed (reader_value_passed),
     .lp_ready          (lp_ready),
     .lp_valid          (lp_valid),
     .lp_data           (lp_data),
@@ -494,18 +556,11 @@ module ncs_lane
       em_ready <= 1'b0;
       lp_idle <= 1'b0;
     end else begin
-      em_ready <= hold == '0;
-      lp_idle <= !in_valid && stats_valid == '0 && active == '0 && value_queue_empty == 2'b11 && level_queue_empty && reader_idle;
+      em_ready <= hold == '0 && !flush_request;
+      lp_idle <= !in_valid && !flush_request && stats_valid == '0 && active == '0 && value_queue_empty == 2'b11 && level_queue_empty && reader_idle;
     end
   end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert ($countones(value_push) <= 1 && $countones(level_push) <= 1)
-      else $error("two columns pushed a word in one cycle");
-    end
-  end
-`endif
+  one_push_per_memory : assert property (@(posedge clk) disable iff (reset) $countones(value_push) <= 1 && $countones(level_push) <= 1);
 
 endmodule

@@ -3,7 +3,8 @@
 // completes, or the last word of a page closed by an entry, leaves as a job for its memory's write
 // queue, while a partial word stays here and is written in place once its oldest unwritten entry has
 // no slack left. Headers and statistics are kept per bank, so a closed page waits for the reader while
-// the next page fills the other bank.
+// the next page fills the other bank. The page after that may start in the bank that is still being read,
+// as long as it writes only words that the reader has already passed.
 module ncs_lane_column
   import ncs_pkg::*;
 #(
@@ -14,6 +15,7 @@ module ncs_lane_column
   input  logic                  scan_en,
   input  logic [9:0]            settings,
 
+  input  logic                  lane_open,
   input  logic                  entry_valid,
   input  logic                  entry_null,
   input  logic                  entry_record,
@@ -29,6 +31,11 @@ module ncs_lane_column
   input  logic                  level_grant,
   input  logic                  page_done,
   input  logic                  page_done_bank,
+
+  input  logic                  reader_here,
+  input  logic                  reader_bank,
+  input  logic [5:0]            reader_level_passed,
+  input  logic [5:0]            reader_value_passed,
 
   output logic [5:0]            value_offset,
   output logic [5:0]            level_offset,
@@ -54,6 +61,7 @@ module ncs_lane_column
 
   output logic                  close,
   output logic                  hold,
+  output logic                  flush_blocked,
   output logic                  pending,
   output logic                  active,
 
@@ -385,12 +393,14 @@ module ncs_lane_column
   assign stats_below = $signed({value_signed & stats_value[63], stats_value}) < $signed({value_signed & stats_minimum[63], stats_minimum});
   assign stats_above = $signed({value_signed & stats_value[63], stats_value}) > $signed({value_signed & stats_maximum[63], stats_maximum});
 
+  // The first entry of a page clears its bank's flag. By then the reader has sent the previous page's
+  // header from that bank, even when the page refills the bank behind the reader.
   always_ff @(posedge column_clock) begin
     if (reset) begin
       has_value <= 2'b00;
     end else begin
-      if (page_done) begin
-        has_value[page_done_bank] <= 1'b0;
+      if (entry_valid && entries == 12'd0) begin
+        has_value[bank_q] <= 1'b0;
       end
       if (stats_valid) begin
         has_value[stats_bank] <= 1'b1;
@@ -410,13 +420,47 @@ module ncs_lane_column
   assign header_maximum[1] = has_value[1] ? maximum[1] : 64'd0;
 
   // Input hold
-  // Up to four entries can still arrive after em_ready falls, so a column holds the input while
-  // four entries could close its page and the other bank still waits for the reader.
-  logic near_close;
+  // Once hold is seen low, the entry in the input register and four more can still reach the column,
+  // so every rule below looks five entries ahead. A bank whose previous page is still being read takes
+  // entries only while those five could write nothing but words that the reader has passed, and the
+  // page in it never closes before the reader is done, because the close rewrites the bank's header.
+  localparam int AHEAD = 5;
 
-  assign near_close = ({1'b0, value_count} + 13'd4 >= {1'b0, value_capacity}) || (level_bits != 4'd0 && {3'b0, entries} + 15'd4 >= {5'b0, level_capacity}) || entries >= ENTRY_LIMIT - 12'd4;
+  // Entry pace: up for an entry, down for a cycle in which the lane was open and the entry went
+  // elsewhere or none came, saturating. A column above zero has lately taken more than half of the
+  // cycles, and its writes would then keep the reader from the bank it refills, so it waits for the
+  // reader to finish that bank instead.
+  localparam logic signed [5:0] PACE_HIGH = 6'sd31;
+  localparam logic signed [5:0] PACE_LOW = -6'sd32;
+
+  logic signed [5:0] pace;
+  logic              slow;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pace <= '0;
+    end else if (entry_valid) begin
+      pace <= pace == PACE_HIGH ? pace : pace + 6'sd1;
+    end else if (lane_open) begin
+      pace <= pace == PACE_LOW ? pace : pace - 6'sd1;
+    end
+  end
+
+  assign slow = pace <= 6'sd0;
+
+  logic close_within_four;
+  logic close_within_five;
+  logic reader_ahead;
+  logic reader_ahead_of_next;
+
+  assign close_within_four = ({1'b0, value_count} + 13'(AHEAD - 1) >= {1'b0, value_capacity}) || (level_bits != 4'd0 && {3'b0, entries} + 15'(AHEAD - 1) >= {5'b0, level_capacity}) || entries >= ENTRY_LIMIT - 12'(AHEAD - 1);
+  assign close_within_five = ({1'b0, value_count} + 13'(AHEAD) >= {1'b0, value_capacity}) || (level_bits != 4'd0 && {3'b0, entries} + 15'(AHEAD) >= {5'b0, level_capacity}) || entries >= ENTRY_LIMIT - 12'(AHEAD);
+  assign reader_ahead = reader_here && reader_bank == bank_q && (level_bits == 4'd0 || {3'b0, level_words} + 7'(AHEAD) <= {1'b0, reader_level_passed}) && {1'b0, value_words} + 7'(AHEAD) <= {1'b0, reader_value_passed};
+  assign reader_ahead_of_next = reader_here && reader_bank == !bank_q && (level_bits == 4'd0 || 6'(AHEAD) <= reader_level_passed) && 6'(AHEAD) <= reader_value_passed;
+
   assign pending = value_pending || level_pending;
-  assign hold = pending || busy[bank_q] || (near_close && busy[!bank_q]);
+  assign hold = pending || (busy[bank_q] && (close_within_five || !(slow && reader_ahead))) || (close_within_four && busy[!bank_q] && !(slow && reader_ahead_of_next));
+  assign flush_blocked = entries != 12'd0 && busy[bank_q];
   assign active = entries != 12'd0 || value_dirty || level_dirty || pending || busy != 2'b00;
 
   assign value_offset = value_offset_q;
@@ -431,13 +475,15 @@ module ncs_lane_column
   assign level_address = level_pack_address;
   assign level_word = level_pack;
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!reset && entry_valid) begin
-      assert (!pending && !busy[bank_q])
-      else $error("column %0d took an entry while held", COLUMN);
-    end
-  end
-`endif
+  // Entries and closes against the reader
+  logic [5:0] entry_value_word;
+  logic [3:0] entry_level_word;
+
+  assign entry_value_word = value_start ? value_words : value_words - 6'd1;
+  assign entry_level_word = level_start ? level_words : level_words - 4'd1;
+
+  no_entry_while_pending : assert property (@(posedge clk) disable iff (reset) entry_valid |-> !pending);
+  entry_behind_reader : assert property (@(posedge clk) disable iff (reset) entry_valid && busy[bank_q] |-> reader_here && reader_bank == bank_q && (!merge_value || entry_value_word < reader_value_passed) && (!merge_level || {2'b0, entry_level_word} < reader_level_passed));
+  no_close_over_unread_page : assert property (@(posedge clk) disable iff (reset) close |-> !busy[bank_q]);
 
 endmodule

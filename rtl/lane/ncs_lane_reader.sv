@@ -37,6 +37,12 @@ module ncs_lane_reader
   output logic [COLUMNS-1:0]          page_done,
   output logic                        page_done_bank,
 
+  output logic                        read_active,
+  output logic [3:0]                  read_column,
+  output logic                        read_bank,
+  output logic [5:0]                  read_level_passed,
+  output logic [5:0]                  read_value_passed,
+
   input  logic                        lp_ready,
   output logic                        lp_valid,
   output logic [63:0]                 lp_data,
@@ -201,6 +207,13 @@ module ncs_lane_reader
 
   assign page_done_bank = page_bank;
 
+  // Words of the page already read, for the column that refills its bank behind the reader
+  assign read_active = page_active;
+  assign read_column = page_column;
+  assign read_bank = page_bank;
+  assign read_level_passed = word_header ? 6'd0 : (word_level ? level_index : '1);
+  assign read_value_passed = (word_header || word_level) ? 6'd0 : value_index;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       page_active <= 1'b0;
@@ -306,13 +319,6 @@ module ncs_lane_reader
 
   assign idle = !page_active && event_count == '0 && !stage_valid && buffer_count == 3'd0 && !lp_valid;
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!event_push || event_count != (EVENT_POINTER + 1)'(EVENTS) || event_pop)
-      else $error("close event overflow");
-    end
-  end
-`endif
+  no_event_overflow : assert property (@(posedge clk) disable iff (reset) !event_push || event_count != (EVENT_POINTER + 1)'(EVENTS) || event_pop);
 
 endmodule

@@ -114,18 +114,9 @@ module ncs_lane_write_port
     end
   end
 
-`ifndef SYNTHESIS
   // Latency bound: every job is written by the cycle its slack runs out
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert ($countones({pack_due, slot_due}) <= 1)
-      else $error("two write jobs due in one cycle");
-      assert ((pack_due & ~pack_grant) == '0 && (slot_due & ~slot_grant) == '0)
-      else $error("write job missed its deadline");
-      assert (!push || slot_free != '0)
-      else $error("write queue overflow");
-    end
-  end
-`endif
+  one_job_due : assert property (@(posedge clk) disable iff (reset) $countones({pack_due, slot_due}) <= 1);
+  no_missed_deadline : assert property (@(posedge clk) disable iff (reset) (pack_due & ~pack_grant) == '0 && (slot_due & ~slot_grant) == '0);
+  no_queue_overflow : assert property (@(posedge clk) disable iff (reset) !push || slot_free != '0);
 
 endmodule
