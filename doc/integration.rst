@@ -2,12 +2,12 @@ Hopeite-NCS integration notes
 =============================
 
 Hopeite-NCS is delivered as one hardened block, ``ncs_top``, in ASAP7. Its
-outline is a rectangle of about 1.6:1, near 300 x 190 um, and is fixed by
-the first full floorplan. It takes nested records on a 256-bit stream, writes
-column pages on another, and is set up through a 32-bit register port. The
-accelerator carries two copies. Each copy is complete in itself, with its
-own clocks, resets, register port and scan ports, and nothing is shared
-between them inside the block.
+outline is a 353.67 x 221.67 um rectangle (1.60:1) in the trial placement,
+and it can still change slightly with the walker's final area. It takes
+nested records on a 256-bit stream, writes column pages on another, and is
+set up through a 32-bit register port. The accelerator carries two copies.
+Each copy is complete in itself, with its own clocks, resets, register port
+and scan ports, and nothing is shared between them inside the block.
 
 Behaviour at the ports, the token and page formats and the register map are
 in the Hopeite-NCS interface specification. These notes cover what the chip
@@ -52,8 +52,8 @@ Pins and floorplan
    * - East
      - Page output (``pg_``), at mid-height
    * - South
-     - Register port (``reg_``), scan and test, clocks and resets, near the
-       middle of the edge
+     - Register port (``reg_``), scan and test, clocks and resets, centred
+       about 12 um east of the middle of the edge
 
 The block uses M1 to M7 for signals and M8 and M9 for power. A 15 x 25 um
 area at the middle of the north edge is kept out for the die's process
@@ -90,7 +90,7 @@ is taken once the logic behind the port is ready, never lost.
 Port timing
 -----------
 
-The block was closed with these delays outside it, a ``BUFx2_ASAP7_75t_L``
+The block is timed with these delays outside it, a ``BUFx2_ASAP7_75t_L``
 driving each input and 5 fF on each output. The chip's own paths to and
 from the pins must fit in the same figures.
 
@@ -121,12 +121,12 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS``, on straps in M8 and M9 over the whole
-block. The chip connects its bumps to the M9 straps. The block was analysed
-for a static IR drop of 3% per rail at the typical corner, of which 2% is
-in its M8 and M9 grid and 1% inside each partition. That analysis fed each
-rail at points on the M9 straps on a 50 um grid, and a bump map that feeds
-the straps less densely must be checked again. The SRAM power assumed was
-4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 128x64 macro, 34 mW in
+block. The chip connects its bumps to the M9 straps. The block is analysed
+for a static IR drop of 3% per rail at the typical corner, of which 2% is in
+the top's grid (M7 to M9) and 1% inside each partition. That analysis feeds
+each rail at points on the M9 straps on a 50 um grid, and a bump map that
+feeds the straps less densely must be checked again. The SRAM power assumed
+is 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 128x64 macro, 34 mW in
 all. The logic's power comes from the sustained workload at 850 MHz.
 
 Scan and test
@@ -147,7 +147,7 @@ Scan and test
 
 Scan is full, and both clocks shift at 100 MHz. With ``test_mode`` low the
 block works normally and ``scan_out`` is driven low. The ``clk`` chains are
-each expected to hold about 3,600 flops, and chain 7 a few hundred.
+each expected to hold about 4,300 flops, and chain 7 a few hundred.
 
 Register port
 -------------
@@ -185,4 +185,5 @@ Bringing the block up
 The block takes one leaf entry per cycle, nulls included, as long as no
 lane is asked for more than its SRAMs and page port can drain. The
 specification gives that bound. A list of 64-bit values in a single column
-exceeds it, and the stream then runs at about 0.86 entries per cycle.
+exceeds it, and the stream then runs at about 0.82 entries per cycle (as
+measured in simulation).

@@ -255,8 +255,10 @@ The walker takes one token per cycle and emits one entry per cycle, nulls
 included. While it emits nulls it takes no token. A token that produces no
 entry (a group-only close with nothing missing) costs no cycle of its own
 beyond its slot. An end step that produces no null costs one cycle, in which
-a commit-only transfer is sent. A beat that carries two non-empty slots
-keeps ``rec_tready`` low for one cycle afterwards.
+a commit-only transfer is sent. The record buffer takes one step
+per cycle, so beats with two non-empty slots are taken at one beat every
+second cycle on average. ``rec_tready`` may take two such beats back to
+back and then stay low for two cycles.
 
 The latency of an entry is counted from the ``clk`` edge that takes its
 beat to the edge at which the lane SRAM captures the entry's value word (or
@@ -383,12 +385,13 @@ is full or after it has waited two cycles. A level word is written once it
 is full, once it holds a null that has waited two cycles, or when its page
 closes. For example, a lane that takes one 32-bit value with 8 bits of
 levels every cycle writes a value word every second cycle and a level word
-every eighth, and its page port carries 44 words for every 64 entries, so
-it keeps the rate. A lane that takes a 64-bit value every cycle into one
-column moves one value word per entry plus each page's header and level
-words on its single page port, so it runs below one entry per cycle (about
-0.85 with ``COLUMNS`` at 6). Nulls spread over many columns of one lane cost one level
-write each and can exceed the level SRAM's cycles in the same way.
+every eighth, and its page port carries 54 words for every 80 entries (with
+``COLUMNS`` at 6), so it keeps the rate. A lane that takes a 64-bit value
+every cycle into one column moves one value word per entry plus each page's
+header and level words on its single page port, so it runs below one entry
+per cycle (at most 0.875 with ``COLUMNS`` at 6, and about 0.82 with 8-bit
+levels). Nulls spread over many columns of one lane cost one level write
+each and can exceed the level SRAM's cycles in the same way.
 
 Page output
 -----------
