@@ -68,12 +68,18 @@ module ncs_lane_reader
   logic [COLUMNS-1:0]             event_served;
   logic [COLUMNS-1:0]             head_remaining;
   logic [COLUMNS-1:0]             head_pick;
+  logic [COLUMNS-1:0]             head_mask;
+  logic [COLUMNS-1:0]             head_bank;
   logic                           event_push;
   logic                           event_pop;
   logic                           start;
 
   assign event_push = close != '0;
-  assign head_remaining = event_mask[event_read] & ~event_served;
+  // Pointer values past the last event never occur; reading them as zero
+  // keeps the array access in range for synthesis and equivalence checking.
+  assign head_mask = (event_read < EVENT_POINTER'(EVENTS)) ? event_mask[event_read] : '0;
+  assign head_bank = (event_read < EVENT_POINTER'(EVENTS)) ? event_bank[event_read] : '0;
+  assign head_remaining = head_mask & ~event_served;
   assign head_pick = head_remaining & (~head_remaining + 1'b1);
 
   // Page being read
@@ -227,7 +233,7 @@ module ncs_lane_reader
     end
     if (start) begin
       page_column <= pick_column;
-      page_bank <= (head_pick & event_bank[event_read]) != '0;
+      page_bank <= (head_pick & head_bank) != '0;
     end
   end
 
