@@ -414,6 +414,83 @@ def deep_closes():
     return case
 
 
+def full_schema():
+    rng = random.Random(1013)
+    alternate = [OPTIONAL, REPEATED]
+
+    def alternating(prefix, count, inner):
+        for k in range(count, 0, -1):
+            inner = Group(f"{prefix}{k}", alternate[k % 2], inner if isinstance(inner, list) else [inner])
+        return inner
+
+    # All 64 nodes. Groups c (node 27) and h4 (node 59) end with leaves missing, so their nulls
+    # carry the group's own levels.
+    root = Group("root", REQUIRED, [
+        Leaf("id", OPTIONAL, 16),
+        alternating("a", 14, [Leaf("a_x", OPTIONAL, 32), Leaf("a_y", REPEATED, 8)]),
+        alternating("b", 9, [
+            Group("c", OPTIONAL, [Leaf("c_p", OPTIONAL, 16), Leaf("c_q", OPTIONAL, 64, signed=True)]),
+            Leaf("b_r", OPTIONAL, 1),
+        ]),
+        chain([f"d{k}" for k in range(1, 16)], OPTIONAL, Leaf("d_v", OPTIONAL, 64)),
+        Group("e", REPEATED, [
+            Leaf("e_a", OPTIONAL, 8, signed=True),
+            Leaf("e_b", REQUIRED, 32),
+            Group("f", OPTIONAL, [Leaf("f_a", OPTIONAL, 16), Leaf("f_b", REPEATED, 16, signed=True)]),
+        ]),
+        Group("g", OPTIONAL, [
+            Leaf("g_a", OPTIONAL, 32),
+            Group("h1", REPEATED, [
+                Leaf("h1_a", OPTIONAL, 8),
+                Group("h2", OPTIONAL, [
+                    Group("h3", REPEATED, [
+                        Group("h4", OPTIONAL, [Leaf("h4_a", OPTIONAL, 32, signed=True),
+                                               Leaf("h4_b", REPEATED, 8)]),
+                    ]),
+                ]),
+            ]),
+        ]),
+        Leaf("z", OPTIONAL, 64, signed=True),
+        Leaf("w", REPEATED, 1),
+    ])
+    case = Case("full_schema", Schema(root))
+
+    def inside(names, content):
+        for name in reversed(names):
+            content = {name: [content] if name in repeated else content}
+        return content
+
+    repeated = {node.name for node in case.schema.nodes if node.repetition == REPEATED}
+    b_path = [f"b{k}" for k in range(1, 10)]
+    h4 = {"h4": {"h4_a": -5, "h4_b": [1, 2]}}
+    directed = [
+        {"id": 1, **inside(b_path, {"c": {"c_p": 7}, "b_r": 1})},
+        {},
+        {"id": 2, **inside(b_path, {"c": {"c_q": -9}})},
+        {},
+        {"id": 3, "g": {"h1": [{"h2": {"h3": [h4, {}]}}]}},
+        {},
+        {"id": 4, **inside(b_path, {"c": {"c_p": 1, "c_q": 2}, "b_r": 0}), "e": [{"e_b": 5}], "w": [1, 0]},
+        {},
+        {},
+    ]
+    for data in directed:
+        case.add(data)
+
+    # The latency test sends these one at a time and the all-absent tail in pairs
+    while len(case.records) < 40:
+        for choices in range(len(REPEAT_COUNTS), 0, -1):
+            data = random_data(rng, root, choices)
+            if record_entries(case.schema, data) <= MAX_RECORD_ENTRIES:
+                break
+        case.add(data, final_closes=rng.random() < 0.5, rng=rng)
+        if rng.random() < 0.6:
+            case.add({})
+    while len(case.records) < 56:
+        case.add({})
+    return case
+
+
 def all_cases():
     return [
         flat(),
@@ -428,4 +505,5 @@ def all_cases():
         wide_list(),
         single_beat(),
         deep_closes(),
+        full_schema(),
     ]

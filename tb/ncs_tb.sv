@@ -11,9 +11,11 @@ module ncs_tb;
   localparam int DRAIN_CYCLES = 2000;
   localparam int LATENCY_GAP_CYCLES = 40;
   localparam int LATENCY_LIMIT = 12;
+  localparam int LATENCY_PAIRS = 8;
   localparam int WINDOW_SKIP = 8;
   localparam int CORE_RESET_EDGES = 4;
   localparam int REGISTER_RESET_EDGES = 2;
+  localparam int CLK_PER_REG_CLK = 9;
 
   real clk_period_ns = 1.176;
   string test_name = "";
@@ -689,7 +691,8 @@ module ncs_tb;
   endtask
 
   // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
-  // come first, then single tokens that open and close 15 groups (DR-4, DR-7).
+  // come first, then single tokens that open and close 15 groups (DR-4, DR-7), then records of
+  // the full schema.
   task automatic test_latency();
     string names [2];
     logic [31:0] latency;
@@ -732,6 +735,55 @@ module ncs_tb;
       finish_case(names[i]);
     end
     $display("FIGURE entry_latency %0d", largest);
+
+    core_reset_between_cases();
+    latency_in_pairs("full_schema");
+  endtask
+
+  // Records one at a time, then the last ones in pairs. The walker emits at most one entry a cycle
+  // from the first beat on, so COMMIT_LATENCY can be no lower than the entries left to emit when the
+  // last beat was taken. Each entry behind the first adds at most one cycle to the limit.
+  task automatic latency_in_pairs(string name);
+    int pairs_from;
+    int count;
+    int entries;
+    int lowest;
+    int highest;
+    logic [31:0] latency;
+
+    load_case(name);
+    u_registers.configure(name);
+    u_pages.ready_percent = 100;
+    pairs_from = case_records - 2 * LATENCY_PAIRS;
+    if (pairs_from < 1) begin
+      fail($sformatf("%s: %0d records are too few for %0d pairs", name, case_records, LATENCY_PAIRS));
+      return;
+    end
+
+    for (int r = 0; r < case_records; r += count) begin
+      count = r < pairs_from ? 1 : 2;
+      entries = 0;
+      for (int i = r; i < r + count; i++) begin
+        entries += u_records.vectors.record_entries[i];
+      end
+      u_records.start_records(r, r + count);
+      wait_beats(u_records.vectors.record_first_beat[r + count]);
+      wait_clk(LATENCY_GAP_CYCLES + entries);
+      u_registers.read_expect(ADDR_RECORDS_COMMITTED, r + count, '1,
+                              $sformatf("%s: RECORDS_COMMITTED after records %0d to %0d", name, r,
+                                        r + count - 1));
+      u_registers.read(ADDR_COMMIT_LATENCY, latency);
+      u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
+
+      lowest = entries - int'(u_records.record_last_cycle[r + count - 1] - u_records.record_first_cycle[r]);
+      lowest = lowest < 1 ? 1 : lowest;
+      highest = LATENCY_LIMIT + entries - 1;
+      if (latency < lowest || latency > highest) begin
+        fail($sformatf("%s records %0d to %0d: COMMIT_LATENCY %0d outside %0d to %0d", name, r,
+                       r + count - 1, latency, lowest, highest));
+      end
+    end
+    finish_case(name);
   endtask
 
   // Reset at the minimum length; a beat and the configuration start the moment it ends
@@ -865,7 +917,7 @@ module ncs_tb;
   endtask
 
   // One reset during a register transfer: core alone, register alone or both
-  task automatic reset_in_transfer(bit core, bit register, int offset);
+  task automatic reset_in_transfer(bit core, bit register, int offset, int clk_cycles = 0);
     logic [31:0] data;
     logic [31:0] pattern;
     bit acknowledged;
@@ -885,6 +937,7 @@ module ncs_tb;
       begin
         @(posedge reg_clk);
         repeat (offset) @(posedge reg_clk);
+        repeat (clk_cycles) @(posedge clk);
         assert_resets(core, register);
         #(RESET_MIN_NS);
         release_resets(core, register);
@@ -926,6 +979,12 @@ module ncs_tb;
       for (int offset = 0; offset <= transfer + 1; offset++) begin
         reset_in_transfer(mode != 1, mode != 0, offset);
       end
+    end
+
+    // Core reset at every clk cycle of a transfer, so that one lands between the core's answer and
+    // the reg_clk edge that would take it
+    for (int cycles = 0; cycles < (transfer + 1) * CLK_PER_REG_CLK; cycles++) begin
+      reset_in_transfer(1, 0, 0, cycles);
     end
     u_registers.read_expect(ADDR_RECORDS_ACCEPTED, 32'h0, '1, "RECORDS_ACCEPTED with enable low");
 

@@ -26,6 +26,7 @@ module ncs_tb_record_driver
   int beats_taken = 0;
   int records_taken = 0;
   longint last_take_cycle = 0;
+  longint record_first_cycle [MAX_RECORDS];
   longint record_last_cycle [MAX_RECORDS];
 
   initial begin
@@ -99,6 +100,9 @@ module ncs_tb_record_driver
       if (next_beat >= vectors.beat_count) begin
         fail("record beat taken with no beat offered");
       end else begin
+        if (next_beat == vectors.record_first_beat[vectors.beat_record[next_beat]]) begin
+          record_first_cycle[vectors.beat_record[next_beat]] = cycle;
+        end
         if (vectors.beats[next_beat][256]) begin
           record_last_cycle[vectors.beat_record[next_beat]] = cycle;
           records_taken++;
