@@ -34,7 +34,8 @@ foreach box $::env(BLACKBOXES) {
 }
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+# Inner stages guide the equivalence check; they leave the netlist as it is.
+synthesize -stages $::env(REPORT_DIR)/stages
 report_results
 report_cell_usage -flat > $::env(REPORT_DIR)/synth_cells.txt
 report_checks -path_count 10 > $::env(REPORT_DIR)/synth_paths.txt

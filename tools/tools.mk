@@ -13,11 +13,12 @@ define synthesize
 	|| { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 endef
 
-# $(call layout,LEVEL,STAGE): runs flow/STAGE.tcl on the level
+# $(call layout,LEVEL,STAGE[,CORNER=NAME]): runs flow/STAGE.tcl on the level
+layout_log = $(BUILD)/$(1)/$(2)$(if $(3),_$(lastword $(subst =, ,$(3)))).log
 define layout
-	LEVEL=$(1) $(LEVEL_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
-	-log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
-	|| { grep -E "ERROR|Error" $(BUILD)/$(1)/$(2).log | head -20; tail -5 $(BUILD)/$(1)/$(2).log; exit 1; }
+	LEVEL=$(1) $(LEVEL_ENV) $(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+	-log $(call layout_log,$(1),$(2),$(3)) flow/$(2).tcl > /dev/null 2>&1 \
+	|| { grep -E "ERROR|Error" $(call layout_log,$(1),$(2),$(3)) | head -20; tail -5 $(call layout_log,$(1),$(2),$(3)); exit 1; }
 endef
 
 # $(call picture,LEVEL)
