@@ -21,7 +21,9 @@ if {$mode eq "shift"} {
 } else {
     set test_level 0
 }
+# Test mode is high only in scan shift, where it bypasses reset synchronizers.
 set_case_analysis $test_level [get_ports test_mode]
+# The scan enable picks every flop's scan input, so each mode times one path.
 set_case_analysis $test_level [get_ports scan_en]
 
 # On-chip variation

@@ -20,14 +20,17 @@ if {$mode eq "shift"} {
 } else {
     set test_level 0
 }
+# Test mode follows the top's port, which is high only in scan shift.
 set_case_analysis $test_level [get_ports test_mode]
+# The scan enable picks every flop's scan input, so each mode times one path.
 set_case_analysis $test_level [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# The SRAM view is typical only, so it takes twice the cells' derate.
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
+# The SRAM view is typical only, so it takes twice the cells' derate. An
+# early derate on its checks would shrink the hold time, so it is left out.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
 
 # Port drive and load

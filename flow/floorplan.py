@@ -70,6 +70,8 @@ def with_taps(cell_area, macro_area, utilization, kit):
 def solve(settings, walker_core, lane_core):
     """Lane and walker outlines and the die, for the top's aspect ratio and keep-out."""
     kit, top, lane, walker = settings["kit"], settings["top"], settings["lane"], settings["walker"]
+    if walker_core is None:
+        return {"lane": tuple(lane["outline"])}
     row2 = 2 * kit["row_height"]
     margin, channel = top["core_margin"], top["channel"]
     keepout_width = top["keepout"][0]
@@ -312,16 +314,21 @@ def main():
     settings = tomllib.loads((FLOW / "settings.toml").read_text())
     kit = settings["kit"]
 
-    walker_cells, walker_macros = placed_area(build, "walker", args.platform, kit)
-    lane_cells, lane_macros = placed_area(build, "lane", args.platform, kit)
-    walker_core = with_taps(walker_cells, walker_macros, settings["walker"]["utilization"], kit)
-    lane_core = with_taps(lane_cells, lane_macros, settings["lane"]["utilization"], kit)
+    # A frozen lane outline needs no area for the lane's own floorplan.
+    frozen = "outline" in settings["lane"]
+    walker_core = lane_core = None
+    if args.level != "lane" or not frozen:
+        walker_cells, walker_macros = placed_area(build, "walker", args.platform, kit)
+        walker_core = with_taps(walker_cells, walker_macros, settings["walker"]["utilization"], kit)
+    if not frozen:
+        lane_cells, lane_macros = placed_area(build, "lane", args.platform, kit)
+        lane_core = with_taps(lane_cells, lane_macros, settings["lane"]["utilization"], kit)
     solution = solve(settings, walker_core, lane_core)
 
     level = settings[args.level]
     netlist = build / args.level / "synth.v"
     port_list = ports(netlist)
-    outline = {"walker": solution["walker"], "lane": solution["lane"], "top": solution["die"]}[args.level]
+    outline = solution[{"walker": "walker", "lane": "lane", "top": "die"}[args.level]]
     width, height = outline
     margin = level["core_margin"]
     lines = [
@@ -355,12 +362,16 @@ def main():
     write(folder, "macros.tcl", [f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {o}"
                                  for name, x, y, o in places])
     write(folder, "pins.tcl", pins)
-    report = [
-        f"die {solution['die'][0]:.2f} x {solution['die'][1]:.2f} um",
-        f"walker {solution['walker'][0]:.2f} x {solution['walker'][1]:.2f} um, core {walker_core:.0f} um2",
-        f"lane {solution['lane'][0]:.2f} x {solution['lane'][1]:.2f} um, core {lane_core:.0f} um2",
-        f"west strip {solution['west_strip']:.2f} um, east strip {solution['east_strip']:.2f} um",
-    ]
+    lane_line = f"lane {solution['lane'][0]:.2f} x {solution['lane'][1]:.2f} um, "
+    lane_line += "outline frozen" if frozen else f"core {lane_core:.0f} um2"
+    report = [lane_line]
+    if walker_core is not None:
+        report = [
+            f"die {solution['die'][0]:.2f} x {solution['die'][1]:.2f} um",
+            f"walker {solution['walker'][0]:.2f} x {solution['walker'][1]:.2f} um, core {walker_core:.0f} um2",
+            lane_line,
+            f"west strip {solution['west_strip']:.2f} um, east strip {solution['east_strip']:.2f} um",
+        ]
     write(folder, "summary.txt", report)
     print("\n".join(report))
     return 0

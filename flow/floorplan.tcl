@@ -79,7 +79,9 @@ source $build/geometry/pins.tcl
 source flow/power.tcl
 
 # Scan flops
+# They are made anew after the grid, so they need the supply rules applied again.
 source flow/scan_swap.tcl
+global_connect
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

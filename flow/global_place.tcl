@@ -10,6 +10,17 @@ global_placement -timing_driven -routability_driven
 write_db $build/global_place.odb
 write_def $build/global_place.def
 
+# Netlist for the equivalence check, without the taps, which have no logic view
+set block [ord::get_db_block]
+set taps [lsort -unique [lmap inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_WELLTAP"} {
+        continue
+    }
+    $master getName
+}]]
+write_verilog -remove_cells $taps $build/global_place.v
+
 # Constraints
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock > $build/global_place_constraints.txt
 set report [open $build/global_place_constraints.txt]
@@ -21,7 +32,6 @@ if {$gaps ne ""} {
 
 # Macros
 # Each lies inside the core, on the manufacturing grid, and clear of the others.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
@@ -50,6 +60,18 @@ if {[llength $faults]} {
 }
 
 # Supplies
-# Cells are not on their rows yet, so this checks the grid alone.
+# Every supply pin of a cell or macro is on a net, and the grid reaches every
+# macro. Cells are not on their rows yet, so the grid check leaves them out.
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $unconnected]} {
+    error "[llength $unconnected] supply pins are unconnected, such as [lrange $unconnected 0 4]"
+}
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

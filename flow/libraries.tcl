@@ -1,4 +1,4 @@
-# Technology, cells and the slow corner views
+# Technology, cells and the views of one corner, the slow one unless CORNER names another
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set design $::env(DESIGN)
@@ -16,9 +16,14 @@ if {$level eq "top"} {
     }
 }
 
+set corner slow
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+        read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_*.lib*]
     }
 }
 foreach macro $::env(MACROS) {
@@ -26,6 +31,6 @@ foreach macro $::env(MACROS) {
 }
 if {$level eq "top"} {
     foreach partition $::env(PARTITIONS) {
-        read_liberty $::env(BUILD_DIR)/[string map {ncs_ ""} $partition]/$partition.lib
+        read_liberty $::env(BUILD_DIR)/[string map {ncs_ ""} $partition]/${partition}_$corner.lib
     }
 }

@@ -12,13 +12,13 @@ def main():
         folder = build / level
         reached = [s.split(".")[0] for s in STAGES if (folder / s).exists()]
         print(f"== {level}: {reached[-1] if reached else 'not built'}")
-        for name in ("synth_counts.txt", "place_timing.txt", "place_area.txt"):
+        for name in ("synth_counts.txt", "place_cells.txt", "place_timing.txt", "place_area.txt"):
             path = folder / name
             if path.exists():
                 for line in path.read_text().splitlines():
                     if line.strip():
                         print(f"  {line}")
-    summary = build / "lane" / "geometry" / "summary.txt"
+    summary = build / "top" / "geometry" / "summary.txt"
     if summary.exists():
         print("== floorplan")
         for line in summary.read_text().splitlines():

@@ -1,0 +1,134 @@
+CI flow and its checks
+======================
+
+CI builds the lane from its RTL through global placement (``make ci-flow``),
+then proves the last netlist of that flow equal to the RTL (``make
+ci-equivalence``). ``make ci-flow`` must fail on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply.
+We broke each of these once on purpose, each in a scratch copy of the tree
+with its own empty build folder, and saw the target fail. The same was done
+for the equivalence check and for ``scripts/check_floorplan.py``.
+
+Run time
+--------
+
+From an empty build folder, with the default four threads, on the commit
+"Lane reader: read the close-event queue only within its twelve entries":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Wall time
+     - Result
+   * - ``make ci-flow``
+     - 37 s
+     - pass, lane utilization 51.7% at global placement
+   * - ``make ci-equivalence``
+     - 18 s
+     - pass, proved equal with ``scan_en`` held at 0
+
+Together that is under a minute of the 20 that CI aims at.
+
+Since the lane outline is frozen, the lane floorplan no longer needs the
+walker's synthesis, so CI synthesizes the lane alone.
+
+Unconnected supply on every scan flop
+-------------------------------------
+
+The first fault was a real one. The scan flop swap runs after the power grid
+and makes each flop anew, so none of the new scan flops had its VDD and VSS
+pins on a net: 5,326 flops in the lane, with no supply in the placed DEF. The
+old check ran ``check_power_grid -floorplanning`` only, which looks at the
+grid and macros and not at cells, so CI passed.
+
+We added a check to the global placement stage that fails on any supply pin
+of a cell or macro without a net, and ran ``global_connect`` again after the
+swap. In a scratch copy without that ``global_connect``, whose lane had
+5,366 flops, the new check stops the stage::
+
+    10732 supply pins are unconnected, such as {cfg_ack$_SDFF_PP0_/VDD} {cfg_ack$_SDFF_PP0_/VSS} ...
+    make: *** [Makefile:76: build/lane/global_place.odb] Error 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, global placement
+     - Before
+     - After
+   * - scan flops without supply (base lane)
+     - 5,326
+     - 0
+   * - ``make ci-flow``
+     - passed
+     - passes, and fails when the connection is taken out
+
+Faults and what stopped them
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Fault put in the scratch copy
+     - Where the target failed
+   * - unconstrained endpoint
+     - output delays of ``lp_*`` deleted from ``constraints/ncs_lane.sdc``
+     - global placement: ``constraints leave gaps``, 72 unconstrained endpoints listed in ``global_place_constraints.txt``
+   * - constraint that matches nothing
+     - ``em_lane*`` (a walker port) added to the lane's emit bus input delay
+     - after global placement: ``lane: constraints name objects that the netlist lacks``
+   * - illegal macro (overlap)
+     - level SRAM moved onto the western value SRAM in ``flow/floorplan.py``
+     - floorplan: macro placement refused the overlap
+   * - illegal macro (outside the core)
+     - level SRAM moved to x = 0.216 um, inside the core margin
+     - floorplan: macro placement refused it
+   * - illegal macro (turned)
+     - western value SRAM placed R0 instead of MY
+     - floorplan targets: ``FAIL lane: u_value_sram0.u_macro is N, not FN``
+   * - unconnected supply
+     - ``global_connect`` after the scan swap taken out of ``flow/floorplan.tcl``
+     - global placement: ``10732 supply pins are unconnected``
+   * - netlist not equal to the RTL
+     - one AND2 of ``build/lane/global_place.v`` turned into an OR2
+     - ``make ci-equivalence`` failed after 2 min, naming the cone of the value SRAM's write enable
+
+The macro checks of the global placement stage itself (inside the core, on
+the manufacturing grid, no overlap) were not reached by these faults, since
+macro placement already refuses the first and third in the floorplan. The
+placer's own messages for each fault are in ``tools/README.rst``.
+
+Floorplan check on a bad layout
+-------------------------------
+
+The floorplan check's bad-input DEF is gone from ``tests/cases``, so we made
+one from the placed lane (``build/lane/place.def`` after ``make place``):
+``u_value_sram1.u_macro`` turned from N to E, and the flop ``cfg_ack`` moved to
+7 um from the east edge and 10.8 um from the north edge, inside the notch. The
+copy went to ``build/bad_floorplan/lane/place.def`` and was not committed.
+
+::
+
+    $ python3 scripts/check_floorplan.py --build build/bad_floorplan lane
+    FAIL lane: u_value_sram1.u_macro is E, not N
+    FAIL lane: notch holds cell cfg_ack$_SDFF_PP0_
+    $ echo $?
+    1
+    $ python3 scripts/check_floorplan.py --build build lane
+    pass lane: utilization 51.4%
+
+Not checked
+-----------
+
+The macro checks inside the global placement stage were not seen to fail
+alone, as said above. The equivalence check compares functional mode only
+(``scan_en`` at 0), on chains that are not stitched yet.
+
+While the lane's page reader still read past the end of its 12-entry
+close-event queue, the RTL gave x at those reads. The check could then prove
+equality only by letting those x match any value (23 s), and gave no answer
+within 15 minutes when the netlist had to agree with every value of them.
+Since the reads were bounded in the RTL ("Lane reader: read the close-event
+queue only within its twelve entries"), it proves the strict form in 17 s, and
+the flow keeps that form.
