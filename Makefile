@@ -126,3 +126,11 @@ clean:
 	rm -rf $(BUILD)/walker $(BUILD)/lane $(BUILD)/top
 
 FORCE:
+
+# Continuous integration and sign-off
+.PHONY: ci signoff
+ci:
+	bash scripts/ci.sh
+
+signoff: place
+	for level in ncs_walker ncs_lane ncs_top; do signoff run signoff/$$level.toml || exit 1; done

@@ -1,0 +1,65 @@
+#!/bin/bash
+# Checks run on every landing; the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$1")
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  "$@"
+  record "$name" $?
+}
+
+# A sign-off run counts as passed when it ends open or partial, which means
+# that everything outside the pending list passed.
+signoff_step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  signoff run "$@" --out "build/ci/$name" > "$log" 2>&1
+  tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# Function checks of the three levels, side by side
+for level in ncs_top ncs_walker ncs_lane; do
+  signoff_step "function_$level" "signoff/$level.toml" --only lock,design,bench,mutants -j 4 &
+  eval "job_$level=$!"
+done
+
+step "model" python3 -m unittest model.test_model
+step "flow through global placement" make ci-flow THREADS=2
+step "equivalence of the placed lane" make ci-equivalence THREADS=2
+step "synthesis of walker and top" make synth-walker synth-top THREADS=2
+step "early ncs_lane" signoff_step early_ncs_lane signoff/ncs_lane.toml --early build/lane/global_place.def -j 2
+step "early ncs_walker" signoff_step early_ncs_walker signoff/ncs_walker.toml --early build/walker/synth.v -j 2
+step "early ncs_top" signoff_step early_ncs_top signoff/ncs_top.toml --early build/top/synth.v -j 2
+step "floorplan targets" make check-floorplan THREADS=2
+
+for level in ncs_top ncs_walker ncs_lane; do
+  eval "job=\$job_$level"
+  echo "=== function $level"
+  wait "$job"
+  record "function $level" $?
+  grep -E '^(PASS|FAIL|OPEN) |^SIGNOFF' "build/ci/function_$level.log"
+done
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
