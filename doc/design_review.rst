@@ -3,8 +3,8 @@ Hopeite-NCS design review
 
 The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through it. A second reading added five cases
-(R2-1 to R2-5), and the RTL design found one more (D-1). The plan and
-the specification carry every fix below.
+(R2-1 to R2-5). RTL design found D-1, and a review of the changed design
+found D-2. The plan and the specification carry every fix below.
 
 Runs are named by their ``+test=`` argument to the top-level testbench.
 Every run compares the page output with the reference model and ends by
@@ -207,3 +207,13 @@ that the records accepted and committed both equal the records sent.
        room-for-three rule and a lane moves one word per cycle.
      - ``test=workload`` and ``test=random_1`` (page words compared, the
        assembler's overflow assertion in every run)
+   * - D-2
+     - With six columns, lane addresses 0x06 to 0x3F hold no register, but
+       a write to one of them while the block was busy was counted as a
+       refused column write and set ``ERROR.refused``. Software written for
+       eight columns would see false errors.
+     - Low
+     - Only addresses below ``COLUMNS`` count as column writes. Others are
+       ignored and acknowledged, as the specification says.
+     - ``test=random_2`` (a write to lane address 0x3F in traffic leaves
+       ``ERROR`` clear; seen to fail on the design before the fix)

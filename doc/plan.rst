@@ -51,7 +51,7 @@ one more with the same lane limits.
 ``ncs_pkg`` and changes only the lane. Trial synthesis (runs/ record
 trial_synthesis) gave 29,540 lane cells at 8 columns and 23,671 at 6, with
 the walker at 18,080 and the top at 9,595. A column therefore costs about
-2,935 lane cells, or 11,700 for the block, and the block came to 145,870
+2,935 lane cells, or 11,700 for the block, and the block came to 145,835
 synthesized cells at 8 columns and 122,359 at 6. Six is the smallest value
 that the statement of work accepts (6 to 10) and the nearest to 118,000.
 

@@ -571,6 +571,11 @@ module ncs_tb;
     u_registers.read_expect(ADDR_ERROR, 32'h1, 32'h1, "ERROR after a refused column write");
     u_registers.write(ADDR_ERROR, 32'h1);
 
+    // Lane address past every column: no register, so no refusal
+    u_registers.write(ADDR_COLUMN + 12'h03F, 32'h0000_0155);
+    u_registers.read_expect(ADDR_COLUMN + 12'h03F, 32'h0, '1, "lane address past the columns");
+    u_registers.read_expect(ADDR_ERROR, 32'h0, 32'h1, "ERROR after a write past the columns");
+
     // Disable in a record, then the stream again
     disable_in_record(case_records / 2, schema_address);
     u_records.gap_percent = 25;

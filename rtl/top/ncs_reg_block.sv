@@ -111,7 +111,7 @@ module ncs_reg_block
   assign lane_access = access_addr[11:10] == 2'd2;
   assign top_register = top_access && access_addr[9:3] == 7'd0;
   assign schema_write = access_we && walker_access && access_addr[9:6] == 4'd0;
-  assign column_write = access_we && lane_access && access_addr[7:6] == 2'd0;
+  assign column_write = access_we && lane_access && access_addr[7:6] == 2'd0 && access_addr[5:0] < 6'(COLUMNS);
   assign refused = (schema_write || column_write) && !idle;
   assign forward = (walker_access || lane_access) && !refused;
   assign execute = access_state == ACCESS_EXECUTE;
