@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Holds each placed level and the flow's settings to the floorplan and scan targets."""
 import argparse
+import os
 import re
 import sys
 import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PLATFORM_LEF = Path("/opt/orfs/flow/platforms/asap7/lef")
+PLATFORM_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
 TOLERANCE = 0.005
 
 # Interface prefix and the edge that its pins must lie on
