@@ -28,6 +28,7 @@
       "rtl/common/ncs_sram_256x128.sv",
       "rtl/walker/*.sv",
       "rtl/top/*.sv",
+      "tb/models/fakeram_256x128.sv",
       "tb/ncs_tb_pkg.sv",
       "tb/ncs_tb_record_driver.sv",
       "tb/ncs_tb_page_monitor.sv",

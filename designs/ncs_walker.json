@@ -28,6 +28,8 @@
       "rtl/common/ncs_sram_128x64.sv",
       "rtl/lane/*.sv",
       "rtl/top/*.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram7_128x64.sv",
       "tb/ncs_tb_pkg.sv",
       "tb/ncs_tb_record_driver.sv",
       "tb/ncs_tb_page_monitor.sv",
