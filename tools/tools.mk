@@ -33,3 +33,10 @@ define unmatched_constraints
 	@! grep -E "STA-0(35[0-9]|36[0-9])\].* not found" $(BUILD)/$(1)/$(2).log \
 	|| { echo "$(1): constraints name objects that the netlist lacks"; exit 1; }
 endef
+
+# $(call simulate,PLUSARGS): one testbench run in the four-state simulator
+SIMULATION_TOOL := poppy
+define simulate
+	$(SIMULATION_TOOL) sim -f tb/ncs_tb.f --top ncs_tb --timescale 1ns/1ps --cache $(BUILD)/sim/cache \
+	--threads $(THREADS) $(1) +period_ns=1.176
+endef
