@@ -127,6 +127,13 @@ clean:
 
 FORCE:
 
+# Testbench runs in the simulator, for example make sim RUN="+test=flat +seed=1"
+RUN ?= +test=flat +seed=1
+.PHONY: sim
+sim:
+	@mkdir -p $(BUILD)/sim
+	$(call simulate,$(RUN))
+
 # Continuous integration and sign-off
 .PHONY: ci signoff
 ci:
