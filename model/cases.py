@@ -151,6 +151,9 @@ def empty_instances():
         {"t": {"u": [{}, {"p": -1}, {}]}},
         {"r": [{"x": 5}], "t": {"u": [{"q": 7}, {}]}},
         {"r": [{}], "t": {"u": [{}, {}]}},
+        {"t": {"u": [{"p": 4}]}},
+        {"r": [{"x": 6}], "t": {"u": [{"q": 9}]}},
+        {"t": {"u": [{"p": -2}, {"q": 1}]}},
     ]
     for data in directed:
         case.add(data)
@@ -491,6 +494,44 @@ def full_schema():
     return case
 
 
+def long_pages():
+    rng = random.Random(1014)
+    bit = Leaf("a", REQUIRED, 1, lane=0, column=4)
+    flag = Leaf("b", OPTIONAL, 1, lane=0, column=5)
+    byte = Leaf("c", REQUIRED, 8, lane=1, column=0)
+    case = Case("long_pages", Schema(Group("root", REQUIRED, [bit, flag, byte])))
+
+    # Column 4 keeps one page of 1000 records, column 5 closes pages with several hundred nulls,
+    # and lane 1 ends with a page open in column 0 alone
+    for _ in range(1000):
+        data = {"a": rng.getrandbits(1), "c": rng.getrandbits(8)}
+        if rng.random() < 0.3:
+            data["b"] = rng.getrandbits(1)
+        case.add(data)
+    return case
+
+
+def open_groups():
+    rng = random.Random(1015)
+    fillers = [Leaf(f"s{k}", REQUIRED, 8, lane=k % 4, column=k // 4) for k in range(1, 18)]
+    first = Leaf("d", OPTIONAL, 16, signed=True, lane=2, column=4)
+    second = Leaf("e", REPEATED, 8, lane=3, column=4)
+    group = Group("g", OPTIONAL, [first, second])
+    case = Case("open_groups", Schema(Group("root", REQUIRED, fillers + [group])))
+
+    # Group g is node 18. Its last leaf leaves it open, so the end step closes it with its own levels.
+    for number in range(24):
+        data = {filler.name: random_value(rng, filler) for filler in fillers}
+        content = {}
+        if number % 3 != 1:
+            content["d"] = random_value(rng, first)
+        if number % 3 != 0:
+            content["e"] = [random_value(rng, second) for _ in range(number % 4)]
+        data["g"] = content
+        case.add(data, final_closes=number % 2 == 1, end_step=number % 4 < 2)
+    return case
+
+
 def all_cases():
     return [
         flat(),
@@ -506,4 +547,6 @@ def all_cases():
         single_beat(),
         deep_closes(),
         full_schema(),
+        long_pages(),
+        open_groups(),
     ]

@@ -371,6 +371,22 @@ class PageTest(unittest.TestCase):
         self.assertEqual([page.words[0] & 0xFFFF for page in lanes.pages[0]], [region, 8, region + 8, region + 8])
         self.assertEqual([page.column for page in lanes.pages[1]], [0])
 
+    def test_long_pages(self):
+        pages = generate.run_model(cases.long_pages()).pages
+        records = [page.words[0] >> 32 & 0xFFFF for page in pages if (page.lane, page.column) == (0, 4)]
+        nulls = [page.words[0] >> 16 & 0xFFFF for page in pages if (page.lane, page.column) == (0, 5)]
+        self.assertEqual(records, [1000])
+        self.assertGreater(max(nulls), 256)
+        self.assertEqual({page.column for page in pages if page.lane == 1}, {0})
+
+    def test_open_groups(self):
+        case = cases.open_groups()
+        self.assertEqual(case.schema.nodes[18].name, "g")
+        group_def = case.schema.nodes[18].def_level
+        ends = [entry for record in generate.run_model(case).records for entry in record.entries
+                if entry.is_null and entry.definition == group_def]
+        self.assertTrue(ends)
+
 
 class VectorTest(unittest.TestCase):
     def test_generator_is_deterministic_and_committed(self):

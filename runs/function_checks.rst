@@ -41,18 +41,35 @@ Mutants
      - 26 of 30 (86.7%)
      - 17 of 20 (85%)
      - pass, 665 s
-   * - ``ncs_walker``
+   * - ``ncs_walker``, first run
      - 25 of 30 (83.3%)
      - pass
      - fail, 272 s
-   * - ``ncs_lane``
+   * - ``ncs_walker``, after better tests
+     - 26 of 30 (86.7%)
+     - 19 of 20
+     - pass, 289 s
+   * - ``ncs_lane``, first run
      - 25 of 30 (83.3%)
      - 13 of 20 (65%)
      - fail, 378 s
+   * - ``ncs_lane``, after better tests
+     - 26 of 30 (86.7%)
+     - 14 of 20 (70%)
+     - pass, 479 s
 
 The top's survivors and the tests that now catch them are in the mutants
-record. The walker's survivors sit in the close and open sets of the schema
-lookup and the step preparation. The lane's are deadline and pace details
-that move no port within the drain bound, the header's record and null
-counts above what the cases reach, and the page reader's ``lp_first``, which
-the top's assembler does not read.
+record. For the partitions three more tests were added: case
+``open_groups`` (records that end inside an optional group with a leaf
+missing, then an end step) in run ``nested`` catches an open set that loses
+a group after an ordinary step; case ``long_pages`` (1000 records in one
+page of a 1-bit column) in run ``flat`` catches a record count that stops
+at bit 9; and a ``LANE_STATUS`` read with a page still open, before the
+final flush, catches a column that reports itself empty.
+
+Survivors that remain: in the walker, the close and open sets of the schema
+lookup and the step preparation on nodes that no case reaches in the way
+the mutant needs; in the lane, write deadlines and pace details that move
+no port within the drain bound, the header's null count written after the
+other bank's header was read, and the page reader's ``lp_first``, which the
+top's assembler does not read.

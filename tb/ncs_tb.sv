@@ -350,13 +350,50 @@ module ncs_tb;
     endcase
   endfunction
 
+  // Open pages before the flush
+  // Once the output has been quiet for a while, a page still expected can only be open in its
+  // column, so neither its lane nor the block may report idle.
+  localparam int QUIET_CYCLES = 300;
+
+  task automatic check_open_pages();
+    int beats;
+    int quiet;
+    logic [31:0] status;
+
+    u_registers.write(ADDR_CONTROL, 32'h0);
+    quiet = 0;
+    beats = u_pages.beats_received;
+    while (quiet < QUIET_CYCLES) begin
+      @(posedge clk);
+      quiet = u_pages.beats_received == beats && !u_pages.page_in_progress() ? quiet + 1 : 0;
+      beats = u_pages.beats_received;
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (u_pages.reference.lane_queue[l].size() != 0) begin
+        u_registers.read(ADDR_LANE_STATUS + 12'(l * 'h100), status);
+        if (status[0]) begin
+          fail($sformatf("LANE_STATUS[%0d] idle with %0d pages open", l, u_pages.reference.lane_queue[l].size()));
+        end
+      end
+    end
+    if (u_pages.pages_outstanding() != 0) begin
+      u_registers.read(ADDR_STATUS, status);
+      if (status[0]) begin
+        fail($sformatf("STATUS idle with %0d pages open", u_pages.pages_outstanding()));
+      end
+    end
+  endtask
+
   // End of traffic: disable, flush, wait for idle, then every count
-  task automatic finish_case(string name, bit flush = 1);
+  task automatic finish_case(string name, bit flush = 1, bit open_pages = 0);
     logic [11:0] address;
     logic [31:0] value;
     logic [31:0] mask;
     string label;
 
+    if (flush && open_pages) begin
+      check_open_pages();
+    end
     if (flush) begin
       u_registers.write(ADDR_CONTROL, 32'h2);
     end
@@ -394,7 +431,7 @@ module ncs_tb;
       u_registers.configure(names[i]);
       start_traffic(gap_percent, ready_percent);
       wait_traffic_done();
-      finish_case(names[i]);
+      finish_case(names[i], 1, 1);
     end
   endtask
 
@@ -1011,14 +1048,14 @@ module ncs_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
 
     case (test_name)
-      // DR-8 flat records at full rate
-      "flat": test_cases("flat", "", 0, 100);
+      // DR-8 flat records at full rate, then pages of many records
+      "flat": test_cases("flat", "long_pages", 0, 100);
       // DR-10 fifteen optional and fifteen repeated levels
       "deep": test_cases("deep_optional", "deep_repeated", 20, 70);
       // DR-1 empty instances, all-absent records and end steps
       "empty": test_cases("empty_instances", "end_step", 20, 70);
-      // DR-2 nested repetition
-      "nested": test_cases("nested_repeats", "", 10, 50);
+      // DR-2 nested repetition, then groups left open for the end step
+      "nested": test_cases("nested_repeats", "open_groups", 10, 50);
       // DR-2 and DR-3 random schemas under back-pressure
       "random_1": test_cases("random_1", "", 30, 50);
       // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream

@@ -25,6 +25,7 @@ module ncs_tb_page_monitor
   int current_page [4];
   int current_offset [4];
   int pages_received = 0;
+  int beats_received = 0;
   int lane_pages_received [4];
 
   mode_t mode = IGNORE;
@@ -62,6 +63,7 @@ module ncs_tb_page_monitor
       lane_pages_received[l] = 0;
     end
     pages_received = 0;
+    beats_received = 0;
     random_state = seed_state(seed, 2);
     mode = ARMED;
   endfunction
@@ -171,6 +173,7 @@ module ncs_tb_page_monitor
       end
     end
 
+    beats_received++;
     current_offset[lane] += valid_words;
     if (last) begin
       current_page[lane] = -1;
