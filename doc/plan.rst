@@ -834,8 +834,8 @@ The twelve runs are named by their ``+test=`` argument and use fixed seeds.
      - Cases
      - Traffic and checks
    * - ``flat``
-     - ``flat``
-     - Two slots a beat, input and output never held
+     - ``flat``, ``long_pages``
+     - Two slots a beat, input and output never held, 1000 records in one page
    * - ``deep``
      - ``deep_optional``, ``deep_repeated``
      - Nesting to 15 groups, levels up to 16
@@ -843,8 +843,8 @@ The twelve runs are named by their ``+test=`` argument and use fixed seeds.
      - ``empty_instances``, ``end_step``
      - Empty instances and lists, records with no token, end steps
    * - ``nested``
-     - ``nested_repeats``
-     - Repeated groups inside repeated groups, repeated leaves
+     - ``nested_repeats``, ``open_groups``
+     - Repeated groups inside repeated groups, repeated leaves, end steps closing open groups
    * - ``random_1``
      - ``random_1``
      - Random schema and records, input gaps and ``pg_tready`` low half the time
@@ -858,8 +858,8 @@ The twelve runs are named by their ``+test=`` argument and use fixed seeds.
      - ``workload``
      - Sustained workload, figure ``leaves_per_cycle``
    * - ``latency``
-     - ``single_beat``, ``deep_closes``
-     - Records one at a time, figure ``entry_latency``
+     - ``single_beat``, ``deep_closes``, ``full_schema``
+     - Records one at a time, figure ``entry_latency``, a full 64-node schema
    * - ``core_reset``
      - ``random_1``
      - Core reset alone in mid-traffic, a beat and an access in the first cycle after it
