@@ -132,3 +132,14 @@ within 15 minutes when the netlist had to agree with every value of them.
 Since the reads were bounded in the RTL ("Lane reader: read the close-event
 queue only within its twelve entries"), it proves the strict form in 17 s, and
 the flow keeps that form.
+
+Whole CI run
+------------
+
+``bash .ci/run`` in a fresh clone, with an empty home folder and the
+specification's lock folder beside it, ended with ``ci: 11 passed, 0
+failed`` in 13 min 21 s. The three levels' function checks with mutants ran
+side by side (top 793 s of mutants, walker 287 s, lane 418 s) while the
+model tests, the lane through global placement, its equivalence proof,
+synthesis of walker and top, the three early checks and the floorplan check
+ran.
