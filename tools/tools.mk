@@ -13,19 +13,25 @@ define synthesize
 	|| { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 endef
 
-# $(call layout,LEVEL,STAGE[,CORNER=NAME]): runs flow/STAGE.tcl on the level
-layout_log = $(BUILD)/$(1)/$(2)$(if $(3),_$(lastword $(subst =, ,$(3)))).log
+# $(call layout,LEVEL,STAGE[,NAME=VALUE]): runs flow/STAGE.tcl on the level
+# STAGE_ENV_STAGE gives a stage's own settings, such as its corners.
+layout_log = $(BUILD)/$(1)/$(notdir $(2))$(if $(3),_$(lastword $(subst =, ,$(3)))).log
 define layout
-	LEVEL=$(1) $(LEVEL_ENV) $(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
-	-log $(call layout_log,$(1),$(2),$(3)) flow/$(2).tcl > /dev/null 2>&1 \
+	LEVEL=$(1) $(LEVEL_ENV) $(STAGE_ENV_$(notdir $(2))) $(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+	-log $(call layout_log,$(1),$(2),$(3)) $(if $(findstring /,$(2)),$(2),flow/$(2)).tcl > /dev/null 2>&1 \
 	|| { grep -E "ERROR|Error" $(call layout_log,$(1),$(2),$(3)) | head -20; tail -5 $(call layout_log,$(1),$(2),$(3)); exit 1; }
 endef
 
-# $(call picture,LEVEL)
+# $(call stream,LEVEL): GDS of the final database
+define stream
+	$(call layout,$(1),tools/gds)
+endef
+
+# $(call picture,LEVEL[,STAGE]): the placed layout unless STAGE names another
 define picture
-	LEVEL=$(1) $(LEVEL_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit \
-	-log $(BUILD)/$(1)/picture.log flow/picture.tcl > /dev/null 2>&1 \
-	|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	LEVEL=$(1) $(LEVEL_ENV) STAGE=$(if $(2),$(2),place) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit \
+	-log $(BUILD)/$(1)/picture_$(if $(2),$(2),place).log flow/picture.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)/picture_$(if $(2),$(2),place).log; exit 1; }
 endef
 
 # $(call unmatched_constraints,LEVEL,STAGE): fails where the timer found no object for a name in the SDC
