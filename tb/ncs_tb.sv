@@ -130,7 +130,7 @@ module ncs_tb;
       if ($isunknown({rec_tready, pg_tvalid})) begin
         fail("rec_tready or pg_tvalid unknown");
       end
-      if (scan_out !== 8'h00) begin
+      if (!test_mode && scan_out !== 8'h00) begin
         fail($sformatf("scan_out %h in functional mode", scan_out));
       end
     end
@@ -733,13 +733,14 @@ module ncs_tb;
   endtask
 
   // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
-  // come first, then single tokens that open and close 15 groups (DR-4, DR-7), then records of
-  // the full schema.
+  // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
+  // close 15 groups (DR-4, DR-7), then records of the full schema.
   task automatic test_latency();
     string names [2];
     logic [31:0] latency;
     logic [31:0] largest;
     logic [31:0] case_largest;
+    int timed_records;
 
     names = '{"single_beat", "deep_closes"};
     power_up();
@@ -753,7 +754,8 @@ module ncs_tb;
       u_registers.configure(names[i]);
       u_pages.ready_percent = 100;
       case_largest = 0;
-      for (int r = 0; r < case_records; r++) begin
+      timed_records = names[i] == "single_beat" ? case_records - CLEAR_SWEEP : case_records;
+      for (int r = 0; r < timed_records; r++) begin
         u_records.start_records(r, r + 1);
         wait_beats(u_records.vectors.record_first_beat[r + 1]);
         wait_clk(LATENCY_GAP_CYCLES);
@@ -770,6 +772,9 @@ module ncs_tb;
           case_largest = latency;
         end
       end
+      if (timed_records < case_records) begin
+        clear_against_commit(names[i], timed_records);
+      end
       $display("%s: COMMIT_LATENCY at most %0d", names[i], case_largest);
       if (case_largest > largest) begin
         largest = case_largest;
@@ -780,6 +785,56 @@ module ncs_tb;
 
     core_reset_between_cases();
     latency_in_pairs("full_schema");
+  endtask
+
+  // A COMMIT_LATENCY clear against a commit. The clear is requested CLEAR_DELAY reg_clk periods after
+  // a reference edge, and each record starts one clk cycle later after that edge than the one before,
+  // so the clear reaches the core after the record's commit at first, then in the same cycle, then
+  // ahead of it. The register reads 0 while the clear comes later and the record's latency once it
+  // comes earlier, and the sweep must see both. Where the two meet the specification gives no
+  // order, so either reading passes there.
+  localparam int CLEAR_SWEEP = 40;
+  localparam int CLEAR_DELAY = 3;
+
+  task automatic clear_against_commit(string name, int first);
+    int record;
+    logic [31:0] latency;
+    int first_kept;
+
+    first_kept = -1;
+    for (int offset = 0; offset < CLEAR_SWEEP; offset++) begin
+      record = first + offset;
+      @(negedge reg_clk);
+      fork
+        begin
+          repeat (CLEAR_DELAY) @(negedge reg_clk);
+          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0, 1);
+        end
+        begin
+          wait_clk(offset);
+          u_records.start_records(record, record + 1);
+        end
+      join
+      wait_beats(u_records.vectors.record_first_beat[record + 1]);
+      wait_clk(LATENCY_GAP_CYCLES);
+      u_registers.read_expect(ADDR_RECORDS_COMMITTED, record + 1, '1,
+                              $sformatf("%s: RECORDS_COMMITTED after record %0d", name, record));
+      u_registers.read(ADDR_COMMIT_LATENCY, latency);
+      if (latency == 0 && first_kept >= 0) begin
+        fail($sformatf("%s record %0d: COMMIT_LATENCY 0, though an earlier clear kept record %0d's latency",
+                       name, record, first_kept));
+      end else if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("%s record %0d: COMMIT_LATENCY %0d after a clear, over %0d", name, record, latency,
+                       LATENCY_LIMIT));
+      end else if (latency != 0 && first_kept < 0) begin
+        first_kept = record;
+      end
+    end
+    if (first_kept <= first) begin
+      fail($sformatf("%s: the clear never came after the commit, or always did", name));
+    end else begin
+      $display("%s: COMMIT_LATENCY kept from sweep step %0d of %0d", name, first_kept - first, CLEAR_SWEEP);
+    end
   endtask
 
   // Records one at a time, then the last ones in pairs. The walker emits at most one entry a cycle
@@ -905,6 +960,73 @@ module ncs_tb;
     start_traffic(20, 60);
     wait_beats(case_beats / 3);
     restart_after_reset(name, 0, 20);
+
+    resets_in_test_mode();
+  endtask
+
+  // With test_mode high and scan_en low the reset synchronizers are bypassed, so a core reset holds
+  // rec_tready low from its first clk edge and a register reset drops reg_ack at its first reg_clk
+  // edge. Through the synchronizers both take two edges more.
+  localparam int READY_WAIT_CYCLES = 40;
+
+  task automatic resets_in_test_mode();
+    real start_ns;
+    int waited;
+    logic [31:0] data;
+    bit acknowledged;
+
+    wait_quiet();
+    test_mode = 1'b1;
+    u_registers.write(ADDR_CONTROL, 32'h1);
+    waited = 0;
+    while (rec_tready !== 1'b1 && waited < READY_WAIT_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (rec_tready !== 1'b1) begin
+      fail("rec_tready low in test mode with enable set and the block idle");
+    end
+
+    // Core reset
+    assert_resets(1, 0);
+    start_ns = $realtime;
+    @(posedge clk);
+    @(negedge clk);
+    if (rec_tready !== 1'b0) begin
+      fail("rec_tready high after the first clk edge of a core reset in test mode");
+    end
+    #(RESET_MIN_NS - ($realtime - start_ns));
+    release_resets(1, 0);
+    silence_pages_after_reset();
+
+    // Register reset with a read acknowledged and its request held
+    u_registers.request(1'b0, ADDR_ID, 32'h0);
+    u_registers.wait_ack(data, acknowledged);
+    if (!acknowledged) begin
+      fail("no reg_ack in test mode");
+    end
+    wait_quiet();
+    start_ns = $realtime;
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack high after the first reg_clk edge of a register reset in test mode");
+    end
+    #(RESET_MIN_NS - ($realtime - start_ns));
+    reg_rst_n = 1'b1;
+    u_registers.wait_ack(data, acknowledged);
+    if (acknowledged) begin
+      u_registers.finish_request();
+    end
+    if (data !== ID_VALUE) begin
+      fail($sformatf("request held through a register reset in test mode read %h", data));
+    end
+
+    wait_quiet();
+    test_mode = 1'b0;
+    u_registers.read_expect(ADDR_CONTROL, 32'h0, 32'h3, "CONTROL after a core reset in test mode");
+    u_registers.read_expect(ADDR_STATUS, 32'h1, 32'h7, "STATUS after resets in test mode");
   endtask
 
   // Register reset alone in mid-access while the stream runs (DR-9)
