@@ -273,6 +273,10 @@ record has reached lane SRAM in this sense (its value word, or its level
 word for a null). The register ``COMMIT_LATENCY`` holds
 the largest number of ``clk`` cycles seen from taking a record's last beat
 to its commit, which for a record that waits behind no other is at most 12.
+A record's latency reaches the register one ``clk`` cycle after its commit.
+A write that clears ``COMMIT_LATENCY`` and a latency that reaches it in the
+same cycle meet in an order that is free: the register then reads either 0
+or that latency.
 
 Lane pages
 ----------

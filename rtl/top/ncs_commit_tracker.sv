@@ -3,7 +3,8 @@
 // can still write the record's last entry into SRAM (input register, pack register, write, two of merging).
 // Commit latency is timed with a few timers: a record whose last beat is taken while one is free gets
 // one, which remembers the record's number and counts cycles until the committed count reaches it.
-// Records taken while every timer is busy are counted but not timed.
+// Records taken while every timer is busy are counted but not timed. A sample is registered before it
+// meets the maximum, so the register shows it one cycle after the commit.
 module ncs_commit_tracker (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,6 +33,8 @@ module ncs_commit_tracker (
   logic [TIMERS-1:0]        timer_match;
   logic                     sample_valid;
   logic [AGE_WIDTH-1:0]     sample;
+  logic                     held_valid;
+  logic [AGE_WIDTH-1:0]     held_sample;
   logic [AGE_WIDTH-1:0]     latency_max;
 
   // Commit, counted once its entries are in lane SRAM
@@ -61,6 +64,8 @@ module ncs_commit_tracker (
     end
   end
 
+  // A timer holds its record's number less one, so that it meets the committed count
+  // itself and not the count's increment.
   // Timer allocation, lowest free first
   always_comb begin
     timer_start = '0;
@@ -74,18 +79,18 @@ module ncs_commit_tracker (
 
   always_comb begin
     for (int t = 0; t < TIMERS; t++) begin
-      timer_match[t] = record_committed && timer_busy[t] && timer_record[t] == committed_next[INDEX_WIDTH-1:0];
+      timer_match[t] = record_committed && timer_busy[t] && timer_record[t] == records_committed[INDEX_WIDTH-1:0];
     end
   end
 
-  // record_accepted is one edge after the beat was taken, so a timer starts at 1 and the
-  // latency is its age plus the commit edge itself
+  // record_accepted is one edge after the beat was taken, and the commit edge counts too,
+  // so a timer starts at 2 and its age is the latency.
   always_comb begin
     sample_valid = timer_match != '0;
     sample = '0;
     for (int t = 0; t < TIMERS; t++) begin
       if (timer_match[t]) begin
-        sample = sample | (timer_age[t] == '1 ? timer_age[t] : timer_age[t] + AGE_WIDTH'(1));
+        sample = sample | timer_age[t];
       end
     end
   end
@@ -93,8 +98,8 @@ module ncs_commit_tracker (
   always_ff @(posedge clk) begin
     for (int t = 0; t < TIMERS; t++) begin
       if (timer_start[t]) begin
-        timer_record[t] <= accepted_next[INDEX_WIDTH-1:0];
-        timer_age[t] <= AGE_WIDTH'(1);
+        timer_record[t] <= records_accepted[INDEX_WIDTH-1:0];
+        timer_age[t] <= AGE_WIDTH'(2);
       end else if (timer_busy[t] && timer_age[t] != '1) begin
         timer_age[t] <= timer_age[t] + AGE_WIDTH'(1);
       end
@@ -109,14 +114,26 @@ module ncs_commit_tracker (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_sample <= sample;
+  end
+
   // Largest latency; a clear keeps a sample of the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       latency_max <= '0;
     end else if (latency_clear) begin
-      latency_max <= sample_valid ? sample : '0;
-    end else if (sample_valid && sample > latency_max) begin
-      latency_max <= sample;
+      latency_max <= held_valid ? held_sample : '0;
+    end else if (held_valid && held_sample > latency_max) begin
+      latency_max <= held_sample;
     end
   end
 
