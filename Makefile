@@ -20,18 +20,25 @@ $(foreach level,$(LEVELS),$(eval SDC_$(level) := constraints/$(DESIGN_$(level)).
 CORNERS := slow typical fast
 views = $(BUILD)/$(1)/$(DESIGN_$(1)).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(DESIGN_$(1))_$(corner).lib)
 
-LEVEL_ENV = BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN_$(1)) \
-	MACROS="$(MACROS_$(1))" SDC_FILE=$(SDC_$(1)) PARTITIONS="$(foreach p,$(PARTITIONS),$(DESIGN_$(p)))"
+LEVEL_ENV = BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN_$(1)) THREADS=$(THREADS) \
+	MACROS="$(MACROS_$(1))" SDC_FILE=$(SDC_$(1)) PARTITIONS="$(foreach p,$(PARTITIONS),$(DESIGN_$(p)))" \
+	SIGNOFF_MODE=flow
 
-FLOW_COMMON := flow/libraries.tcl flow/dont_use.tcl flow/settings.toml tools/tools.mk
+# Repair stages see the slow and the fast corner together.
+STAGE_ENV_cts := CORNERS="slow fast"
+STAGE_ENV_global_route := CORNERS="slow fast"
+STAGE_ENV_final := CORNERS="slow fast"
 
-.PHONY: all place views ci-flow ci-equivalence check-floorplan status clean FORCE
+FLOW_COMMON := flow/libraries.tcl flow/dont_use.tcl flow/settings.toml flow/settings.tcl flow/report.tcl tools/tools.mk
+
+.PHONY: all place route views handoff ci-flow ci-equivalence check-floorplan status clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-all: place
+all: route
 
 place: $(foreach level,$(LEVELS),place-$(level))
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
 # Content stamps
 # A stage reruns when the sum of its inputs changes, never for a date alone.
@@ -68,10 +75,12 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.md5
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 
 # Global placement
-$(foreach level,$(LEVELS),$(eval INPUTS_$(level)/global_place := $(BUILD)/$(level)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl))
+# The top's chains join the partitions' chains.
+$(foreach level,$(LEVELS),$(eval INPUTS_$(level)/global_place := $(BUILD)/$(level)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/global_place.md5: $(BUILD)/$(level)/floorplan.odb))
+INPUTS_top/global_place += $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/scan_chains.json)
 
-$(BUILD)/%/global_place.odb: $(BUILD)/%/global_place.md5
+$(BUILD)/%/global_place.odb $(BUILD)/%/scan_chains.json &: $(BUILD)/%/global_place.md5
 	$(call layout,$*,global_place)
 
 # Detailed placement, timing and picture
@@ -86,23 +95,70 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.md5
 place-%: $(BUILD)/%/place.odb
 	@grep -E "^(wns|tns)" $(BUILD)/$*/place_timing.txt
 
-# Partition views for the top
+# Clock tree, global and detailed routing, extraction and GDS
+# Each stage starts from the database that the one before it saved.
+define stage_rule
+$$(foreach level,$$(LEVELS),$$(eval INPUTS_$$(level)/$(1) := $$(BUILD)/$$(level)/$(2).odb $$(FLOW_COMMON) flow/$(1).tcl $(3)))
+$$(foreach level,$$(LEVELS),$$(eval $$(BUILD)/$$(level)/$(1).md5: $$(BUILD)/$$(level)/$(2).odb))
+endef
+$(eval $(call stage_rule,cts,place,$$(SDC_$$(level))))
+$(eval $(call stage_rule,global_route,cts,$$(SDC_$$(level))))
+$(eval $(call stage_rule,route,global_route,))
+$(eval $(call stage_rule,final,route,$$(SDC_$$(level))))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.md5
+	$(call layout,$*,cts)
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.md5
+	$(call layout,$*,global_route)
+	@grep -E "^(wns|tns|worst)" $(BUILD)/$*/global_route_timing.txt
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.md5
+	$(call layout,$*,route)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.md5
+	$(call layout,$*,final)
+	@$(PYTHON) flow/status.py $(BUILD) > $(BUILD)/STATUS.txt
+
+$(foreach level,$(LEVELS),$(eval INPUTS_$(level)/gds := $(BUILD)/$(level)/final.odb tools/gds.tcl tools/tools.mk))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/gds.md5: $(BUILD)/$(level)/final.odb))
+INPUTS_top/gds += $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
+$(BUILD)/top/gds.md5: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.md5
+	$(call stream,$*)
+	$(call picture,$*,final)
+
+route-%: $(BUILD)/%/final.gds
+	@grep -E "^(wns|tns|worst)" $(BUILD)/$*/final_timing.txt
+
+# Views
 # Each corner's Liberty is written in a session of its own: with several
 # corners loaded, the fast view would take the slow clock-to-output.
-$(foreach level,$(PARTITIONS),$(eval INPUTS_$(level)/abstract := $(BUILD)/$(level)/place.odb $(FLOW_COMMON) flow/abstract.tcl $(SDC_$(level))))
-$(foreach level,$(PARTITIONS),$(eval $(BUILD)/$(level)/abstract.md5: $(BUILD)/$(level)/place.odb))
+$(foreach level,$(LEVELS),$(eval INPUTS_$(level)/abstract := $(BUILD)/$(level)/final.odb $(FLOW_COMMON) flow/abstract.tcl $(SDC_$(level))))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/abstract.md5: $(BUILD)/$(level)/final.odb))
 
-$(call views,walker) &: $(BUILD)/walker/abstract.md5
-	$(call layout,walker,abstract,CORNER=slow)
-	$(call layout,walker,abstract,CORNER=typical)
-	$(call layout,walker,abstract,CORNER=fast)
-
-$(call views,lane) &: $(BUILD)/lane/abstract.md5
-	$(call layout,lane,abstract,CORNER=slow)
-	$(call layout,lane,abstract,CORNER=typical)
-	$(call layout,lane,abstract,CORNER=fast)
+define views_rule
+$$(call views,$(1)) &: $$(BUILD)/$(1)/abstract.md5
+	$$(call layout,$(1),abstract,CORNER=slow)
+	$$(call layout,$(1),abstract,CORNER=typical)
+	$$(call layout,$(1),abstract,CORNER=fast)
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
 
 views: $(foreach p,$(PARTITIONS),$(call views,$(p)))
+
+# Constraints of each mode as the final database reads them
+$(foreach level,$(LEVELS),$(eval INPUTS_$(level)/sdc := $(BUILD)/$(level)/final.odb $(FLOW_COMMON) flow/sdc.tcl $(SDC_$(level))))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/sdc.md5: $(BUILD)/$(level)/final.odb))
+$(BUILD)/%/final_func.sdc $(BUILD)/%/final_shift.sdc &: $(BUILD)/%/sdc.md5
+	$(call layout,$*,sdc,SIGNOFF_MODE=func)
+	$(call layout,$*,sdc,SIGNOFF_MODE=shift)
+
+# Hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF and SDC
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(call views,$(level)) \
+	$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/final_func.sdc $(BUILD)/$(level)/final_shift.sdc)
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef): %: $$(dir %)final.odb ;
 
 # Checks
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)

@@ -1,4 +1,4 @@
-# Hopeite-NCS top level: modes func and shift (SIGNOFF_MODE)
+# Hopeite-NCS top level: modes func and shift (SIGNOFF_MODE), and flow for the layout
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -21,10 +21,14 @@ if {$mode eq "shift"} {
 } else {
     set test_level 0
 }
-# Test mode is high only in scan shift, where it bypasses reset synchronizers.
-set_case_analysis $test_level [get_ports test_mode]
-# The scan enable picks every flop's scan input, so each mode times one path.
-set_case_analysis $test_level [get_ports scan_en]
+# The layout leaves both test controls free, so that one pass repairs
+# functional and shift paths. Sign-off holds them per mode.
+if {$mode ne "flow"} {
+    # Test mode is high only in scan shift, where it bypasses reset synchronizers.
+    set_case_analysis $test_level [get_ports test_mode]
+    # The scan enable picks every flop's scan input, so each mode times one path.
+    set_case_analysis $test_level [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -63,10 +67,29 @@ set_output_delay {*}$core_outside -max $page_budget [get_ports {pg_tvalid pg_tda
 set_output_delay {*}$core_outside -min 0 [get_ports {pg_tvalid pg_tdata* pg_tkeep* pg_tlast pg_tid*}]
 
 # Scan
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Chains 0 to 6 run on clk and chain 7 on reg_clk.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$register_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[7]}]
+
+# Test control ports
+# Both are static in each sign-off mode, which holds them by case analysis.
+# The layout leaves them free, so that the shift paths get hold repair.
+set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+# Their way to the reg_clk flops gets the shift mode's 6 ns inside the top,
+# and no hold check, since the two clocks are asynchronous.
+if {$mode eq "flow"} {
+    set_max_delay [expr {10000 - 4000}] -from [get_ports {scan_en test_mode}] -to [all_registers -clock reg_clk]
+    set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
+}
 
 # Register port
 set_input_delay {*}$register_outside -max 4000 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]

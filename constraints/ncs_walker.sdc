@@ -1,4 +1,4 @@
-# Hopeite-NCS walker partition: modes func and shift (SIGNOFF_MODE)
+# Hopeite-NCS walker partition: modes func and shift (SIGNOFF_MODE), and flow for the layout
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -20,10 +20,14 @@ if {$mode eq "shift"} {
 } else {
     set test_level 0
 }
-# Test mode follows the top's port, which is high only in scan shift.
-set_case_analysis $test_level [get_ports test_mode]
-# The scan enable picks every flop's scan input, so each mode times one path.
-set_case_analysis $test_level [get_ports scan_en]
+# The layout leaves both test controls free, so that one pass repairs
+# functional and shift paths. Sign-off holds them per mode.
+if {$mode ne "flow"} {
+    # Test mode follows the top's port, which is high only in scan shift.
+    set_case_analysis $test_level [get_ports test_mode]
+    # The scan enable picks every flop's scan input, so each mode times one path.
+    set_case_analysis $test_level [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -74,7 +78,13 @@ set_output_delay {*}$outside -max $budget [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # Reset and scan
-set_input_delay {*}$outside -max $budget [get_ports {rst_n scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -max $budget [get_ports {rst_n scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
+
+# Test control ports
+# Both are static in each sign-off mode, which holds them by case analysis.
+# The layout leaves them free, so that the shift paths get hold repair.
+set_input_delay {*}$outside -max $budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

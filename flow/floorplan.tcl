@@ -67,6 +67,34 @@ if {[info exists keepout]} {
     keep_out $keepout
 }
 
+# Channels between lanes
+# Every horizontal route of the top runs in a channel, and those between the
+# lanes carry the emit, configuration and page buses. Soft blockages keep the
+# top's logic out of them, and leave room for repeaters.
+if {$level eq "top"} {
+    source flow/settings.tcl
+    set lanes [lsearch -all -inline -glob $partitions u_lane*]
+    set boxes [lmap name $lanes { [[ord::get_db_block] findInst $name] getBBox }]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set widest [expr {round($channel_width * $dbu)}]
+    foreach a $boxes {
+        foreach b $boxes {
+            set x1 [expr {max([$a xMin], [$b xMin])}]
+            set x2 [expr {min([$a xMax], [$b xMax])}]
+            set y1 [expr {max([$a yMin], [$b yMin])}]
+            set y2 [expr {min([$a yMax], [$b yMax])}]
+            if {[$a xMax] < [$b xMin] && [$b xMin] - [$a xMax] <= $widest && $y1 < $y2} {
+                set channel [list [$a xMax] $y1 [$b xMin] $y2]
+            } elseif {[$a yMax] < [$b yMin] && [$b yMin] - [$a yMax] <= $widest && $x1 < $x2} {
+                set channel [list $x1 [$a yMax] $x2 [$b yMin]]
+            } else {
+                continue
+            }
+            create_blockage -region [lmap value $channel { expr {double($value) / $dbu} }] -soft
+        }
+    }
+}
+
 # Taps
 cut_rows -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -6,6 +6,7 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 global_placement -timing_driven -routability_driven
+source flow/scan_stitch.tcl
 
 write_db $build/global_place.odb
 write_def $build/global_place.def

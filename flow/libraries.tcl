@@ -16,21 +16,35 @@ if {$level eq "top"} {
     }
 }
 
+# One corner by default; the repair stages load the slow and fast ones together.
 set corner slow
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
-set corner_code [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {LVT SLVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_*.lib*]
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    if {[llength $corners] > 1} {
+        set option [list -corner $corner]
+    } else {
+        set option {}
+    }
+    set corner_code [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt {LVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty {*}$option {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_*.lib*]
+        }
+    }
+    foreach macro $::env(MACROS) {
+        read_liberty {*}$option $platform/lib/NLDM/$macro.lib
+    }
+    if {$level eq "top"} {
+        foreach partition $::env(PARTITIONS) {
+            read_liberty {*}$option $::env(BUILD_DIR)/[string map {ncs_ ""} $partition]/${partition}_$corner.lib
+        }
     }
 }
-foreach macro $::env(MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-if {$level eq "top"} {
-    foreach partition $::env(PARTITIONS) {
-        read_liberty $::env(BUILD_DIR)/[string map {ncs_ ""} $partition]/${partition}_$corner.lib
-    }
-}
+set corner [lindex $corners 0]

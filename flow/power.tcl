@@ -1,4 +1,6 @@
 # Power grid
+# Rails on M1 and M2 with the vias between them, as in the kit's own grid:
+# vias stacked straight from M1 break V1's corner spacing.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -power VDD -ground VSS
@@ -7,10 +9,12 @@ if {$level eq "top"} {
     # Top: rails in the channels and strips, M7 straps over everything, M8 and M9 above
     define_pdn_grid -name core -pins M9
     add_pdn_stripe -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -layer M2 -width 0.018 -followpins
     add_pdn_stripe -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
     add_pdn_stripe -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
     add_pdn_stripe -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
-    add_pdn_connect -layers {M1 M7}
+    add_pdn_connect -layers {M1 M2}
+    add_pdn_connect -layers {M2 M7}
     add_pdn_connect -layers {M7 M8}
     # Default vias between M8 and M9 break the layout's wire rules.
     add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
@@ -23,9 +27,11 @@ if {$level eq "top"} {
     # Partition: rails, M5 and M6 straps, and M6 pins for the top's grid
     define_pdn_grid -name core -pins M6
     add_pdn_stripe -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -layer M2 -width 0.018 -followpins
     add_pdn_stripe -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
     add_pdn_stripe -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
-    add_pdn_connect -layers {M1 M5}
+    add_pdn_connect -layers {M1 M2}
+    add_pdn_connect -layers {M2 M5}
     add_pdn_connect -layers {M5 M6}
 
     # SRAMs: M5 straps across their M4 supply pins

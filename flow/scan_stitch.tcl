@@ -1,0 +1,275 @@
+# Scan chains stitched by location after the first global placement
+# A partition has one chain per scan_in bit, all on clk. The top has three
+# chains of its own clk flops and one of its reg_clk flops, and joins them
+# with the partitions' chains into one chain per top-level scan_in bit, the
+# reg_clk chain on the last. Every flop is an SDFH with only QN, so each
+# stage inverts, and the next SI takes QN.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc port_bits {block name} {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp "^${name}\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} {
+            lappend bits $index
+        }
+    }
+    return [lsort -integer $bits]
+}
+
+# Clock port behind a clock pin, through clock gates
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    return ""
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Strips of equal count across the placement, each walked up its west half and
+# down its east half, so that a chain starts and ends near the bottom edge
+proc location_chains {flops count} {
+    set placed [lmap inst $flops { list $inst {*}[center $inst] }]
+    set placed [lsort -integer -index 1 $placed]
+    set total [llength $placed]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set strip [lrange $placed $first $last]
+        set half [expr {[llength $strip] / 2}]
+        set west [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+        set east [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+        lappend chains [lmap item [concat $west $east] { lindex $item 0 }]
+    }
+    return $chains
+}
+
+# A chain never ends on a synchronizer's first stage, which would make the
+# scan output a crossing.
+proc fix_chain_end {chain} {
+    if {[llength $chain] > 1 && [string match "*stage1*" [[lindex $chain end] getName]]} {
+        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    }
+    return $chain
+}
+
+# Removes a net that lost its last load, with the ties and buffers that
+# drove only it, so that no stray driver keeps the port's name
+proc drop_dead {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set inputs {}
+    if {$driver ne "" && [regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    } elseif {$driver ne ""} {
+        return
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        drop_dead $input
+    }
+}
+
+# Net for a scan input port, without its tie
+proc input_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Drives a scan output port from a chain's last net
+proc drive_output {block name net} {
+    set bterm [$block findBTerm $name]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        drop_dead $old
+    }
+    $bterm connect $net
+}
+
+# Joins SI pins in order from a start net; returns the last QN net
+proc join_flops {net flops} {
+    foreach flop $flops {
+        set input [$flop findITerm SI]
+        $input disconnect
+        $input connect $net
+        set net [[$flop findITerm QN] getNet]
+    }
+    return $net
+}
+
+# Joins a partition's scan input pin to a net; returns the net of its output pin
+proc join_partition {block inst chain net} {
+    set input [$inst findITerm "scan_in\[$chain\]"]
+    set old [$input getNet]
+    $input disconnect
+    if {$old ne "NULL"} {
+        drop_dead $old
+    }
+    $input connect $net
+    set output [$inst findITerm "scan_out\[$chain\]"]
+    set out [$output getNet]
+    if {$out eq "NULL"} {
+        set out [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
+        $output connect $out
+    }
+    return $out
+}
+
+# Scan flops by clock
+set flops [dict create]
+foreach inst [$block getInsts] {
+    if {[string match "SDF*" [[$inst getMaster] getName]]} {
+        dict lappend flops [clock_port [[$inst findITerm CLK] getNet]] $inst
+    }
+}
+foreach clock [dict keys $flops] {
+    if {$clock ni {clk reg_clk}} {
+        error "scan flops on an unknown clock: [llength [dict get $flops $clock]] flops on '$clock'"
+    }
+}
+set ports [port_bits $block scan_in]
+set record {}
+
+if {$level ne "top"} {
+    if {[dict exists $flops reg_clk]} {
+        error "a partition's flops are all on clk"
+    }
+    set chains [location_chains [dict get $flops clk] [llength $ports]]
+    foreach chain $chains index $ports {
+        set chain [fix_chain_end $chain]
+        set net [join_flops [input_net $block "scan_in\[$index\]"] $chain]
+        drive_output $block "scan_out\[$index\]" $net
+        lappend record [dict create index $index clock clk length [llength $chain] \
+            segments [list [dict create flops [llength $chain]]]]
+    }
+} else {
+    # Segments: the partitions' chains and the top's own
+    set segments {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [string match "fakeram*" [$master getName]]} {
+            continue
+        }
+        set name [string map {ncs_ ""} [$master getName]]
+        set lengths [regexp -all -inline {"length": (\d+)} [read [set file [open $::env(BUILD_DIR)/$name/scan_chains.json]]]]
+        close $file
+        set chain 0
+        foreach {match length} $lengths {
+            lassign [center $inst] x y
+            lappend segments [dict create kind partition inst $inst chain $chain length $length x $x]
+            incr chain
+        }
+    }
+    foreach chain [location_chains [dict get $flops clk] 3] {
+        set chain [fix_chain_end $chain]
+        lassign [center [lindex $chain 0]] x y
+        lappend segments [dict create kind flops flops $chain length [llength $chain] x $x]
+    }
+
+    # Clock chains balanced by length, each walked west to east
+    set clock_chains [lrange $ports 0 end-1]
+    set loads [dict create]
+    set members [dict create]
+    foreach index $clock_chains {
+        dict set loads $index 0
+        dict set members $index {}
+    }
+    foreach segment [lsort -decreasing -integer -command {apply {{a b} {
+        expr {[dict get $a length] - [dict get $b length]}
+    }}} $segments] {
+        set lightest [lindex [lsort -integer -stride 2 -index 1 $loads] 0]
+        dict incr loads $lightest [dict get $segment length]
+        dict lappend members $lightest $segment
+    }
+    foreach index $clock_chains {
+        set ordered [lsort -integer -command {apply {{a b} {
+            expr {[dict get $a x] - [dict get $b x]}
+        }}} [dict get $members $index]]
+        # A chain ends on a partition or on a safe top flop.
+        set net [input_net $block "scan_in\[$index\]"]
+        set parts {}
+        foreach segment $ordered {
+            if {[dict get $segment kind] eq "partition"} {
+                set inst [dict get $segment inst]
+                set net [join_partition $block $inst [dict get $segment chain] $net]
+                lappend parts [dict create instance [$inst getName] chain [dict get $segment chain] flops [dict get $segment length]]
+            } else {
+                set net [join_flops $net [dict get $segment flops]]
+                lappend parts [dict create flops [dict get $segment length]]
+            }
+        }
+        drive_output $block "scan_out\[$index\]" $net
+        lappend record [dict create index $index clock clk length [dict get $loads $index] segments $parts]
+    }
+
+    # Register clock chain
+    set index [lindex $ports end]
+    set chain [fix_chain_end [lindex [location_chains [dict get $flops reg_clk] 1] 0]]
+    set net [join_flops [input_net $block "scan_in\[$index\]"] $chain]
+    drive_output $block "scan_out\[$index\]" $net
+    lappend record [dict create index $index clock reg_clk length [llength $chain] \
+        segments [list [dict create flops [llength $chain]]]]
+}
+
+# Chain list for the shift simulation and the top
+proc json_value {value} {
+    if {[string is integer -strict $value]} {
+        return $value
+    }
+    return "\"$value\""
+}
+set file [open $build/scan_chains.json w]
+puts $file "{\"level\": \"$design\", \"chains\": \["
+set lines {}
+foreach chain $record {
+    set parts [lmap segment [dict get $chain segments] {
+        string cat "{" [join [lmap {key value} $segment { string cat "\"$key\": " [json_value $value] }] ", "] "}"
+    }]
+    set index [dict get $chain index]
+    lappend lines [format {  {"index": %d, "scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "clock": "%s", "length": %d, "segments": [%s]}} \
+        $index $index $index [dict get $chain clock] [dict get $chain length] [join $parts ", "]]
+}
+puts $file [join $lines ",\n"]
+puts $file "\]}"
+close $file
+puts "scan chains: [join [lmap chain $record { dict get $chain length }] { }]"
