@@ -729,9 +729,11 @@ route is about 150 um (lane 0's pages from its east edge to the east strip).
 Power
 -----
 
-Each partition has M1 rails on every row, M5 and M6 straps at a 10.8 um
+Each partition has M1 and M2 rails on every row, M5 and M6 straps at a 10.8 um
 pitch, M5 straps at 2.7 um across the M4 supply pins of its SRAMs, and its
-supply pins on M6. The top has M1 rails in its channels and strips, M7
+supply pins on M6. The rails are joined through M2, as in the kit's own grid,
+because vias stacked straight from M1 break the V1 corner spacing rule. The
+top has M1 and M2 rails in its channels and strips, M7
 straps at 10.8 um that join the partitions' M6 pins, and M8 and M9 straps at
 21.6 um over the whole die, with its supply pins on M9. The nets are
 ``VDD`` and ``VSS``.
@@ -742,9 +744,14 @@ top's grid and 1% (7 mV) inside each partition. The SRAM power for the
 analysis is that of the statement of work, 4 mW per 256x128, 2.5 mW per
 256x64 and 1.5 mW per 128x64 macro, 34 mW for all 14.
 
-The logic's power comes from the sustained workload's activity. Each rail
-is fed at points on its M9 straps on a 50 um grid, standing in for the
-accelerator's bumps.
+The logic's power comes from the sustained workload's activity. The
+accelerator's supply bumps sit on a 40 um checkerboard over the die, 8
+columns by 5 rows centred on it, VDD where the row and column numbers add to
+an even number and VSS elsewhere, so each rail has a bump every 56.6 um on
+the diagonal. A bump's 16 um pad lies on the nearest M9 strap of its own
+net, and the IR-drop analysis feeds that strap at three points under the pad
+(its centre and both pad edges). ``scripts/bumps.py`` writes these points
+from the top's DEF for the sign-off configuration.
 
 Timing
 ------

@@ -1,4 +1,4 @@
-include = "signoff/ncs_top.limits.toml"
+include = ["signoff/ncs_top.limits.toml", "signoff/ncs_top_power.toml"]
 design = "designs/ncs_top.json"
 
 [files]
