@@ -561,6 +561,6 @@ module ncs_lane
     end
   end
 
-  one_push_per_memory : assert property (@(posedge clk) disable iff (reset) $countones(value_push) <= 1 && $countones(level_push) <= 1);
+  one_push_per_memory : assert property (@(posedge clk) disable iff (reset !== 1'b0) $countones(value_push) <= 1 && $countones(level_push) <= 1);
 
 endmodule

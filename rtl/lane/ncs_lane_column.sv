@@ -482,8 +482,8 @@ module ncs_lane_column
   assign entry_value_word = value_start ? value_words : value_words - 6'd1;
   assign entry_level_word = level_start ? level_words : level_words - 4'd1;
 
-  no_entry_while_pending : assert property (@(posedge clk) disable iff (reset) entry_valid |-> !pending);
-  entry_behind_reader : assert property (@(posedge clk) disable iff (reset) entry_valid && busy[bank_q] |-> reader_here && reader_bank == bank_q && (!merge_value || entry_value_word < reader_value_passed) && (!merge_level || {2'b0, entry_level_word} < reader_level_passed));
-  no_close_over_unread_page : assert property (@(posedge clk) disable iff (reset) close |-> !busy[bank_q]);
+  no_entry_while_pending : assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_valid |-> !pending);
+  entry_behind_reader : assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_valid && busy[bank_q] |-> reader_here && reader_bank == bank_q && (!merge_value || entry_value_word < reader_value_passed) && (!merge_level || {2'b0, entry_level_word} < reader_level_passed));
+  no_close_over_unread_page : assert property (@(posedge clk) disable iff (reset !== 1'b0) close |-> !busy[bank_q]);
 
 endmodule

@@ -325,6 +325,6 @@ module ncs_lane_reader
 
   assign idle = !page_active && event_count == '0 && !stage_valid && buffer_count == 3'd0 && !lp_valid;
 
-  no_event_overflow : assert property (@(posedge clk) disable iff (reset) !event_push || event_count != (EVENT_POINTER + 1)'(EVENTS) || event_pop);
+  no_event_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !event_push || event_count != (EVENT_POINTER + 1)'(EVENTS) || event_pop);
 
 endmodule

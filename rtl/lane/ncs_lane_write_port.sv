@@ -115,8 +115,8 @@ module ncs_lane_write_port
   end
 
   // Latency bound: every job is written by the cycle its slack runs out
-  one_job_due : assert property (@(posedge clk) disable iff (reset) $countones({pack_due, slot_due}) <= 1);
-  no_missed_deadline : assert property (@(posedge clk) disable iff (reset) (pack_due & ~pack_grant) == '0 && (slot_due & ~slot_grant) == '0);
-  no_queue_overflow : assert property (@(posedge clk) disable iff (reset) !push || slot_free != '0);
+  one_job_due : assert property (@(posedge clk) disable iff (reset !== 1'b0) $countones({pack_due, slot_due}) <= 1);
+  no_missed_deadline : assert property (@(posedge clk) disable iff (reset !== 1'b0) (pack_due & ~pack_grant) == '0 && (slot_due & ~slot_grant) == '0);
+  no_queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !push || slot_free != '0);
 
 endmodule

@@ -140,7 +140,7 @@ module ncs_commit_tracker (
   assign commit_latency = {{(32 - AGE_WIDTH){1'b0}}, latency_max};
 
   // Commits never run ahead of accepted records
-  assert property (@(posedge clk) disable iff (!rst_n) record_committed |-> records_committed != records_accepted);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(timer_match));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) record_committed |-> records_committed != records_accepted);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(timer_match));
 
 endmodule

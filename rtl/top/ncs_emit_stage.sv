@@ -154,9 +154,9 @@ module ncs_emit_stage
   assign empty = !head_valid && held_count == 2'd0;
 
   // Never more than four entries, and never an entry for a lane that is not ready
-  assert property (@(posedge clk) disable iff (!rst_n) !(held_push && !held_pop && held_count == 2'(HELD)));
-  assert property (@(posedge clk) disable iff (!rst_n) held_count <= 2'(HELD));
-  assert property (@(posedge clk) disable iff (!rst_n) (out_valid & ~$past(lane_ready)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) head_leaves |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(held_push && !held_pop && held_count == 2'(HELD)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held_count <= 2'(HELD));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (out_valid & ~$past(lane_ready)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_leaves |-> head_valid);
 
 endmodule

@@ -175,7 +175,7 @@ module ncs_page_arbiter
   assign empty = lane_empty == '1 && !pg_tvalid;
 
   // AXI4-Stream master rules
-  assert property (@(posedge clk) disable iff (!rst_n) pg_tvalid && !pg_tready |=> pg_tvalid && $stable(pg_tdata) && $stable(pg_tkeep) && $stable(pg_tlast) && $stable(pg_tid));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pg_tvalid && !pg_tready |=> pg_tvalid && $stable(pg_tdata) && $stable(pg_tkeep) && $stable(pg_tlast) && $stable(pg_tid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
 
 endmodule

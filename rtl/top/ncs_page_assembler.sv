@@ -125,9 +125,9 @@ module ncs_page_assembler (
   assign empty = beat_complete == '0 && fill_word == 2'd0;
 
   // Room, page framing and pop rules
-  assert property (@(posedge clk) disable iff (!rst_n) lp_valid |-> !beat_complete[fill_beat]);
-  assert property (@(posedge clk) disable iff (!rst_n) lp_valid && lp_first |-> fill_word == 2'd0 && !lp_last);
-  assert property (@(posedge clk) disable iff (!rst_n) lp_valid && fill_word != 2'd0 |-> lp_col == beat_col[fill_beat] && !lp_first);
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_complete);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lp_valid |-> !beat_complete[fill_beat]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lp_valid && lp_first |-> fill_word == 2'd0 && !lp_last);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lp_valid && fill_word != 2'd0 |-> lp_col == beat_col[fill_beat] && !lp_first);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_complete);
 
 endmodule

@@ -277,7 +277,7 @@ module ncs_reg_block
   end
 
   // One configuration transfer at a time
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({lane_cfg_req, walker_cfg_req}));
-  assert property (@(posedge clk) disable iff (!rst_n) (walker_cfg_req || lane_cfg_req != '0) |-> access_state == ACCESS_CONFIG);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({lane_cfg_req, walker_cfg_req}));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (walker_cfg_req || lane_cfg_req != '0) |-> access_state == ACCESS_CONFIG);
 
 endmodule

@@ -77,8 +77,8 @@ module ncs_reg_front (
   end
 
   // Handshake rules
-  assert property (@(posedge reg_clk) disable iff (!rst_n) reg_ack && reg_req |=> reg_ack);
-  assert property (@(posedge reg_clk) disable iff (!rst_n) reg_ack |=> $stable(reg_rdata) || !reg_ack);
-  assert property (@(posedge reg_clk) disable iff (!rst_n) !(reg_ack && request_level));
+  assert property (@(posedge reg_clk) disable iff (rst_n !== 1'b1) reg_ack && reg_req |=> reg_ack);
+  assert property (@(posedge reg_clk) disable iff (rst_n !== 1'b1) reg_ack |=> $stable(reg_rdata) || !reg_ack);
+  assert property (@(posedge reg_clk) disable iff (rst_n !== 1'b1) !(reg_ack && request_level));
 
 endmodule

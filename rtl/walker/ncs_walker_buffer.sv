@@ -135,7 +135,7 @@ module ncs_walker_buffer (
       .rdata(read_data[b])
     );
 
-    no_bank_conflict : assert property (@(posedge clk) disable iff (rst) !(bank_read && bank_write));
+    no_bank_conflict : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bank_read && bank_write));
   end
 
   // Output queue, head at entry 0
@@ -173,6 +173,6 @@ module ncs_walker_buffer (
 
   assign busy = stored != 10'd0 || read_pending || output_count != 2'd0;
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst) stored <= CAPACITY && 3'(count_after_pop) + 3'(push) <= 3'(OUTPUT_DEPTH));
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) stored <= CAPACITY && 3'(count_after_pop) + 3'(push) <= 3'(OUTPUT_DEPTH));
 
 endmodule

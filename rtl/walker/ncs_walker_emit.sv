@@ -58,6 +58,6 @@ module ncs_walker_emit (
     end
   end
 
-  sent_only_when_ready : assert property (@(posedge clk) disable iff (rst) !em_valid || $past(ready));
+  sent_only_when_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0) !em_valid || $past(ready));
 
 endmodule

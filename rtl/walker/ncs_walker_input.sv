@@ -157,6 +157,6 @@ module ncs_walker_input (
 
   assign busy = beat_valid || count != 3'd0;
 
-  no_queue_overflow : assert property (@(posedge clk) disable iff (rst) 4'(count_after_pop) + 4'(new_count) <= 4'(QUEUE_DEPTH));
+  no_queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) 4'(count_after_pop) + 4'(new_count) <= 4'(QUEUE_DEPTH));
 
 endmodule

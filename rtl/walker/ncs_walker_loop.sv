@@ -303,7 +303,7 @@ module ncs_walker_loop (
 
   assign busy = step_valid || pending_valid || out_valid;
 
-  pending_has_head : assert property (@(posedge clk) disable iff (rst) pending_mask == 64'd0 || pending_valid);
-  null_is_leaf : assert property (@(posedge clk) disable iff (rst) !pending_valid || node_is_leaf[pending_node]);
+  pending_has_head : assert property (@(posedge clk) disable iff (rst !== 1'b0) pending_mask == 64'd0 || pending_valid);
+  null_is_leaf : assert property (@(posedge clk) disable iff (rst !== 1'b0) !pending_valid || node_is_leaf[pending_node]);
 
 endmodule
