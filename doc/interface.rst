@@ -605,7 +605,10 @@ Test ports
 ----------
 
 ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``. With
-``test_mode`` low the block works as above and ``scan_out`` is driven low.
+``test_mode`` low the block works as above. Each ``scan_out`` bit is the
+output of its chain's last flop, so it toggles with that flop in normal
+operation and has no meaning outside scan shift. The chains are stitched
+in the layout, and the RTL ties ``scan_out`` low.
 In scan shift (``test_mode`` and ``scan_en`` high) the eight chains shift at
 100 MHz on both clocks; chains 0 to 6 are on ``clk`` and chain 7 on
 ``reg_clk``. ``test_mode`` bypasses the reset synchronizers and opens the

@@ -130,9 +130,6 @@ module ncs_tb;
       if ($isunknown({rec_tready, pg_tvalid})) begin
         fail("rec_tready or pg_tvalid unknown");
       end
-      if (!test_mode && scan_out !== 8'h00) begin
-        fail($sformatf("scan_out %h in functional mode", scan_out));
-      end
     end
     core_reset_history <= {core_reset_history[1:0], !rst_n};
   end
