@@ -10,6 +10,7 @@ PARTITIONS := walker lane
 
 include flow/walker.mk flow/lane.mk flow/top.mk
 include tools/tools.mk tools/equivalence.mk
+include scripts/checks.mk
 
 # Sources of each level
 RTL_common := rtl/common/ncs_pkg.sv $(filter-out rtl/common/ncs_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
