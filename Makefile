@@ -9,8 +9,8 @@ LEVELS := walker lane top
 PARTITIONS := walker lane
 
 include flow/walker.mk flow/lane.mk flow/top.mk
-include tools/tools.mk tools/equivalence.mk
-include scripts/checks.mk
+include tools/tools.mk tools/equivalence.mk tools/signoff_checks.mk
+include scripts/checks.mk scripts/signoff_checks.mk
 
 # Sources of each level
 RTL_common := rtl/common/ncs_pkg.sv $(filter-out rtl/common/ncs_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
@@ -196,5 +196,14 @@ sim:
 ci:
 	bash scripts/ci.sh
 
-signoff: place
-	for level in ncs_walker ncs_lane ncs_top; do signoff run signoff/$$level.toml || exit 1; done
+# Every level rebuilt to its hand-off views, the sign-off command on each,
+# then the checks that it does not make. Every step runs, and any failure
+# fails the target.
+OWN_CHECKS := check-reset check-scan check-flat-timing check-clock-tree check-targets check-floorplan
+signoff: handoff
+	@status=0; \
+	for level in $(foreach level,$(LEVELS),$(DESIGN_$(level))); do \
+		signoff run signoff/$$level.toml -j 4 --record || status=1; \
+	done; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status

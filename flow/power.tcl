@@ -28,8 +28,10 @@ if {$level eq "top"} {
     define_pdn_grid -name core -pins M6
     add_pdn_stripe -layer M1 -width 0.018 -followpins
     add_pdn_stripe -layer M2 -width 0.018 -followpins
-    add_pdn_stripe -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
-    add_pdn_stripe -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
+    # A 10.8 um pitch left 1.1% of static drop inside a partition against its
+    # 1% share, so the straps stand at 5.4 um.
+    add_pdn_stripe -layer M5 -width 0.12 -pitch 5.4 -offset 2.7
+    add_pdn_stripe -layer M6 -width 0.288 -pitch 5.4 -offset 2.7
     add_pdn_connect -layers {M1 M2}
     add_pdn_connect -layers {M2 M5}
     add_pdn_connect -layers {M5 M6}

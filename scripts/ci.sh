@@ -37,7 +37,7 @@ signoff_step() {
 
 # Function checks of the three levels, side by side
 for level in ncs_top ncs_walker ncs_lane; do
-  signoff_step "function_$level" "signoff/$level.toml" --only lock,design,bench,mutants -j 4 &
+  signoff_step "function_$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 &
   eval "job_$level=$!"
 done
 

@@ -19,6 +19,11 @@ what = "unread_input"
 names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "a lane's column settings are 10 bits wide, and the configuration bus is shared with the 32-bit top registers"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane takes its reset already synchronized from the top and opens its clock gates on scan_en, so test_mode only keeps the partitions' test ports alike"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ncs_lane.sdc"]
