@@ -3,6 +3,14 @@ source flow/libraries.tcl
 read_verilog $build/synth.v
 link_design $design
 source flow/dont_use.tcl
+
+# The reset bypass cells stay as the RTL builds them, so that repair cannot
+# fold them into a mux with a consensus term.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "*u_bypass" [$inst getName]] || [string match "*u_functional" [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 source $build/geometry/outline.tcl
 
 # Outline and rows

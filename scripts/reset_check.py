@@ -12,7 +12,7 @@ from scan_shift import (ROOT, PARTITIONS, CheckError, cell_models, gate_level_co
 
 HARNESS = ROOT / "tb" / "checks" / "ncs_reset_check.sv"
 RTL_GROUPS = ("common", "walker", "lane", "top")
-BEHAVIOURAL_MODELS = ("ICGx1_ASAP7_75t_L.sv",)
+BEHAVIOURAL_MODELS = ("ICGx1_ASAP7_75t_L.sv", "INVx1_ASAP7_75t_L.sv", "AO22x1_ASAP7_75t_L.sv")
 
 
 def rtl_sources(rtl):

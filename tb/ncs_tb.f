@@ -29,7 +29,9 @@ rtl/walker/ncs_walker_lookup.sv
 rtl/walker/ncs_walker_loop.sv
 rtl/walker/ncs_walker_lowest_one.sv
 rtl/walker/ncs_walker_prepare.sv
+tb/models/AO22x1_ASAP7_75t_L.sv
 tb/models/ICGx1_ASAP7_75t_L.sv
+tb/models/INVx1_ASAP7_75t_L.sv
 tb/models/fakeram7_128x64.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram_256x64.sv
