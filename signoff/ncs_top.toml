@@ -30,6 +30,35 @@ lef = "build/lane/ncs_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/ncs_lane_slow.lib", typical = "build/lane/ncs_lane_typical.lib", fast = "build/lane/ncs_lane_fast.lib" }
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset passes a two-flop synchronizer on every clock that it reaches, on assertion and on release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode takes the resets straight from the pins, past the synchronizers, and the pins are held inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.request_level", "u_reg_block.acknowledge_level"]
+reason = "the register port's request and acknowledge levels, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.request_we", "u_reg_front.request_addr", "u_reg_front.request_wdata"]
+to = ["u_reg_block.access_we", "u_reg_block.access_addr", "u_reg_block.access_wdata"]
+reason = "the request words are held stable while the request level is high, and the core takes them once its synchronized copy of that level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.response_data"]
+to = ["u_reg_front.reg_rdata"]
+reason = "the response word is held stable while the acknowledge level is high, and the register port takes it once its synchronized copy of that level rises"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ncs_top.sdc"]
@@ -40,6 +69,6 @@ sdc = ["constraints/ncs_top.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_walker/scan_in*", "u_lane*/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched by location after global placement"
+reason = "scan chains are stitched by location after global placement, and the top joins the partitions' chains into its own"
