@@ -806,6 +806,28 @@ Cells are LVT, with SLVT on at most 35% of them for the paths that need it.
 The trial placement uses SLVT on 2.7% of the walker's cells, 4.6% of the
 lane's and 0.1% of the top's.
 
+Clock trees
+-----------
+
+Every level builds its ``clk`` tree at the slow corner from a BUFx12 root
+with BUFx4 to BUFx12 buffers, bounded at 30 ps of skew, and the top builds
+a small ``reg_clk`` tree for the register front end. The timer estimates
+clock wires at M5's resistance, and the router keeps them on M5 and M6 in a
+partition and on M5 to M7 at the top. The SRAMs' clock pins come off the
+clock net before the tree is built and go onto the nearest leaf of the
+register tree afterwards, so an SRAM is clocked with its neighbouring flops
+and not by a macro tree of its own. That leaf's driver is the largest tree
+buffer, since an SRAM clock pin (25 fF) loads it like fifty flops.
+
+At the top, a partition's clock pin is a sink whose insertion comes from its
+timing view (about 236 ps inside a lane at the slow corner), so the tree
+reaches that pin early by that much and the partition's flops line up with
+the top's. The skew target is 5% of the ``clk`` period (59 ps) at every
+level and across the hierarchy, which is the window the sign-off command
+allows at port registers. ``scripts/clock_tree.tcl`` measures insertion,
+skew and the worst slew at every tree pin for each level, corner and mode,
+and ``make signoff`` fails above the target.
+
 Clock gating and scan
 ---------------------
 
@@ -817,12 +839,18 @@ Scan is full. Each partition has four chains. The top has four of its own,
 with its ``clk`` and ``reg_clk`` flops on separate chains, so that no chain
 changes clock. The top joins the partitions' and its own chains into eight
 chains at ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 are on
-``clk`` and chain 7 is on ``reg_clk``. The trial placement holds 30,125
-flops (4,180 in the walker, 5,366 in each lane and 4,481 in the top), nearly
-all on ``clk``, so the seven ``clk`` chains are each about 4,300 flops long
-and shift in about 43 us at 100 MHz (an estimate until stitching). Chain 7
-holds the few hundred ``reg_clk`` flops. No chain ends on a synchronizer's
-first stage.
+``clk`` and chain 7 is on ``reg_clk``.
+
+Stitching runs after the first global placement. A partition's flops are cut
+into four strips of equal count from west to east, and each chain climbs the
+west half of its strip and comes down the east half, so that it starts and
+ends near the scan pins on the south edge. At the top, the 20 partition
+chains and the top's three ``clk`` chains are dealt out by length onto the
+seven ``clk`` chains and joined west to east. The stitched design holds
+30,142 scan flops. The ``clk`` chains are 4,025 to 4,902 flops long and shift
+in at most 49 us at 100 MHz, and chain 7 holds the top's 85 ``reg_clk``
+flops. No chain ends on a synchronizer's first stage. Stitching writes
+``scan_chains.json`` for each level, which the scan shift check reads.
 
 Verification
 ------------
