@@ -1,9 +1,9 @@
 # Scan chains stitched by location after the first global placement
-# A partition has one chain per scan_in bit, all on clk. The top has three
-# chains of its own clk flops and one of its reg_clk flops, and joins them
-# with the partitions' chains into one chain per top-level scan_in bit, the
-# reg_clk chain on the last. Every flop is an SDFH with only QN, so each
-# stage inverts, and the next SI takes QN.
+# A partition has one chain per scan_in bit, all on clk. The top's RTL joins
+# the partitions' chains into its clk chains, and the top's own clk flops go
+# at their ends, so that the clk chains come out about equally long. The last
+# chain holds the top's reg_clk flops alone. Every flop is an SDFH with only
+# QN, so each stage inverts, and the next SI takes QN.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -104,6 +104,27 @@ proc drop_dead {net} {
     }
 }
 
+# Loads of a net, through the buffers that timing-driven placement put on it
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match "BUF*" [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[loads [$output getNet]]
+                }
+            }
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
 # Net for a scan input port, without its tie
 proc input_net {block name} {
     set bterm [$block findBTerm $name]
@@ -137,24 +158,6 @@ proc join_flops {net flops} {
     return $net
 }
 
-# Joins a partition's scan input pin to a net; returns the net of its output pin
-proc join_partition {block inst chain net} {
-    set input [$inst findITerm "scan_in\[$chain\]"]
-    set old [$input getNet]
-    $input disconnect
-    if {$old ne "NULL"} {
-        drop_dead $old
-    }
-    $input connect $net
-    set output [$inst findITerm "scan_out\[$chain\]"]
-    set out [$output getNet]
-    if {$out eq "NULL"} {
-        set out [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
-        $output connect $out
-    }
-    return $out
-}
-
 # Scan flops by clock
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -183,63 +186,73 @@ if {$level ne "top"} {
             segments [list [dict create flops [llength $chain]]]]
     }
 } else {
-    # Segments: the partitions' chains and the top's own
-    set segments {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || [string match "fakeram*" [$master getName]]} {
-            continue
-        }
-        set name [string map {ncs_ ""} [$master getName]]
-        set lengths [regexp -all -inline {"length": (\d+)} [read [set file [open $::env(BUILD_DIR)/$name/scan_chains.json]]]]
+    # Partition chains as the RTL joins them, from each scan input
+    set lengths [dict create]
+    foreach level {walker lane} {
+        set file [open $::env(BUILD_DIR)/$level/scan_chains.json]
+        dict set lengths ncs_$level [lmap {match length} [regexp -all -inline {"length": (\d+)} [read $file]] { set length }]
         close $file
-        set chain 0
-        foreach {match length} $lengths {
-            lassign [center $inst] x y
-            lappend segments [dict create kind partition inst $inst chain $chain length $length x $x]
-            incr chain
-        }
     }
-    foreach chain [location_chains [dict get $flops clk] 3] {
-        set chain [fix_chain_end $chain]
-        lassign [center [lindex $chain 0]] x y
-        lappend segments [dict create kind flops flops $chain length [llength $chain] x $x]
-    }
-
-    # Clock chains balanced by length, each walked west to east
     set clock_chains [lrange $ports 0 end-1]
-    set loads [dict create]
-    set members [dict create]
+    set parts [dict create]
+    set ends [dict create]
+    set totals [dict create]
     foreach index $clock_chains {
-        dict set loads $index 0
-        dict set members $index {}
-    }
-    foreach segment [lsort -decreasing -integer -command {apply {{a b} {
-        expr {[dict get $a length] - [dict get $b length]}
-    }}} $segments] {
-        set lightest [lindex [lsort -integer -stride 2 -index 1 $loads] 0]
-        dict incr loads $lightest [dict get $segment length]
-        dict lappend members $lightest $segment
-    }
-    foreach index $clock_chains {
-        set ordered [lsort -integer -command {apply {{a b} {
-            expr {[dict get $a x] - [dict get $b x]}
-        }}} [dict get $members $index]]
-        # A chain ends on a partition or on a safe top flop.
         set net [input_net $block "scan_in\[$index\]"]
-        set parts {}
-        foreach segment $ordered {
-            if {[dict get $segment kind] eq "partition"} {
-                set inst [dict get $segment inst]
-                set net [join_partition $block $inst [dict get $segment chain] $net]
-                lappend parts [dict create instance [$inst getName] chain [dict get $segment chain] flops [dict get $segment length]]
-            } else {
-                set net [join_flops $net [dict get $segment flops]]
-                lappend parts [dict create flops [dict get $segment length]]
+        set found {}
+        set total 0
+        while {1} {
+            set next ""
+            foreach iterm [loads $net] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
+                    set next [list $inst $chain]
+                }
+            }
+            if {$next eq ""} {
+                break
+            }
+            lassign $next inst chain
+            set length [lindex [dict get $lengths [[$inst getMaster] getName]] $chain]
+            lappend found [dict create instance [$inst getName] chain $chain flops $length]
+            incr total $length
+            set output [$inst findITerm "scan_out\[$chain\]"]
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
+                $output connect $net
             }
         }
+        dict set parts $index $found
+        dict set ends $index $net
+        dict set totals $index $total
+    }
+
+    # The top's clk flops fill each chain up to the mean length.
+    set flops_clk [dict get $flops clk]
+    set mean [expr {(double([tcl::mathop::+ {*}[dict values $totals]]) + [llength $flops_clk]) / [llength $clock_chains]}]
+    set shares [dict create]
+    foreach index $clock_chains {
+        dict set shares $index [expr {max(0.0, $mean - [dict get $totals $index])}]
+    }
+    set scale [expr {[llength $flops_clk] / max(1.0, [tcl::mathop::+ {*}[dict values $shares]])}]
+    set placed [lsort -integer -index 1 [lmap inst $flops_clk { list $inst {*}[center $inst] }]]
+    set first 0
+    set left [llength $flops_clk]
+    foreach index $clock_chains {
+        set count [expr {$index == [lindex $clock_chains end] ? $left : min($left, round([dict get $shares $index] * $scale))}]
+        set strip [lrange $placed $first [expr {$first + $count - 1}]]
+        incr first $count
+        incr left -$count
+        set chain [fix_chain_end [lindex [location_chains [lmap item $strip { lindex $item 0 }] 1] 0]]
+        set net [join_flops [dict get $ends $index] $chain]
         drive_output $block "scan_out\[$index\]" $net
-        lappend record [dict create index $index clock clk length [dict get $loads $index] segments $parts]
+        set segments [dict get $parts $index]
+        if {[llength $chain]} {
+            lappend segments [dict create flops [llength $chain]]
+        }
+        lappend record [dict create index $index clock clk length [expr {[dict get $totals $index] + [llength $chain]}] \
+            segments $segments]
     }
 
     # Register clock chain

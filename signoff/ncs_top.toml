@@ -37,12 +37,6 @@ modes = ["func"]
 reason = "each reset passes a two-flop synchronizer on every clock that it reaches, on assertion and on release"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift test_mode takes the resets straight from the pins, past the synchronizers, and the pins are held inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_front.request_level", "u_reg_block.acknowledge_level"]
 reason = "the register port's request and acknowledge levels, each through two flops of the receiving clock"
@@ -69,6 +63,6 @@ sdc = ["constraints/ncs_top.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_walker/scan_in*", "u_lane*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after global placement, and the top joins the partitions' chains into its own"
+reason = "the top's own flops join the ends of the chains, stitched by location after global placement"

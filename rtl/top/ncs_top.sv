@@ -115,11 +115,33 @@ module ncs_top
   logic [LANES-1:0][3:0]  lp_col;
   logic [LANES-1:0]       lp_idle;
 
-  // Partition scan chains are joined when the chains are stitched
+  // Partition scan chains
+  // The partitions' chains are joined here in a fixed order, and the layout
+  // adds the top's own flops at the ends of chains 4 to 7. Chains 0 to 3 run
+  // through three chains of one lane, chains 4 and 5 through the fourth chain
+  // of two lanes and one of the walker, chain 6 through the walker's last two.
   // verilator lint_off UNUSEDSIGNAL
+  logic [3:0]             walker_scan_in;
   logic [3:0]             walker_scan_out;
+  logic [LANES-1:0][3:0]  lane_scan_in;
   logic [LANES-1:0][3:0]  lane_scan_out;
   // verilator lint_on UNUSEDSIGNAL
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_scan_in[l][0] = scan_in[l];
+      lane_scan_in[l][1] = lane_scan_out[l][0];
+      lane_scan_in[l][2] = lane_scan_out[l][1];
+    end
+    lane_scan_in[0][3] = scan_in[4];
+    lane_scan_in[1][3] = lane_scan_out[0][3];
+    walker_scan_in[0] = lane_scan_out[1][3];
+    lane_scan_in[2][3] = scan_in[5];
+    lane_scan_in[3][3] = lane_scan_out[2][3];
+    walker_scan_in[1] = lane_scan_out[3][3];
+    walker_scan_in[2] = scan_in[6];
+    walker_scan_in[3] = walker_scan_out[2];
+  end
 
   assign scan_out = '0;
 
@@ -228,7 +250,7 @@ module ncs_top
     .cfg_rdata (walker_cfg_rdata),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   (walker_scan_in),
     .scan_out  (walker_scan_out)
   );
 
@@ -285,7 +307,7 @@ module ncs_top
     .cfg_flush (cfg_flush),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   (lane_scan_in[0]),
     .scan_out  (lane_scan_out[0])
   );
 
@@ -316,7 +338,7 @@ module ncs_top
     .cfg_flush (cfg_flush),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   (lane_scan_in[1]),
     .scan_out  (lane_scan_out[1])
   );
 
@@ -347,7 +369,7 @@ module ncs_top
     .cfg_flush (cfg_flush),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   (lane_scan_in[2]),
     .scan_out  (lane_scan_out[2])
   );
 
@@ -378,7 +400,7 @@ module ncs_top
     .cfg_flush (cfg_flush),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (4'd0),
+    .scan_in   (lane_scan_in[3]),
     .scan_out  (lane_scan_out[3])
   );
 
