@@ -12,6 +12,7 @@ module ncs_tb;
   localparam int LATENCY_GAP_CYCLES = 40;
   localparam int LATENCY_LIMIT = 12;
   localparam int LATENCY_PAIRS = 8;
+  localparam int LATENCY_FOURS = 4;
   localparam int WINDOW_SKIP = 8;
   localparam int CORE_RESET_EDGES = 4;
   localparam int REGISTER_RESET_EDGES = 2;
@@ -731,7 +732,8 @@ module ncs_tb;
 
   // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
   // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
-  // close 15 groups (DR-4, DR-7), then records of the full schema.
+  // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
+  // records of the full schema.
   task automatic test_latency();
     string names [2];
     logic [31:0] latency;
@@ -751,7 +753,7 @@ module ncs_tb;
       u_registers.configure(names[i]);
       u_pages.ready_percent = 100;
       case_largest = 0;
-      timed_records = names[i] == "single_beat" ? case_records - CLEAR_SWEEP : case_records;
+      timed_records = names[i] == "single_beat" ? case_records - CLEAR_SWEEP : case_records - FLUSH_STREAM;
       for (int r = 0; r < timed_records; r++) begin
         u_records.start_records(r, r + 1);
         wait_beats(u_records.vectors.record_first_beat[r + 1]);
@@ -769,8 +771,10 @@ module ncs_tb;
           case_largest = latency;
         end
       end
-      if (timed_records < case_records) begin
+      if (names[i] == "single_beat") begin
         clear_against_commit(names[i], timed_records);
+      end else begin
+        flush_behind_stream(names[i], timed_records);
       end
       $display("%s: COMMIT_LATENCY at most %0d", names[i], case_largest);
       if (case_largest > largest) begin
@@ -781,7 +785,36 @@ module ncs_tb;
     $display("FIGURE entry_latency %0d", largest);
 
     core_reset_between_cases();
-    latency_in_pairs("full_schema");
+    latency_in_groups("full_schema");
+  endtask
+
+  // A flush written while one-token records are taken every FLUSH_PITCH cycles. An entry reaches the
+  // top's emit stage six edges after its beat, so each beat is taken while the record before it is
+  // still on the emit path, and the input is never between records with the path empty. The flush
+  // must wait for the end of the stream, and the pages come out as if it had been written after the
+  // last record.
+  localparam int FLUSH_STREAM = 20;
+  localparam int FLUSH_AFTER = 3;
+  localparam int FLUSH_PITCH = 7;
+
+  task automatic flush_behind_stream(string name, int first);
+    longint spacing;
+
+    u_records.start_records(first, case_records, FLUSH_PITCH);
+    wait_beats(u_records.vectors.record_first_beat[first + FLUSH_AFTER]);
+    u_registers.write(ADDR_CONTROL, 32'h3);
+    if (u_records.beats_taken >= case_beats) begin
+      fail($sformatf("%s: the stream ended before the flush was written", name));
+    end
+    wait_beats(case_beats);
+    for (int r = first + 1; r < case_records; r++) begin
+      spacing = u_records.record_last_cycle[r] - u_records.record_last_cycle[r - 1];
+      if (spacing != longint'(FLUSH_PITCH)) begin
+        fail($sformatf("%s record %0d: taken %0d cycles after the one before, %0d offered", name, r,
+                       spacing, FLUSH_PITCH));
+      end
+    end
+    wait_flush_done();
   endtask
 
   // A COMMIT_LATENCY clear against a commit. The clear is requested CLEAR_DELAY reg_clk periods after
@@ -834,11 +867,13 @@ module ncs_tb;
     end
   endtask
 
-  // Records one at a time, then the last ones in pairs. The walker emits at most one entry a cycle
-  // from the first beat on, so COMMIT_LATENCY can be no lower than the entries left to emit when the
-  // last beat was taken. Each entry behind the first adds at most one cycle to the limit.
-  task automatic latency_in_pairs(string name);
+  // Records one at a time, then in pairs, then the last ones in fours, so that up to four records
+  // wait for their commits at once. The walker emits at most one entry a cycle from the first beat
+  // on, so COMMIT_LATENCY can be no lower than the entries left to emit when the last beat was taken.
+  // Each entry behind the first adds at most one cycle to the limit.
+  task automatic latency_in_groups(string name);
     int pairs_from;
+    int fours_from;
     int count;
     int entries;
     int lowest;
@@ -848,14 +883,16 @@ module ncs_tb;
     load_case(name);
     u_registers.configure(name);
     u_pages.ready_percent = 100;
-    pairs_from = case_records - 2 * LATENCY_PAIRS;
+    fours_from = case_records - 4 * LATENCY_FOURS;
+    pairs_from = fours_from - 2 * LATENCY_PAIRS;
     if (pairs_from < 1) begin
-      fail($sformatf("%s: %0d records are too few for %0d pairs", name, case_records, LATENCY_PAIRS));
+      fail($sformatf("%s: %0d records are too few for %0d pairs and %0d fours", name, case_records,
+                     LATENCY_PAIRS, LATENCY_FOURS));
       return;
     end
 
     for (int r = 0; r < case_records; r += count) begin
-      count = r < pairs_from ? 1 : 2;
+      count = r < pairs_from ? 1 : r < fours_from ? 2 : 4;
       entries = 0;
       for (int i = r; i < r + count; i++) begin
         entries += u_records.vectors.record_entries[i];
@@ -962,8 +999,9 @@ module ncs_tb;
   endtask
 
   // With test_mode high and scan_en low the reset synchronizers are bypassed, so a core reset holds
-  // rec_tready low from its first clk edge and a register reset drops reg_ack at its first reg_clk
-  // edge. Through the synchronizers both take two edges more.
+  // rec_tready low from its first clk edge and keeps reg_ack from rising at its first reg_clk edge,
+  // and a register reset drops reg_ack at its first reg_clk edge. Through the synchronizers all of
+  // them take two edges more.
   localparam int READY_WAIT_CYCLES = 40;
 
   task automatic resets_in_test_mode();
@@ -1019,6 +1057,13 @@ module ncs_tb;
     if (data !== ID_VALUE) begin
       fail($sformatf("request held through a register reset in test mode read %h", data));
     end
+
+    // Core reset at every reg_clk cycle of a transfer, its reg_clk copy bypassed as well
+    u_registers.core_reset_bypass = 1;
+    for (int offset = 0; offset <= u_registers.transfer_cycles + 1; offset++) begin
+      reset_in_transfer(1, 0, offset);
+    end
+    u_registers.core_reset_bypass = 0;
 
     wait_quiet();
     test_mode = 1'b0;

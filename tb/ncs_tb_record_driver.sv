@@ -19,6 +19,7 @@ module ncs_tb_record_driver
   int next_beat = 0;
   int stop_beat = 0;
   int gap_percent = 0;
+  int pitch = 0;
   int unsigned random_state = 1;
 
   // Progress
@@ -50,14 +51,17 @@ module ncs_tb_record_driver
   // Offer all beats, with a gap before a beat in gap_percent of the cycles
   function automatic void start(int gap);
     gap_percent = gap;
+    pitch = 0;
     stop_beat = vectors.beat_count;
     last_take_cycle = cycle;
     active = 1;
   endfunction
 
-  // Offer the beats of records first to last_excluded - 1
-  function automatic void start_records(int first, int last_excluded);
+  // Offer the beats of records first to last_excluded - 1, a beat taken every pitch_cycles cycles at
+  // most (0 for back to back)
+  function automatic void start_records(int first, int last_excluded, int pitch_cycles = 0);
     gap_percent = 0;
+    pitch = pitch_cycles;
     next_beat = vectors.record_first_beat[first];
     stop_beat = vectors.record_first_beat[last_excluded];
     last_take_cycle = cycle;
@@ -115,7 +119,7 @@ module ncs_tb_record_driver
 
     // A beat once offered stays until it is taken
     if (!(rec_tvalid && !rec_tready)) begin
-      if (active && next_beat < stop_beat
+      if (active && next_beat < stop_beat && (pitch == 0 || cycle - last_take_cycle >= longint'(pitch - 1))
           && (gap_percent == 0 || next_random(random_state) % 100 >= gap_percent)) begin
         rec_tvalid <= 1'b1;
         rec_tdata <= vectors.beats[next_beat][255:0];

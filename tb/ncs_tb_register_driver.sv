@@ -23,6 +23,7 @@ module ncs_tb_register_driver
   logic [31:0] written [int];
 
   bit check_handshake = 0;
+  bit core_reset_bypass = 0;
   bit abandon = 0;
   bit check_known = 0;
   int cycle = 0;
@@ -55,6 +56,10 @@ module ncs_tb_register_driver
       end
       if (reg_ack && !previous_ack && core_reset_history[2]) begin
         fail("reg_ack rose while the core reset was asserted");
+      end
+      // With test_mode high the reg_clk copy of the core reset follows rst_n at once
+      if (core_reset_bypass && reg_ack && !previous_ack && core_reset_history[0]) begin
+        fail("reg_ack rose at a reg_clk edge with rst_n low in test mode");
       end
       if (!reg_ack && previous_ack && previous_req && register_reset_history == 0 && reg_rst_n) begin
         fail("reg_ack fell while reg_req was high");
