@@ -844,13 +844,33 @@ chains at ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 are on
 Stitching runs after the first global placement. A partition's flops are cut
 into four strips of equal count from west to east, and each chain climbs the
 west half of its strip and comes down the east half, so that it starts and
-ends near the scan pins on the south edge. At the top, the 20 partition
-chains and the top's three ``clk`` chains are dealt out by length onto the
-seven ``clk`` chains and joined west to east. The stitched design holds
-30,142 scan flops. The ``clk`` chains are 4,025 to 4,902 flops long and shift
-in at most 49 us at 100 MHz, and chain 7 holds the top's 85 ``reg_clk``
-flops. No chain ends on a synchronizer's first stage. Stitching writes
-``scan_chains.json`` for each level, which the scan shift check reads.
+ends near the scan pins on the south edge. The top's RTL joins the 20
+partition chains in a fixed order, so that every partition pin is the same
+in the RTL and the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Partition chains, in order
+   * - 0 to 3
+     - Chains 0, 1 and 2 of lane 0 to 3
+   * - 4
+     - Chain 3 of lane 0, chain 3 of lane 1, chain 0 of the walker
+   * - 5
+     - Chain 3 of lane 2, chain 3 of lane 3, chain 1 of the walker
+   * - 6
+     - Chains 2 and 3 of the walker
+   * - 7
+     - None
+
+The layout then adds the top's own ``clk`` flops at the ends of chains 0 to
+6, as many on each as bring it to the mean length, taken in strips from west
+to east, and puts the 85 ``reg_clk`` flops on chain 7. The stitched design
+holds 30,142 scan flops, and the ``clk`` chains are 4,293 or 4,294 flops long,
+which shift in 43 us at 100 MHz. No chain ends on a synchronizer's first
+stage. Stitching writes ``scan_chains.json`` for each level, which the scan
+shift check reads.
 
 Verification
 ------------
@@ -894,10 +914,15 @@ The twelve runs are named by their ``+test=`` argument and use fixed seeds.
      - Sustained workload, figure ``leaves_per_cycle``
    * - ``latency``
      - ``single_beat``, ``deep_closes``, ``full_schema``
-     - Records one at a time, figure ``entry_latency``, a full 64-node schema
+     - Records one at a time, figure ``entry_latency``, a full 64-node schema;
+       records in pairs and groups of four under the same latency bounds, a
+       ``COMMIT_LATENCY`` clear swept across a commit, and a dense stream of
+       one-token records (one every 7 cycles) under a pending flush
    * - ``core_reset``
      - ``random_1``
-     - Core reset alone in mid-traffic, a beat and an access in the first cycle after it
+     - Core reset alone in mid-traffic, a beat and an access in the first cycle
+       after it; both resets with ``test_mode`` high, and a core reset at every
+       ``reg_clk`` cycle of a register transfer in test mode
    * - ``register_reset``
      - ``random_1``
      - Register reset alone in mid-traffic, a request held through it
@@ -947,16 +972,53 @@ apart the window of 113,214 cycles is known to +/- 53 cycles. That gives
 1.00034 +/- 0.00047 entries per cycle. A rate that rounds to 1.000 while its
 lower bound is under 0.999 is printed as 0.999.
 
-The latency run sends each record alone, then reads ``RECORDS_COMMITTED``
-and ``COMMIT_LATENCY`` 40 cycles later and clears the latter. The
+The latency figure comes from records sent alone: after each the run reads
+``RECORDS_COMMITTED`` and ``COMMIT_LATENCY`` 40 cycles later and clears the
+latter. The
 ``single_beat`` case (150 one-beat records with two leaves) gives 12, since
 each commit comes on the second slot. The ``deep_closes`` case (40 records
 of one token, a leaf at depth 16 that opens and closes all 15 groups above
 it) gives 11.
 
 These figures come from the twelve runs on the RTL in the bench stage of the
-sign-off command, all of which passed. The netlist runs, coverage and
-mutants of sign-off have not run yet. Our own scripts cover a scan shift
+sign-off command, all of which passed. The same runs pass on every level's
+final netlist (the command's gatesim check), and together they reach 100% of
+the lines and branches at every level. Our own scripts cover a scan shift
 simulation through every chain, a short four-state simulation in which no
-control output is unknown after reset, flat timing across the hierarchy, and
-the floorplan and scan targets.
+control output is unknown after reset, flat timing across the hierarchy,
+the clock trees, and the floorplan and scan targets. ``make signoff`` runs
+them after the command.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 377525e, with ``COLUMNS`` at 6. After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test. The frozen RTL synthesizes to these cell counts, and the first full
+pass placed and routed it to these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells, final
+   * - ``ncs_walker``
+     - 18,080
+     - 22,619
+   * - ``ncs_lane`` (each of four)
+     - 24,145
+     - 29,911
+   * - ``ncs_top`` (own logic)
+     - 9,455
+     - 21,172
+   * - All levels
+     - 124,115
+     - 163,435
+
+The placed count is 39% over the 118,000 that the statement of work plans.
+Most of the growth is layout buffering. The top adds 4,215 hold buffers and
+6,180 slew and repair buffers, mostly on the long routes in its channels,
+each lane 3,813 hold buffers (at the SRAM inputs and on the scan links
+between neighbouring flops) and the walker 1,987, and every partition pin
+has a port buffer.

@@ -5,4 +5,9 @@ if {[info exists ::env(STAGE)]} {
     set stage $::env(STAGE)
 }
 read_def $build/$stage.def
-save_image -resolution 0.15 $build/$stage.png
+
+# About 1,200 pixels along the die's longer side
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set size [expr {double(max([$die dx], [$die dy])) / [$block getDbUnitsPerMicron]}]
+save_image -resolution [expr {$size / 1200.0}] $build/$stage.png

@@ -6,8 +6,33 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # A buffer on every port, so that the logic inside never sees the outside load
-# or driver directly
+# or driver directly. The reset bypass cells are released for this step, or
+# the reset pins would stay unbuffered. At the top, repair later removed the
+# record valid's buffer, which timing-driven placement had put there, so every
+# buffer that a port meets alone is kept as it is.
+set bypass {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend bypass $inst
+        $inst setDoNotTouch 0
+    }
+}
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+foreach inst $bypass {
+    $inst setDoNotTouch 1
+}
+if {$level eq "top"} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1 && [string match "BUF*" [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            [[lindex $iterms 0] getInst] setDoNotTouch 1
+        }
+    }
+}
 
 estimate_parasitics -placement
 repair_design

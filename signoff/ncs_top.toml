@@ -53,6 +53,23 @@ from = ["u_reg_block.response_data"]
 to = ["u_reg_front.reg_rdata"]
 reason = "the response word is held stable while the acknowledge level is high, and the register port takes it once its synchronized copy of that level rises"
 
+# Scan ports outside shift: chain 7 on reg_clk, the others on clk
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ncs_top.sdc"]
