@@ -1,14 +1,19 @@
 Runs
 ====
 
-One row for each level of each run that decided something. Slack is at the
-slow corner with ideal clocks: synthesis's own estimate where synthesis is the
-last stage, else estimated wires after detailed placement, with the worst
-slack in parentheses where it is positive. Hold is as reported before any
-clock tree or hold repair. Area is cells and macros as placed, the top's with
-its partitions. Cells are placed cells without taps, or synthesized cells
-where no placement follows. Nothing has been routed yet, so no overflow or DRC
-count exists. The records give the details.
+One row for each level of each run that decided something. Up to placement,
+slack is at the slow corner with ideal clocks: synthesis's own estimate where
+synthesis is the last stage, else estimated wires after detailed placement,
+with the worst slack in parentheses where it is positive, and hold is as
+reported before any clock tree or hold repair. For routed runs, slack and
+hold are the flow's own figures on extracted wires after routing, at the slow
+and fast corners with propagated clocks, in the layout mode that leaves
+``scan_en`` and ``test_mode`` free (so a path from ``scan_en`` can show that
+sign-off never times). Overflow is the global router's overflowing gcells
+after repair, DRC the detailed router's markers. Area is cells and macros as
+placed, the top's with its partitions. Cells are placed cells without taps
+and fillers, or synthesized cells where no placement follows. The records
+give the details, and the sign-off verdicts are in ``first_full_pass.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +168,63 @@ count exists. The records give the details.
      -
      -
      -
+   * - First routed partitions, before the port budget fix (``first_full_pass.rst``)
+     - lane
+     - routed
+     - -87.5
+     - -6,447
+     - -6.0
+     - 0
+     - 0
+     - 6,100
+     - 29,277
+   * -
+     - walker
+     - routed
+     - -73.7
+     - -4,430
+     - -11.6
+     - 0
+     - 0
+     - 6,218
+     - 21,743
+   * - First top global route (``first_full_pass.rst``)
+     - top
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 8,354
+     - -
+     - -
+     - 15,039
+   * - Full pass to GDS, ``make route`` at commit 320f0b3 (``first_full_pass.rst``)
+     - walker
+     - routed, GDS
+     - 0 (+2.4)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 6,274
+     - 22,619
+   * -
+     - lane
+     - routed, GDS
+     - -8.2 (``scan_en`` to a clock gate, not timed at sign-off)
+     - -44
+     - +9.1
+     - 0
+     - 0
+     - 6,155
+     - 29,911
+   * -
+     - top
+     - routed, GDS
+     - 0 (+106.3)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 61,444 (die 78,400)
+     - 21,097 (163,360 with partitions)
