@@ -1011,10 +1011,10 @@ pass placed and routed it to these:
      - 29,911
    * - ``ncs_top`` (own logic)
      - 9,455
-     - 21,172
+     - 21,097
    * - All levels
      - 124,115
-     - 163,435
+     - 163,360
 
 The placed count is 39% over the 118,000 that the statement of work plans.
 Most of the growth is layout buffering. The top adds 4,215 hold buffers and
