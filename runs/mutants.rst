@@ -50,3 +50,27 @@ Survivors that remain, listed as weaknesses of the testbench:
 - Control survivors: the page assembler's ``lp_valid`` stuck at 1 in one
   word's enable, the walker loop's ``emit_null`` stuck at 1 in its output
   valid, and a constant bit of the lane's pace increment.
+
+After the RTL freeze
+--------------------
+
+The freeze's RTL changes (commit tracker, reset bypass, scan joins) moved
+the top's draw, and CI found 24 of 30 caught (80%, against 85%). New checks
+in the runs ``latency`` and ``core_reset`` (groups of four records under the
+latency bounds, a dense stream under a pending flush, a core reset at every
+``reg_clk`` cycle of a register transfer in test mode) caught three more,
+each seen to fail on a broken copy of the RTL first. The top's whole
+sign-off then caught 27 of 30 and 17 of 20; the lane and walker verdicts did
+not change (26 of 30 each, 14 and 19 of 20).
+
+Three of the top's draw still survive:
+
+- ``ncs_reg_front.sv``, ``request_level`` stuck at 0 in the start condition.
+  The front end may then take the held address and data again while a
+  request is pending; the handshake rules hold those pins stable then, so no
+  legal requester sees it.
+- ``ncs_lane_column.sv``, the level word deadline. It moves only the cycle in
+  which a partial level word holding a null is written, inside the commit's
+  fixed delay, so no port or register changes.
+- ``ncs_lane_column.sv``, the entry pace. It changes back-pressure timing
+  alone, and the ``wide_list`` and ``workload`` rates are the same with it.
