@@ -172,3 +172,22 @@ partitions' trees included), with skew of 27.1, 28.0 and 24.4 ps against the
 plan's 59 ps. The scan shift simulation passed all 16 partition chains and
 the top's eight (30,142 flops), and the four-state reset check passed on the
 RTL and on the final netlists. SLVT is 5.5% of all 163,360 placed cells.
+
+Whole sign-off of the final top
+-------------------------------
+
+On the layouts of commit 320f0b3 the top passed 27 checks, among them
+equivalence, RTL, crossings, gatesim (24 of 24), slack in both modes at
+every corner (setup +136.0 ps at SS, hold +9.0 ps at FF), clocks, IR drop
+(1.07% against 2%, with the bump pattern of the plan as sources) and
+mutants (27 of 30, 17 of 20). Two checks fail and stand in
+``signoff/pending``::
+
+    fail rule/V6.S.1-2-3: 22183 of 'Min. spacing between V6 : 45nm' at (192.71, 7.83) in ncs_top ...
+    fail ncs_walker: build/signoff/ncs_walker/report.json says PASS, but changed since: rtl/top/ncs_top.sv
+
+The V6 markers lie in the top grid's M6 to M7 vias over the partitions'
+supply pins, where the connection keeps ``-cut_pitch 0.078``; a wider cut
+pitch there is the next run's fix. The partitions' own runs passed on GDS
+that is byte for byte the one the top reads, but the top's RTL, which their
+benches read, changed after them, so both runs must be repeated.

@@ -90,3 +90,50 @@ ncs_walker
     figures: bench_leaves_per_cycle=1 bench_entry_latency=12 synth_cells=18080 die_area_um2=11602 core_area_um2=11019 cell_area_um2=3403.9 wire_length_um=1.6879
     SIGNOFF PASS ncs_walker: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+
+ncs_top
+-------
+
+On the layouts of commit 320f0b3.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  structure    6 of 6 items passed, 77 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 102 s
+    PASS  crossings    6 of 6 items passed, 159 s
+    PASS  placement    4 of 4 items passed, 165 s
+    PASS  electrical   13 of 13 items passed, 248 s
+    PASS  parasitics   3 of 3 items passed, 249 s
+    PASS  equiv        6 of 6 items passed, 250 s
+    PASS  slack        36 of 36 items passed, 257 s
+    PASS  corners      11 of 11 items passed, 257 s
+    PASS  grid         7 of 7 items passed, 419 s
+    PASS  bench        16 of 16 items passed, 427 s
+    PASS  coverage     3 of 3 items passed, 446 s
+    PASS  rtl          6 of 6 items passed, 453 s
+    PASS  macros       11 of 11 items passed, 586 s
+    PASS  routing      6 of 6 items passed, 858 s
+    PASS  gatesim      24 of 24 items passed, 948 s
+    PASS  exceptions   3 of 3 items passed, 1176 s
+    PASS  constrained  19 of 19 items passed, 1207 s
+    PASS  clocks       16 of 16 items passed, 1207 s
+    PASS  sdc          21 of 21 items passed, 1226 s
+    PASS  power        4 of 4 items passed, 1797 s
+    PASS  mutants      2 of 2 items passed, 1936 s
+    PASS  ir           2 of 2 items passed, 2088 s
+    PASS  lvs          7 of 7 items passed, 2573 s
+    FAIL  drc          3 of 4 items passed, 5041 s
+            fail rule/V6.S.1-2-3: 22183 of 'Min. spacing between V6 : 45nm' at (192.71, 7.83) in ncs_top, (192.78, 7.83) in ncs_top, (192.85, 7.83) in ncs_top a
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail ncs_walker: no run of its own has judged this GDS; see 'signoff help levels'
+            fail ncs_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_leaves_per_cycle=1 bench_entry_latency=12 synth_cells=9455 die_area_um2=78398 core_area_um2=77155 cell_area_um2=3142.3 wire_length_um=2.2633e
+    SIGNOFF FAIL ncs_top (not signed off): 27 passed; failed: drc, levels; not applicable: frozen, antenna, rebuilt, faults, record
