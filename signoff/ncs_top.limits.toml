@@ -64,6 +64,11 @@ load_ff = 5.0
 figure = "bench_leaves_per_cycle"
 min = 1.0
 
+# Every run that measures the sustained rate, whatever its record shape
+[[goal]]
+figure = "bench_min_leaves_per_cycle"
+min = 1.0
+
 [[goal]]
 figure = "bench_max_entry_latency"
 max = 12

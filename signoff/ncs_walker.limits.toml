@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at the specification's 54% utilization, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 11500
+max = 11700
