@@ -370,32 +370,27 @@ bits are zero. A page with zero-width levels has no level words.
 
 Page capacity. Each column owns ``256 / COLUMNS`` words (42) of each value
 SRAM and ``64 / COLUMNS`` words (10) of each half of the level SRAM, and
-alternates its pages between the two (ping-pong). A page closes right after
-the entry that leaves it without room for one more value of the column's
-width, or without room for one more level entry, or that brings its entry
-count to 4095. A page also closes when a flush reaches the lane and the
-page holds at least one entry.
+alternates its pages between two banks. A bank holds 21 words of each value
+SRAM, so a page holds 42 value words, striped word by word over the two
+value SRAMs, and 10 level words in one half of the level SRAM. A page closes
+right after the entry that leaves it without room for one more value of the
+column's width, or without room for one more level entry, or that brings its
+entry count to 4095. A page also closes when a flush reaches the lane and
+the page holds at least one entry.
 
 Closed pages are sent whole, one lane's pages in the order in which they
 closed; pages closed in the same cycle go in ascending column order.
 
 Drain bound. Each lane SRAM has one port, shared by fill writes and page
-reads. Over any stretch of traffic, the writes that a lane's columns need
-plus the reads of the pages they close must fit in the cycles of each of
-that lane's SRAMs, and the words of the pages they close must fit in the
-cycles of the lane's page port; otherwise the lane slows the emit bus and
-throughput falls below one entry per cycle. A value word is written once it
-is full or after it has waited two cycles. A level word is written once it
-is full, once it holds a null that has waited two cycles, or when its page
-closes. For example, a lane that takes one 32-bit value with 8 bits of
-levels every cycle writes a value word every second cycle and a level word
-every eighth, and its page port carries 54 words for every 80 entries (with
-``COLUMNS`` at 6), so it keeps the rate. A lane that takes a 64-bit value
-every cycle into one column moves one value word per entry plus each page's
-header and level words on its single page port, so it runs below one entry
-per cycle (at most 0.875 with ``COLUMNS`` at 6, and about 0.82 with 8-bit
-levels). Nulls spread over many columns of one lane cost one level write
-each and can exceed the level SRAM's cycles in the same way.
+reads. A value word is written once it is full or after it has waited two
+cycles. A level word is written once it is full, once it holds a null that
+has waited two cycles, or when its page closes. The lane takes one entry
+per cycle for every value width and level width and every column mapping,
+with one exception: nulls that visit three or more columns of one lane in
+turn, every cycle, cost one level write each plus the page's level reads,
+more than the level SRAM's one access per cycle. Such a stream is taken at
+``e / (e + 1)`` entries per cycle, where ``e = floor(64 / (rep_bits +
+def_bits))`` level entries fill a level word (0.89 with 8 bits of levels).
 
 Page output
 -----------

@@ -274,49 +274,100 @@ in a busy bank.
 Drain bound
 ~~~~~~~~~~~
 
-The drain bound is stated in the Hopeite-NCS interface specification, Lane
-pages. Each lane SRAM has one port for fill writes and page reads, and the
-page port moves one word per cycle. The cases below assume one lane that
-takes one entry every cycle, the most concentrated mapping the emit bus
-allows.
+Every SRAM of a lane has one port, shared by fill writes and page reads, so
+one entry per cycle holds only where the accesses of each shape fit in the
+cycles of each macro and the page words fit on ``lp_``. The figures below
+are per entry, for one lane that takes an entry every cycle, which is the
+most concentrated mapping that the emit bus allows. ``w`` is the value
+width, ``l`` the level bits (``rep_bits + def_bits``, at most 10), and
+``e = floor(64 / l)`` the level entries in a level word.
 
-A list of 32-bit values in one column, with 8-bit levels
-   The page closes at 80 entries, when its 10 level words are full. Two
-   values fill a word, so the filling value macro takes a write every second
-   cycle (0.5 of its cycles), and the previous page's 40 value words are
-   read from the other macro in the same 80 cycles (0.5). The level macro
-   takes 10 writes and 10 reads per page (0.25). The page port carries
-   4 + 10 + 40 = 54 words per 80 cycles (0.68). The lane keeps the rate.
+A page of ``n`` entries holds ``V = ceil(n w / 64)`` value words and
+``L = ceil(n / e)`` level words, and closes at the first of 42 value
+words, 10 level words or 4095 entries. Its value words are read once, its
+level words are read once and written once if no null forced an earlier
+write, and ``lp_`` carries ``4 + L + V`` words for it.
 
-32-bit values spread over the columns, with 8-bit levels
-   When a column's entries do not come in consecutive cycles, each partial
-   value word is written once for its first value and again when the second
-   completes it. Each entry then costs one value write and 0.5 reads, 1.5
-   accesses per cycle over the two value macros. When all columns fill the
-   same macro at once, that macro takes a write every cycle and the reads go
-   to the other one, which still fits. Isolated nulls are the exception,
-   because each writes its level word. A lane that takes nulls for three or
-   more of its columns in turn, every cycle, needs 1 + 1/8 level accesses
-   per entry and falls to 1 / 1.125 = 0.89 entries per cycle.
+Write counts
+   A present value's word is written when it completes or when its oldest
+   entry has waited two cycles. In one column at one entry per cycle that
+   is one write per entry for 64-bit values, 1/2 for 32 and 16 bits, 3/8
+   for 8 bits and about 1/3 for 1 bit. When a column's entries are spread
+   out (the lane's entries go to several columns in turn), every present
+   entry costs at most one value write. A null writes no value word. Its
+   level word is written through within two cycles, so nulls of one column
+   in consecutive cycles share writes (about 1/3 per entry), and nulls that
+   visit three or more columns in turn cost one level write each.
 
-A list of 64-bit values in one column
-   Each entry fills a word and the page closes after 42 entries. The
-   previous page's 42 value words must be read in those 42 cycles, and the
-   page port must also carry the 4 header words and the level words (2 for
-   one bit each of rep and def, 6 for 8-bit levels). That is 48 words per
-   42 entries, so the lane runs at no more than 42 / 48 = 0.875 entries per
-   cycle, and at 42 / 52 = 0.81 with 8-bit levels. Such a column is fast,
-   so at every page it also waits for the reader to finish its other bank,
-   and the registered ready takes a few cycles to bring entries back. The
-   testbench run ``wide_list`` (one bit each of rep and def) measured
-   0.816 +/- 0.045 entries per cycle.
+Value SRAMs
+   A column's page is striped word by word over the two value SRAMs, so
+   every shape splits its value accesses evenly over them. The table gives
+   the busier macro's accesses per cycle at one entry per cycle.
 
-Spreading columns over the four lanes divides each lane's share, and the
-page output carries four lanes at their full page port rate. The sustained
-workload uses the most concentrated column mapping that the bound allows.
-Lane 0 takes about 86% of its entries, all 32-bit values with 8-bit levels
-in four columns, and the testbench run ``workload`` measured 1.000 entries
-per cycle.
+   .. list-table::
+      :header-rows: 1
+
+      * - Shape
+        - Writes per entry
+        - Reads per entry
+        - Each value SRAM
+      * - 64-bit, one column or spread
+        - 1
+        - 1
+        - 1.00
+      * - 32-bit, spread
+        - 1
+        - 1/2
+        - 0.75
+      * - 32-bit, one column
+        - 1/2
+        - 1/2
+        - 0.50
+      * - 8-bit or 16-bit, spread
+        - 1
+        - 1/8 or 1/4
+        - 0.56 or 0.63
+      * - 1-bit, spread
+        - 1
+        - 1/64
+        - 0.51
+      * - Nulls only
+        - 0
+        - 0
+        - 0
+
+   A 64-bit stream fills both macros exactly. The writer takes one macro in
+   every cycle and the reader must take the other one in every cycle, so
+   the reader reads whichever macro the write ports leave free and puts the
+   word into a 16-word read-ahead buffer, which holds the value words read
+   while the header and level words of the next page go out (2 + 10 beats
+   at most). Its value reads run on into the next closed page.
+
+Level SRAM
+   Present entries write a level word when it completes or at page close,
+   and each is read once, ``2 / e`` accesses per entry: 0.06 for 2-bit
+   levels, 0.25 for 8 bits and 0.33 for 10 bits. Nulls that visit three or
+   more columns in turn cost ``1 + 1 / e`` accesses per entry (1.03 for
+   2-bit levels, 1.125 for 8 bits, 1.17 for 10 bits), which is more than the
+   macro's one access per cycle. Such a stream is held by the lane at
+   ``e / (e + 1)`` entries per cycle (0.97, 0.89 and 0.86). The two-cycle
+   write-through of a null's level word is what the commit rule asks for,
+   so this shape is a listed miss of the one-entry-per-cycle rate (see
+   Verification).
+
+Page port
+   ``lp_`` moves two page words per cycle. The largest load is a 64-bit
+   column, ``(4 + L + 42) / 42`` words per entry: 1.14 with 2-bit levels,
+   1.24 with 8 bits and 1.26 with 10 bits, at most 0.63 of the port. Any
+   narrower value carries fewer words per entry (0.73 at 32 bits with 10-bit
+   levels). The page output moves four words per beat for the four lanes
+   together, and the lanes' entries add up to one per cycle, so it carries
+   at most 0.32 beats per cycle.
+
+The runs ``workload``, ``wide_list`` (a 64-bit list in one column), a run
+of six 64-bit leaves per record over the six columns of one lane, and a run
+of absent optional leaves over three or more columns of one lane measure
+these shapes (Verification).
 
 Top level
 ---------
