@@ -1,8 +1,10 @@
 // Lane partition: packs the entries of its columns into ping-pong pages and sends the closed pages.
 // An entry taken at input register edge T is merged into its column's pack registers at T+1, and its
 // value word (its level word for a null) is written to memory at T+2, or up to two edges later when
-// the word waits to merge with the next entries. The lane never stalls an entry it has taken, so
-// em_ready falls instead while a column's next entries could overtake the reader in a bank it refills.
+// the word waits to merge with the next entries. Pages are striped word by word over the two value
+// SRAMs, so the reader takes whichever SRAM the writes leave free. The lane never stalls an entry it
+// has taken, so em_ready falls instead while a column's next entries could overtake the reader in a
+// bank it refills.
 module ncs_lane
   import ncs_pkg::*;
 (
@@ -20,9 +22,10 @@ module ncs_lane
 
   output logic        lp_valid,
   input  logic        lp_ready,
-  output logic [63:0] lp_data,
+  output logic [127:0] lp_data,
   output logic        lp_first,
   output logic        lp_last,
+  output logic        lp_single,
   output logic [3:0]  lp_col,
   output logic        lp_idle,
 
@@ -139,7 +142,7 @@ module ncs_lane
   logic [COLUMNS-1:0][5:0]        level_offset;
   logic [COLUMNS-1:0]             bank;
   logic [COLUMNS-1:0]             value_due;
-  logic [COLUMNS-1:0]             value_bank;
+  logic [COLUMNS-1:0]             value_side;
   logic [COLUMNS-1:0][7:0]        value_address;
   logic [COLUMNS-1:0][63:0]       value_word;
   logic [COLUMNS-1:0]             level_due;
@@ -147,6 +150,7 @@ module ncs_lane
   logic [COLUMNS-1:0][6:0]        level_address;
   logic [COLUMNS-1:0][63:0]       level_word;
   logic [COLUMNS-1:0]             value_push;
+  logic [COLUMNS-1:0]             value_push_side;
   logic [COLUMNS-1:0][7:0]        value_push_address;
   logic [COLUMNS-1:0][63:0]       value_push_word;
   logic [COLUMNS-1:0][1:0]        value_push_slack;
@@ -277,22 +281,6 @@ module ncs_lane
     end
   end
 
-  // Open input cycles
-  // An entry can reach the input register only three edges after em_ready was high, because the
-  // emit stage registers the ready and then its own output.
-  logic [2:0] ready_history;
-  logic       lane_open;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ready_history <= '0;
-    end else begin
-      ready_history <= {ready_history[1:0], em_ready};
-    end
-  end
-
-  assign lane_open = ready_history[2];
-
   // Reader position
   logic               reader_active;
   logic [3:0]         reader_column;
@@ -321,7 +309,6 @@ module ncs_lane
       .reset             (reset),
       .scan_en           (scan_en),
       .settings          (settings[c]),
-      .lane_open         (lane_open),
       .entry_valid       (column_entry[c]),
       .entry_null        (in_null),
       .entry_record      (in_rep == 5'd0),
@@ -343,7 +330,7 @@ module ncs_lane
       .level_offset      (level_offset[c]),
       .bank              (bank[c]),
       .value_due         (value_due[c]),
-      .value_bank        (value_bank[c]),
+      .value_side        (value_side[c]),
       .value_address     (value_address[c]),
       .value_word        (value_word[c]),
       .level_due         (level_due[c]),
@@ -351,6 +338,7 @@ module ncs_lane
       .level_address     (level_address[c]),
       .level_word        (level_word[c]),
       .value_push        (value_push[c]),
+      .value_push_side   (value_push_side[c]),
       .value_push_address(value_push_address[c]),
       .value_push_word   (value_push_word[c]),
       .value_push_slack  (value_push_slack[c]),
@@ -375,7 +363,7 @@ module ncs_lane
   end
 
   // Push select: only the entry's column pushes in a cycle
-  logic        value_push_bank;
+  logic        value_push_target;
   logic [7:0]  value_job_address;
   logic [63:0] value_job_word;
   logic [1:0]  value_job_slack;
@@ -384,7 +372,7 @@ module ncs_lane
   logic [1:0]  level_job_slack;
 
   always_comb begin
-    value_push_bank = 1'b0;
+    value_push_target = 1'b0;
     value_job_address = '0;
     value_job_word = '0;
     value_job_slack = '0;
@@ -392,7 +380,7 @@ module ncs_lane
     level_job_word = '0;
     level_job_slack = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      value_push_bank = value_push_bank | (value_push[c] & bank[c]);
+      value_push_target = value_push_target | (value_push[c] & value_push_side[c]);
       value_job_address = value_job_address | ({8{value_push[c]}} & value_push_address[c]);
       value_job_word = value_job_word | ({64{value_push[c]}} & value_push_word[c]);
       value_job_slack = value_job_slack | ({2{value_push[c]}} & value_push_slack[c]);
@@ -403,9 +391,8 @@ module ncs_lane
   end
 
   // Reader requests
-  logic        reader_value_request;
-  logic        reader_value_bank;
-  logic [7:0]  reader_value_address;
+  logic [1:0]      reader_value_request;
+  logic [1:0][7:0] reader_value_address;
   logic        reader_level_request;
   logic [6:0]  reader_level_address;
   logic [1:0]  value_read_grant;
@@ -427,17 +414,17 @@ module ncs_lane
     ) u_port (
       .clk         (clk),
       .reset       (reset),
-      .pack_due    (value_due & (m == 0 ? ~value_bank : value_bank)),
+      .pack_due    (value_due & (m == 0 ? ~value_side : value_side)),
       .pack_closed ('0),
       .pack_address(value_address),
       .pack_word   (value_word),
       .pack_grant  (value_pack_grant[m]),
-      .push        ((value_push != '0) && value_push_bank == 1'(m)),
+      .push        ((value_push != '0) && value_push_target == 1'(m)),
       .push_address(value_job_address),
       .push_word   (value_job_word),
       .push_slack  (value_job_slack),
-      .read_request(reader_value_request && reader_value_bank == 1'(m)),
-      .read_address(reader_value_address),
+      .read_request(reader_value_request[m]),
+      .read_address(reader_value_address[m]),
       .read_grant  (value_read_grant[m]),
       .queue_empty (value_queue_empty[m]),
       .sram_enable (value_sram_enable[m]),
@@ -526,9 +513,8 @@ module ncs_lane
     .header_minimum    (header_minimum),
     .header_maximum    (header_maximum),
     .value_request     (reader_value_request),
-    .value_bank        (reader_value_bank),
     .value_address     (reader_value_address),
-    .value_grant       (value_read_grant[reader_value_bank]),
+    .value_grant       (value_read_grant),
     .level_request     (reader_level_request),
     .level_address     (reader_level_address),
     .level_grant       (level_read_grant),
@@ -546,6 +532,7 @@ module ncs_lane
     .lp_data           (lp_data),
     .lp_first          (lp_first),
     .lp_last           (lp_last),
+    .lp_single         (lp_single),
     .lp_col            (lp_col),
     .idle              (reader_idle)
   );

@@ -3,8 +3,9 @@
 // completes, or the last word of a page closed by an entry, leaves as a job for its memory's write
 // queue, while a partial word stays here and is written in place once its oldest unwritten entry has
 // no slack left. Headers and statistics are kept per bank, so a closed page waits for the reader while
-// the next page fills the other bank. The page after that may start in the bank that is still being read,
-// as long as it writes only words that the reader has already passed.
+// the next page fills the other bank. Value words of a page alternate between the two value SRAMs, so
+// the reader can take one SRAM while the column writes the other. The page after that may start in
+// the bank that is still being read, as long as it writes only words that the reader has passed.
 module ncs_lane_column
   import ncs_pkg::*;
 #(
@@ -15,7 +16,6 @@ module ncs_lane_column
   input  logic                  scan_en,
   input  logic [9:0]            settings,
 
-  input  logic                  lane_open,
   input  logic                  entry_valid,
   input  logic                  entry_null,
   input  logic                  entry_record,
@@ -42,7 +42,7 @@ module ncs_lane_column
   output logic                  bank,
 
   output logic                  value_due,
-  output logic                  value_bank,
+  output logic                  value_side,
   output logic [7:0]            value_address,
   output logic [63:0]           value_word,
   output logic                  level_due,
@@ -51,6 +51,7 @@ module ncs_lane_column
   output logic [63:0]           level_word,
 
   output logic                  value_push,
+  output logic                  value_push_side,
   output logic [7:0]            value_push_address,
   output logic [63:0]           value_push_word,
   output logic [1:0]            value_push_slack,
@@ -76,6 +77,7 @@ module ncs_lane_column
 );
 
   localparam int VALUE_REGION = 256 / COLUMNS;
+  localparam int BANK_ROWS = VALUE_REGION / 2;
   localparam int LEVEL_REGION = 64 / COLUMNS;
   localparam logic [7:0] VALUE_BASE = 8'(COLUMN * VALUE_REGION);
   localparam logic [5:0] LEVEL_BASE = 6'(COLUMN * LEVEL_REGION);
@@ -162,7 +164,7 @@ module ncs_lane_column
   logic [1:0][63:0] maximum;
   logic [63:0] value_pack;
   logic [7:0]  value_pack_address;
-  logic        value_pack_bank;
+  logic        value_pack_side;
   logic [63:0] level_pack;
   logic [6:0]  level_pack_address;
 
@@ -195,6 +197,7 @@ module ncs_lane_column
   logic        level_complete;
   logic [63:0] value_merged;
   logic [63:0] level_merged;
+  logic        value_new_side;
   logic [7:0]  value_new_address;
   logic [6:0]  level_new_address;
 
@@ -208,7 +211,9 @@ module ncs_lane_column
   assign level_complete = merge_level && (level_end + {4'b0, level_bits}) > 8'd64;
   assign value_merged = value_start ? value_shifted : (value_pack | value_shifted);
   assign level_merged = level_start ? level_shifted : (level_pack | level_shifted);
-  assign value_new_address = VALUE_BASE + {2'b0, value_words};
+  // Word k of the page lies in SRAM (k + COLUMN) mod 2, at row k / 2 of the bank's half of the region
+  assign value_new_side = value_words[0] ^ 1'(COLUMN % 2);
+  assign value_new_address = VALUE_BASE + (bank_q ? 8'(BANK_ROWS) : 8'd0) + {3'b0, value_words[5:1]};
   assign level_new_address = {bank_q, LEVEL_BASE + {2'b0, level_words}};
 
   // Page close
@@ -228,6 +233,7 @@ module ncs_lane_column
   assign value_push = value_complete || (entry_valid && close && (merge_value || value_keep));
   assign value_push_word = merge_value ? value_merged : value_pack;
   assign value_push_address = (merge_value && value_start) ? value_new_address : value_pack_address;
+  assign value_push_side = (merge_value && value_start) ? value_new_side : value_pack_side;
   assign value_push_slack = value_carried_slack;
 
   // Level jobs
@@ -300,7 +306,7 @@ module ncs_lane_column
     end
     if (merge_value && value_start) begin
       value_pack_address <= value_new_address;
-      value_pack_bank <= bank_q;
+      value_pack_side <= value_new_side;
     end
     if (merge_level) begin
       level_pack <= level_merged;
@@ -426,28 +432,6 @@ module ncs_lane_column
   // page in it never closes before the reader is done, because the close rewrites the bank's header.
   localparam int AHEAD = 5;
 
-  // Entry pace: up for an entry, down for a cycle in which the lane was open and the entry went
-  // elsewhere or none came, saturating. A column above zero has lately taken more than half of the
-  // cycles, and its writes would then keep the reader from the bank it refills, so it waits for the
-  // reader to finish that bank instead.
-  localparam logic signed [5:0] PACE_HIGH = 6'sd31;
-  localparam logic signed [5:0] PACE_LOW = -6'sd32;
-
-  logic signed [5:0] pace;
-  logic              slow;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pace <= '0;
-    end else if (entry_valid) begin
-      pace <= pace == PACE_HIGH ? pace : pace + 6'sd1;
-    end else if (lane_open) begin
-      pace <= pace == PACE_LOW ? pace : pace - 6'sd1;
-    end
-  end
-
-  assign slow = pace <= 6'sd0;
-
   logic close_within_four;
   logic close_within_five;
   logic reader_ahead;
@@ -459,7 +443,7 @@ module ncs_lane_column
   assign reader_ahead_of_next = reader_here && reader_bank == !bank_q && (level_bits == 4'd0 || 6'(AHEAD) <= reader_level_passed) && 6'(AHEAD) <= reader_value_passed;
 
   assign pending = value_pending || level_pending;
-  assign hold = pending || (busy[bank_q] && (close_within_five || !(slow && reader_ahead))) || (close_within_four && busy[!bank_q] && !(slow && reader_ahead_of_next));
+  assign hold = pending || (busy[bank_q] && (close_within_five || !reader_ahead)) || (close_within_four && busy[!bank_q] && !reader_ahead_of_next);
   assign flush_blocked = entries != 12'd0 && busy[bank_q];
   assign active = entries != 12'd0 || value_dirty || level_dirty || pending || busy != 2'b00;
 
@@ -467,7 +451,7 @@ module ncs_lane_column
   assign level_offset = level_offset_q;
   assign bank = bank_q;
   assign value_due = value_dirty && value_slack == 2'd0;
-  assign value_bank = value_pack_bank;
+  assign value_side = value_pack_side;
   assign value_address = value_pack_address;
   assign value_word = value_pack;
   assign level_due = level_urgent && level_slack == 2'd0;

@@ -1,19 +1,19 @@
-// Page reader: sends closed pages in close order as 64-bit words on the page port.
-// Each cycle with a close pushes one event holding the mask of the columns that closed in it, and the
-// columns of an event are read in ascending order. A page goes out as four header words from the
-// column's header registers, then its level and value words, each read in a cycle that the write
-// ports leave free. Words pass through a four-word buffer, and a word is started only while the buffer
-// has room for it and every word still in flight.
+// Page reader: sends closed pages in close order as word pairs on the 128-bit page port.
+// Closed pages enter a queue, same-cycle closes in column order. Two value readers, one per value
+// SRAM, walk that queue ahead of the sender and read the words that live in their SRAM whenever the
+// write port leaves it free, into a buffer of their own. The sender follows them page by page with
+// the header from flops, the level words read from the level SRAM and the value words from the two
+// buffers, and marks the page done in the columns with its last beat.
 module ncs_lane_reader
   import ncs_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        reset,
+  input  logic                          clk,
+  input  logic                          reset,
 
-  input  logic [COLUMNS-1:0]          close,
-  input  logic [COLUMNS-1:0]          close_bank,
-  input  logic [COLUMNS-1:0]          pending,
-  input  logic [COLUMNS-1:0][9:0]     settings,
+  input  logic [COLUMNS-1:0]            close,
+  input  logic [COLUMNS-1:0]            close_bank,
+  input  logic [COLUMNS-1:0]            pending,
+  input  logic [COLUMNS-1:0][9:0]       settings,
 
   input  logic [COLUMNS-1:0][1:0][11:0] header_entries,
   input  logic [COLUMNS-1:0][1:0][11:0] header_nulls,
@@ -24,118 +24,239 @@ module ncs_lane_reader
   input  logic [COLUMNS-1:0][1:0][63:0] header_minimum,
   input  logic [COLUMNS-1:0][1:0][63:0] header_maximum,
 
-  output logic                        value_request,
-  output logic                        value_bank,
-  output logic [7:0]                  value_address,
-  input  logic                        value_grant,
-  output logic                        level_request,
-  output logic [6:0]                  level_address,
-  input  logic                        level_grant,
-  input  logic [1:0][63:0]            value_data,
-  input  logic [63:0]                 level_data,
+  output logic [1:0]                    value_request,
+  output logic [1:0][7:0]               value_address,
+  input  logic [1:0]                    value_grant,
+  input  logic [1:0][63:0]              value_data,
+  output logic                          level_request,
+  output logic [6:0]                    level_address,
+  input  logic                          level_grant,
+  input  logic [63:0]                   level_data,
 
-  output logic [COLUMNS-1:0]          page_done,
-  output logic                        page_done_bank,
+  output logic [COLUMNS-1:0]            page_done,
+  output logic                          page_done_bank,
 
-  output logic                        read_active,
-  output logic [3:0]                  read_column,
-  output logic                        read_bank,
-  output logic [5:0]                  read_level_passed,
-  output logic [5:0]                  read_value_passed,
+  output logic                          read_active,
+  output logic [3:0]                    read_column,
+  output logic                          read_bank,
+  output logic [5:0]                    read_level_passed,
+  output logic [5:0]                    read_value_passed,
 
-  input  logic                        lp_ready,
-  output logic                        lp_valid,
-  output logic [63:0]                 lp_data,
-  output logic                        lp_first,
-  output logic                        lp_last,
-  output logic [3:0]                  lp_col,
-  output logic                        idle
+  input  logic                          lp_ready,
+  output logic                          lp_valid,
+  output logic [127:0]                  lp_data,
+  output logic                          lp_first,
+  output logic                          lp_last,
+  output logic                          lp_single,
+  output logic [3:0]                    lp_col,
+  output logic                          idle
 );
 
   localparam int VALUE_REGION = 256 / COLUMNS;
+  localparam int BANK_ROWS = VALUE_REGION / 2;
   localparam int LEVEL_REGION = 64 / COLUMNS;
-  localparam int EVENTS = 2 * COLUMNS;
-  localparam int EVENT_POINTER = $clog2(EVENTS);
-  localparam int BUFFER = 4;
+  localparam int VALUE_BUFFER = 8;
+  localparam int LEVEL_BUFFER = 4;
 
-  // Close events
-  // A column holds at most two closed pages, so 2 x COLUMNS events can never overflow.
-  logic [EVENTS-1:0][COLUMNS-1:0] event_mask;
-  logic [EVENTS-1:0][COLUMNS-1:0] event_bank;
-  logic [EVENT_POINTER-1:0]       event_write;
-  logic [EVENT_POINTER-1:0]       event_read;
-  logic [EVENT_POINTER:0]         event_count;
-  logic [COLUMNS-1:0]             event_served;
-  logic [COLUMNS-1:0]             head_remaining;
-  logic [COLUMNS-1:0]             head_pick;
-  logic [COLUMNS-1:0]             head_mask;
-  logic [COLUMNS-1:0]             head_bank;
-  logic                           event_push;
-  logic                           event_pop;
-  logic                           start;
+  // Page queue
+  // A column holds at most two closed pages, so 16 slots never overflow. Pointers carry a wrap bit.
+  localparam int SLOTS = 16;
 
-  assign event_push = close != '0;
-  // Pointer values past the last event never occur; reading them as zero
-  // keeps the array access in range for synthesis and equivalence checking.
-  assign head_mask = (event_read < EVENT_POINTER'(EVENTS)) ? event_mask[event_read] : '0;
-  assign head_bank = (event_read < EVENT_POINTER'(EVENTS)) ? event_bank[event_read] : '0;
-  assign head_remaining = head_mask & ~event_served;
-  assign head_pick = head_remaining & (~head_remaining + 1'b1);
+  logic [SLOTS-1:0][3:0] slot_column;
+  logic [SLOTS-1:0]      slot_bank;
+  logic [4:0]            queue_write;
+  logic [4:0]            send_slot;
+  logic [3:0]            close_count;
 
-  // Page being read
-  logic       page_active;
-  logic [3:0] page_column;
-  logic       page_bank;
-  logic [5:0] page_index;
-
-  assign start = !page_active && event_count != '0;
-  assign event_pop = start && head_remaining == head_pick;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      event_write <= '0;
-      event_read <= '0;
-      event_count <= '0;
-      event_served <= '0;
-    end else begin
-      if (event_push) begin
-        event_write <= (event_write == EVENT_POINTER'(EVENTS - 1)) ? '0 : event_write + 1'b1;
-      end
-      if (event_pop) begin
-        event_read <= (event_read == EVENT_POINTER'(EVENTS - 1)) ? '0 : event_read + 1'b1;
-        event_served <= '0;
-      end else if (start) begin
-        event_served <= event_served | head_pick;
-      end
-      event_count <= event_count + (EVENT_POINTER + 1)'(event_push) - (EVENT_POINTER + 1)'(event_pop);
-    end
-    if (event_push) begin
-      event_mask[event_write] <= close;
-      event_bank[event_write] <= close_bank;
+  always_comb begin
+    close_count = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      close_count = close_count + 4'(close[c]);
     end
   end
 
-  // Selected page
-  logic [3:0]  pick_column;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_write <= '0;
+    end else begin
+      queue_write <= queue_write + 5'(close_count);
+    end
+  end
+
+  // Same-cycle closes take consecutive slots in column order
+  logic [COLUMNS-1:0][3:0] close_slot;
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      close_slot[c] = queue_write[3:0];
+      for (int lower = 0; lower < c; lower++) begin
+        close_slot[c] = close_slot[c] + 4'(close[lower]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (close[c]) begin
+        slot_column[close_slot[c]] <= 4'(c);
+        slot_bank[close_slot[c]] <= close_bank[c];
+      end
+    end
+  end
+
+  // Value readers, one per value SRAM
+  // Page word k of column c lies in SRAM (k + c) mod 2, so reader s walks the words of its parity.
+  // Its page fields are loaded when it moves to a slot, from the slot after the current one when
+  // that is already queued, so that a reader with a backlog loses no cycle at a page turn.
+  logic [1:0][4:0]         side_slot;
+  logic [1:0]              side_loaded;
+  logic [1:0][3:0]         side_column;
+  logic [1:0][5:0]         side_words;
+  logic [1:0][7:0]         side_base;
+  logic [1:0][4:0]         side_pair;
+  logic [1:0][5:0]         side_word;
+  logic [1:0]              side_done;
+  logic [1:0]              side_advance;
+  logic [1:0][4:0]         side_load_slot;
+  logic [1:0]              side_load;
+  logic [1:0]              side_returning;
+  logic [1:0][3:0]         buffer_count;
+  logic [1:0][2:0]         buffer_write;
+  logic [1:0][2:0]         buffer_read;
+  logic [1:0]              buffer_pop;
+  logic [VALUE_BUFFER-1:0][63:0] buffer_word [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    logic [3:0] load_column;
+    logic       load_bank;
+    logic       column_pending;
+    logic       credit;
+
+    assign side_word[s] = {side_pair[s], side_column[s][0] ^ 1'(s)};
+    assign side_done[s] = side_word[s] >= side_words[s];
+
+    always_comb begin
+      column_pending = 1'b0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (side_column[s] == 4'(c)) begin
+          column_pending = pending[c];
+        end
+      end
+    end
+
+    // Reads wait while the column still holds an unwritten word of a flushed page
+    assign credit = buffer_count[s] + 4'(side_returning[s]) < 4'(VALUE_BUFFER);
+    assign value_request[s] = side_loaded[s] && !side_done[s] && !column_pending && credit;
+    assign value_address[s] = side_base[s] + {3'd0, side_pair[s]};
+    assign side_advance[s] = side_loaded[s] && (side_done[s] || (value_request[s] && value_grant[s] && side_word[s] + 6'd2 >= side_words[s]));
+
+    // Next page to load
+    assign side_load_slot[s] = side_loaded[s] ? side_slot[s] + 5'd1 : side_slot[s];
+    assign side_load[s] = (!side_loaded[s] || side_advance[s]) && side_load_slot[s] != queue_write;
+    assign load_column = slot_column[side_load_slot[s][3:0]];
+    assign load_bank = slot_bank[side_load_slot[s][3:0]];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        side_slot[s] <= '0;
+        side_loaded[s] <= 1'b0;
+        side_pair[s] <= '0;
+        side_returning[s] <= 1'b0;
+      end else begin
+        if (side_advance[s]) begin
+          side_slot[s] <= side_slot[s] + 5'd1;
+        end
+        if (side_load[s]) begin
+          side_loaded[s] <= 1'b1;
+        end else if (side_advance[s]) begin
+          side_loaded[s] <= 1'b0;
+        end
+        if (side_advance[s]) begin
+          side_pair[s] <= '0;
+        end else if (value_request[s] && value_grant[s]) begin
+          side_pair[s] <= side_pair[s] + 5'd1;
+        end
+        side_returning[s] <= value_request[s] && value_grant[s];
+      end
+      if (side_load[s]) begin
+        side_column[s] <= load_column;
+        side_words[s] <= '0;
+        side_base[s] <= 8'(load_column) * 8'(VALUE_REGION) + (load_bank ? 8'(BANK_ROWS) : 8'd0);
+        for (int c = 0; c < COLUMNS; c++) begin
+          if (load_column == 4'(c)) begin
+            side_words[s] <= header_value_words[c][load_bank];
+          end
+        end
+      end
+    end
+
+    // Read-ahead buffer; SRAM data is valid in the cycle after the read
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        buffer_count[s] <= '0;
+        buffer_write[s] <= '0;
+        buffer_read[s] <= '0;
+      end else begin
+        buffer_count[s] <= buffer_count[s] + 4'(side_returning[s]) - 4'(buffer_pop[s]);
+        if (side_returning[s]) begin
+          buffer_write[s] <= buffer_write[s] + 3'd1;
+        end
+        if (buffer_pop[s]) begin
+          buffer_read[s] <= buffer_read[s] + 3'd1;
+        end
+      end
+      if (side_returning[s]) begin
+        buffer_word[s][buffer_write[s]] <= value_data[s];
+      end
+    end
+
+    no_value_buffer_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) buffer_count[s] <= 4'(VALUE_BUFFER));
+  end
+
+  // Sender page
+  logic        send_loaded;
+  logic [3:0]  send_column;
+  logic        send_bank;
+  logic [3:0]  send_level_words;
+  logic [5:0]  send_level_end;
+  logic [5:0]  send_last;
+  logic [5:0]  send_index;
+  logic [3:0]  level_next;
+  logic        send_advance;
+  logic [4:0]  send_load_slot;
+  logic        send_load;
+  logic [3:0]  load_column;
+  logic        load_bank;
+  logic [5:0]  load_value_words;
+  logic [3:0]  load_level_words;
+
+  assign send_load_slot = send_loaded ? send_slot + 5'd1 : send_slot;
+  assign send_load = (!send_loaded || send_advance) && send_load_slot != queue_write;
+  assign load_column = slot_column[send_load_slot[3:0]];
+  assign load_bank = slot_bank[send_load_slot[3:0]];
+
+  always_comb begin
+    load_value_words = '0;
+    load_level_words = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (load_column == 4'(c)) begin
+        load_value_words = header_value_words[c][load_bank];
+        load_level_words = header_level_words[c][load_bank];
+      end
+    end
+  end
+
+  // Header words of the page being sent
   logic [11:0] page_entries;
   logic [11:0] page_nulls;
   logic [11:0] page_records;
   logic [15:0] page_sequence;
   logic [5:0]  page_value_words;
-  logic [3:0]  page_level_words;
   logic [63:0] page_minimum;
   logic [63:0] page_maximum;
   logic [9:0]  page_settings;
   logic        page_pending;
-
-  always_comb begin
-    pick_column = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (head_pick[c]) begin
-        pick_column = 4'(c);
-      end
-    end
-  end
+  logic [1:0][63:0] header_pair;
 
   always_comb begin
     page_entries = '0;
@@ -143,188 +264,221 @@ module ncs_lane_reader
     page_records = '0;
     page_sequence = '0;
     page_value_words = '0;
-    page_level_words = '0;
     page_minimum = '0;
     page_maximum = '0;
     page_settings = '0;
     page_pending = 1'b0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if (page_column == 4'(c)) begin
-        page_entries = header_entries[c][page_bank];
-        page_nulls = header_nulls[c][page_bank];
-        page_records = header_records[c][page_bank];
-        page_sequence = header_sequence[c][page_bank];
-        page_value_words = header_value_words[c][page_bank];
-        page_level_words = header_level_words[c][page_bank];
-        page_minimum = header_minimum[c][page_bank];
-        page_maximum = header_maximum[c][page_bank];
+      if (send_column == 4'(c)) begin
+        page_entries = header_entries[c][send_bank];
+        page_nulls = header_nulls[c][send_bank];
+        page_records = header_records[c][send_bank];
+        page_sequence = header_sequence[c][send_bank];
+        page_value_words = header_value_words[c][send_bank];
+        page_minimum = header_minimum[c][send_bank];
+        page_maximum = header_maximum[c][send_bank];
         page_settings = settings[c];
         page_pending = pending[c];
       end
     end
   end
 
-  // Word issue
-  logic [5:0]  level_end;
-  logic [5:0]  last_index;
-  logic [5:0]  level_index;
-  logic [5:0]  value_index;
-  logic        word_header;
-  logic        word_level;
-  logic        word_last;
-  logic        issue;
-  logic        credit;
-  logic [63:0] header_word;
-  logic [2:0]  buffer_count;
-  logic        stage_valid;
-
-  assign level_end = 6'd4 + {2'b0, page_level_words};
-  assign last_index = level_end + page_value_words - 6'd1;
-  assign level_index = page_index - 6'd4;
-  assign value_index = page_index - level_end;
-  assign word_header = page_index < 6'd4;
-  assign word_level = !word_header && page_index < level_end;
-  assign word_last = page_index == last_index;
-  assign credit = {1'b0, buffer_count} + 4'(stage_valid) < 4'(BUFFER);
-
-  // Reads wait while the column still holds an unwritten word of a flushed page
-  assign level_request = page_active && credit && word_level && !page_pending;
-  assign value_request = page_active && credit && !word_header && !word_level && !page_pending;
-  assign level_address = {page_bank, 6'(page_column) * 6'(LEVEL_REGION) + level_index};
-  assign value_address = 8'(page_column) * 8'(VALUE_REGION) + {2'b0, value_index};
-  assign value_bank = page_bank;
-  assign issue = page_active && credit && (word_header || (level_request && level_grant) || (value_request && value_grant));
-
   always_comb begin
-    case (page_index[1:0])
-      2'd0: header_word = {page_sequence, 4'd0, page_records, 4'd0, page_nulls, 4'd0, page_entries};
-      2'd1: header_word = {8'd0, 8'd1, 10'd0, page_value_words, 12'd0, page_level_words, 2'd0, page_settings, page_column};
-      2'd2: header_word = page_minimum;
-      default: header_word = page_maximum;
-    endcase
-  end
-
-  always_comb begin
-    page_done = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      page_done[c] = issue && word_last && page_column == 4'(c);
-    end
-  end
-
-  assign page_done_bank = page_bank;
-
-  // Words of the page already read, for the column that refills its bank behind the reader
-  assign read_active = page_active;
-  assign read_column = page_column;
-  assign read_bank = page_bank;
-  assign read_level_passed = word_header ? 6'd0 : (word_level ? level_index : '1);
-  assign read_value_passed = (word_header || word_level) ? 6'd0 : value_index;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      page_active <= 1'b0;
-      page_index <= '0;
-    end else if (start) begin
-      page_active <= 1'b1;
-      page_index <= '0;
-    end else if (issue) begin
-      page_active <= !word_last;
-      page_index <= page_index + 6'd1;
-    end
-    if (start) begin
-      page_column <= pick_column;
-      page_bank <= (head_pick & head_bank) != '0;
-    end
-  end
-
-  // Read stage: memory data is valid in the cycle after the read
-  localparam logic [1:0] SOURCE_HEADER = 2'd0;
-  localparam logic [1:0] SOURCE_LEVEL = 2'd1;
-  localparam logic [1:0] SOURCE_VALUE0 = 2'd2;
-  localparam logic [1:0] SOURCE_VALUE1 = 2'd3;
-
-  logic [1:0]  stage_source;
-  logic [63:0] stage_header;
-  logic        stage_first;
-  logic        stage_last;
-  logic [3:0]  stage_column;
-  logic [63:0] stage_word;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stage_valid <= 1'b0;
+    if (send_index[1]) begin
+      header_pair[0] = page_minimum;
+      header_pair[1] = page_maximum;
     end else begin
-      stage_valid <= issue;
-    end
-    if (issue) begin
-      stage_source <= word_header ? SOURCE_HEADER : (word_level ? SOURCE_LEVEL : {1'b1, page_bank});
-      stage_header <= header_word;
-      stage_first <= page_index == 6'd0;
-      stage_last <= word_last;
-      stage_column <= page_column;
+      header_pair[0] = {page_sequence, 4'd0, page_records, 4'd0, page_nulls, 4'd0, page_entries};
+      header_pair[1] = {8'd0, 8'd1, 10'd0, page_value_words, 12'd0, send_level_words, 2'd0, page_settings, send_column};
     end
   end
+
+  // Level words of the page being sent, one read per cycle into a short buffer
+  logic        level_returning;
+  logic [2:0]  level_count;
+  logic [1:0]  level_write;
+  logic [1:0]  level_read;
+  logic [1:0]  level_pop;
+  logic [LEVEL_BUFFER-1:0][63:0] level_word;
+
+  assign level_request = send_loaded && level_next < send_level_words && !page_pending && level_count + 3'(level_returning) < 3'(LEVEL_BUFFER);
+  assign level_address = {send_bank, 6'(send_column) * 6'(LEVEL_REGION) + {2'd0, level_next}};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level_returning <= 1'b0;
+      level_count <= '0;
+      level_write <= '0;
+      level_read <= '0;
+    end else begin
+      level_returning <= level_request && level_grant;
+      level_count <= level_count + 3'(level_returning) - 3'(level_pop);
+      if (level_returning) begin
+        level_write <= level_write + 2'd1;
+      end
+      level_read <= level_read + level_pop;
+    end
+    if (level_returning) begin
+      level_word[level_write] <= level_data;
+    end
+  end
+
+  // Next beat: page words send_index and send_index + 1
+  logic [5:0] second_index;
+  logic       second_present;
+  logic       first_level;
+  logic       first_value;
+  logic       second_level;
+  logic       second_value;
+  logic       first_side;
+  logic       second_side;
+  logic [1:0] levels_needed;
+  logic [1:0] sides_needed;
+  logic       beat_last;
+  logic       beat_single;
+  logic       issue;
+  logic [63:0] first_word;
+  logic [63:0] second_word;
+  logic        ready_q;
+
+  assign second_index = send_index + 6'd1;
+  assign second_present = send_index != send_last;
+  assign first_level = send_index >= 6'd4 && send_index < send_level_end;
+  assign first_value = send_index >= send_level_end;
+  assign second_level = send_index >= 6'd4 && second_index < send_level_end;
+  assign second_value = second_present && second_index >= send_level_end;
+  assign first_side = send_index[0] ^ send_level_end[0] ^ send_column[0];
+  assign second_side = second_index[0] ^ send_level_end[0] ^ send_column[0];
+  assign levels_needed = 2'(first_level) + 2'(second_level);
+  assign beat_single = !second_present;
+  assign beat_last = !second_present || second_index == send_last;
 
   always_comb begin
-    case (stage_source)
-      SOURCE_HEADER: stage_word = stage_header;
-      SOURCE_LEVEL: stage_word = level_data;
-      SOURCE_VALUE0: stage_word = value_data[0];
-      SOURCE_VALUE1: stage_word = value_data[1];
-      default: stage_word = '0;
-    endcase
+    sides_needed = '0;
+    if (first_value) begin
+      sides_needed[first_side] = 1'b1;
+    end
+    if (second_value) begin
+      sides_needed[second_side] = 1'b1;
+    end
   end
 
-  // Word buffer and page port
-  logic [BUFFER-1:0][63:0] buffer_word;
-  logic [BUFFER-1:0]       buffer_first;
-  logic [BUFFER-1:0]       buffer_last;
-  logic [BUFFER-1:0][3:0]  buffer_column;
-  logic [1:0]              buffer_write;
-  logic [1:0]              buffer_read;
-  logic                    buffer_pop;
-  logic                    ready_q;
+  assign issue = send_loaded && ready_q && level_count >= {1'b0, levels_needed} && (!sides_needed[0] || buffer_count[0] != '0) && (!sides_needed[1] || buffer_count[1] != '0);
+  assign send_advance = issue && beat_last;
+  assign level_pop = issue ? levels_needed : 2'd0;
+  assign buffer_pop = issue ? sides_needed : 2'b00;
 
-  assign buffer_pop = ready_q && buffer_count != 3'd0;
+  always_comb begin
+    if (first_level) begin
+      first_word = level_word[level_read];
+    end else if (first_value) begin
+      first_word = buffer_word[first_side][buffer_read[first_side]];
+    end else begin
+      first_word = header_pair[0];
+    end
+    if (second_level) begin
+      second_word = level_word[2'(level_read + 2'(first_level))];
+    end else if (second_value) begin
+      second_word = buffer_word[second_side][buffer_read[second_side]];
+    end else if (second_present && !first_level && !first_value) begin
+      second_word = header_pair[1];
+    end else begin
+      second_word = '0;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_slot <= '0;
+      send_loaded <= 1'b0;
+      send_index <= '0;
+      level_next <= '0;
+    end else begin
+      if (send_advance) begin
+        send_slot <= send_slot + 5'd1;
+      end
+      if (send_load) begin
+        send_loaded <= 1'b1;
+      end else if (send_advance) begin
+        send_loaded <= 1'b0;
+      end
+      if (send_advance) begin
+        send_index <= '0;
+      end else if (issue) begin
+        send_index <= send_index + 6'd2;
+      end
+      if (send_advance) begin
+        level_next <= '0;
+      end else if (level_request && level_grant) begin
+        level_next <= level_next + 4'd1;
+      end
+    end
+    if (send_load) begin
+      send_column <= load_column;
+      send_bank <= load_bank;
+      send_level_words <= load_level_words;
+      send_level_end <= 6'd4 + {2'd0, load_level_words};
+      send_last <= 6'd3 + {2'd0, load_level_words} + load_value_words;
+    end
+  end
+
+  // Page port
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b0;
-      buffer_write <= '0;
-      buffer_read <= '0;
-      buffer_count <= '0;
       lp_valid <= 1'b0;
       lp_data <= '0;
       lp_first <= 1'b0;
       lp_last <= 1'b0;
+      lp_single <= 1'b0;
       lp_col <= '0;
     end else begin
       ready_q <= lp_ready;
-      if (stage_valid) begin
-        buffer_write <= buffer_write + 2'd1;
+      lp_valid <= issue;
+      if (issue) begin
+        lp_data <= {second_word, first_word};
+        lp_first <= send_index == 6'd0;
+        lp_last <= beat_last;
+        lp_single <= beat_single;
+        lp_col <= send_column;
       end
-      if (buffer_pop) begin
-        buffer_read <= buffer_read + 2'd1;
-      end
-      buffer_count <= buffer_count + 3'(stage_valid) - 3'(buffer_pop);
-      lp_valid <= buffer_pop;
-      if (buffer_pop) begin
-        lp_data <= buffer_word[buffer_read];
-        lp_first <= buffer_first[buffer_read];
-        lp_last <= buffer_last[buffer_read];
-        lp_col <= buffer_column[buffer_read];
-      end
-    end
-    if (stage_valid) begin
-      buffer_word[buffer_write] <= stage_word;
-      buffer_first[buffer_write] <= stage_first;
-      buffer_last[buffer_write] <= stage_last;
-      buffer_column[buffer_write] <= stage_column;
     end
   end
 
-  assign idle = !page_active && event_count == '0 && !stage_valid && buffer_count == 3'd0 && !lp_valid;
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      page_done[c] = send_advance && send_column == 4'(c);
+    end
+  end
 
-  no_event_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !event_push || event_count != (EVENT_POINTER + 1)'(EVENTS) || event_pop);
+  assign page_done_bank = send_bank;
+
+  // Words of the page already read, for the column that refills the bank behind the sender. A value
+  // reader that has left the sender's slot has read every value word of the page.
+  logic [1:0][5:0] side_passed;
+
+  for (genvar s = 0; s < 2; s++) begin : g_passed
+    always_comb begin
+      if (side_slot[s] != send_slot || (side_loaded[s] && side_done[s])) begin
+        side_passed[s] = '1;
+      end else if (!side_loaded[s]) begin
+        side_passed[s] = '0;
+      end else begin
+        side_passed[s] = side_word[s];
+      end
+    end
+  end
+
+  assign read_active = send_loaded && send_index >= 6'd4;
+  assign read_column = send_column;
+  assign read_bank = send_bank;
+  assign read_level_passed = level_next >= send_level_words ? '1 : {2'd0, level_next};
+  assign read_value_passed = side_passed[0] < side_passed[1] ? side_passed[0] : side_passed[1];
+
+  assign idle = send_slot == queue_write && !lp_valid;
+
+  no_queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) 5'(queue_write - send_slot) + 5'(close_count) <= 5'(SLOTS));
+  senders_in_order : assert property (@(posedge clk) disable iff (reset !== 1'b0) 5'(side_slot[0] - send_slot) <= 5'(queue_write - send_slot) && 5'(side_slot[1] - send_slot) <= 5'(queue_write - send_slot));
+  no_level_buffer_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) level_count <= 3'(LEVEL_BUFFER));
 
 endmodule

@@ -1,5 +1,5 @@
 // Page arbiter: lane assemblers, round-robin over complete beats, page output register
-// Each lane's words are collected into beats by its own assembler. Every cycle in which the output
+// Each lane's word pairs are collected into beats by its own assembler. Every cycle in which the output
 // register is free or being taken, the next lane after the last one served that holds a complete beat
 // is moved into it. Words above a partial last beat are masked to zero on the way, and pg_tkeep marks
 // the bytes of the words that are there.
@@ -14,9 +14,10 @@ module ncs_page_arbiter
   // Lanes
   input  logic [LANES-1:0]       lp_valid,
   output logic [LANES-1:0]       lp_ready,
-  input  logic [LANES-1:0][63:0] lp_data,
+  input  logic [LANES-1:0][127:0] lp_data,
   input  logic [LANES-1:0]       lp_first,
   input  logic [LANES-1:0]       lp_last,
+  input  logic [LANES-1:0]       lp_single,
   input  logic [LANES-1:0][3:0]  lp_col,
 
   // Page output
@@ -66,6 +67,7 @@ module ncs_page_arbiter
       .lp_data       (lp_data[l]),
       .lp_first      (lp_first[l]),
       .lp_last       (lp_last[l]),
+      .lp_single     (lp_single[l]),
       .lp_col        (lp_col[l]),
       .pop           (pop[l]),
       .head_complete (head_complete[l]),

@@ -1,20 +1,21 @@
-// Page word assembler of one lane
-// Page words from the lane fill three beats of four words in turn; a beat is complete at its fourth
-// word or at the page's last word, and the next page always starts a new beat. Three more words may
-// arrive after lp_ready falls, and two of them can close beats (one by filling, one as a page's last),
-// so lp_ready stays high only while the beats that are not complete could take any such three words.
+// Page beat assembler of one lane
+// Word pairs from the lane fill three output beats of four words in turn, two pairs to a beat. A beat
+// is complete at its second pair or at the page's last pair, and the next page always starts a new
+// beat. Three more pairs may arrive after lp_ready falls and can spread over three beats, so lp_ready
+// stays high only while the beats that are not complete could take any such three pairs.
 module ncs_page_assembler (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             run,
   input  logic             scan_en,
 
-  // Lane page words
+  // Lane word pairs
   input  logic             lp_valid,
   output logic             lp_ready,
-  input  logic [63:0]      lp_data,
+  input  logic [127:0]     lp_data,
   input  logic             lp_first,
   input  logic             lp_last,
+  input  logic             lp_single,
   input  logic [3:0]       lp_col,
 
   // Oldest beat, to the arbiter
@@ -29,9 +30,9 @@ module ncs_page_assembler (
 );
 
   localparam int BEATS = 3;
-  localparam int WORDS = 4;
+  localparam int HALVES = 2;
 
-  logic [WORDS-1:0][63:0] beat_words [BEATS];
+  logic [HALVES-1:0][127:0] beat_halves [BEATS];
   logic [BEATS-1:0]       beat_complete;
   logic [BEATS-1:0]       beat_complete_next;
   logic [1:0]             beat_last_word [BEATS];
@@ -40,33 +41,33 @@ module ncs_page_assembler (
 
   logic [1:0]             fill_beat;
   logic [1:0]             fill_beat_next;
-  logic [1:0]             fill_word;
-  logic [1:0]             fill_word_next;
+  logic                   fill_half;
+  logic                   fill_half_next;
   logic [1:0]             read_beat;
   logic                   closes;
   logic [1:0]             complete_count;
   logic                   room;
 
-  assign closes = lp_valid && (fill_word == 2'd3 || lp_last);
+  assign closes = lp_valid && (fill_half || lp_last);
 
-  // Word registers, one clock gate per word
+  // Pair registers, one clock gate per pair
   for (genvar b = 0; b < BEATS; b++) begin : g_beat
-    for (genvar w = 0; w < WORDS; w++) begin : g_word
-      logic        word_clk;
-      logic [63:0] word;
+    for (genvar h = 0; h < HALVES; h++) begin : g_half
+      logic         half_clk;
+      logic [127:0] pair;
 
-      ncs_clock_gate u_word_gate (
+      ncs_clock_gate u_half_gate (
         .clk    (clk),
-        .enable (lp_valid && fill_beat == 2'(b) && fill_word == 2'(w)),
+        .enable (lp_valid && fill_beat == 2'(b) && fill_half == 1'(h)),
         .scan_en(scan_en),
-        .gclk   (word_clk)
+        .gclk   (half_clk)
       );
 
-      always_ff @(posedge word_clk) begin
-        word <= lp_data;
+      always_ff @(posedge half_clk) begin
+        pair <= lp_data;
       end
 
-      assign beat_words[b][w] = word;
+      assign beat_halves[b][h] = pair;
     end
   end
 
@@ -82,33 +83,34 @@ module ncs_page_assembler (
   end
 
   always_ff @(posedge clk) begin
-    if (lp_valid && fill_word == 2'd0) begin
+    if (lp_valid && !fill_half) begin
       beat_col[fill_beat] <= lp_col;
     end
     if (closes) begin
-      beat_last_word[fill_beat] <= fill_word;
+      beat_last_word[fill_beat] <= {fill_half, !lp_single};
       beat_last[fill_beat] <= lp_last;
     end
   end
 
   assign fill_beat_next = !closes ? fill_beat : fill_beat == 2'(BEATS - 1) ? 2'd0 : fill_beat + 2'd1;
-  assign fill_word_next = closes ? 2'd0 : lp_valid ? fill_word + 2'd1 : fill_word;
+  assign fill_half_next = closes ? 1'b0 : lp_valid ? 1'b1 : fill_half;
   assign complete_count = 2'(beat_complete_next[0]) + 2'(beat_complete_next[1]) + 2'(beat_complete_next[2]);
 
-  // Room for three words: two free beats besides the one being filled, or one if that has room for two
-  assign room = complete_count == 2'd0 || (complete_count == 2'd1 && fill_word_next != 2'd3);
+  // Room for three pairs: the beat being filled and the two after it, or one after it when the beat
+  // being filled is still empty
+  assign room = complete_count == 2'd0 || (complete_count == 2'd1 && !fill_half_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_complete <= '0;
       fill_beat <= '0;
-      fill_word <= '0;
+      fill_half <= 1'b0;
       read_beat <= '0;
       lp_ready <= 1'b0;
     end else begin
       beat_complete <= beat_complete_next;
       fill_beat <= fill_beat_next;
-      fill_word <= fill_word_next;
+      fill_half <= fill_half_next;
       if (pop) begin
         read_beat <= read_beat == 2'(BEATS - 1) ? 2'd0 : read_beat + 2'd1;
       end
@@ -118,16 +120,17 @@ module ncs_page_assembler (
 
   // Oldest beat
   assign head_complete = beat_complete[read_beat];
-  assign head_words = beat_words[read_beat];
+  assign head_words = beat_halves[read_beat];
   assign head_last_word = beat_last_word[read_beat];
   assign head_last = beat_last[read_beat];
   assign head_col = beat_col[read_beat];
-  assign empty = beat_complete == '0 && fill_word == 2'd0;
+  assign empty = beat_complete == '0 && !fill_half;
 
   // Room, page framing and pop rules
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lp_valid |-> !beat_complete[fill_beat]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lp_valid && lp_first |-> fill_word == 2'd0 && !lp_last);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lp_valid && fill_word != 2'd0 |-> lp_col == beat_col[fill_beat] && !lp_first);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lp_valid && lp_first |-> !fill_half && !lp_last);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lp_valid && fill_half |-> lp_col == beat_col[fill_beat] && !lp_first);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lp_valid && lp_single |-> lp_last);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_complete);
 
 endmodule

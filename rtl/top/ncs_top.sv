@@ -109,9 +109,10 @@ module ncs_top
   logic                   lane_em_commit;
   logic [LANES-1:0]       lp_valid;
   logic [LANES-1:0]       lp_ready;
-  logic [LANES-1:0][63:0] lp_data;
+  logic [LANES-1:0][127:0] lp_data;
   logic [LANES-1:0]       lp_first;
   logic [LANES-1:0]       lp_last;
+  logic [LANES-1:0]       lp_single;
   logic [LANES-1:0][3:0]  lp_col;
   logic [LANES-1:0]       lp_idle;
 
@@ -296,6 +297,7 @@ module ncs_top
     .lp_data   (lp_data[0]),
     .lp_first  (lp_first[0]),
     .lp_last   (lp_last[0]),
+    .lp_single (lp_single[0]),
     .lp_col    (lp_col[0]),
     .lp_idle   (lp_idle[0]),
     .cfg_req   (lane_cfg_req[0]),
@@ -327,6 +329,7 @@ module ncs_top
     .lp_data   (lp_data[1]),
     .lp_first  (lp_first[1]),
     .lp_last   (lp_last[1]),
+    .lp_single (lp_single[1]),
     .lp_col    (lp_col[1]),
     .lp_idle   (lp_idle[1]),
     .cfg_req   (lane_cfg_req[1]),
@@ -358,6 +361,7 @@ module ncs_top
     .lp_data   (lp_data[2]),
     .lp_first  (lp_first[2]),
     .lp_last   (lp_last[2]),
+    .lp_single (lp_single[2]),
     .lp_col    (lp_col[2]),
     .lp_idle   (lp_idle[2]),
     .cfg_req   (lane_cfg_req[2]),
@@ -389,6 +393,7 @@ module ncs_top
     .lp_data   (lp_data[3]),
     .lp_first  (lp_first[3]),
     .lp_last   (lp_last[3]),
+    .lp_single (lp_single[3]),
     .lp_col    (lp_col[3]),
     .lp_idle   (lp_idle[3]),
     .cfg_req   (lane_cfg_req[3]),
@@ -415,6 +420,7 @@ module ncs_top
     .lp_data  (lp_data),
     .lp_first (lp_first),
     .lp_last  (lp_last),
+    .lp_single(lp_single),
     .lp_col   (lp_col),
     .pg_tvalid(pg_tvalid),
     .pg_tready(pg_tready),
