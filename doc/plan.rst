@@ -196,11 +196,16 @@ Write merging
    complete or the page closes.
 
 Ping-pong regions
-   Each column owns 256 / 6 = 42 words of each value SRAM and 64 / 6 = 10
-   words of each half of the level SRAM, and the remaining 4 words of each
-   are unused. A column's pages alternate between the two value SRAMs and
-   the two level halves (its two banks), so one page fills while the
-   previous one waits for the reader.
+   Each column owns 256 / 6 = 42 rows of each value SRAM (rows 42c to
+   42c + 41 for column c) and 64 / 6 = 10 words of each half of the level
+   SRAM, and the remaining 4 rows of each are unused. The value rows are
+   split into two banks of 21 rows, and bank b takes rows 42c + 21b to
+   42c + 21b + 20 in both SRAMs. Value word k of a page lies in SRAM
+   (k + c) mod 2 at row 42c + 21b + k / 2, so a page alternates between the
+   SRAMs word by word. The level SRAM's two halves are the level banks. A
+   column's pages alternate between its two banks, so one page fills while
+   the previous one waits for the reader. For example, page word 5 of
+   column 1 in bank 1 is in SRAM 0 at row 42 + 21 + 2 = 65.
 
 Statistics
    Per column and bank, the page's minimum and maximum value (signed or
@@ -209,14 +214,20 @@ Statistics
    per cycle. These form header words 0 to 3 when the page closes.
 
 Page reader
-   Closed pages queue in the order they closed, same-cycle closes in column
-   order. The reader sends the four header words from flops, then the level
-   words and the value words from SRAM, as 64-bit words on ``lp_``, through
-   a four-word buffer.
+   Closed pages enter a 16-slot queue in the order they closed, same-cycle
+   closes in column order. Each value SRAM has its own read pointer, which
+   walks the queue and reads the page words that lie in its SRAM whenever
+   the write port leaves that SRAM free, into an 8-word read-ahead buffer.
+   The pointers run on into the next closed page, so no free cycle is lost
+   at a page turn. The sender follows them and sends each page as word
+   pairs on ``lp_``: two header beats from flops, the level words, read at
+   one per cycle into a 4-word buffer, and the value words from the two
+   read-ahead buffers. Each page starts on a new beat, and a page with an
+   odd word count ends with a one-word beat (``lp_single``).
 
 Column write mux
    The pack registers of all columns feed one write port per SRAM through a
-   three-deep write queue. Every write job carries the slack of its oldest
+   three-deep write queue. A value word goes to the SRAM of its page word. Every write job carries the slack of its oldest
    unwritten entry, and a job whose slack is zero is written in that cycle.
    Two jobs never run out of slack together, because each takes its
    deadline from a different entry and the lane takes at most one entry per
@@ -230,7 +241,8 @@ A 42-word value region holds 2,688 values of 1 bit, 336 of 8 bits, 168 of
 8 bits or 60 of 10 bits, and a column with zero level bits has no level
 limit. A page closes at the first of these limits or at 4095 entries, but
 with six columns the largest page holds only 2,688 entries. A page
-is at most 4 + 10 + 42 = 56 words (14 beats).
+is at most 4 + 10 + 42 = 56 words (28 beats on ``lp_``, 14 on the page
+output).
 
 Input hold
 ~~~~~~~~~~
@@ -240,32 +252,32 @@ work ahead of time instead. ``em_ready`` is registered, and the emit stage
 registers it again before its own output register, so after the lane lowers
 ``em_ready`` the entry in its input register and four more can still arrive.
 Every rule below therefore looks five entries ahead. A bank of a column is
-busy from the close of its page until the reader has issued that page's last
-word.
-
-Each column keeps a pace count, a saturating 6-bit signed counter that rises
-for every entry of the column and falls for every cycle in which an entry
-could have arrived and none came for the column. A column whose count is at
-zero or below has lately taken at most half of the cycles and is called
-slow.
+busy from the close of its page until the sender has sent that page's last
+beat. The reader is in a page once the sender has sent the page's header,
+and it has passed a value word once both value read pointers have read it
+and a level word once the sender has read it.
 
 A column holds the lane (``em_ready`` falls at the next edge) in three cases:
 
 #. A word of a page that a flush closed has not been written yet.
-#. Its open page is in a busy bank. The column may go on only while it is
-   slow, the reader is in that bank's page and has passed the next five value
-   and level words that the column would write, and the open page cannot
-   close within five entries. A page in a busy bank never closes before the
-   reader is done, because the close rewrites the bank's header.
+#. Its open page is in a busy bank. The column may go on only while the
+   reader is in that bank's page and has passed the next five value and
+   level words that the column would write, and the open page cannot close
+   within five entries. A page in a busy bank never closes before the reader
+   is done, because the close rewrites the bank's header.
 #. Its open page can close within four more entries while the other bank is
-   busy. A slow column may go on when the reader is already in the other
+   busy. The column may go on when the reader is already in the other
    bank's page and has passed its first five value and level words. Its next
    page then starts in that bank behind the reader.
 
-A faster column waits until the reader has finished its other bank. The
-sustained workload needs the refill behind the reader, because lane 0's four
-busy columns close pages in bursts and pages leave in close order, so a
-column would otherwise wait behind the other columns' pages.
+Because the reader takes whichever value SRAM the column does not write, a
+column that refills a bank behind the reader does not slow the reader down.
+A 64-bit list in one column therefore keeps one entry per cycle: its page
+closes after 42 entries, the previous page of the other bank is read in
+those 42 cycles, and the next page starts in that bank a few words behind
+the reader. A column waits only when the reader has not yet reached the
+busy bank's page, for example behind other columns' pages that closed
+earlier.
 
 A flush closes every open page in one cycle, which keeps their order. It
 waits, with ``em_ready`` low, while any column's open page with an entry is
@@ -514,13 +526,18 @@ walker's input register.
      - in
      - One-cycle pulse for every record commit that leaves the top's emit stage
    * - ``lp_valid``, ``lp_data``, ``lp_col``
-     - 1, 64, 4
+     - 1, 128, 4
      - out
-     - Page word and its column
+     - Page word pair and its column. Word 2i is in bits 63:0 and word
+       2i + 1 in bits 127:64, counted from the page's first word
    * - ``lp_first``, ``lp_last``
      - 1
      - out
-     - First (header word 0) and last word of a page
+     - First (header words 0 and 1) and last beat of a page
+   * - ``lp_single``
+     - 1
+     - out
+     - The last beat holds one word, and bits 127:64 are zero
    * - ``lp_ready``
      - 1
      - in
