@@ -14,14 +14,16 @@ if {$level eq "top"} {
     add_pdn_stripe -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
     add_pdn_stripe -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
     add_pdn_connect -layers {M1 M2}
-    add_pdn_connect -layers {M2 M7}
+    # The stack from the M2 rails to M7 ends in a V6 row under each strap, and
+    # pdngen's own cut pitch there leaves 34 nm between cuts against V6's 45.
+    add_pdn_connect -layers {M2 M7} -cut_pitch 0.078
     add_pdn_connect -layers {M7 M8}
     # Default vias between M8 and M9 break the layout's wire rules.
     add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 
     # Partitions: their M6 supply pins join the M7 straps
     define_pdn_grid -macro -name partitions -cells {ncs_walker ncs_lane}
-    # pdngen's own cut pitch here breaks the V6 spacing rule.
+    # A 78 nm cut pitch keeps V6's 45 nm spacing in these arrays too.
     add_pdn_connect -layers {M6 M7} -cut_pitch 0.078
 } else {
     # Partition: rails, M5 and M6 straps, and M6 pins for the top's grid
