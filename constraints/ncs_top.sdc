@@ -26,8 +26,12 @@ if {$mode eq "shift"} {
 if {$mode ne "flow"} {
     # Test mode is high only in scan shift, where it bypasses reset synchronizers.
     set_case_analysis $test_level [get_ports test_mode]
-    # The scan enable picks every flop's scan input, so each mode times one path.
-    set_case_analysis $test_level [get_ports scan_en]
+}
+# The scan enable is held low in the functional mode only. In shift mode it is
+# timed as an input with the shift budget, because it switches between shift
+# and capture at 100 MHz into every scan flop and clock gate.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # On-chip variation
@@ -80,15 +84,21 @@ set_output_delay {*}$register_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[7]}]
 
 # Test control ports
-# Both are static in each sign-off mode, which holds them by case analysis.
-# The layout leaves them free, so that the shift paths get hold repair.
+# Test mode is static in each sign-off mode. The scan enable has the shift
+# budget in shift mode, and the layout leaves both free, so that the shift
+# paths get hold repair.
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
-# Their way to the reg_clk flops gets the shift mode's 6 ns inside the top,
-# and no hold check, since the two clocks are asynchronous.
+# They are timed from clk, so their way to the reg_clk flops gets the shift
+# mode's 6 ns inside the top, and no hold check, since the two clocks are
+# asynchronous.
 if {$mode eq "flow"} {
     set_max_delay [expr {10000 - 4000}] -from [get_ports {scan_en test_mode}] -to [all_registers -clock reg_clk]
     set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
+}
+if {$mode eq "shift"} {
+    set_max_delay [expr {10000 - 4000}] -from [get_ports scan_en] -to [all_registers -clock reg_clk]
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # Register port

@@ -25,8 +25,12 @@ if {$mode eq "shift"} {
 if {$mode ne "flow"} {
     # Test mode follows the top's port, which is high only in scan shift.
     set_case_analysis $test_level [get_ports test_mode]
-    # The scan enable picks every flop's scan input, so each mode times one path.
-    set_case_analysis $test_level [get_ports scan_en]
+}
+# The scan enable is held low in the functional mode only. In shift mode it is
+# timed as an input with the shift budget, because it switches between shift
+# and capture at 100 MHz into every scan flop and clock gate.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # On-chip variation
@@ -82,8 +86,9 @@ set_input_delay {*}$outside -max $budget [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
 
 # Test control ports
-# Both are static in each sign-off mode, which holds them by case analysis.
-# The layout leaves them free, so that the shift paths get hold repair.
+# Test mode is static in each sign-off mode. The scan enable has the shift
+# budget in shift mode, and the layout leaves both free, so that the shift
+# paths get hold repair.
 set_input_delay {*}$outside -max $budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
