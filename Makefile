@@ -77,7 +77,7 @@ floorplan-%: $(BUILD)/%/floorplan.odb ;
 
 # Global placement
 # The top's chains join the partitions' chains.
-$(foreach level,$(LEVELS),$(eval INPUTS_$(level)/global_place := $(BUILD)/$(level)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl))
+$(foreach level,$(LEVELS),$(eval INPUTS_$(level)/global_place := $(BUILD)/$(level)/floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/global_place.md5: $(BUILD)/$(level)/floorplan.odb))
 INPUTS_top/global_place += $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/scan_chains.json)
 
@@ -102,7 +102,7 @@ define stage_rule
 $$(foreach level,$$(LEVELS),$$(eval INPUTS_$$(level)/$(1) := $$(BUILD)/$$(level)/$(2).odb $$(FLOW_COMMON) flow/$(1).tcl $(3)))
 $$(foreach level,$$(LEVELS),$$(eval $$(BUILD)/$$(level)/$(1).md5: $$(BUILD)/$$(level)/$(2).odb))
 endef
-$(eval $(call stage_rule,cts,place,$$(SDC_$$(level))))
+$(eval $(call stage_rule,cts,place,$$(SDC_$$(level)) flow/scan_order.tcl flow/scan_procs.tcl))
 $(eval $(call stage_rule,global_route,cts,$$(SDC_$$(level))))
 $(eval $(call stage_rule,route,global_route,))
 $(eval $(call stage_rule,final,route,$$(SDC_$$(level))))

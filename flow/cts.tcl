@@ -76,6 +76,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+source flow/scan_order.tcl
+estimate_parasitics -placement
 report_clock_skew -digits 1 > $build/cts_skew.txt
 
 # Repair at both corners

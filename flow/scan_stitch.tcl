@@ -4,6 +4,7 @@
 # at their ends, so that the clk chains come out about equally long. The last
 # chain holds the top's reg_clk flops alone. Every flop is an SDFH with only
 # QN, so each stage inverts, and the next SI takes QN.
+source flow/scan_procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -39,11 +40,6 @@ proc clock_port {net} {
     return ""
 }
 
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Strips of equal count across the placement, each walked up its west half and
 # down its east half, so that a chain starts and ends near the bottom edge
 proc location_chains {flops count} {
@@ -70,59 +66,6 @@ proc fix_chain_end {chain} {
         set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
     }
     return $chain
-}
-
-# Removes a net that lost its last load, with the ties and buffers that
-# drove only it, so that no stray driver keeps the port's name
-proc drop_dead {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        return
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return
-        }
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    set inputs {}
-    if {$driver ne "" && [regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $driver
-    } elseif {$driver ne ""} {
-        return
-    }
-    odb::dbNet_destroy $net
-    foreach input $inputs {
-        drop_dead $input
-    }
-}
-
-# Loads of a net, through the buffers that timing-driven placement put on it
-proc loads {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match "BUF*" [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[loads [$output getNet]]
-                }
-            }
-        } else {
-            lappend found $iterm
-        }
-    }
-    return $found
 }
 
 # Net for a scan input port, without its tie
