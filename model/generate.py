@@ -1,4 +1,4 @@
-"""Rewrites tests/cases/ from the cases and the reference model."""
+"""Rewrites tests/cases/ (tests/cases/v2/ with --stepping 2) from the cases and the reference model."""
 
 import argparse
 import shutil
@@ -6,10 +6,13 @@ from dataclasses import dataclass
 from pathlib import Path
 
 from model.cases import all_cases
+from model.cases_v2 import second_stepping_cases
 from model.lanes import Lanes
+from model.lanes_v2 import RunLanes
 from model.walker import shred
 
 REPOSITORY = Path(__file__).resolve().parent.parent
+SECOND_STEPPING = "v2"
 
 OP_WRITE = 0x1
 OP_READ = 0x2
@@ -30,14 +33,14 @@ class Expected:
     entries: int
 
 
-def run_model(case):
+def run_model(case, lanes_type=Lanes):
     walker = shred(case.schema, case.beats())
     if walker.errors:
         raise ValueError(f"{case.name}: walker error {walker.errors:#x}")
     if walker.current.beats:
         raise ValueError(f"{case.name}: stream ends inside a record")
 
-    lanes = Lanes(case.schema.column_settings())
+    lanes = lanes_type(case.schema.column_settings())
     for record in walker.records:
         for entry in record.entries:
             lanes.take(entry)
@@ -86,8 +89,8 @@ def meta_line(expected):
     return f"{len(expected.records):08X}{expected.beats:08X}{expected.entries:08X}{len(expected.pages):08X}"
 
 
-def write_case(case, folder):
-    expected = run_model(case)
+def write_case(case, folder, lanes_type=Lanes):
+    expected = run_model(case, lanes_type)
     folder.mkdir(parents=True)
     files = {
         "regs.mem": register_lines(case),
@@ -101,16 +104,20 @@ def write_case(case, folder):
     return expected
 
 
-def write_all(out):
+def write_all(out, stepping=1):
     """Writes every case below ``out``; returns one summary row per case."""
     for old in out.iterdir() if out.exists() else []:
-        if old.is_dir():
+        if (old / "meta.mem").is_file():
             shutil.rmtree(old)
     out.mkdir(parents=True, exist_ok=True)
 
+    cases, lanes_type = all_cases(), Lanes
+    if stepping == 2:
+        cases, lanes_type = cases + second_stepping_cases(), RunLanes
+
     rows = []
-    for case in all_cases():
-        expected = write_case(case, out / case.name)
+    for case in cases:
+        expected = write_case(case, out / case.name, lanes_type)
         nulls = sum(entry.is_null for record in expected.records for entry in record.entries)
         rows.append((case.name, len(expected.records), expected.beats, expected.entries, nulls,
                      len(expected.pages)))
@@ -119,11 +126,16 @@ def write_all(out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("--stepping", type=int, choices=(1, 2), default=1)
+    parser.add_argument("--out", type=Path)
     arguments = parser.parse_args()
 
+    out = arguments.out or REPOSITORY / "tests" / "cases"
+    if arguments.out is None and arguments.stepping == 2:
+        out = out / SECOND_STEPPING
+
     print(f"{'case':<16} {'records':>8} {'beats':>7} {'entries':>8} {'nulls':>6} {'pages':>6}")
-    for name, records, beats, entries, nulls, pages in write_all(arguments.out):
+    for name, records, beats, entries, nulls, pages in write_all(out, arguments.stepping):
         print(f"{name:<16} {records:>8} {beats:>7} {entries:>8} {nulls:>6} {pages:>6}")
 
 
