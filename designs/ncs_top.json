@@ -62,9 +62,9 @@
       "+test=wide_list +seed=7",
       "+test=workload +seed=8",
       "+test=latency +seed=9",
-      "+test=core_reset +seed=10",
-      "+test=register_reset +seed=11",
-      "+test=both_resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=wide_columns +seed=11",
+      "+test=null_columns +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -380,12 +380,44 @@ def workload():
     return case
 
 
+# Each end of the testbench's rate window is known to about 27 cycles. A rate of exactly one then
+# shows as 1.000 only when the window holds more than 106,000 entries.
+RATE_ENTRIES = 110000
+
+
 def wide_list():
     rng = random.Random(1010)
     leaf = Leaf("v", REPEATED, 64, signed=True, lane=2, column=5)
     case = Case("wide_list", Schema(Group("root", REQUIRED, [leaf])))
-    for _ in range(30):
+    while len(case.records) * 64 < RATE_ENTRIES + 1000:
         case.add({"v": [random_value(rng, leaf) for _ in range(64)]})
+    return case
+
+
+def wide_columns():
+    rng = random.Random(1016)
+    # Odd columns carry the widest levels that the settings allow, even ones none
+    leaves = [Leaf(f"w{column}", REQUIRED, 64, signed=column % 2 == 1, lane=1, column=column,
+                   level_bits=(5, 5) if column % 2 else None)
+              for column in range(COLUMNS)]
+    case = Case("wide_columns", Schema(Group("root", REQUIRED, leaves)))
+    while len(case.records) * COLUMNS < RATE_ENTRIES + 6000:
+        case.add({leaf.name: random_value(rng, leaf) for leaf in leaves})
+    return case
+
+
+def null_columns():
+    rng = random.Random(1017)
+    widths = (1, 8, 32, 64)
+    # Every token is an empty item, so its four nulls go to the four columns in turn
+    leaves = [Leaf(f"n{column}", OPTIONAL, width, lane=3, column=column, level_bits=(4, 4))
+              for column, width in enumerate(widths)]
+    case = Case("null_columns", Schema(Group("root", REQUIRED, [Group("item", REPEATED, leaves)])))
+    entries = 0
+    while entries < RATE_ENTRIES + 6000:
+        items = rng.randint(12, 16)
+        case.add({"item": [{} for _ in range(items)]})
+        entries += items * len(leaves)
     return case
 
 
@@ -544,6 +576,8 @@ def all_cases():
         random_case("random_2", 2002, 44),
         workload(),
         wide_list(),
+        wide_columns(),
+        null_columns(),
         single_beat(),
         deep_closes(),
         full_schema(),

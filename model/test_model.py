@@ -379,6 +379,22 @@ class PageTest(unittest.TestCase):
         self.assertGreater(max(nulls), 256)
         self.assertEqual({page.column for page in pages if page.lane == 1}, {0})
 
+    def test_wide_columns(self):
+        case = cases.wide_columns()
+        leaves = case.schema.leaves()
+        self.assertEqual({(node.lane, node.description.width) for node in leaves}, {(1, 64)})
+        self.assertEqual(sorted(node.column for node in leaves), list(range(COLUMNS)))
+        self.assertTrue(all(record_entries == COLUMNS for record_entries in
+                            (len(record.entries) for record in generate.run_model(case).records)))
+
+    def test_null_columns(self):
+        case = cases.null_columns()
+        for record in generate.run_model(case).records:
+            self.assertTrue(all(entry.is_null and entry.lane == 3 for entry in record.entries))
+            columns = [entry.column for entry in record.entries]
+            self.assertTrue(all(left != right for left, right in zip(columns, columns[1:])))
+            self.assertGreaterEqual(len(set(columns)), 3)
+
     def test_open_groups(self):
         case = cases.open_groups()
         self.assertEqual(case.schema.nodes[18].name, "g")
@@ -402,11 +418,11 @@ class VectorTest(unittest.TestCase):
                     _, mismatch, errors = filecmp.cmpfiles(Path(left) / name, Path(right) / name,
                                                            comparison.common_files, shallow=False)
                     self.assertEqual(mismatch + errors, [], f"{name} differs from {right}")
-            committed = {path.name for path in COMMITTED.iterdir() if path.is_dir()}
+            committed = {path.name for path in COMMITTED.iterdir() if (path / "meta.mem").is_file()}
             self.assertEqual(committed, {path.name for path in Path(first).iterdir()})
 
     def test_file_formats(self):
-        for folder in sorted(path for path in COMMITTED.iterdir() if path.is_dir()):
+        for folder in sorted(path for path in COMMITTED.iterdir() if (path / "meta.mem").is_file()):
             with self.subTest(case=folder.name):
                 files = {name: (folder / f"{name}.mem").read_text().split()
                          for name in ("regs", "beats", "pages", "records", "meta")}
@@ -434,10 +450,12 @@ class VectorTest(unittest.TestCase):
     def test_sizes(self):
         sizes = {}
         for folder in COMMITTED.iterdir():
-            if folder.is_dir():
+            if (folder / "meta.mem").is_file():
                 sizes[folder.name] = int((folder / "meta.mem").read_text(), 16) >> 32 & 0xFFFFFFFF
-        self.assertTrue(105000 <= sizes["workload"] <= 125000, sizes["workload"])
-        self.assertLess(sum(sizes.values()), 140000)
+        rate_cases = ("workload", "wide_list", "wide_columns", "null_columns")
+        for name in rate_cases:
+            self.assertTrue(110000 <= sizes[name] <= 125000, f"{name}: {sizes[name]}")
+        self.assertLess(sum(size for name, size in sizes.items() if name not in rate_cases), 40000)
 
 
 if __name__ == "__main__":

@@ -202,6 +202,9 @@ module ncs_tb;
   task automatic power_up();
     real start_ns;
 
+    if ($realtime > 0.0) begin
+      assert_resets(1, 1);
+    end
     start_ns = $realtime;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -644,7 +647,7 @@ module ncs_tb;
   // saw the counter pass it. Both ends are found the same way, so the delay from a read's middle to
   // its sample in the core cancels. The uncertainty is half of each of those two read intervals,
   // plus one cycle at each end for the sample's phase within its read.
-  task automatic test_sustained(string name, bit workload);
+  task automatic test_sustained(string name);
     int first;
     int last;
     longint entries;
@@ -719,13 +722,11 @@ module ncs_tb;
              name, entries, first + 1, last, window, uncertainty, rate, rate_error);
 
     // A rate that rounds to 1.000 while its lower bound is under 0.999 is shown as 0.999
-    if (workload) begin
-      figure = $floor(rate * 1000.0 + 0.5) / 1000.0;
-      if (rate - rate_error < 0.999 && figure > 0.999) begin
-        figure = 0.999;
-      end
-      $display("FIGURE leaves_per_cycle %0.3f", figure);
+    figure = $floor(rate * 1000.0 + 0.5) / 1000.0;
+    if (rate - rate_error < 0.999 && figure > 0.999) begin
+      figure = 0.999;
     end
+    $display("FIGURE leaves_per_cycle %0.3f", figure);
     wait_traffic_done();
     finish_case(name);
   endtask
@@ -1224,16 +1225,19 @@ module ncs_tb;
       "random_1": test_cases("random_1", "", 30, 50);
       // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
       "random_2": test_random2();
-      // DR-5 over the drain bound
-      "wide_list": test_sustained("wide_list", 0);
-      // DR-3, DR-4 and DR-5 sustained throughput
-      "workload": test_sustained("workload", 1);
+      // DR-3, DR-4 and DR-5 sustained throughput, one record shape per run
+      "workload": test_sustained("workload");
+      "wide_list": test_sustained("wide_list");
+      "wide_columns": test_sustained("wide_columns");
+      "null_columns": test_sustained("null_columns");
       // DR-4 and DR-7 commit latency
       "latency": test_latency();
-      // DR-9 resets
-      "core_reset": test_core_reset();
-      "register_reset": test_register_reset();
-      "both_resets": test_both_resets();
+      // DR-9 resets, the first from a random start state
+      "resets": begin
+        test_both_resets();
+        test_core_reset();
+        test_register_reset();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

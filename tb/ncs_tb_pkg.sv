@@ -24,8 +24,8 @@ package ncs_tb_pkg;
 
   // Vector file limits
   localparam int MAX_BEATS = 1 << 16;
-  localparam int MAX_RECORDS = 1 << 13;
-  localparam int MAX_PAGE_LINES = 1 << 17;
+  localparam int MAX_RECORDS = 1 << 15;
+  localparam int MAX_PAGE_LINES = 1 << 18;
   localparam int MAX_REG_LINES = 1 << 10;
 
   // Filler for vector arrays, so that a missing or short file is noticed
