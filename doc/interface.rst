@@ -612,14 +612,232 @@ clock gates while ``scan_en`` is high.
 Second stepping: run-length coded levels
 ----------------------------------------
 
-The second stepping adds run-length coding of levels in each lane and
-changes nothing else at the ports. Per column, an entry whose (rep, def)
-pair equals the previous entry's extends a 12-bit run counter instead of
-packing a new level entry, and the page's level section starts with a
-run-length header. The latency and commit rules above still hold: a null
-that only extends a run has no word of its own, so the level word that
-holds the open run (its pair and current count) is written through to lane
-SRAM within the same two-cycle limit as a level word holding a null. A
-record's entries are then in SRAM when its commit is counted, even while
-the run stays open. Page close then only finalizes the run. The detailed page format
-of the second stepping is defined with its RTL drop.
+The second stepping (revision B) codes the levels of each column as runs. An
+entry whose (rep, def) pair equals that of the entry before it in the same
+column adds one to a 12-bit run counter instead of packing a level entry of
+its own. The ports, the registers, the value words, the statistics, the SRAM
+regions and the order of pages stay as in the sections above, and ``ID``
+reads the same value in both steppings. Pages of the second stepping carry
+format version 2 in header word 1, which is how the host tells them apart.
+
+Runs
+~~~~
+
+Each column keeps the pair of its open run and a 12-bit count. The pair is
+compared as it is stored, in its low ``rep_bits`` and ``def_bits`` bits. An
+entry with the same pair as the open run adds one to the count. Any other
+entry ends the open run and starts a new one with a count of 1, and so does
+the first entry of every page. Nulls and present entries are counted alike,
+so one run can hold both.
+
+Page format
+~~~~~~~~~~~
+
+A version-2 page is four header words, the level section and the value
+words. Header and value words are defined as in Lane pages, with two changes
+in header word 1: bits 55:48 hold format version 2, and bits 31:16 count the
+words of the whole level section, its run-length header included.
+
+The level section starts with the run-length header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Runs in the page
+   * - 31:16
+     - Entries covered by the runs, equal to the entry count in header word 0
+   * - 36:32
+     - Run entry width, ``rep_bits + def_bits + 12``
+   * - 63:37
+     - Zero
+
+The run words follow. A run entry is ``rep_bits + def_bits + 12`` bits wide.
+It holds rep in its low ``rep_bits`` bits, def in the next ``def_bits`` bits
+and the run's count (1 to 4095) in its top 12 bits. Run entries are placed in
+the order in which their runs started, and they fill each run word from bit
+0 upwards with as many whole entries as fit in 64 bits. Unused bits are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rep_bits + def_bits``
+     - Run entry width
+     - Runs per word
+     - Runs per page
+   * - 1 to 4
+     - 13 to 16
+     - 4
+     - 40
+   * - 5 to 9
+     - 17 to 21
+     - 3
+     - 30
+   * - 10
+     - 22
+     - 2
+     - 20
+
+A column with zero level bits has no level section. Its pages have no
+run-length header and no run words, the level-word count in header word 1 is
+0, and apart from the version they are the same as in the first stepping.
+
+Page close
+~~~~~~~~~~
+
+A column's level region keeps its 10 words in each half of the level SRAM
+and holds only the run words. The lane sends the run-length header from
+flops between header word 3 and the first run word, so a page holds up to
+``10 x floor(64 / (rep_bits + def_bits + 12))`` runs (table above) and is at
+most 4 + 1 + 10 + 42 = 57 words (15 beats).
+
+A page closes right after the entry that starts the last run that fits, the
+entry that leaves it without room for one more value of the column's width,
+or the entry that brings its entry count to 4095. A flush closes every page
+that holds an entry, as in Lane pages. A page that closes on its run slots
+therefore ends with a run of count 1, even when the next entry has the same
+pair. Note that a column whose pair changes at almost every entry (lists of
+two or three items, or an optional leaf that is present about half the
+time) closes its pages after 20 to 40 entries, where the first stepping's
+level region held 60 to 640.
+
+The rules at the limits follow from these.
+
+Counter limit
+   A run counts at most 4095 entries, which is also the page's entry limit.
+   A run reaches 4095 only when it is the whole page, and the page closes
+   with it. The next entry starts a new run in the next page even when its
+   pair is the same, so the counter never wraps or saturates inside a page.
+
+Run across a page close
+   Every close ends the open run, whatever closed the page. The next page
+   starts with a new run even when its first pair equals the last pair of
+   the page before, so each page can be decoded on its own.
+
+Flush in a run
+   A flush that finds a run open closes the page with that run as its last
+   run entry, with the count reached so far. The column's next entry starts
+   a new run in a new page.
+
+Page of one run
+   When every entry of a page has the same pair, the level section is two
+   words: a run-length header with one run, and one run word whose single
+   run entry counts every entry of the page.
+
+Level word writes
+~~~~~~~~~~~~~~~~~
+
+The open run and the other runs of its word are held in the column's level
+pack register. A level word is written to lane SRAM once a run starts in the
+next word, once a null that it counts has waited two cycles, or when its
+page closes. A null that only extends the open run is counted by the word
+that holds that run, so the word is written again with the new count within
+two cycles, as for a null that starts a run. A present entry that only
+extends a run forces no write, because its latency is counted at its value
+word. The 12-cycle latency bound and the commit rule of Throughput and
+latency therefore hold with a run open. When a record's commit is counted,
+the level word in SRAM holds the open run with a count that includes every
+null of the record. A word that was written early is written again as its
+runs grow, and its final counts are written when a run starts in the next
+word or at page close.
+
+The drain bound of Lane pages holds with ``e = floor(64 / (rep_bits +
+def_bits + 12))`` run entries in a level word (4, 3 or 2) in place of level
+entries. Nulls that start a new run in three or more columns of one lane in
+turn, every cycle, are taken at ``e / (e + 1)`` entries per cycle: 0.8 with
+up to 4 bits of levels, 0.75 with 5 to 9 and 0.67 with 10. Other streams of
+nulls are taken at least as fast. Present entries that each start a run cost
+``2 / e`` level SRAM accesses, which reaches one access per cycle with 10
+bits of levels and still fits. The worst page shape for the page output is a
+64-bit column with 10 bits of levels that starts a run with every entry. It
+closes pages of 20 entries in 35 words (9 beats), which is 0.45 beats per
+entry and so at most 0.45 beats per cycle for all lanes together.
+
+Example
+~~~~~~~
+
+Take the schema of the example in Levels and nulls, with column ``a`` at
+lane 0, column 3, as 16-bit unsigned values with ``rep_bits`` 1 and
+``def_bits`` 2. Three records arrive: ``G{a=5}, G{a=6}, G{a=7}, G{}, G{},
+G{}``, then ``G{a=8}``, then a record with no token. Column ``a`` gets eight
+entries, and the lane codes them as five runs of 15-bit run entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - rep
+     - def
+     - Count
+     - Run entry
+   * - 5
+     - 0
+     - 2
+     - 1
+     - 0x00C
+   * - 6, 7
+     - 1
+     - 2
+     - 2
+     - 0x015
+   * - null, null, null
+     - 1
+     - 1
+     - 3
+     - 0x01B
+   * - 8
+     - 0
+     - 2
+     - 1
+     - 0x00C
+   * - null
+     - 0
+     - 0
+     - 1
+     - 0x008
+
+Four run entries fit in a word, at bits 14:0, 29:15, 44:30 and 59:45, so
+run word 0 holds the first four runs and run word 1 the fifth. A flush then
+closes the page, which is eight words (two full beats):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Value
+     - Contents
+   * - 0
+     - 0x0000000300040008
+     - 8 entries, 4 nulls, 3 records, sequence 0
+   * - 1
+     - 0x0002000100031123
+     - Column 3, width code 2, ``rep_bits`` 1, ``def_bits`` 2, 3 level
+       words, 1 value word, version 2
+   * - 2
+     - 0x0000000000000005
+     - Minimum
+   * - 3
+     - 0x0000000000000008
+     - Maximum
+   * - 4
+     - 0x0000000F00080005
+     - Run-length header: 5 runs, 8 entries, run entries of 15 bits
+   * - 5
+     - 0x00018006C00A800C
+     - Run word 0
+   * - 6
+     - 0x0000000000000008
+     - Run word 1
+   * - 7
+     - 0x0008000700060005
+     - Values 5, 6, 7 and 8
+
+While the page is open, run word 0 is written through after each null. It
+reads 0x00000002C00A800C within two cycles of the first null, which starts
+the third run, and 0x00000006C00A800C within two cycles of the third null.
+The fourth run (entry 8, a present value) changes the word without forcing a
+write. The word reaches its final value when the fifth run starts in run
+word 1, and run word 1 is written at the page close, or within two cycles of
+its null if that comes first.

@@ -2,6 +2,7 @@
 
 import filecmp
 import math
+import re
 import tempfile
 import unittest
 from collections import defaultdict
@@ -14,7 +15,9 @@ from model.schema import ColumnSettings, Group, Leaf, OPTIONAL, REPEATED, REQUIR
 from model.test_model import shred_records
 from model.walker import Entry
 
-COMMITTED = Path(__file__).resolve().parent.parent / "tests" / "cases" / "v2"
+REPOSITORY = Path(__file__).resolve().parent.parent
+COMMITTED = REPOSITORY / "tests" / "cases" / "v2"
+SPECIFICATION = REPOSITORY / "doc" / "interface.rst"
 
 
 def field(word, high, low):
@@ -137,6 +140,24 @@ class ExampleTest(unittest.TestCase):
             (0, 0x18006C00A800C),
             (1, 0x8),
         ])
+
+    def test_specification_text(self):
+        text = SPECIFICATION.read_text()
+        section = text[text.index("Second stepping: run-length coded levels"):]
+        example = section[section.index("Example\n~~~~~~~"):]
+        words = [int(word, 16) for word in re.findall(r"- 0x([0-9A-F]{16})\n", example)]
+        column, entries = example_column()
+        for item in entries:
+            column.take(item)
+        self.assertEqual(words, column.close().words)
+
+        column, entries = example_column()
+        rewrites = []
+        for item in entries[:6]:
+            column.take(item)
+            rewrites.append(f"0x{column.open_word()[1]:016X}")
+        self.assertIn(f"reads {rewrites[3]} within two cycles of the first null", " ".join(example.split()))
+        self.assertIn(f"and {rewrites[5]} within two cycles of the third null", " ".join(example.split()))
 
     def test_decoder_reads_example(self):
         column, entries = example_column()
