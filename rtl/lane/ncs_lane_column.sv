@@ -89,7 +89,7 @@ module ncs_lane_column
   logic        value_signed;
   logic [2:0]  rep_bits;
   logic [2:0]  def_bits;
-  logic [3:0]  level_bits;
+  logic [3:0]  settings_level_bits;
   logic [6:0]  width;
   logic [11:0] value_capacity;
   logic [9:0]  level_capacity;
@@ -98,7 +98,7 @@ module ncs_lane_column
   assign value_signed = settings[3];
   assign rep_bits = settings[6:4];
   assign def_bits = settings[9:7];
-  assign level_bits = {1'b0, rep_bits} + {1'b0, def_bits};
+  assign settings_level_bits = {1'b0, rep_bits} + {1'b0, def_bits};
 
   always_comb begin
     case (width_code)
@@ -127,7 +127,7 @@ module ncs_lane_column
 
   // Whole level entries per page
   always_comb begin
-    case (level_bits)
+    case (settings_level_bits)
       4'd0: level_capacity = 10'd0;
       4'd1: level_capacity = 10'(LEVEL_REGION * 64);
       4'd2: level_capacity = 10'(LEVEL_REGION * 32);
@@ -143,6 +143,17 @@ module ncs_lane_column
       4'd12: level_capacity = 10'(LEVEL_REGION * 5);
       default: level_capacity = 10'(LEVEL_REGION * 4);
     endcase
+  end
+
+  // Page limits, registered off the entry path. Settings change only while the lane is idle.
+  logic [3:0]  level_bits;
+  logic [11:0] value_last;
+  logic [11:0] level_last;
+
+  always_ff @(posedge clk) begin
+    level_bits <= settings_level_bits;
+    value_last <= value_capacity - 12'd1;
+    level_last <= {2'b0, level_capacity} - 12'd1;
   end
 
   // Page state, on the column clock
@@ -220,7 +231,7 @@ module ncs_lane_column
   logic close_by_entry;
   logic page_open;
 
-  assign close_by_entry = entry_valid && ((merge_value && value_count == value_capacity - 12'd1) || (merge_level && entries == {2'b0, level_capacity} - 12'd1) || entries == ENTRY_LIMIT - 12'd1);
+  assign close_by_entry = entry_valid && ((merge_value && value_count == value_last) || (merge_level && entries == level_last) || entries == ENTRY_LIMIT - 12'd1);
   assign page_open = entries != 12'd0 || entry_valid;
   assign close = close_by_entry || (flush && page_open);
 
@@ -437,8 +448,8 @@ module ncs_lane_column
   logic reader_ahead;
   logic reader_ahead_of_next;
 
-  assign close_within_four = ({1'b0, value_count} + 13'(AHEAD - 1) >= {1'b0, value_capacity}) || (level_bits != 4'd0 && {3'b0, entries} + 15'(AHEAD - 1) >= {5'b0, level_capacity}) || entries >= ENTRY_LIMIT - 12'(AHEAD - 1);
-  assign close_within_five = ({1'b0, value_count} + 13'(AHEAD) >= {1'b0, value_capacity}) || (level_bits != 4'd0 && {3'b0, entries} + 15'(AHEAD) >= {5'b0, level_capacity}) || entries >= ENTRY_LIMIT - 12'(AHEAD);
+  assign close_within_four = ({1'b0, value_count} + 13'(AHEAD - 1) > {1'b0, value_last}) || (level_bits != 4'd0 && {1'b0, entries} + 13'(AHEAD - 1) > {1'b0, level_last}) || entries >= ENTRY_LIMIT - 12'(AHEAD - 1);
+  assign close_within_five = ({1'b0, value_count} + 13'(AHEAD) > {1'b0, value_last}) || (level_bits != 4'd0 && {1'b0, entries} + 13'(AHEAD) > {1'b0, level_last}) || entries >= ENTRY_LIMIT - 12'(AHEAD);
   assign reader_ahead = reader_here && reader_bank == bank_q && (level_bits == 4'd0 || {3'b0, level_words} + 7'(AHEAD) <= {1'b0, reader_level_passed}) && {1'b0, value_words} + 7'(AHEAD) <= {1'b0, reader_value_passed};
   assign reader_ahead_of_next = reader_here && reader_bank == !bank_q && (level_bits == 4'd0 || 6'(AHEAD) <= reader_level_passed) && 6'(AHEAD) <= reader_value_passed;
 

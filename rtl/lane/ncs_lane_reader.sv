@@ -218,6 +218,7 @@ module ncs_lane_reader
   logic [3:0]  send_column;
   logic        send_bank;
   logic [3:0]  send_level_words;
+  logic [5:0]  send_value_words;
   logic [5:0]  send_level_end;
   logic [5:0]  send_last;
   logic [5:0]  send_index;
@@ -251,7 +252,6 @@ module ncs_lane_reader
   logic [11:0] page_nulls;
   logic [11:0] page_records;
   logic [15:0] page_sequence;
-  logic [5:0]  page_value_words;
   logic [63:0] page_minimum;
   logic [63:0] page_maximum;
   logic [9:0]  page_settings;
@@ -263,7 +263,6 @@ module ncs_lane_reader
     page_nulls = '0;
     page_records = '0;
     page_sequence = '0;
-    page_value_words = '0;
     page_minimum = '0;
     page_maximum = '0;
     page_settings = '0;
@@ -274,7 +273,6 @@ module ncs_lane_reader
         page_nulls = header_nulls[c][send_bank];
         page_records = header_records[c][send_bank];
         page_sequence = header_sequence[c][send_bank];
-        page_value_words = header_value_words[c][send_bank];
         page_minimum = header_minimum[c][send_bank];
         page_maximum = header_maximum[c][send_bank];
         page_settings = settings[c];
@@ -289,7 +287,7 @@ module ncs_lane_reader
       header_pair[1] = page_maximum;
     end else begin
       header_pair[0] = {page_sequence, 4'd0, page_records, 4'd0, page_nulls, 4'd0, page_entries};
-      header_pair[1] = {8'd0, 8'd1, 10'd0, page_value_words, 12'd0, send_level_words, 2'd0, page_settings, send_column};
+      header_pair[1] = {8'd0, 8'd1, 10'd0, send_value_words, 12'd0, send_level_words, 2'd0, page_settings, send_column};
     end
   end
 
@@ -324,6 +322,7 @@ module ncs_lane_reader
   end
 
   // Next beat: page words send_index and send_index + 1
+  logic       header_beat;
   logic [5:0] second_index;
   logic       second_present;
   logic       first_level;
@@ -341,17 +340,19 @@ module ncs_lane_reader
   logic [63:0] second_word;
   logic        ready_q;
 
+  // The header beats never end a page before word 3, so they do not wait for the page's word counts
+  assign header_beat = send_index < 6'd4;
   assign second_index = send_index + 6'd1;
-  assign second_present = send_index != send_last;
-  assign first_level = send_index >= 6'd4 && send_index < send_level_end;
-  assign first_value = send_index >= send_level_end;
-  assign second_level = send_index >= 6'd4 && second_index < send_level_end;
-  assign second_value = second_present && second_index >= send_level_end;
+  assign second_present = header_beat || send_index != send_last;
+  assign first_level = !header_beat && send_index < send_level_end;
+  assign first_value = !header_beat && send_index >= send_level_end;
+  assign second_level = !header_beat && second_index < send_level_end;
+  assign second_value = !header_beat && second_present && second_index >= send_level_end;
   assign first_side = send_index[0] ^ send_level_end[0] ^ send_column[0];
   assign second_side = second_index[0] ^ send_level_end[0] ^ send_column[0];
   assign levels_needed = 2'(first_level) + 2'(second_level);
   assign beat_single = !second_present;
-  assign beat_last = !second_present || second_index == send_last;
+  assign beat_last = send_index != 6'd0 && (!second_present || second_index == send_last);
 
   always_comb begin
     sides_needed = '0;
@@ -380,7 +381,7 @@ module ncs_lane_reader
       second_word = level_word[2'(level_read + 2'(first_level))];
     end else if (second_value) begin
       second_word = buffer_word[second_side][buffer_read[second_side]];
-    end else if (second_present && !first_level && !first_value) begin
+    end else if (header_beat) begin
       second_word = header_pair[1];
     end else begin
       second_word = '0;
@@ -417,9 +418,12 @@ module ncs_lane_reader
       send_column <= load_column;
       send_bank <= load_bank;
       send_level_words <= load_level_words;
-      send_level_end <= 6'd4 + {2'd0, load_level_words};
-      send_last <= 6'd3 + {2'd0, load_level_words} + load_value_words;
+      send_value_words <= load_value_words;
     end
+
+    // Valid from the second cycle of a page, when its first beat has left
+    send_level_end <= 6'd4 + {2'd0, send_level_words};
+    send_last <= 6'd3 + {2'd0, send_level_words} + send_value_words;
   end
 
   // Page port
