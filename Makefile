@@ -28,6 +28,7 @@ LEVEL_ENV = BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN_$(1)
 # Repair stages see the slow and the fast corner together.
 STAGE_ENV_cts := CORNERS="slow fast"
 STAGE_ENV_global_route := CORNERS="slow fast"
+STAGE_ENV_eco := CORNERS="slow fast"
 STAGE_ENV_final := CORNERS="slow fast"
 
 FLOW_COMMON := flow/libraries.tcl flow/dont_use.tcl flow/settings.toml flow/settings.tcl flow/report.tcl tools/tools.mk
@@ -105,7 +106,9 @@ endef
 $(eval $(call stage_rule,cts,place,$$(SDC_$$(level)) flow/scan_order.tcl flow/scan_procs.tcl))
 $(eval $(call stage_rule,global_route,cts,$$(SDC_$$(level))))
 $(eval $(call stage_rule,route,global_route,))
-$(eval $(call stage_rule,final,route,$$(SDC_$$(level))))
+$(eval $(call stage_rule,eco,route,$$(SDC_$$(level))))
+$(foreach level,$(LEVELS),$(eval INPUTS_$(level)/final := $(BUILD)/$(level)/route.odb $(BUILD)/$(level)/eco_swaps.tcl $(FLOW_COMMON) flow/final.tcl $(SDC_$(level))))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.md5: $(BUILD)/$(level)/route.odb $(BUILD)/$(level)/eco_swaps.tcl))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.md5
 	$(call layout,$*,cts)
@@ -116,6 +119,10 @@ $(BUILD)/%/global_route.odb: $(BUILD)/%/global_route.md5
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.md5
 	$(call layout,$*,route)
+
+$(BUILD)/%/eco_swaps.tcl: $(BUILD)/%/eco.md5
+	$(call layout,$*,eco)
+	@grep "^eco:" $(BUILD)/$*/eco.log
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.md5
 	$(call layout,$*,final)

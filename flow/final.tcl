@@ -3,6 +3,12 @@ source flow/libraries.tcl
 read_db $build/route.odb
 source $platform/setRC.tcl
 
+# Cell swaps of the ECO stage
+proc swap_master {name master} {
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+source $build/eco_swaps.tcl
+
 # Saved ahead of extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def

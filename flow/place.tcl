@@ -17,7 +17,14 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setDoNotTouch 0
     }
 }
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+if {$level eq "top"} {
+    buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+} else {
+    # A partition's outputs drive the top's channel routes, up to 150 um long.
+    # From a BUFx2 the top buffered each page bit four or five times.
+    buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+    buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_L
+}
 foreach inst $bypass {
     $inst setDoNotTouch 1
 }

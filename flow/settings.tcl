@@ -20,6 +20,8 @@ if {$level eq "top"} {
 # partition alone, so the hold margin covers that.
 set setup_margin 20
 set hold_margin 10
+# The ECO on the routed database aims at this setup slack with extracted wires.
+set eco_setup_margin 10
 
 # Routing
 # The top's channels carry every horizontal route, so they lose less
