@@ -54,8 +54,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=flat +seed=1",
-      "+test=deep +seed=2",
-      "+test=empty +seed=3",
+      "+test=deep_empty +seed=2",
       "+test=nested +seed=4",
       "+test=random_1 +seed=5",
       "+test=random_2 +seed=6",
@@ -64,7 +63,8 @@
       "+test=latency +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=wide_columns +seed=11",
-      "+test=null_columns +seed=12"
+      "+test=null_columns +seed=12",
+      "+test=null_pairs +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

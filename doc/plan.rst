@@ -959,12 +959,10 @@ The twelve runs are named by their ``+test=`` argument and use fixed seeds.
    * - ``flat``
      - ``flat``, ``long_pages``
      - Two slots a beat, input and output never held, 1000 records in one page
-   * - ``deep``
-     - ``deep_optional``, ``deep_repeated``
-     - Nesting to 15 groups, levels up to 16
-   * - ``empty``
-     - ``empty_instances``, ``end_step``
-     - Empty instances and lists, records with no token, end steps
+   * - ``deep_empty``
+     - ``deep_optional``, ``deep_repeated``, ``empty_instances``, ``end_step``
+     - Nesting to 15 groups, levels up to 16, then empty instances and lists,
+       records with no token, end steps
    * - ``nested``
      - ``nested_repeats``, ``open_groups``
      - Repeated groups inside repeated groups, repeated leaves, end steps closing open groups
@@ -988,6 +986,11 @@ The twelve runs are named by their ``+test=`` argument and use fixed seeds.
      - ``null_columns``
      - Empty instances only, so nulls with 8-bit levels visit four columns of
        lane 3 in turn, figure ``leaves_per_cycle``
+   * - ``null_pairs``
+     - ``null_pairs``
+     - Empty instances only, so each record's nulls alternate between two
+       columns of one lane, every pair of columns in turn, figure
+       ``leaves_per_cycle``
    * - ``latency``
      - ``single_beat``, ``deep_closes``, ``full_schema``
      - Records one at a time, figure ``entry_latency``, a full 64-node schema;
@@ -1012,9 +1015,12 @@ its input register), that an entry refilling a busy bank writes only words
 the reader has passed, and that no page closes over a bank still being read.
 Every page assembler checks that it never overflows.
 
-Five runs print the figures that the top's sign-off holds to the
+Six runs print the figures that the top's sign-off holds to the
 specification. The limit on ``leaves_per_cycle`` holds for every run that
-prints it.
+prints it. Every rate run but ``null_columns`` also fails outright when its
+rate, with its uncertainty added, stays under 0.999, because the
+specification keeps one entry per cycle for every shape except nulls over
+three or more columns.
 
 .. list-table::
    :header-rows: 1
@@ -1025,12 +1031,13 @@ prints it.
      - Limit
      - Measured
    * - ``leaves_per_cycle``
-     - ``workload``, ``wide_list``, ``wide_columns``, ``null_columns``
+     - ``workload``, ``wide_list``, ``wide_columns``, ``null_columns``,
+       ``null_pairs``
      - Entries per cycle from the commit of record 8 to the commit of record
        N - 9 (records counted from 0), with the input never starved and the
        output always ready
      - at least 1.000
-     - 1.000, 1.000, 1.000, 0.865
+     - 1.000, 1.000, 1.000, 0.865, 1.000
    * - ``entry_latency``
      - ``latency``
      - Largest ``COMMIT_LATENCY`` over records that wait behind no other
@@ -1074,11 +1081,18 @@ rate case has between 110,000 and 120,000 entries.
      - 115,052
      - 133,061
      - 0.86466 +/- 0.00034
+   * - ``null_pairs``
+     - 1,971
+     - 115,010
+     - 115,000
+     - 1.00009 +/- 0.00046
 
 ``null_columns`` is the listed miss of the rate (see Drain bound). Its level
 words hold eight entries, and the bound of ``e / (e + 1)`` gives 0.889 for
 it, so the lane loses about 2.7% more than the level SRAM's accesses
-explain.
+explain. ``null_pairs`` sits at the edge of that exception. Nulls that
+alternate between two columns of a lane share their level words and keep
+one entry per cycle.
 
 The latency figure comes from records sent alone: after each the run reads
 ``RECORDS_COMMITTED`` and ``COMMIT_LATENCY`` 40 cycles later and clears the
@@ -1088,10 +1102,14 @@ each commit comes on the second slot. The ``deep_closes`` case (40 records
 of one token, a leaf at depth 16 that opens and closes all 15 groups above
 it) gives 11.
 
-These figures come from the twelve runs on the RTL of commit 0977c42 in the
-bench stage of the sign-off command, all of which passed. The same runs pass on every level's
-final netlist (the command's gatesim check), and together they reach 100% of
-the lines and branches at every level. Our own scripts cover a scan shift
+These figures come from the twelve runs on the RTL of commit 99c37a2 in the
+bench stage of the sign-off command, all of which passed. The lane before
+its page redesign (commit 377525e) gave 0.857 for ``wide_list``, 0.506 for
+``wide_columns`` and 0.833 for ``null_columns``. Together the runs reach
+99.9% of the top's lines and 99.8% of its branches (the command's coverage
+check). The gatesim check, which repeats them on every level's final
+netlist, last passed with the runs before the redesign and has not been
+repeated. Our own scripts cover a scan shift
 simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, flat timing across the hierarchy,
 the clock trees, and the floorplan and scan targets. ``make signoff`` runs

@@ -421,6 +421,27 @@ def null_columns():
     return case
 
 
+def null_pairs():
+    rng = random.Random(1018)
+    # One group per pair of columns, each record a list of empty instances of one group, so the
+    # record's nulls alternate between two columns of one lane. The other groups are absent and add
+    # a null per leaf at the record's end, which the lane order of the groups spreads over the lanes.
+    groups = []
+    for column in range(0, COLUMNS, 2):
+        for lane in range(LANES):
+            leaves = [Leaf(f"p{lane}_{column + side}", OPTIONAL, WIDTHS[(column + side) % 5], lane=lane,
+                           column=column + side, level_bits=(4, 4)) for side in range(2)]
+            groups.append(Group(f"g{lane}_{column}", REPEATED, leaves))
+    case = Case("null_pairs", Schema(Group("root", REQUIRED, groups)))
+    entries = 0
+    while entries < RATE_ENTRIES + 6000:
+        group = groups[len(case.records) % len(groups)]
+        items = rng.randint(16, 21)
+        case.add({group.name: [{} for _ in range(items)]})
+        entries += 2 * items + 2 * (len(groups) - 1)
+    return case
+
+
 def single_beat():
     rng = random.Random(1011)
     first = Leaf("a", REQUIRED, 32, lane=1, column=2)
@@ -578,6 +599,7 @@ def all_cases():
         wide_list(),
         wide_columns(),
         null_columns(),
+        null_pairs(),
         single_beat(),
         deep_closes(),
         full_schema(),

@@ -395,6 +395,21 @@ class PageTest(unittest.TestCase):
             self.assertTrue(all(left != right for left, right in zip(columns, columns[1:])))
             self.assertGreaterEqual(len(set(columns)), 3)
 
+    def test_null_pairs(self):
+        case = cases.null_pairs()
+        schema = case.schema
+        pairs = set()
+        for data, result in zip(case.records, generate.run_model(case).records):
+            self.assertTrue(all(entry.is_null for entry in result.entries))
+            group = schema.node_named(next(iter(data.data)))
+            inside = [entry for entry in result.entries if group.index < entry.node <= group.last]
+            # the last instance's nulls join those of the absent groups at the record's end
+            self.assertEqual(result.entries[:len(inside) - 2], inside[:-2])
+            self.assertEqual([entry.column for entry in inside], [entry.column for entry in inside[:2]] * (len(inside) // 2))
+            self.assertEqual(len({entry.lane for entry in inside}), 1)
+            pairs.add((inside[0].lane, inside[0].column))
+        self.assertEqual(len(pairs), 12)
+
     def test_open_groups(self):
         case = cases.open_groups()
         self.assertEqual(case.schema.nodes[18].name, "g")
@@ -452,7 +467,7 @@ class VectorTest(unittest.TestCase):
         for folder in COMMITTED.iterdir():
             if (folder / "meta.mem").is_file():
                 sizes[folder.name] = int((folder / "meta.mem").read_text(), 16) >> 32 & 0xFFFFFFFF
-        rate_cases = ("workload", "wide_list", "wide_columns", "null_columns")
+        rate_cases = ("workload", "wide_list", "wide_columns", "null_columns", "null_pairs")
         for name in rate_cases:
             self.assertTrue(110000 <= sizes[name] <= 125000, f"{name}: {sizes[name]}")
         self.assertLess(sum(size for name, size in sizes.items() if name not in rate_cases), 40000)

@@ -647,7 +647,7 @@ module ncs_tb;
   // saw the counter pass it. Both ends are found the same way, so the delay from a read's middle to
   // its sample in the core cancels. The uncertainty is half of each of those two read intervals,
   // plus one cycle at each end for the sample's phase within its read.
-  task automatic test_sustained(string name);
+  task automatic test_sustained(string name, bit full_rate);
     int first;
     int last;
     longint entries;
@@ -727,6 +727,11 @@ module ncs_tb;
       figure = 0.999;
     end
     $display("FIGURE leaves_per_cycle %0.3f", figure);
+
+    // Every shape but nulls over three or more columns of a lane must keep one entry per cycle
+    if (full_rate && rate + rate_error < 0.999) begin
+      fail($sformatf("%s: %0.5f entries per cycle, under one", name, rate + rate_error));
+    end
     wait_traffic_done();
     finish_case(name);
   endtask
@@ -1215,10 +1220,12 @@ module ncs_tb;
     case (test_name)
       // DR-8 flat records at full rate, then pages of many records
       "flat": test_cases("flat", "long_pages", 0, 100);
-      // DR-10 fifteen optional and fifteen repeated levels
-      "deep": test_cases("deep_optional", "deep_repeated", 20, 70);
-      // DR-1 empty instances, all-absent records and end steps
-      "empty": test_cases("empty_instances", "end_step", 20, 70);
+      // DR-10 fifteen optional and fifteen repeated levels, then DR-1 empty instances, all-absent
+      // records and end steps
+      "deep_empty": begin
+        test_cases("deep_optional", "deep_repeated", 20, 70);
+        test_cases("empty_instances", "end_step", 20, 70);
+      end
       // DR-2 nested repetition, then groups left open for the end step
       "nested": test_cases("nested_repeats", "open_groups", 10, 50);
       // DR-2 and DR-3 random schemas under back-pressure
@@ -1226,10 +1233,11 @@ module ncs_tb;
       // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
       "random_2": test_random2();
       // DR-3, DR-4 and DR-5 sustained throughput, one record shape per run
-      "workload": test_sustained("workload");
-      "wide_list": test_sustained("wide_list");
-      "wide_columns": test_sustained("wide_columns");
-      "null_columns": test_sustained("null_columns");
+      "workload": test_sustained("workload", 1);
+      "wide_list": test_sustained("wide_list", 1);
+      "wide_columns": test_sustained("wide_columns", 1);
+      "null_pairs": test_sustained("null_pairs", 1);
+      "null_columns": test_sustained("null_columns", 0);
       // DR-4 and DR-7 commit latency
       "latency": test_latency();
       // DR-9 resets, the first from a random start state
