@@ -74,3 +74,104 @@ Three of the top's draw still survive:
   fixed delay, so no port or register changes.
 - ``ncs_lane_column.sv``, the entry pace. It changes back-pressure timing
   alone, and the ``wide_list`` and ``workload`` rates are the same with it.
+
+After the lane's page redesign
+------------------------------
+
+The redesign (striped value pages, the read-ahead reader, input hold without
+the pace count) moved the top's draw again. We ran the check on the RTL of
+commit 0977c42 with the bench that first held the rate runs
+``wide_columns`` and ``null_columns``, and again on the RTL of commit
+99c37a2 after ``null_pairs`` joined the bench and the runs ``deep`` and
+``empty`` were merged to make room for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and RTL
+     - All modules
+     - Control logic
+   * - Without ``null_pairs``, RTL of 0977c42
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+   * - With ``null_pairs``, RTL of 99c37a2
+     - 28 of 30 (93%)
+     - 17 of 20 (85%)
+
+The second check took 701 s with four threads. The reader's page queue gave
+a new survivor in the first, an inverted bit of the write to ``slot_column``
+in lane 2 (``ncs_lane_reader.sv``, bit 12 of 16), which none of the runs
+then showed. The run ``null_pairs``, whose records give every pair of
+columns a stream of nulls in turn, sends lane 2 page 44 with the wrong
+``pg_tid`` column and catches it.
+
+The idle monitor's quiet-cycle count (``ncs_idle_monitor.sv``, bit 2 of
+``quiet_cycles + 1`` inverted, so the count reaches five after one quiet
+cycle) is caught by the run ``latency``. Its dense stream of one-token
+records under a pending flush leaves single quiet cycles between records,
+and the early flush closes ``deep_closes`` page 0 after 24 of its 40 entries
+(``0000001800000018, expected 0000002800000028``). A count that is too
+short but longer than one shows nowhere else. The specification only orders
+the flush behind every entry taken before it, and after the last record the
+lanes take a flush that comes one quiet cycle late or four cycles early in
+the same order, so no legal traffic tells a count of two to four from five.
+
+The pace counter is gone from the lane, and its two mutants with it.
+
+Two survivors in all modules and three in control logic remain. None of
+them changes a port or a register under traffic that the specification
+allows, for the reasons below.
+
+Register front end start condition
+   ``request_level`` stuck at 0 in ``start`` lets the front end capture
+   ``reg_we``, ``reg_addr`` and ``reg_wdata`` again at every ``reg_clk`` edge
+   while a request is pending and the core has not answered. The level
+   itself cannot change, because a start already finds it high and a start
+   never meets a finish (one needs the synchronized acknowledge low, the
+   other high). The requester must hold the three inputs stable from the
+   rise of ``reg_req`` until ``reg_ack`` rises, so the second capture takes
+   the same words. The only legal change with ``reg_req`` high is a new
+   request raised while ``reg_rst_n`` is low, which can meet a pending
+   request in the two ``reg_clk`` edges before the synchronized reset
+   reaches the front end. The core takes the words about three ``clk``
+   cycles after it sees the level, long before the next ``reg_clk`` edge,
+   unless the core is itself in reset. If both resets overlap, the core
+   either never sees the abandoned request or takes the new request's words
+   in its place. The specification lets an abandoned request be carried out
+   or dropped, the new request is carried out afterwards in any case, and
+   a register write done twice leaves what one leaves (``ERROR`` and
+   ``COMMIT_LATENCY`` clear, and a ``flush`` so soon after a core reset
+   finds no open page, because the reset cleared ``enable``), so both
+   outcomes read the same at the port.
+
+Lane level word deadline
+   ``level_slack[0]`` inverted in ``level_due`` writes a partial level word
+   that holds a null at slack 1 instead of 0, one cycle early, and only if
+   that write loses to another due write does it wrap round and land two
+   cycles late. Neither moves a port or a register. ``RECORDS_COMMITTED``
+   and ``COMMIT_LATENCY`` are timed by the top, five edges after the commit
+   leaves the emit stage, and never look at lane writes. The word's content
+   is the same whenever it is written, and a page close or a flush pushes
+   any unwritten word ahead of the reader, so page data cannot change. An
+   early write only costs level SRAM cycles: one write per null instead of
+   one per two nulls when a column takes a null every second cycle. We
+   measured that with ``null_pairs``, where lane 2 column 0 alternates with
+   column 1, and the rate stayed at 1.00009 with and without the mutant,
+   because two alternating columns with 8-bit levels need at most 0.88 of
+   the level SRAM even then. A shape that fills the level SRAM is the one that the specification
+   already lets run below one entry per cycle, and there every null writes
+   its own word anyway.
+
+Lane reader, flushed column (control, two mutants)
+   ``column_pending`` stuck at 0, and ``!column_pending`` stuck at 1 in
+   ``value_request``, let the value readers read while a column still holds
+   an unwritten word of a flushed page. At the top a flush reaches the lanes
+   at least five quiet cycles after the last entry left the emit stage, and
+   every partial value word is written within two cycles of its entry, so
+   such a column only ever holds a level word. The value reads that the
+   gate holds back read words that are already in SRAM, and only the order
+   of SRAM cycles changes. They could only show where a flush reaches a
+   lane sooner after an entry, which the top never lets happen.
+
+Walker loop, ``emit_null`` stuck at 1 in ``out_valid`` (control)
+   Unchanged from the earlier records and not examined again here.
