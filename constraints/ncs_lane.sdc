@@ -65,8 +65,8 @@ set_output_delay {*}$outside -min 0 [get_ports em_ready]
 # Page words
 set_input_delay {*}$outside -max $budget [get_ports lp_ready]
 set_input_delay {*}$outside -min 0 [get_ports lp_ready]
-set_output_delay {*}$outside -max $budget [get_ports {lp_valid lp_data* lp_first lp_last lp_col* lp_idle}]
-set_output_delay {*}$outside -min 0 [get_ports {lp_valid lp_data* lp_first lp_last lp_col* lp_idle}]
+set_output_delay {*}$outside -max $budget [get_ports {lp_valid lp_data* lp_first lp_last lp_single lp_col* lp_idle}]
+set_output_delay {*}$outside -min 0 [get_ports {lp_valid lp_data* lp_first lp_last lp_single lp_col* lp_idle}]
 
 # Configuration
 set_input_delay {*}$outside -max $budget [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_flush}]
