@@ -87,7 +87,16 @@ set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[7]}]
 # Test mode is static in each sign-off mode. The scan enable has the shift
 # budget in shift mode, and the layout leaves both free, so that the shift
 # paths get hold repair.
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports test_mode]
+# The layout times the scan enable at the functional period only so that the
+# shift paths get hold repair. Its setup budget is the shift mode's, so the
+# layout leaves it the whole period rather than repair a fanout of thousands
+# of flops to a functional port budget.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+} else {
+    set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+}
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 # They are timed from clk, so their way to the reg_clk flops gets the shift
 # mode's 6 ns inside the top, and no hold check, since the two clocks are

@@ -230,11 +230,14 @@ def lane_geometry(settings, solution, port_list, macros):
     if east_x + value_width > width - notch_width - level["macro_halo"]:
         raise SystemExit("lane: the eastern value SRAM reaches into the notch")
 
-    # Emit bus, configuration, clock, reset and scan at the west end of the south edge
-    vertical, horizontal = level["pin_layer_vertical"], level["pin_layer_horizontal"]
-    south = group(port_list, "em_", "cfg_", "clk", "rst_n", "scan_", "test_mode")
+    # Emit bus, configuration, clock, reset and scan at the south end of the west edge
+    # On the south edge, the east lanes' emit pins met the west lanes' page
+    # routes in the middle channel, whose horizontal tracks then overflowed.
+    # From the west edge the east lanes are reached up the centre channel.
+    horizontal = level["pin_layer_horizontal"]
+    west = group(port_list, "em_", "cfg_", "clk", "rst_n", "scan_", "test_mode")
     pitch = 0.192
-    pins = pin_row(south, "south", core + 1.0, pitch, vertical, (width, height))
+    pins = pin_row(west, "west", core + 1.0, pitch, horizontal, (width, height))
 
     # Page words on the east edge, at its south end, below the notch
     east = group(port_list, "lp_")

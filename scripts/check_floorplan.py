@@ -14,7 +14,7 @@ TOLERANCE = 0.005
 # Interface prefix and the edge that its pins must lie on
 PIN_SIDES = {
     "walker": [("rec_", "west"), ("em_", "east"), ("cfg_", "east")],
-    "lane": [("em_", "south"), ("cfg_", "south"), ("lp_", "east")],
+    "lane": [("em_", "west"), ("cfg_", "west"), ("lp_", "east")],
     "top": [("rec_", "west"), ("pg_", "east"), ("reg_", "south"), ("scan_", "south"), ("test_mode", "south"),
             ("clk", "south"), ("rst_n", "south")],
 }
