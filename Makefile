@@ -214,3 +214,6 @@ signoff: handoff
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# Revision B
+include eco/eco.mk

@@ -1,0 +1,60 @@
+"""Writes the revision-B cases that tests/cases/v2 lacks into the folder given."""
+
+import argparse
+import random
+import shutil
+from pathlib import Path
+
+from model.cases import RATE_ENTRIES, Case, null_pairs, random_value
+from model.generate import write_case
+from model.lanes_v2 import RunLanes
+from model.schema import Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
+
+
+def null_runs():
+    # Two empty instances a record, so every null starts a run and the nulls visit three columns of
+    # lane 0 in turn: a(0,1), b(0,1), c(0,1), a(1,1), b(1,1), c(1,1)
+    leaves = [Leaf(name, OPTIONAL, 8, lane=0, column=column, level_bits=(1, 2))
+              for column, name in enumerate("abc")]
+    case = Case("null_runs", Schema(Group("root", REQUIRED, [Group("g", REPEATED, leaves)])))
+    while len(case.records) * 6 < RATE_ENTRIES:
+        case.add({"g": [{}, {}]})
+    return case
+
+
+def run_lists(name, level_bits, seed):
+    # 64-bit lists of two items in a list of 20: the pair goes (0,2), (2,2), (1,2), (2,2) and so
+    # on, so every entry starts a run
+    rng = random.Random(seed)
+    leaf = Leaf("v", REPEATED, 64, lane=0, column=0, level_bits=level_bits)
+    case = Case(name, Schema(Group("root", REQUIRED, [Group("g", REPEATED, [leaf])])))
+    while len(case.records) * 40 < RATE_ENTRIES:
+        case.add({"g": [{"v": [random_value(rng, leaf) for _ in range(2)]} for _ in range(20)]})
+    return case
+
+
+def cases():
+    return [
+        null_pairs(),
+        null_runs(),
+        run_lists("run_lists", (5, 5), 5001),
+        run_lists("run_lists_6", (3, 3), 5002),
+        run_lists("run_lists_4", (2, 2), 5003),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("out", type=Path)
+    arguments = parser.parse_args()
+
+    for case in cases():
+        folder = arguments.out / case.name
+        if folder.exists():
+            shutil.rmtree(folder)
+        expected = write_case(case, folder, RunLanes)
+        print(f"{case.name:<16} {len(expected.records):>8} {expected.entries:>8} {len(expected.pages):>6}")
+
+
+if __name__ == "__main__":
+    main()

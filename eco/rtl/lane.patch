@@ -1,0 +1,802 @@
+diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
+--- a/rtl/lane/ncs_lane.sv
++++ b/rtl/lane/ncs_lane.sv
+@@ -1,7 +1,7 @@
+-// Lane partition: packs the entries of its columns into ping-pong pages and sends the closed pages.
+-// An entry taken at input register edge T is merged into its column's pack registers at T+1, and its
+-// value word (its level word for a null) is written to memory at T+2, or up to two edges later when
+-// the word waits to merge with the next entries. Pages are striped word by word over the two value
++// Lane partition: packs the entries of its columns into ping-pong pages, with the levels of each
++// column coded as runs, and sends the closed pages. An entry taken at input register edge T is merged
++// into its column's pack registers at T+1, and its value word (its level word for a null) is written
++// to memory at T+2, or up to two edges later when the word waits to merge with the next entries. Pages are striped word by word over the two value
+ // SRAMs, so the reader takes whichever SRAM the writes leave free. The lane never stalls an entry it
+ // has taken, so em_ready falls instead while a column's next entries could overtake the reader in a
+ // bank it refills.
+@@ -140,6 +140,7 @@
+   // Column outputs
+   logic [COLUMNS-1:0][5:0]        value_offset;
+   logic [COLUMNS-1:0][5:0]        level_offset;
++  logic [COLUMNS-1:0][5:0]        count_position;
+   logic [COLUMNS-1:0]             bank;
+   logic [COLUMNS-1:0]             value_due;
+   logic [COLUMNS-1:0]             value_side;
+@@ -158,6 +159,9 @@
+   logic [COLUMNS-1:0][6:0]        level_push_address;
+   logic [COLUMNS-1:0][63:0]       level_push_word;
+   logic [COLUMNS-1:0][1:0]        level_push_slack;
++  logic [COLUMNS-1:0]             level_spill;
++  logic [COLUMNS-1:0][1:0]        level_spill_slack;
++  logic [COLUMNS-1:0]             level_spill_lazy;
+   logic [COLUMNS-1:0]             close;
+   logic [COLUMNS-1:0]             hold;
+   logic [COLUMNS-1:0]             flush_blocked;
+@@ -169,6 +173,7 @@
+   logic [COLUMNS-1:0][1:0][15:0]  header_sequence;
+   logic [COLUMNS-1:0][1:0][5:0]   header_value_words;
+   logic [COLUMNS-1:0][1:0][3:0]   header_level_words;
++  logic [COLUMNS-1:0][1:0][5:0]   header_runs;
+   logic [COLUMNS-1:0][1:0][63:0]  header_minimum;
+   logic [COLUMNS-1:0][1:0][63:0]  header_maximum;
+ 
+@@ -177,12 +182,16 @@
+   logic [9:0]         entry_settings;
+   logic [5:0]         entry_value_offset;
+   logic [5:0]         entry_level_offset;
++  logic [5:0]         entry_count_position;
++  logic [63:0]        entry_level_word;
+   logic               entry_bank;
+ 
+   always_comb begin
+     entry_settings = '0;
+     entry_value_offset = '0;
+     entry_level_offset = '0;
++    entry_count_position = '0;
++    entry_level_word = '0;
+     entry_bank = 1'b0;
+     for (int c = 0; c < COLUMNS; c++) begin
+       column_entry[c] = in_valid && in_column == 4'(c);
+@@ -190,6 +199,8 @@
+         entry_settings = settings[c];
+         entry_value_offset = value_offset[c];
+         entry_level_offset = level_offset[c];
++        entry_count_position = count_position[c];
++        entry_level_word = level_word[c];
+         entry_bank = bank[c];
+       end
+     end
+@@ -231,20 +242,27 @@
+   assign value_extended = value_masked | ((entry_settings[3] && value_sign) ? ~value_mask : 64'd0);
+   assign value_shifted = value_masked << entry_value_offset;
+ 
+-  // Level entry: rep in the low bits, def above it
++  // Run entry: rep in the low bits, def above it, then a count of 1
+   logic [2:0]  rep_bits;
+   logic [2:0]  def_bits;
+   logic [4:0]  rep_kept;
+   logic [4:0]  def_kept;
+-  logic [11:0] level_entry;
++  logic [9:0]  level_pair;
++  logic [21:0] run_entry;
+   logic [63:0] level_shifted;
++  logic [63:0] level_extended;
+ 
+   assign rep_bits = entry_settings[6:4];
+   assign def_bits = entry_settings[9:7];
+   assign rep_kept = in_rep & 5'((8'd1 << rep_bits) - 8'd1);
+   assign def_kept = in_def & 5'((8'd1 << def_bits) - 8'd1);
+-  assign level_entry = {7'd0, rep_kept} | ({7'd0, def_kept} << rep_bits);
+-  assign level_shifted = {52'd0, level_entry} << entry_level_offset;
++  assign level_pair = {5'd0, rep_kept} | ({5'd0, def_kept} << rep_bits);
++  assign run_entry = {12'd0, level_pair} | (22'd1 << (4'(rep_bits) + 4'(def_bits)));
++  assign level_shifted = {42'd0, run_entry} << entry_level_offset;
++
++  // One count increment serves the lane, because at most one entry arrives per cycle. The count is
++  // the top field of the open run, and a page closes before it passes 4095, so no carry leaves it.
++  assign level_extended = entry_level_word + (64'd1 << entry_count_position);
+ 
+   // Statistics stage
+   logic [COLUMNS-1:0] stats_valid;
+@@ -314,6 +332,8 @@
+       .entry_record      (in_rep == 5'd0),
+       .value_shifted     (value_shifted),
+       .level_shifted     (level_shifted),
++      .level_pair        (level_pair),
++      .level_extended    (level_extended),
+       .flush             (column_flush),
+       .stats_valid       (stats_valid[c]),
+       .stats_bank        (stats_bank),
+@@ -328,6 +348,7 @@
+       .reader_value_passed(reader_value_passed),
+       .value_offset      (value_offset[c]),
+       .level_offset      (level_offset[c]),
++      .count_position    (count_position[c]),
+       .bank              (bank[c]),
+       .value_due         (value_due[c]),
+       .value_side        (value_side[c]),
+@@ -346,6 +367,9 @@
+       .level_push_address(level_push_address[c]),
+       .level_push_word   (level_push_word[c]),
+       .level_push_slack  (level_push_slack[c]),
++      .level_spill       (level_spill[c]),
++      .level_spill_slack (level_spill_slack[c]),
++      .level_spill_lazy  (level_spill_lazy[c]),
+       .close             (close[c]),
+       .hold              (hold[c]),
+       .flush_blocked     (flush_blocked[c]),
+@@ -357,6 +381,7 @@
+       .header_sequence   (header_sequence[c]),
+       .header_value_words(header_value_words[c]),
+       .header_level_words(header_level_words[c]),
++      .header_runs       (header_runs[c]),
+       .header_minimum    (header_minimum[c]),
+       .header_maximum    (header_maximum[c])
+     );
+@@ -370,6 +395,10 @@
+   logic [6:0]  level_job_address;
+   logic [63:0] level_job_word;
+   logic [1:0]  level_job_slack;
++  logic [6:0]  spill_job_address;
++  logic [63:0] spill_job_word;
++  logic [1:0]  spill_job_slack;
++  logic        spill_job_lazy;
+ 
+   always_comb begin
+     value_push_target = 1'b0;
+@@ -379,6 +408,10 @@
+     level_job_address = '0;
+     level_job_word = '0;
+     level_job_slack = '0;
++    spill_job_address = '0;
++    spill_job_word = '0;
++    spill_job_slack = '0;
++    spill_job_lazy = 1'b0;
+     for (int c = 0; c < COLUMNS; c++) begin
+       value_push_target = value_push_target | (value_push[c] & value_push_side[c]);
+       value_job_address = value_job_address | ({8{value_push[c]}} & value_push_address[c]);
+@@ -387,6 +420,10 @@
+       level_job_address = level_job_address | ({7{level_push[c]}} & level_push_address[c]);
+       level_job_word = level_job_word | ({64{level_push[c]}} & level_push_word[c]);
+       level_job_slack = level_job_slack | ({2{level_push[c]}} & level_push_slack[c]);
++      spill_job_address = spill_job_address | ({7{level_spill[c]}} & level_address[c]);
++      spill_job_word = spill_job_word | ({64{level_spill[c]}} & level_word[c]);
++      spill_job_slack = spill_job_slack | ({2{level_spill[c]}} & level_spill_slack[c]);
++      spill_job_lazy = spill_job_lazy | (level_spill[c] & level_spill_lazy[c]);
+     end
+   end
+ 
+@@ -423,6 +460,11 @@
+       .push_address(value_job_address),
+       .push_word   (value_job_word),
+       .push_slack  (value_job_slack),
++      .spill       (1'b0),
++      .spill_address('0),
++      .spill_word  ('0),
++      .spill_slack ('0),
++      .spill_lazy  (1'b0),
+       .read_request(reader_value_request[m]),
+       .read_address(reader_value_address[m]),
+       .read_grant  (value_read_grant[m]),
+@@ -455,6 +497,9 @@
+   );
+ 
+   // Level memory
++  // A page that closes on an entry starting a run in the next word leaves two level words at once.
++  localparam int LEVEL_QUEUE_DEPTH = 4;
++
+   logic        level_sram_enable;
+   logic        level_sram_write;
+   logic [6:0]  level_sram_address;
+@@ -462,7 +507,8 @@
+   logic [63:0] level_sram_rdata;
+ 
+   ncs_lane_write_port #(
+-    .ADDRESS_WIDTH(7)
++    .ADDRESS_WIDTH(7),
++    .DEPTH        (LEVEL_QUEUE_DEPTH)
+   ) u_level_port (
+     .clk         (clk),
+     .reset       (reset),
+@@ -475,6 +521,11 @@
+     .push_address(level_job_address),
+     .push_word   (level_job_word),
+     .push_slack  (level_job_slack),
++    .spill       (level_spill != '0),
++    .spill_address(spill_job_address),
++    .spill_word  (spill_job_word),
++    .spill_slack (spill_job_slack),
++    .spill_lazy  (spill_job_lazy),
+     .read_request(reader_level_request),
+     .read_address(reader_level_address),
+     .read_grant  (level_read_grant),
+@@ -510,6 +561,7 @@
+     .header_sequence   (header_sequence),
+     .header_value_words(header_value_words),
+     .header_level_words(header_level_words),
++    .header_runs       (header_runs),
+     .header_minimum    (header_minimum),
+     .header_maximum    (header_maximum),
+     .value_request     (reader_value_request),
+@@ -548,6 +600,6 @@
+     end
+   end
+ 
+-  one_push_per_memory : assert property (@(posedge clk) disable iff (reset !== 1'b0) $countones(value_push) <= 1 && $countones(level_push) <= 1);
++  one_push_per_memory : assert property (@(posedge clk) disable iff (reset !== 1'b0) $countones(value_push) <= 1 && $countones(level_push) <= 1 && $countones(level_spill) <= 1);
+ 
+ endmodule
+diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
+--- a/rtl/lane/ncs_lane_column.sv
++++ b/rtl/lane/ncs_lane_column.sv
+@@ -1,8 +1,9 @@
+-// One lane column: value and level packing, the open page's counters and the headers of both banks.
+-// An entry is merged into the column's value and level pack registers at the pack edge. A word that
+-// completes, or the last word of a page closed by an entry, leaves as a job for its memory's write
+-// queue, while a partial word stays here and is written in place once its oldest unwritten entry has
+-// no slack left. Headers and statistics are kept per bank, so a closed page waits for the reader while
++// One lane column: value packing, run coding of levels, the open page's counters and the headers of
++// both banks. An entry is merged into the column's value pack register at the pack edge, and either
++// extends the open run in the level pack register or starts a run in its next slot. A value word that
++// completes, a level word left behind when a run starts in the next word, or the last word of a page
++// closed by an entry, leaves as a job for its memory's write queue, while a partial word stays here
++// and is written in place once its oldest unwritten entry has no slack left. Headers and statistics are kept per bank, so a closed page waits for the reader while
+ // the next page fills the other bank. Value words of a page alternate between the two value SRAMs, so
+ // the reader can take one SRAM while the column writes the other. The page after that may start in
+ // the bank that is still being read, as long as it writes only words that the reader has passed.
+@@ -21,6 +22,8 @@
+   input  logic                  entry_record,
+   input  logic [63:0]           value_shifted,
+   input  logic [63:0]           level_shifted,
++  input  logic [9:0]            level_pair,
++  input  logic [63:0]           level_extended,
+   input  logic                  flush,
+ 
+   input  logic                  stats_valid,
+@@ -39,6 +42,7 @@
+ 
+   output logic [5:0]            value_offset,
+   output logic [5:0]            level_offset,
++  output logic [5:0]            count_position,
+   output logic                  bank,
+ 
+   output logic                  value_due,
+@@ -59,6 +63,9 @@
+   output logic [6:0]            level_push_address,
+   output logic [63:0]           level_push_word,
+   output logic [1:0]            level_push_slack,
++  output logic                  level_spill,
++  output logic [1:0]            level_spill_slack,
++  output logic                  level_spill_lazy,
+ 
+   output logic                  close,
+   output logic                  hold,
+@@ -72,6 +79,7 @@
+   output logic [1:0][15:0]      header_sequence,
+   output logic [1:0][5:0]       header_value_words,
+   output logic [1:0][3:0]       header_level_words,
++  output logic [1:0][5:0]       header_runs,
+   output logic [1:0][63:0]      header_minimum,
+   output logic [1:0][63:0]      header_maximum
+ );
+@@ -92,7 +100,7 @@
+   logic [3:0]  settings_level_bits;
+   logic [6:0]  width;
+   logic [11:0] value_capacity;
+-  logic [9:0]  level_capacity;
++  logic [5:0]  run_capacity;
+ 
+   assign width_code = settings[2:0];
+   assign value_signed = settings[3];
+@@ -125,35 +133,30 @@
+     endcase
+   end
+ 
+-  // Whole level entries per page
++  // Run entries per page: 10 words of 4, 3 or 2 runs
+   always_comb begin
+-    case (settings_level_bits)
+-      4'd0: level_capacity = 10'd0;
+-      4'd1: level_capacity = 10'(LEVEL_REGION * 64);
+-      4'd2: level_capacity = 10'(LEVEL_REGION * 32);
+-      4'd3: level_capacity = 10'(LEVEL_REGION * 21);
+-      4'd4: level_capacity = 10'(LEVEL_REGION * 16);
+-      4'd5: level_capacity = 10'(LEVEL_REGION * 12);
+-      4'd6: level_capacity = 10'(LEVEL_REGION * 10);
+-      4'd7: level_capacity = 10'(LEVEL_REGION * 9);
+-      4'd8: level_capacity = 10'(LEVEL_REGION * 8);
+-      4'd9: level_capacity = 10'(LEVEL_REGION * 7);
+-      4'd10: level_capacity = 10'(LEVEL_REGION * 6);
+-      4'd11: level_capacity = 10'(LEVEL_REGION * 5);
+-      4'd12: level_capacity = 10'(LEVEL_REGION * 5);
+-      default: level_capacity = 10'(LEVEL_REGION * 4);
+-    endcase
++    if (settings_level_bits == 4'd0) begin
++      run_capacity = 6'd0;
++    end else if (settings_level_bits <= 4'd4) begin
++      run_capacity = 6'(LEVEL_REGION * 4);
++    end else if (settings_level_bits <= 4'd9) begin
++      run_capacity = 6'(LEVEL_REGION * 3);
++    end else begin
++      run_capacity = 6'(LEVEL_REGION * 2);
++    end
+   end
+ 
+   // Page limits, registered off the entry path. Settings change only while the lane is idle.
+   logic [3:0]  level_bits;
++  logic [4:0]  run_width;
+   logic [11:0] value_last;
+-  logic [11:0] level_last;
++  logic [5:0]  run_last;
+ 
+   always_ff @(posedge clk) begin
+     level_bits <= settings_level_bits;
++    run_width <= 5'(settings_level_bits) + 5'd12;
+     value_last <= value_capacity - 12'd1;
+-    level_last <= {2'b0, level_capacity} - 12'd1;
++    run_last <= run_capacity - 6'd1;
+   end
+ 
+   // Page state, on the column clock
+@@ -167,6 +170,9 @@
+   logic [11:0] value_count;
+   logic [5:0]  value_words;
+   logic [3:0]  level_words;
++  logic [5:0]  runs;
++  logic [9:0]  run_pair;
++  logic [5:0]  count_position_q;
+   logic [15:0] page_sequence;
+   logic        bank_q;
+   logic [1:0]  busy;
+@@ -202,10 +208,14 @@
+   logic        merge_level;
+   logic        value_start;
+   logic        level_start;
++  logic        run_open;
++  logic        run_extend;
++  logic        run_start;
++  logic        word_start;
+   logic [6:0]  value_end;
+-  logic [7:0]  level_end;
++  logic [6:0]  slot_end;
++  logic [6:0]  next_slot_end;
+   logic        value_complete;
+-  logic        level_complete;
+   logic [63:0] value_merged;
+   logic [63:0] level_merged;
+   logic        value_new_side;
+@@ -217,11 +227,17 @@
+   assign value_start = value_offset_q == 6'd0;
+   assign level_start = level_offset_q == 6'd0;
+   assign value_end = {1'b0, value_offset_q} + width;
+-  assign level_end = {2'b0, level_offset_q} + {4'b0, level_bits};
++  assign slot_end = {1'b0, level_offset_q} + {2'b0, run_width};
++  assign next_slot_end = slot_end + {2'b0, run_width};
+   assign value_complete = merge_value && value_end == 7'd64;
+-  assign level_complete = merge_level && (level_end + {4'b0, level_bits}) > 8'd64;
+   assign value_merged = value_start ? value_shifted : (value_pack | value_shifted);
+-  assign level_merged = level_start ? level_shifted : (level_pack | level_shifted);
++
++  // The first entry of a page always starts a run, so a run never spans a page close
++  assign run_open = entries != 12'd0;
++  assign run_extend = merge_level && run_open && level_pair == run_pair;
++  assign run_start = merge_level && !run_extend;
++  assign word_start = run_start && level_start;
++  assign level_merged = run_extend ? level_extended : word_start ? level_shifted : (level_pack | level_shifted);
+   // Word k of the page lies in SRAM (k + COLUMN) mod 2, at row k / 2 of the bank's half of the region
+   assign value_new_side = value_words[0] ^ 1'(COLUMN % 2);
+   assign value_new_address = VALUE_BASE + (bank_q ? 8'(BANK_ROWS) : 8'd0) + {3'b0, value_words[5:1]};
+@@ -231,7 +247,7 @@
+   logic close_by_entry;
+   logic page_open;
+ 
+-  assign close_by_entry = entry_valid && ((merge_value && value_count == value_last) || (merge_level && entries == level_last) || entries == ENTRY_LIMIT - 12'd1);
++  assign close_by_entry = entry_valid && ((merge_value && value_count == value_last) || (run_start && runs == run_last) || entries == ENTRY_LIMIT - 12'd1);
+   assign page_open = entries != 12'd0 || entry_valid;
+   assign close = close_by_entry || (flush && page_open);
+ 
+@@ -249,7 +265,9 @@
+ 
+   // Level jobs
+   // Only a null gives a partial level word a deadline, because the latency of a present entry is
+-  // measured at its value word. Other partial level words wait until they complete or the page closes.
++  // measured at its value word. A word that a run leaves behind is written only if it changed since
++  // its last write, and it keeps its null's deadline or, holding no unwritten null, has none, because
++  // the new word may take the entry's deadline in the same cycle.
+   logic       level_keep;
+   logic       level_urgent_keep;
+   logic [1:0] level_carried_slack;
+@@ -257,10 +275,13 @@
+   assign level_keep = level_dirty && !level_grant;
+   assign level_urgent_keep = level_urgent && !level_grant;
+   assign level_carried_slack = level_urgent_keep ? level_slack - 2'd1 : FULL_SLACK;
+-  assign level_push = level_complete || (entry_valid && close && (merge_level || level_keep));
++  assign level_spill = word_start && run_open && level_keep;
++  assign level_spill_slack = level_carried_slack;
++  assign level_spill_lazy = !level_urgent_keep;
++  assign level_push = entry_valid && close && (merge_level || level_keep);
+   assign level_push_word = merge_level ? level_merged : level_pack;
+-  assign level_push_address = (merge_level && level_start) ? level_new_address : level_pack_address;
+-  assign level_push_slack = level_carried_slack;
++  assign level_push_address = word_start ? level_new_address : level_pack_address;
++  assign level_push_slack = word_start ? FULL_SLACK : level_carried_slack;
+ 
+   // A word of a page closed by a flush stays in its pack register until it is written. No entry
+   // reaches the column meanwhile, because a flush comes with the emit path empty and hold drops
+@@ -295,6 +316,10 @@
+       level_dirty <= 1'b0;
+       level_urgent <= 1'b0;
+       level_pending <= 1'b0;
++    end else if (word_start) begin
++      level_dirty <= 1'b1;
++      level_urgent <= entry_null;
++      level_slack <= FULL_SLACK;
+     end else if (merge_level) begin
+       level_dirty <= 1'b1;
+       level_urgent <= level_urgent_keep | entry_null;
+@@ -322,9 +347,13 @@
+     if (merge_level) begin
+       level_pack <= level_merged;
+     end
+-    if (merge_level && level_start) begin
++    if (word_start) begin
+       level_pack_address <= level_new_address;
+     end
++    if (run_start) begin
++      run_pair <= level_pair;
++      count_position_q <= level_offset_q + 6'(level_bits);
++    end
+   end
+ 
+   // Open page counters and headers
+@@ -333,12 +362,14 @@
+   logic [11:0] records_next;
+   logic [5:0]  value_words_next;
+   logic [3:0]  level_words_next;
++  logic [5:0]  runs_next;
+ 
+   assign entries_next = entries + 12'(entry_valid);
+   assign nulls_next = nulls + 12'(entry_valid && entry_null);
+   assign records_next = records + 12'(entry_valid && entry_record);
+   assign value_words_next = value_words + 6'(merge_value && value_start);
+-  assign level_words_next = level_words + 4'(merge_level && level_start);
++  assign level_words_next = level_words + 4'(word_start);
++  assign runs_next = runs + 6'(run_start);
+ 
+   always_ff @(posedge column_clock) begin
+     if (reset) begin
+@@ -350,6 +381,7 @@
+       value_count <= 12'd0;
+       value_words <= 6'd0;
+       level_words <= 4'd0;
++      runs <= 6'd0;
+       page_sequence <= 16'd0;
+       bank_q <= 1'b0;
+     end else if (close) begin
+@@ -361,6 +393,7 @@
+       value_count <= 12'd0;
+       value_words <= 6'd0;
+       level_words <= 4'd0;
++      runs <= 6'd0;
+       page_sequence <= page_sequence + 16'd1;
+       bank_q <= !bank_q;
+       header_entries[bank_q] <= entries_next;
+@@ -368,19 +401,22 @@
+       header_records[bank_q] <= records_next;
+       header_sequence[bank_q] <= page_sequence;
+       header_value_words[bank_q] <= value_words_next;
+-      header_level_words[bank_q] <= level_words_next;
++      header_level_words[bank_q] <= level_bits == 4'd0 ? 4'd0 : level_words_next + 4'd1;
++      header_runs[bank_q] <= runs_next;
+     end else if (entry_valid) begin
+       entries <= entries_next;
+       nulls <= nulls_next;
+       records <= records_next;
+       value_words <= value_words_next;
+       level_words <= level_words_next;
++      runs <= runs_next;
+       if (merge_value) begin
+         value_count <= value_count + 12'd1;
+         value_offset_q <= value_complete ? 6'd0 : value_end[5:0];
+       end
+-      if (merge_level) begin
+-        level_offset_q <= level_complete ? 6'd0 : level_end[5:0];
++      // The next run goes into the slot after the one that starts now, or into the next word
++      if (run_start) begin
++        level_offset_q <= next_slot_end > 7'd64 ? 6'd0 : slot_end[5:0];
+       end
+     end
+   end
+@@ -448,8 +484,8 @@
+   logic reader_ahead;
+   logic reader_ahead_of_next;
+ 
+-  assign close_within_four = ({1'b0, value_count} + 13'(AHEAD - 1) > {1'b0, value_last}) || (level_bits != 4'd0 && {1'b0, entries} + 13'(AHEAD - 1) > {1'b0, level_last}) || entries >= ENTRY_LIMIT - 12'(AHEAD - 1);
+-  assign close_within_five = ({1'b0, value_count} + 13'(AHEAD) > {1'b0, value_last}) || (level_bits != 4'd0 && {1'b0, entries} + 13'(AHEAD) > {1'b0, level_last}) || entries >= ENTRY_LIMIT - 12'(AHEAD);
++  assign close_within_four = ({1'b0, value_count} + 13'(AHEAD - 1) > {1'b0, value_last}) || (level_bits != 4'd0 && {1'b0, runs} + 7'(AHEAD - 1) > {1'b0, run_last}) || entries >= ENTRY_LIMIT - 12'(AHEAD - 1);
++  assign close_within_five = ({1'b0, value_count} + 13'(AHEAD) > {1'b0, value_last}) || (level_bits != 4'd0 && {1'b0, runs} + 7'(AHEAD) > {1'b0, run_last}) || entries >= ENTRY_LIMIT - 12'(AHEAD);
+   assign reader_ahead = reader_here && reader_bank == bank_q && (level_bits == 4'd0 || {3'b0, level_words} + 7'(AHEAD) <= {1'b0, reader_level_passed}) && {1'b0, value_words} + 7'(AHEAD) <= {1'b0, reader_value_passed};
+   assign reader_ahead_of_next = reader_here && reader_bank == !bank_q && (level_bits == 4'd0 || 6'(AHEAD) <= reader_level_passed) && 6'(AHEAD) <= reader_value_passed;
+ 
+@@ -460,6 +496,7 @@
+ 
+   assign value_offset = value_offset_q;
+   assign level_offset = level_offset_q;
++  assign count_position = count_position_q;
+   assign bank = bank_q;
+   assign value_due = value_dirty && value_slack == 2'd0;
+   assign value_side = value_pack_side;
+@@ -475,10 +512,22 @@
+   logic [3:0] entry_level_word;
+ 
+   assign entry_value_word = value_start ? value_words : value_words - 6'd1;
+-  assign entry_level_word = level_start ? level_words : level_words - 4'd1;
++  assign entry_level_word = word_start ? level_words : level_words - 4'd1;
+ 
+   no_entry_while_pending : assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_valid |-> !pending);
+   entry_behind_reader : assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_valid && busy[bank_q] |-> reader_here && reader_bank == bank_q && (!merge_value || entry_value_word < reader_value_passed) && (!merge_level || {2'b0, entry_level_word} < reader_level_passed));
+   no_close_over_unread_page : assert property (@(posedge clk) disable iff (reset !== 1'b0) close |-> !busy[bank_q]);
+ 
++  // A level word is written only when it changed since its last write
++  level_write_changed : assert property (@(posedge clk) disable iff (reset !== 1'b0) (level_grant || level_spill) |-> level_dirty);
++
++  // Run counts of a closed page held until the sender has sent its run-length header
++  for (genvar b = 0; b < 2; b++) begin : g_runs_held
++    logic unsent;
++
++    assign unsent = busy[b] && !(reader_here && reader_bank == 1'(b));
++
++    runs_held : assert property (@(posedge clk) disable iff (reset !== 1'b0) unsent |=> $stable({header_runs[b], header_entries[b], header_level_words[b]}));
++  end
++
+ endmodule
+diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
+--- a/rtl/lane/ncs_lane_reader.sv
++++ b/rtl/lane/ncs_lane_reader.sv
+@@ -2,8 +2,8 @@
+ // Closed pages enter a queue, same-cycle closes in column order. Two value readers, one per value
+ // SRAM, walk that queue ahead of the sender and read the words that live in their SRAM whenever the
+ // write port leaves it free, into a buffer of their own. The sender follows them page by page with
+-// the header from flops, the level words read from the level SRAM and the value words from the two
+-// buffers, and marks the page done in the columns with its last beat.
++// the header and the run-length header from flops, the run words read from the level SRAM and the
++// value words from the two buffers, and marks the page done in the columns with its last beat.
+ module ncs_lane_reader
+   import ncs_pkg::*;
+ (
+@@ -21,6 +21,7 @@
+   input  logic [COLUMNS-1:0][1:0][15:0] header_sequence,
+   input  logic [COLUMNS-1:0][1:0][5:0]  header_value_words,
+   input  logic [COLUMNS-1:0][1:0][3:0]  header_level_words,
++  input  logic [COLUMNS-1:0][1:0][5:0]  header_runs,
+   input  logic [COLUMNS-1:0][1:0][63:0] header_minimum,
+   input  logic [COLUMNS-1:0][1:0][63:0] header_maximum,
+ 
+@@ -218,6 +219,7 @@
+   logic [3:0]  send_column;
+   logic        send_bank;
+   logic [3:0]  send_level_words;
++  logic [3:0]  send_run_words;
+   logic [5:0]  send_value_words;
+   logic [5:0]  send_level_end;
+   logic [5:0]  send_last;
+@@ -249,6 +251,9 @@
+ 
+   // Header words of the page being sent
+   logic [11:0] page_entries;
++  logic [5:0]  page_runs;
++  logic [4:0]  page_run_width;
++  logic [63:0] run_header;
+   logic [11:0] page_nulls;
+   logic [11:0] page_records;
+   logic [15:0] page_sequence;
+@@ -260,6 +265,7 @@
+ 
+   always_comb begin
+     page_entries = '0;
++    page_runs = '0;
+     page_nulls = '0;
+     page_records = '0;
+     page_sequence = '0;
+@@ -270,6 +276,7 @@
+     for (int c = 0; c < COLUMNS; c++) begin
+       if (send_column == 4'(c)) begin
+         page_entries = header_entries[c][send_bank];
++        page_runs = header_runs[c][send_bank];
+         page_nulls = header_nulls[c][send_bank];
+         page_records = header_records[c][send_bank];
+         page_sequence = header_sequence[c][send_bank];
+@@ -287,11 +294,15 @@
+       header_pair[1] = page_maximum;
+     end else begin
+       header_pair[0] = {page_sequence, 4'd0, page_records, 4'd0, page_nulls, 4'd0, page_entries};
+-      header_pair[1] = {8'd0, 8'd1, 10'd0, send_value_words, 12'd0, send_level_words, 2'd0, page_settings, send_column};
++      header_pair[1] = {8'd0, 8'd2, 10'd0, send_value_words, 12'd0, send_level_words, 2'd0, page_settings, send_column};
+     end
+   end
+ 
+-  // Level words of the page being sent, one read per cycle into a short buffer
++  // Run-length header, the first word of the level section
++  assign page_run_width = 5'(page_settings[6:4]) + 5'(page_settings[9:7]) + 5'd12;
++  assign run_header = {27'd0, page_run_width, 4'd0, page_entries, 10'd0, page_runs};
++
++  // Run words of the page being sent, one read per cycle into a short buffer
+   logic        level_returning;
+   logic [2:0]  level_count;
+   logic [1:0]  level_write;
+@@ -299,7 +310,7 @@
+   logic [1:0]  level_pop;
+   logic [LEVEL_BUFFER-1:0][63:0] level_word;
+ 
+-  assign level_request = send_loaded && level_next < send_level_words && !page_pending && level_count + 3'(level_returning) < 3'(LEVEL_BUFFER);
++  assign level_request = send_loaded && level_next < send_run_words && !page_pending && level_count + 3'(level_returning) < 3'(LEVEL_BUFFER);
+   assign level_address = {send_bank, 6'(send_column) * 6'(LEVEL_REGION) + {2'd0, level_next}};
+ 
+   always_ff @(posedge clk) begin
+@@ -326,6 +337,8 @@
+   logic [5:0] second_index;
+   logic       second_present;
+   logic       first_level;
++  logic       first_run_header;
++  logic       first_run_word;
+   logic       first_value;
+   logic       second_level;
+   logic       second_value;
+@@ -345,12 +358,14 @@
+   assign second_index = send_index + 6'd1;
+   assign second_present = header_beat || send_index != send_last;
+   assign first_level = !header_beat && send_index < send_level_end;
++  assign first_run_header = send_index == 6'd4 && send_level_words != 4'd0;
++  assign first_run_word = first_level && !first_run_header;
+   assign first_value = !header_beat && send_index >= send_level_end;
+   assign second_level = !header_beat && second_index < send_level_end;
+   assign second_value = !header_beat && second_present && second_index >= send_level_end;
+   assign first_side = send_index[0] ^ send_level_end[0] ^ send_column[0];
+   assign second_side = second_index[0] ^ send_level_end[0] ^ send_column[0];
+-  assign levels_needed = 2'(first_level) + 2'(second_level);
++  assign levels_needed = 2'(first_run_word) + 2'(second_level);
+   assign beat_single = !second_present;
+   assign beat_last = send_index != 6'd0 && (!second_present || second_index == send_last);
+ 
+@@ -370,7 +385,9 @@
+   assign buffer_pop = issue ? sides_needed : 2'b00;
+ 
+   always_comb begin
+-    if (first_level) begin
++    if (first_run_header) begin
++      first_word = run_header;
++    end else if (first_level) begin
+       first_word = level_word[level_read];
+     end else if (first_value) begin
+       first_word = buffer_word[first_side][buffer_read[first_side]];
+@@ -378,7 +395,7 @@
+       first_word = header_pair[0];
+     end
+     if (second_level) begin
+-      second_word = level_word[2'(level_read + 2'(first_level))];
++      second_word = level_word[2'(level_read + 2'(first_run_word))];
+     end else if (second_value) begin
+       second_word = buffer_word[second_side][buffer_read[second_side]];
+     end else if (header_beat) begin
+@@ -418,6 +435,7 @@
+       send_column <= load_column;
+       send_bank <= load_bank;
+       send_level_words <= load_level_words;
++      send_run_words <= load_level_words == 4'd0 ? 4'd0 : load_level_words - 4'd1;
+       send_value_words <= load_value_words;
+     end
+ 
+@@ -473,10 +491,12 @@
+     end
+   end
+ 
+-  assign read_active = send_loaded && send_index >= 6'd4;
++  // The run-length header is sent from the bank's flops like the header words, so a page counts as
++  // entered only once the beat that carries it has left
++  assign read_active = send_loaded && send_index >= (send_level_words != 4'd0 ? 6'd6 : 6'd4);
+   assign read_column = send_column;
+   assign read_bank = send_bank;
+-  assign read_level_passed = level_next >= send_level_words ? '1 : {2'd0, level_next};
++  assign read_level_passed = level_next >= send_run_words ? '1 : {2'd0, level_next};
+   assign read_value_passed = side_passed[0] < side_passed[1] ? side_passed[0] : side_passed[1];
+ 
+   assign idle = send_slot == queue_write && !lp_valid;
+diff -ruN a/rtl/lane/ncs_lane_write_port.sv b/rtl/lane/ncs_lane_write_port.sv
+--- a/rtl/lane/ncs_lane_write_port.sv
++++ b/rtl/lane/ncs_lane_write_port.sv
+@@ -1,12 +1,14 @@
+-// Port of one lane memory: the column write mux, a three-deep write queue and the reader's slot.
++// Port of one lane memory: the column write mux, a short write queue and the reader's slot.
+ // Every write job carries the slack of its oldest unwritten entry, and a job whose slack is zero is
+ // written in that cycle. Two jobs never reach zero together, because each takes its deadline from a
+-// different entry and the lane takes at most one entry per cycle. Queued words go next, then words of
+-// pages closed by a flush, and the reader gets the cycles left over.
++// different entry and the lane takes at most one entry per cycle. A spilled job holds an older word
++// that a column left behind, and it comes without a deadline when that word holds no unwritten null.
++// Queued words go next, then words of pages closed by a flush, and the reader gets the cycles left.
+ module ncs_lane_write_port
+   import ncs_pkg::*;
+ #(
+-  parameter int ADDRESS_WIDTH = 8
++  parameter int ADDRESS_WIDTH = 8,
++  parameter int DEPTH = 3
+ ) (
+   input  logic                                  clk,
+   input  logic                                  reset,
+@@ -21,6 +23,11 @@
+   input  logic [ADDRESS_WIDTH-1:0]              push_address,
+   input  logic [63:0]                           push_word,
+   input  logic [1:0]                            push_slack,
++  input  logic                                  spill,
++  input  logic [ADDRESS_WIDTH-1:0]              spill_address,
++  input  logic [63:0]                           spill_word,
++  input  logic [1:0]                            spill_slack,
++  input  logic                                  spill_lazy,
+ 
+   input  logic                                  read_request,
+   input  logic [ADDRESS_WIDTH-1:0]              read_address,
+@@ -33,9 +40,8 @@
+   output logic [63:0]                           sram_data
+ );
+ 
+-  localparam int DEPTH = 3;
+-
+   logic [DEPTH-1:0]                    slot_valid;
++  logic [DEPTH-1:0]                    slot_lazy;
+   logic [DEPTH-1:0][1:0]               slot_slack;
+   logic [DEPTH-1:0][ADDRESS_WIDTH-1:0] slot_address;
+   logic [DEPTH-1:0][63:0]              slot_word;
+@@ -43,10 +49,12 @@
+   logic [DEPTH-1:0]                    slot_grant;
+   logic [DEPTH-1:0]                    slot_free;
+   logic [DEPTH-1:0]                    slot_push;
++  logic [DEPTH-1:0]                    slot_spill;
++  logic [DEPTH-1:0]                    spill_free;
+ 
+   always_comb begin
+     for (int j = 0; j < DEPTH; j++) begin
+-      slot_due[j] = slot_valid[j] && slot_slack[j] == 2'd0;
++      slot_due[j] = slot_valid[j] && !slot_lazy[j] && slot_slack[j] == 2'd0;
+     end
+   end
+ 
+@@ -91,20 +99,29 @@
+   assign sram_data = write_word;
+ 
+   // Write queue
++  // A spill takes the lowest free slot and a push the next one
+   assign slot_free = ~slot_valid | slot_grant;
+-  assign slot_push = push ? (slot_free & (~slot_free + 1'b1)) : '0;
++  assign slot_spill = spill ? (slot_free & (~slot_free + 1'b1)) : '0;
++  assign spill_free = slot_free & ~slot_spill;
++  assign slot_push = push ? (spill_free & (~spill_free + 1'b1)) : '0;
+   assign queue_empty = slot_valid == '0;
+ 
+   always_ff @(posedge clk) begin
+     for (int j = 0; j < DEPTH; j++) begin
+       if (reset) begin
+         slot_valid[j] <= 1'b0;
+-      end else if (slot_push[j]) begin
++      end else if (slot_push[j] || slot_spill[j]) begin
+         slot_valid[j] <= 1'b1;
+       end else if (slot_grant[j]) begin
+         slot_valid[j] <= 1'b0;
+       end
+-      if (slot_push[j]) begin
++      if (slot_spill[j]) begin
++        slot_lazy[j] <= spill_lazy;
++        slot_slack[j] <= spill_slack;
++        slot_address[j] <= spill_address;
++        slot_word[j] <= spill_word;
++      end else if (slot_push[j]) begin
++        slot_lazy[j] <= 1'b0;
+         slot_slack[j] <= push_slack;
+         slot_address[j] <= push_address;
+         slot_word[j] <= push_word;
+@@ -117,6 +134,6 @@
+   // Latency bound: every job is written by the cycle its slack runs out
+   one_job_due : assert property (@(posedge clk) disable iff (reset !== 1'b0) $countones({pack_due, slot_due}) <= 1);
+   no_missed_deadline : assert property (@(posedge clk) disable iff (reset !== 1'b0) (pack_due & ~pack_grant) == '0 && (slot_due & ~slot_grant) == '0);
+-  no_queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !push || slot_free != '0);
++  no_queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) $countones(slot_free) >= $countones({push, spill}));
+ 
+ endmodule

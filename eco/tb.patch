@@ -1,0 +1,198 @@
+diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
+--- a/tb/ncs_tb.sv
++++ b/tb/ncs_tb.sv
+@@ -647,7 +647,7 @@
+   // saw the counter pass it. Both ends are found the same way, so the delay from a read's middle to
+   // its sample in the core cancels. The uncertainty is half of each of those two read intervals,
+   // plus one cycle at each end for the sample's phase within its read.
+-  task automatic test_sustained(string name, bit full_rate);
++  task automatic test_sustained(string name, real minimum_rate);
+     int first;
+     int last;
+     longint entries;
+@@ -728,9 +728,10 @@
+     end
+     $display("FIGURE leaves_per_cycle %0.3f", figure);
+ 
+-    // Every shape but nulls over three or more columns of a lane must keep one entry per cycle
+-    if (full_rate && rate + rate_error < 0.999) begin
+-      fail($sformatf("%s: %0.5f entries per cycle, under one", name, rate + rate_error));
++    // Every shape but nulls that start runs over three or more columns of a lane must keep one
++    // entry per cycle, and those must keep e / (e + 1)
++    if (rate + rate_error < minimum_rate) begin
++      fail($sformatf("%s: %0.5f entries per cycle, under %0.3f", name, rate + rate_error, minimum_rate));
+     end
+     wait_traffic_done();
+     finish_case(name);
+@@ -739,15 +740,17 @@
+   // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
+   // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
+   // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
+-  // records of the full schema.
++  // records of the full schema. The one-beat records of run_latency come last but one, with nulls
++  // that only extend open runs.
+   task automatic test_latency();
+-    string names [2];
++    string names [3];
+     logic [31:0] latency;
+     logic [31:0] largest;
+     logic [31:0] case_largest;
+     int timed_records;
++    int waiting;
+ 
+-    names = '{"single_beat", "deep_closes"};
++    names = '{"single_beat", "deep_closes", "run_latency"};
+     power_up();
+     check_id();
+     largest = 0;
+@@ -759,7 +762,8 @@
+       u_registers.configure(names[i]);
+       u_pages.ready_percent = 100;
+       case_largest = 0;
+-      timed_records = names[i] == "single_beat" ? case_records - CLEAR_SWEEP : case_records - FLUSH_STREAM;
++      timed_records = names[i] == "single_beat" ? case_records - CLEAR_SWEEP
++                      : names[i] == "deep_closes" ? case_records - FLUSH_STREAM : case_records;
+       for (int r = 0; r < timed_records; r++) begin
+         u_records.start_records(r, r + 1);
+         wait_beats(u_records.vectors.record_first_beat[r + 1]);
+@@ -769,20 +773,24 @@
+                                           LATENCY_GAP_CYCLES, r));
+         u_registers.read(ADDR_COMMIT_LATENCY, latency);
+         u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
+-        if (latency < 1 || latency > LATENCY_LIMIT) begin
++
++        // The nulls of a run_latency record leave the walker behind its leaf, one cycle for each
++        // entry ahead of them, so its commit may come that much later than the bound
++        waiting = names[i] == "run_latency" ? u_records.vectors.record_entries[r] - 1 : 0;
++        if (latency < 1 || latency > LATENCY_LIMIT + waiting) begin
+           fail($sformatf("%s record %0d: COMMIT_LATENCY %0d outside 1 to %0d", names[i], r, latency,
+-                         LATENCY_LIMIT));
++                         LATENCY_LIMIT + waiting));
+         end
+-        if (latency > case_largest) begin
+-          case_largest = latency;
++        if (latency - waiting > case_largest) begin
++          case_largest = latency - waiting;
+         end
+       end
+       if (names[i] == "single_beat") begin
+         clear_against_commit(names[i], timed_records);
+-      end else begin
++      end else if (names[i] == "deep_closes") begin
+         flush_behind_stream(names[i], timed_records);
+       end
+-      $display("%s: COMMIT_LATENCY at most %0d", names[i], case_largest);
++      $display("%s: COMMIT_LATENCY at most %0d, less the entries ahead of the last", names[i], case_largest);
+       if (case_largest > largest) begin
+         largest = case_largest;
+       end
+@@ -1203,6 +1211,39 @@
+     restart_after_reset(name, 1, 10);
+   endtask
+ 
++  // Rules of the run-coded levels, one case each, under back-pressure. The pages of run_one_page leave
++  // with pg_tready low in bursts, so a closed page waits while the next one fills its other bank.
++  task automatic test_run_rules(string only);
++    string names [4];
++    int gaps [4];
++    int readies [4];
++    bit first;
++
++    names = '{"run_saturation", "run_across_close", "run_flush", "run_one_page"};
++    gaps = '{10, 0, 20, 0};
++    readies = '{70, 60, 50, 100};
++    first = 1;
++    foreach (names[i]) begin
++      if (only != "" && only != names[i]) begin
++        continue;
++      end
++      if (first) begin
++        power_up();
++        check_id();
++        first = 0;
++      end else begin
++        core_reset_between_cases();
++      end
++      load_case(names[i]);
++      u_registers.configure(names[i]);
++      u_pages.bursts = names[i] == "run_one_page";
++      start_traffic(gaps[i], readies[i]);
++      wait_traffic_done();
++      u_pages.bursts = 0;
++      finish_case(names[i], 1, 1);
++    end
++  endtask
++
+   initial begin
+     $assertoff;
+     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+@@ -1233,11 +1274,24 @@
+       // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
+       "random_2": test_random2();
+       // DR-3, DR-4 and DR-5 sustained throughput, one record shape per run
+-      "workload": test_sustained("workload", 1);
+-      "wide_list": test_sustained("wide_list", 1);
+-      "wide_columns": test_sustained("wide_columns", 1);
+-      "null_pairs": test_sustained("null_pairs", 1);
+-      "null_columns": test_sustained("null_columns", 0);
++      "workload": test_sustained("workload", 0.999);
++      "wide_list": test_sustained("wide_list", 0.999);
++      "wide_columns": test_sustained("wide_columns", 0.999);
++      "null_pairs": test_sustained("null_pairs", 0.999);
++      "null_columns": test_sustained("null_columns", 0.0);
++      "null_rates": begin
++        test_sustained("null_columns", 0.0);
++        test_sustained("null_pairs", 0.999);
++      end
++      // Nulls that start a run at every entry over three columns of 3-bit levels, then 64-bit lists
++      // that start a run at every entry with 10, 6 and 4 bits of levels
++      "null_runs": test_sustained("null_runs", 0.8);
++      "run_lists": test_sustained("run_lists", 0.999);
++      "run_lists_6": test_sustained("run_lists_6", 0.999);
++      "run_lists_4": test_sustained("run_lists_4", 0.999);
++      // Run rules of the second stepping
++      "run_rules": test_run_rules("");
++      "run_saturation", "run_across_close", "run_flush", "run_one_page": test_run_rules(test_name);
+       // DR-4 and DR-7 commit latency
+       "latency": test_latency();
+       // DR-9 resets, the first from a random start state
+diff -ruN a/tb/ncs_tb_page_monitor.sv b/tb/ncs_tb_page_monitor.sv
+--- a/tb/ncs_tb_page_monitor.sv
++++ b/tb/ncs_tb_page_monitor.sv
+@@ -35,6 +35,10 @@
+   // Back-pressure
+   int ready_percent = 100;
+   bit hold_low = 0;
++  // Ready low in bursts of 8 to 32 cycles, with 8 to 32 cycles high between them
++  bit bursts = 0;
++  int burst_left = 0;
++  bit burst_ready = 1'b1;
+   int unsigned random_state = 1;
+ 
+   // Previous cycle, for the stability rule
+@@ -213,6 +217,13 @@
+ 
+     if (hold_low) begin
+       pg_tready <= 1'b0;
++    end else if (bursts) begin
++      if (burst_left == 0) begin
++        burst_ready = !burst_ready;
++        burst_left = 8 + int'(next_random(random_state) % 25);
++      end
++      burst_left--;
++      pg_tready <= burst_ready;
+     end else if (ready_percent >= 100) begin
+       pg_tready <= 1'b1;
+     end else begin
+diff -ruN a/tb/ncs_tb_pkg.sv b/tb/ncs_tb_pkg.sv
+--- a/tb/ncs_tb_pkg.sv
++++ b/tb/ncs_tb_pkg.sv
+@@ -78,7 +78,7 @@
+   endfunction
+ 
+   function automatic string case_path(string case_name, string file_name);
+-    return {"tests/cases/", case_name, "/", file_name};
++    return {"tests/cases/v2/", case_name, "/", file_name};
+   endfunction
+ 
+   // Record input vectors: beats.mem and records.mem
