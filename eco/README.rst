@@ -54,8 +54,8 @@ Building
 patches there with ``patch -p1``, and puts the version-2 vectors under
 ``$(BUILD)/revb/tests/cases/v2``: links to the committed folders and the
 cases written by ``cases.py``. ``make sim-revb RUN="+test=NAME +seed=N"``
-runs one testbench run in that copy, and ``make synth-revb/lane``
-synthesizes the revision-B lane into ``$(BUILD)/revb/lane``. The sign-off
+runs one testbench run in that copy, and ``make synth-revb_lane``
+synthesizes the revision-B lane into ``$(BUILD)/revb_lane``. The sign-off
 configuration reads the copy through ``designs/ncs_top_revb.json`` and
 ``designs/ncs_lane_revb.json``, so ``make revb`` must run first with the
 default build folder.

@@ -29,11 +29,11 @@ sim-revb: revb
 	@mkdir -p $(BUILD)/sim
 	cd $(REVB) && $(call simulate,$(RUN))
 
-# Synthesis of the revision-B lane: make synth-revb/lane
-DESIGN_revb/lane := $(DESIGN_lane)
-MACROS_revb/lane := $(MACROS_lane)
-SDC_revb/lane := $(SDC_lane)
-SOURCES_revb/lane := $(RTL_common) $(addprefix $(REVB)/,$(RTL_lane))
-INPUTS_revb/lane/synth := $(SOURCES_revb/lane) $(SDC_lane) tools/synth.tcl tools/tools.mk flow/dont_use.tcl flow/lane.mk eco/eco.mk
-$(BUILD)/revb/lane/synth.md5: $(REVB)/sources.stamp
+# Synthesis of the revision-B lane: make synth-revb_lane, into $(BUILD)/revb_lane
+DESIGN_revb_lane := $(DESIGN_lane)
+MACROS_revb_lane := $(MACROS_lane)
+SDC_revb_lane := $(SDC_lane)
+SOURCES_revb_lane := $(RTL_common) $(addprefix $(REVB)/,$(RTL_lane))
+INPUTS_revb_lane/synth := $(SOURCES_revb_lane) $(SDC_lane) tools/synth.tcl tools/tools.mk flow/dont_use.tcl flow/lane.mk eco/eco.mk
+$(BUILD)/revb_lane/synth.md5: $(REVB)/sources.stamp
 $(addprefix $(REVB)/,$(RTL_lane)): $(REVB)/sources.stamp ;
