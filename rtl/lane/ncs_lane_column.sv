@@ -3,9 +3,10 @@
 // completes, or the last word of a page closed by an entry, leaves as a job for its memory's write
 // queue, while a partial word stays here and is written in place once its oldest unwritten entry has
 // no slack left. Headers and statistics are kept per bank, so a closed page waits for the reader while
-// the next page fills the other bank. Value words of a page alternate between the two value SRAMs, so
-// the reader can take one SRAM while the column writes the other. The page after that may start in
-// the bank that is still being read, as long as it writes only words that the reader has passed.
+// the next page fills the other bank. Value words of a page alternate between the two value SRAMs, and
+// the two banks start on opposite SRAMs, so the reader can take one SRAM while the column writes the
+// other. The page after that may start in the bank that is still being read, as long as it writes
+// only words that the reader has passed.
 module ncs_lane_column
   import ncs_pkg::*;
 #(
@@ -222,8 +223,9 @@ module ncs_lane_column
   assign level_complete = merge_level && (level_end + {4'b0, level_bits}) > 8'd64;
   assign value_merged = value_start ? value_shifted : (value_pack | value_shifted);
   assign level_merged = level_start ? level_shifted : (level_pack | level_shifted);
-  // Word k of the page lies in SRAM (k + COLUMN) mod 2, at row k / 2 of the bank's half of the region
-  assign value_new_side = value_words[0] ^ 1'(COLUMN % 2);
+  // Word k of the page lies in SRAM (k + COLUMN + bank) mod 2, at row k / 2 of the bank's half of the
+  // region. The bank term puts a one-word page and the page being read behind it on opposite SRAMs.
+  assign value_new_side = value_words[0] ^ 1'(COLUMN % 2) ^ bank_q;
   assign value_new_address = VALUE_BASE + (bank_q ? 8'(BANK_ROWS) : 8'd0) + {3'b0, value_words[5:1]};
   assign level_new_address = {bank_q, LEVEL_BASE + {2'b0, level_words}};
 
@@ -480,5 +482,35 @@ module ncs_lane_column
   no_entry_while_pending : assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_valid |-> !pending);
   entry_behind_reader : assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_valid && busy[bank_q] |-> reader_here && reader_bank == bank_q && (!merge_value || entry_value_word < reader_value_passed) && (!merge_level || {2'b0, entry_level_word} < reader_level_passed));
   no_close_over_unread_page : assert property (@(posedge clk) disable iff (reset !== 1'b0) close |-> !busy[bank_q]);
+
+  // Header of a closed page held until the sender has sent it. The closing entry's minimum and
+  // maximum land one edge after the close, so those two are checked from the next cycle on.
+  logic [1:0]        header_unsent;
+  logic [1:0]        counts_check;
+  logic [1:0]        statistics_check;
+  logic [1:0][69:0]  header_counts;
+  logic [1:0][69:0]  counts_before;
+  logic [1:0][127:0] header_statistics;
+  logic [1:0][127:0] statistics_before;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      header_unsent[b] = busy[b] && !(reader_here && reader_bank == 1'(b));
+      header_counts[b] = {header_entries[b], header_nulls[b], header_records[b], header_sequence[b], header_value_words[b], header_level_words[b]};
+      header_statistics[b] = {header_minimum[b], header_maximum[b]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    counts_check <= header_unsent;
+    statistics_check <= header_unsent & counts_check;
+    counts_before <= header_counts;
+    statistics_before <= header_statistics;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_header_held
+    header_counts_held : assert property (@(posedge clk) disable iff (reset !== 1'b0) counts_check[b] |-> header_counts[b] == counts_before[b]);
+    header_statistics_held : assert property (@(posedge clk) disable iff (reset !== 1'b0) statistics_check[b] |-> header_statistics[b] == statistics_before[b]);
+  end
 
 endmodule

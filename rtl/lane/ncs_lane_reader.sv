@@ -55,7 +55,10 @@ module ncs_lane_reader
   localparam int VALUE_REGION = 256 / COLUMNS;
   localparam int BANK_ROWS = VALUE_REGION / 2;
   localparam int LEVEL_REGION = 64 / COLUMNS;
-  localparam int VALUE_BUFFER = 8;
+  // Narrow columns of one parity keep one value SRAM busy for up to 32 cycles at a time, so the other
+  // side reads up to 16 words ahead of the sender to use every cycle it is free
+  localparam int VALUE_BUFFER = 16;
+  localparam int BUFFER_BITS = $clog2(VALUE_BUFFER);
   localparam int LEVEL_BUFFER = 4;
 
   // Page queue
@@ -105,12 +108,13 @@ module ncs_lane_reader
   end
 
   // Value readers, one per value SRAM
-  // Page word k of column c lies in SRAM (k + c) mod 2, so reader s walks the words of its parity.
-  // Its page fields are loaded when it moves to a slot, from the slot after the current one when
-  // that is already queued, so that a reader with a backlog loses no cycle at a page turn.
+  // Page word k of column c in bank b lies in SRAM (k + c + b) mod 2, so reader s walks the words of
+  // its parity. Its page fields are loaded when it moves to a slot, from the slot after the current
+  // one when that is already queued, so that a reader with a backlog loses no cycle at a page turn.
   logic [1:0][4:0]         side_slot;
   logic [1:0]              side_loaded;
   logic [1:0][3:0]         side_column;
+  logic [1:0]              side_bank;
   logic [1:0][5:0]         side_words;
   logic [1:0][7:0]         side_base;
   logic [1:0][4:0]         side_pair;
@@ -120,9 +124,9 @@ module ncs_lane_reader
   logic [1:0][4:0]         side_load_slot;
   logic [1:0]              side_load;
   logic [1:0]              side_returning;
-  logic [1:0][3:0]         buffer_count;
-  logic [1:0][2:0]         buffer_write;
-  logic [1:0][2:0]         buffer_read;
+  logic [1:0][BUFFER_BITS:0]   buffer_count;
+  logic [1:0][BUFFER_BITS-1:0] buffer_write;
+  logic [1:0][BUFFER_BITS-1:0] buffer_read;
   logic [1:0]              buffer_pop;
   logic [VALUE_BUFFER-1:0][63:0] buffer_word [2];
 
@@ -132,7 +136,7 @@ module ncs_lane_reader
     logic       column_pending;
     logic       credit;
 
-    assign side_word[s] = {side_pair[s], side_column[s][0] ^ 1'(s)};
+    assign side_word[s] = {side_pair[s], side_column[s][0] ^ side_bank[s] ^ 1'(s)};
     assign side_done[s] = side_word[s] >= side_words[s];
 
     always_comb begin
@@ -145,7 +149,7 @@ module ncs_lane_reader
     end
 
     // Reads wait while the column still holds an unwritten word of a flushed page
-    assign credit = buffer_count[s] + 4'(side_returning[s]) < 4'(VALUE_BUFFER);
+    assign credit = buffer_count[s] + (BUFFER_BITS + 1)'(side_returning[s]) < (BUFFER_BITS + 1)'(VALUE_BUFFER);
     assign value_request[s] = side_loaded[s] && !side_done[s] && !column_pending && credit;
     assign value_address[s] = side_base[s] + {3'd0, side_pair[s]};
     assign side_advance[s] = side_loaded[s] && (side_done[s] || (value_request[s] && value_grant[s] && side_word[s] + 6'd2 >= side_words[s]));
@@ -180,6 +184,7 @@ module ncs_lane_reader
       end
       if (side_load[s]) begin
         side_column[s] <= load_column;
+        side_bank[s] <= load_bank;
         side_words[s] <= '0;
         side_base[s] <= 8'(load_column) * 8'(VALUE_REGION) + (load_bank ? 8'(BANK_ROWS) : 8'd0);
         for (int c = 0; c < COLUMNS; c++) begin
@@ -197,12 +202,12 @@ module ncs_lane_reader
         buffer_write[s] <= '0;
         buffer_read[s] <= '0;
       end else begin
-        buffer_count[s] <= buffer_count[s] + 4'(side_returning[s]) - 4'(buffer_pop[s]);
+        buffer_count[s] <= buffer_count[s] + (BUFFER_BITS + 1)'(side_returning[s]) - (BUFFER_BITS + 1)'(buffer_pop[s]);
         if (side_returning[s]) begin
-          buffer_write[s] <= buffer_write[s] + 3'd1;
+          buffer_write[s] <= buffer_write[s] + 1'b1;
         end
         if (buffer_pop[s]) begin
-          buffer_read[s] <= buffer_read[s] + 3'd1;
+          buffer_read[s] <= buffer_read[s] + 1'b1;
         end
       end
       if (side_returning[s]) begin
@@ -210,7 +215,7 @@ module ncs_lane_reader
       end
     end
 
-    no_value_buffer_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) buffer_count[s] <= 4'(VALUE_BUFFER));
+    no_value_buffer_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) buffer_count[s] <= (BUFFER_BITS + 1)'(VALUE_BUFFER));
   end
 
   // Sender page
@@ -348,8 +353,8 @@ module ncs_lane_reader
   assign first_value = !header_beat && send_index >= send_level_end;
   assign second_level = !header_beat && second_index < send_level_end;
   assign second_value = !header_beat && second_present && second_index >= send_level_end;
-  assign first_side = send_index[0] ^ send_level_end[0] ^ send_column[0];
-  assign second_side = second_index[0] ^ send_level_end[0] ^ send_column[0];
+  assign first_side = send_index[0] ^ send_level_end[0] ^ send_column[0] ^ send_bank;
+  assign second_side = second_index[0] ^ send_level_end[0] ^ send_column[0] ^ send_bank;
   assign levels_needed = 2'(first_level) + 2'(second_level);
   assign beat_single = !second_present;
   assign beat_last = send_index != 6'd0 && (!second_present || second_index == send_last);
