@@ -201,11 +201,19 @@ Ping-pong regions
    SRAM, and the remaining 4 rows of each are unused. The value rows are
    split into two banks of 21 rows, and bank b takes rows 42c + 21b to
    42c + 21b + 20 in both SRAMs. Value word k of a page lies in SRAM
-   (k + c) mod 2 at row 42c + 21b + k / 2, so a page alternates between the
-   SRAMs word by word. The level SRAM's two halves are the level banks. A
-   column's pages alternate between its two banks, so one page fills while
-   the previous one waits for the reader. For example, page word 5 of
-   column 1 in bank 1 is in SRAM 0 at row 42 + 21 + 2 = 65.
+   (k + c + b) mod 2 at row 42c + 21b + k / 2, so a page alternates between
+   the SRAMs word by word, and the two banks of a column start on opposite
+   SRAMs. The level SRAM's two halves are the level banks. A column's pages
+   alternate between its two banks, so one page fills while the previous
+   one waits for the reader. For example, page word 5 of column 1 in bank 1
+   is in SRAM 1 at row 42 + 21 + 2 = 65.
+
+   The bank term matters for short pages. A column with 10-bit levels and
+   1-bit values closes its page after 60 entries and one value word. Without
+   the term, columns 0, 2 and 4 would keep that word in SRAM 0 in both
+   banks, write SRAM 0 in every cycle at one entry per cycle, and never let
+   the reader at the closed page. With it, the bank being filled and the
+   bank being read sit on opposite SRAMs.
 
 Statistics
    Per column and bank, the page's minimum and maximum value (signed or
@@ -217,9 +225,16 @@ Page reader
    Closed pages enter a 16-slot queue in the order they closed, same-cycle
    closes in column order. Each value SRAM has its own read pointer, which
    walks the queue and reads the page words that lie in its SRAM whenever
-   the write port leaves that SRAM free, into an 8-word read-ahead buffer.
-   The pointers run on into the next closed page, so no free cycle is lost
-   at a page turn. The sender follows them and sends each page as word
+   the write port leaves that SRAM free, into a 16-word read-ahead buffer of
+   its own (32 words for the lane). The pointers run on into the next closed
+   page, so no free cycle is lost at a page turn. The depth comes from the
+   longest phase in which one SRAM takes nearly all writes. Three 8-bit
+   columns of one parity stay on one page word for 8 records, so at one entry
+   per cycle next to a 64-bit column one SRAM is free in 4 of 32 cycles and
+   the other in 28. The sender needs the words of both SRAMs in turn, so the
+   free side must read about 16 words ahead for the reader to keep up when
+   those pages close. With 8 words per side that shape ran at 0.980 entries
+   per cycle, with 12 at 0.993 and with 16 at 1.000. The sender follows them and sends each page as word
    pairs on ``lp_``: two header beats from flops, the level words, read at
    one per cycle into a 4-word buffer, and the value words from the two
    read-ahead buffers. Each page starts on a new beat, and a page with an
@@ -255,7 +270,11 @@ Every rule below therefore looks five entries ahead. A bank of a column is
 busy from the close of its page until the sender has sent that page's last
 beat. The reader is in a page once the sender has sent the page's header,
 and it has passed a value word once both value read pointers have read it
-and a level word once the sender has read it.
+and a level word once the sender has read it. The header words are built
+from the bank's counters and statistics, which the next page in that bank
+overwrites, so the value read pointers running ahead never let a column into
+a bank whose header is still unsent. Lane assertions check that a closed
+page's header stays unchanged until it is sent.
 
 A column holds the lane (``em_ready`` falls at the next edge) in three cases:
 
@@ -411,14 +430,13 @@ Emit stage
 
 Page arbiter
    One assembler of three beats (twelve words) per lane, round-robin over
-   lanes that hold a complete beat, and the output register. A beat is
-   complete at its fourth word or at a page's last word, and a page always
-   starts a new beat. Up to three words arrive after ``lp_ready`` falls, and
-   two of them can complete beats (one by filling, one as a page's last), so
-   the assembler keeps ``lp_ready`` high only while its open beats could
-   take any such three words. Three beats let a lane move one word per cycle
-   under that rule, where two would give 0.67 (Hopeite-NCS design review,
-   D-1).
+   lanes that hold a complete beat, and the output register. The lane sends
+   word pairs, two to a beat. A beat is complete at its second pair or at a
+   page's last pair, and a page always starts a new beat. Up to three pairs
+   arrive after ``lp_ready`` falls and can spread over three beats, so the
+   assembler keeps ``lp_ready`` high only while its open beats could take
+   any such three pairs. A lane then moves up to two words per cycle, more
+   than the 1.26 words per entry of its heaviest shape (Drain bound).
 
 Counters
    Records accepted (last beats taken), records committed (at edge 11),
