@@ -13,15 +13,16 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
  // SRAMs, so the reader takes whichever SRAM the writes leave free. The lane never stalls an entry it
  // has taken, so em_ready falls instead while a column's next entries could overtake the reader in a
  // bank it refills.
-@@ -140,6 +140,7 @@
+@@ -140,6 +140,8 @@
    // Column outputs
    logic [COLUMNS-1:0][5:0]        value_offset;
    logic [COLUMNS-1:0][5:0]        level_offset;
 +  logic [COLUMNS-1:0][5:0]        count_position;
++  logic [COLUMNS-1:0][11:0]       run_count;
    logic [COLUMNS-1:0]             bank;
    logic [COLUMNS-1:0]             value_due;
    logic [COLUMNS-1:0]             value_side;
-@@ -158,6 +159,9 @@
+@@ -158,6 +160,9 @@
    logic [COLUMNS-1:0][6:0]        level_push_address;
    logic [COLUMNS-1:0][63:0]       level_push_word;
    logic [COLUMNS-1:0][1:0]        level_push_slack;
@@ -31,7 +32,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
    logic [COLUMNS-1:0]             close;
    logic [COLUMNS-1:0]             hold;
    logic [COLUMNS-1:0]             flush_blocked;
-@@ -169,6 +173,7 @@
+@@ -169,6 +174,7 @@
    logic [COLUMNS-1:0][1:0][15:0]  header_sequence;
    logic [COLUMNS-1:0][1:0][5:0]   header_value_words;
    logic [COLUMNS-1:0][1:0][3:0]   header_level_words;
@@ -39,11 +40,12 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
    logic [COLUMNS-1:0][1:0][63:0]  header_minimum;
    logic [COLUMNS-1:0][1:0][63:0]  header_maximum;
  
-@@ -177,12 +182,16 @@
+@@ -177,12 +183,18 @@
    logic [9:0]         entry_settings;
    logic [5:0]         entry_value_offset;
    logic [5:0]         entry_level_offset;
 +  logic [5:0]         entry_count_position;
++  logic [11:0]        entry_run_count;
 +  logic [63:0]        entry_level_word;
    logic               entry_bank;
  
@@ -52,20 +54,22 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      entry_value_offset = '0;
      entry_level_offset = '0;
 +    entry_count_position = '0;
++    entry_run_count = '0;
 +    entry_level_word = '0;
      entry_bank = 1'b0;
      for (int c = 0; c < COLUMNS; c++) begin
        column_entry[c] = in_valid && in_column == 4'(c);
-@@ -190,6 +199,8 @@
+@@ -190,6 +202,9 @@
          entry_settings = settings[c];
          entry_value_offset = value_offset[c];
          entry_level_offset = level_offset[c];
 +        entry_count_position = count_position[c];
++        entry_run_count = run_count[c];
 +        entry_level_word = level_word[c];
          entry_bank = bank[c];
        end
      end
-@@ -231,20 +242,27 @@
+@@ -231,20 +246,33 @@
    assign value_extended = value_masked | ((entry_settings[3] && value_sign) ? ~value_mask : 64'd0);
    assign value_shifted = value_masked << entry_value_offset;
  
@@ -80,6 +84,8 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
 +  logic [21:0] run_entry;
    logic [63:0] level_shifted;
 +  logic [63:0] level_extended;
++  logic [11:0] level_count;
++  logic [11:0] count_toggle;
  
    assign rep_bits = entry_settings[6:4];
    assign def_bits = entry_settings[9:7];
@@ -91,30 +97,36 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
 +  assign run_entry = {12'd0, level_pair} | (22'd1 << (4'(rep_bits) + 4'(def_bits)));
 +  assign level_shifted = {42'd0, run_entry} << entry_level_offset;
 +
-+  // One count increment serves the lane, because at most one entry arrives per cycle. The count is
-+  // the top field of the open run, and a page closes before it passes 4095, so no carry leaves it.
-+  assign level_extended = entry_level_word + (64'd1 << entry_count_position);
++  // One count increment serves the lane, because at most one entry arrives per cycle. The count
++  // field of the open run is updated by flipping the bits that the increment changes, which keeps a
++  // 64-bit carry chain off the path from the input register to the pack register. A page closes
++  // before a count passes 4095, so the increment never leaves its field.
++  assign level_count = entry_run_count + 12'd1;
++  assign count_toggle = entry_run_count ^ level_count;
++  assign level_extended = entry_level_word ^ ({52'd0, count_toggle} << entry_count_position);
  
    // Statistics stage
    logic [COLUMNS-1:0] stats_valid;
-@@ -314,6 +332,8 @@
+@@ -314,6 +342,9 @@
        .entry_record      (in_rep == 5'd0),
        .value_shifted     (value_shifted),
        .level_shifted     (level_shifted),
 +      .level_pair        (level_pair),
 +      .level_extended    (level_extended),
++      .level_count       (level_count),
        .flush             (column_flush),
        .stats_valid       (stats_valid[c]),
        .stats_bank        (stats_bank),
-@@ -328,6 +348,7 @@
+@@ -328,6 +359,8 @@
        .reader_value_passed(reader_value_passed),
        .value_offset      (value_offset[c]),
        .level_offset      (level_offset[c]),
 +      .count_position    (count_position[c]),
++      .run_count         (run_count[c]),
        .bank              (bank[c]),
        .value_due         (value_due[c]),
        .value_side        (value_side[c]),
-@@ -346,6 +367,9 @@
+@@ -346,6 +379,9 @@
        .level_push_address(level_push_address[c]),
        .level_push_word   (level_push_word[c]),
        .level_push_slack  (level_push_slack[c]),
@@ -124,7 +136,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
        .close             (close[c]),
        .hold              (hold[c]),
        .flush_blocked     (flush_blocked[c]),
-@@ -357,6 +381,7 @@
+@@ -357,6 +393,7 @@
        .header_sequence   (header_sequence[c]),
        .header_value_words(header_value_words[c]),
        .header_level_words(header_level_words[c]),
@@ -132,7 +144,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
        .header_minimum    (header_minimum[c]),
        .header_maximum    (header_maximum[c])
      );
-@@ -370,6 +395,10 @@
+@@ -370,6 +407,10 @@
    logic [6:0]  level_job_address;
    logic [63:0] level_job_word;
    logic [1:0]  level_job_slack;
@@ -143,7 +155,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
  
    always_comb begin
      value_push_target = 1'b0;
-@@ -379,6 +408,10 @@
+@@ -379,6 +420,10 @@
      level_job_address = '0;
      level_job_word = '0;
      level_job_slack = '0;
@@ -154,7 +166,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      for (int c = 0; c < COLUMNS; c++) begin
        value_push_target = value_push_target | (value_push[c] & value_push_side[c]);
        value_job_address = value_job_address | ({8{value_push[c]}} & value_push_address[c]);
-@@ -387,6 +420,10 @@
+@@ -387,6 +432,10 @@
        level_job_address = level_job_address | ({7{level_push[c]}} & level_push_address[c]);
        level_job_word = level_job_word | ({64{level_push[c]}} & level_push_word[c]);
        level_job_slack = level_job_slack | ({2{level_push[c]}} & level_push_slack[c]);
@@ -165,7 +177,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      end
    end
  
-@@ -423,6 +460,11 @@
+@@ -423,6 +472,11 @@
        .push_address(value_job_address),
        .push_word   (value_job_word),
        .push_slack  (value_job_slack),
@@ -177,7 +189,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
        .read_request(reader_value_request[m]),
        .read_address(reader_value_address[m]),
        .read_grant  (value_read_grant[m]),
-@@ -455,6 +497,9 @@
+@@ -455,6 +509,9 @@
    );
  
    // Level memory
@@ -187,7 +199,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
    logic        level_sram_enable;
    logic        level_sram_write;
    logic [6:0]  level_sram_address;
-@@ -462,7 +507,8 @@
+@@ -462,7 +519,8 @@
    logic [63:0] level_sram_rdata;
  
    ncs_lane_write_port #(
@@ -197,7 +209,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
    ) u_level_port (
      .clk         (clk),
      .reset       (reset),
-@@ -475,6 +521,11 @@
+@@ -475,6 +533,11 @@
      .push_address(level_job_address),
      .push_word   (level_job_word),
      .push_slack  (level_job_slack),
@@ -209,7 +221,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      .read_request(reader_level_request),
      .read_address(reader_level_address),
      .read_grant  (level_read_grant),
-@@ -510,6 +561,7 @@
+@@ -510,6 +573,7 @@
      .header_sequence   (header_sequence),
      .header_value_words(header_value_words),
      .header_level_words(header_level_words),
@@ -217,7 +229,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      .header_minimum    (header_minimum),
      .header_maximum    (header_maximum),
      .value_request     (reader_value_request),
-@@ -548,6 +600,6 @@
+@@ -548,6 +612,6 @@
      end
    end
  
@@ -243,24 +255,26 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  // the next page fills the other bank. Value words of a page alternate between the two value SRAMs, so
  // the reader can take one SRAM while the column writes the other. The page after that may start in
  // the bank that is still being read, as long as it writes only words that the reader has passed.
-@@ -21,6 +22,8 @@
+@@ -21,6 +22,9 @@
    input  logic                  entry_record,
    input  logic [63:0]           value_shifted,
    input  logic [63:0]           level_shifted,
 +  input  logic [9:0]            level_pair,
 +  input  logic [63:0]           level_extended,
++  input  logic [11:0]           level_count,
    input  logic                  flush,
  
    input  logic                  stats_valid,
-@@ -39,6 +42,7 @@
+@@ -39,6 +43,8 @@
  
    output logic [5:0]            value_offset,
    output logic [5:0]            level_offset,
 +  output logic [5:0]            count_position,
++  output logic [11:0]           run_count,
    output logic                  bank,
  
    output logic                  value_due,
-@@ -59,6 +63,9 @@
+@@ -59,6 +65,9 @@
    output logic [6:0]            level_push_address,
    output logic [63:0]           level_push_word,
    output logic [1:0]            level_push_slack,
@@ -270,7 +284,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  
    output logic                  close,
    output logic                  hold,
-@@ -72,6 +79,7 @@
+@@ -72,6 +81,7 @@
    output logic [1:0][15:0]      header_sequence,
    output logic [1:0][5:0]       header_value_words,
    output logic [1:0][3:0]       header_level_words,
@@ -278,7 +292,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    output logic [1:0][63:0]      header_minimum,
    output logic [1:0][63:0]      header_maximum
  );
-@@ -92,7 +100,7 @@
+@@ -92,7 +102,7 @@
    logic [3:0]  settings_level_bits;
    logic [6:0]  width;
    logic [11:0] value_capacity;
@@ -287,7 +301,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  
    assign width_code = settings[2:0];
    assign value_signed = settings[3];
-@@ -125,35 +133,30 @@
+@@ -125,35 +135,30 @@
      endcase
    end
  
@@ -337,17 +351,18 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    end
  
    // Page state, on the column clock
-@@ -167,6 +170,9 @@
+@@ -167,6 +172,10 @@
    logic [11:0] value_count;
    logic [5:0]  value_words;
    logic [3:0]  level_words;
 +  logic [5:0]  runs;
 +  logic [9:0]  run_pair;
 +  logic [5:0]  count_position_q;
++  logic [11:0] run_count_q;
    logic [15:0] page_sequence;
    logic        bank_q;
    logic [1:0]  busy;
-@@ -202,10 +208,14 @@
+@@ -202,10 +211,14 @@
    logic        merge_level;
    logic        value_start;
    logic        level_start;
@@ -364,7 +379,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    logic [63:0] value_merged;
    logic [63:0] level_merged;
    logic        value_new_side;
-@@ -217,11 +227,17 @@
+@@ -217,11 +230,17 @@
    assign value_start = value_offset_q == 6'd0;
    assign level_start = level_offset_q == 6'd0;
    assign value_end = {1'b0, value_offset_q} + width;
@@ -385,7 +400,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    // Word k of the page lies in SRAM (k + COLUMN) mod 2, at row k / 2 of the bank's half of the region
    assign value_new_side = value_words[0] ^ 1'(COLUMN % 2);
    assign value_new_address = VALUE_BASE + (bank_q ? 8'(BANK_ROWS) : 8'd0) + {3'b0, value_words[5:1]};
-@@ -231,7 +247,7 @@
+@@ -231,7 +250,7 @@
    logic close_by_entry;
    logic page_open;
  
@@ -394,7 +409,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    assign page_open = entries != 12'd0 || entry_valid;
    assign close = close_by_entry || (flush && page_open);
  
-@@ -249,7 +265,9 @@
+@@ -249,7 +268,9 @@
  
    // Level jobs
    // Only a null gives a partial level word a deadline, because the latency of a present entry is
@@ -405,7 +420,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    logic       level_keep;
    logic       level_urgent_keep;
    logic [1:0] level_carried_slack;
-@@ -257,10 +275,13 @@
+@@ -257,10 +278,13 @@
    assign level_keep = level_dirty && !level_grant;
    assign level_urgent_keep = level_urgent && !level_grant;
    assign level_carried_slack = level_urgent_keep ? level_slack - 2'd1 : FULL_SLACK;
@@ -422,7 +437,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  
    // A word of a page closed by a flush stays in its pack register until it is written. No entry
    // reaches the column meanwhile, because a flush comes with the emit path empty and hold drops
-@@ -295,6 +316,10 @@
+@@ -295,6 +319,10 @@
        level_dirty <= 1'b0;
        level_urgent <= 1'b0;
        level_pending <= 1'b0;
@@ -433,7 +448,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
      end else if (merge_level) begin
        level_dirty <= 1'b1;
        level_urgent <= level_urgent_keep | entry_null;
-@@ -322,9 +347,13 @@
+@@ -322,9 +350,16 @@
      if (merge_level) begin
        level_pack <= level_merged;
      end
@@ -444,11 +459,14 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
 +    if (run_start) begin
 +      run_pair <= level_pair;
 +      count_position_q <= level_offset_q + 6'(level_bits);
++      run_count_q <= 12'd1;
++    end else if (run_extend) begin
++      run_count_q <= level_count;
 +    end
    end
  
    // Open page counters and headers
-@@ -333,12 +362,14 @@
+@@ -333,12 +368,14 @@
    logic [11:0] records_next;
    logic [5:0]  value_words_next;
    logic [3:0]  level_words_next;
@@ -464,7 +482,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  
    always_ff @(posedge column_clock) begin
      if (reset) begin
-@@ -350,6 +381,7 @@
+@@ -350,6 +387,7 @@
        value_count <= 12'd0;
        value_words <= 6'd0;
        level_words <= 4'd0;
@@ -472,7 +490,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
        page_sequence <= 16'd0;
        bank_q <= 1'b0;
      end else if (close) begin
-@@ -361,6 +393,7 @@
+@@ -361,6 +399,7 @@
        value_count <= 12'd0;
        value_words <= 6'd0;
        level_words <= 4'd0;
@@ -480,7 +498,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
        page_sequence <= page_sequence + 16'd1;
        bank_q <= !bank_q;
        header_entries[bank_q] <= entries_next;
-@@ -368,19 +401,22 @@
+@@ -368,19 +407,22 @@
        header_records[bank_q] <= records_next;
        header_sequence[bank_q] <= page_sequence;
        header_value_words[bank_q] <= value_words_next;
@@ -506,7 +524,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
        end
      end
    end
-@@ -448,8 +484,8 @@
+@@ -448,8 +490,8 @@
    logic reader_ahead;
    logic reader_ahead_of_next;
  
@@ -517,15 +535,16 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    assign reader_ahead = reader_here && reader_bank == bank_q && (level_bits == 4'd0 || {3'b0, level_words} + 7'(AHEAD) <= {1'b0, reader_level_passed}) && {1'b0, value_words} + 7'(AHEAD) <= {1'b0, reader_value_passed};
    assign reader_ahead_of_next = reader_here && reader_bank == !bank_q && (level_bits == 4'd0 || 6'(AHEAD) <= reader_level_passed) && 6'(AHEAD) <= reader_value_passed;
  
-@@ -460,6 +496,7 @@
+@@ -460,6 +502,8 @@
  
    assign value_offset = value_offset_q;
    assign level_offset = level_offset_q;
 +  assign count_position = count_position_q;
++  assign run_count = run_count_q;
    assign bank = bank_q;
    assign value_due = value_dirty && value_slack == 2'd0;
    assign value_side = value_pack_side;
-@@ -475,10 +512,22 @@
+@@ -475,10 +519,22 @@
    logic [3:0] entry_level_word;
  
    assign entry_value_word = value_start ? value_words : value_words - 6'd1;
