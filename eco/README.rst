@@ -61,7 +61,7 @@ configuration reads the copy through ``designs/ncs_top_revb.json`` and
 default build folder.
 
 The patches are made with ``diff -ruN`` between the base files and edited
-copies, against commit 954b5cf, and they must be made again whenever the
+copies, against commit 29ad051, and they must be made again whenever the
 base lane or the testbench changes.
 
 Testbench runs

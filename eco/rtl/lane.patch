@@ -240,22 +240,31 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
 diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
 --- a/rtl/lane/ncs_lane_column.sv
 +++ b/rtl/lane/ncs_lane_column.sv
-@@ -1,8 +1,9 @@
+@@ -1,12 +1,14 @@
 -// One lane column: value and level packing, the open page's counters and the headers of both banks.
 -// An entry is merged into the column's value and level pack registers at the pack edge. A word that
 -// completes, or the last word of a page closed by an entry, leaves as a job for its memory's write
 -// queue, while a partial word stays here and is written in place once its oldest unwritten entry has
 -// no slack left. Headers and statistics are kept per bank, so a closed page waits for the reader while
+-// the next page fills the other bank. Value words of a page alternate between the two value SRAMs, and
+-// the two banks start on opposite SRAMs, so the reader can take one SRAM while the column writes the
+-// other. The page after that may start in the bank that is still being read, as long as it writes
+-// only words that the reader has passed.
 +// One lane column: value packing, run coding of levels, the open page's counters and the headers of
 +// both banks. An entry is merged into the column's value pack register at the pack edge, and either
 +// extends the open run in the level pack register or starts a run in its next slot. A value word that
 +// completes, a level word left behind when a run starts in the next word, or the last word of a page
 +// closed by an entry, leaves as a job for its memory's write queue, while a partial word stays here
-+// and is written in place once its oldest unwritten entry has no slack left. Headers and statistics are kept per bank, so a closed page waits for the reader while
- // the next page fills the other bank. Value words of a page alternate between the two value SRAMs, so
- // the reader can take one SRAM while the column writes the other. The page after that may start in
- // the bank that is still being read, as long as it writes only words that the reader has passed.
-@@ -21,6 +22,9 @@
++// and is written in place once its oldest unwritten entry has no slack left. Headers and statistics
++// are kept per bank, so a closed page waits for the reader while the next page fills the other bank.
++// Value words of a page alternate between the two value SRAMs, and the two banks start on opposite
++// SRAMs, so the reader can take one SRAM while the column writes the other. The page after that may
++// start in the bank that is still being read, as long as it writes only words that the reader has
++// passed.
+ module ncs_lane_column
+   import ncs_pkg::*;
+ #(
+@@ -22,6 +24,9 @@
    input  logic                  entry_record,
    input  logic [63:0]           value_shifted,
    input  logic [63:0]           level_shifted,
@@ -265,7 +274,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    input  logic                  flush,
  
    input  logic                  stats_valid,
-@@ -39,6 +43,8 @@
+@@ -40,6 +45,8 @@
  
    output logic [5:0]            value_offset,
    output logic [5:0]            level_offset,
@@ -274,7 +283,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    output logic                  bank,
  
    output logic                  value_due,
-@@ -59,6 +65,9 @@
+@@ -60,6 +67,9 @@
    output logic [6:0]            level_push_address,
    output logic [63:0]           level_push_word,
    output logic [1:0]            level_push_slack,
@@ -284,7 +293,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  
    output logic                  close,
    output logic                  hold,
-@@ -72,6 +81,7 @@
+@@ -73,6 +83,7 @@
    output logic [1:0][15:0]      header_sequence,
    output logic [1:0][5:0]       header_value_words,
    output logic [1:0][3:0]       header_level_words,
@@ -292,7 +301,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    output logic [1:0][63:0]      header_minimum,
    output logic [1:0][63:0]      header_maximum
  );
-@@ -92,7 +102,7 @@
+@@ -93,7 +104,7 @@
    logic [3:0]  settings_level_bits;
    logic [6:0]  width;
    logic [11:0] value_capacity;
@@ -301,7 +310,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  
    assign width_code = settings[2:0];
    assign value_signed = settings[3];
-@@ -125,35 +135,30 @@
+@@ -126,35 +137,30 @@
      endcase
    end
  
@@ -351,7 +360,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    end
  
    // Page state, on the column clock
-@@ -167,6 +172,10 @@
+@@ -168,6 +174,10 @@
    logic [11:0] value_count;
    logic [5:0]  value_words;
    logic [3:0]  level_words;
@@ -362,7 +371,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    logic [15:0] page_sequence;
    logic        bank_q;
    logic [1:0]  busy;
-@@ -202,10 +211,14 @@
+@@ -203,10 +213,14 @@
    logic        merge_level;
    logic        value_start;
    logic        level_start;
@@ -379,7 +388,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    logic [63:0] value_merged;
    logic [63:0] level_merged;
    logic        value_new_side;
-@@ -217,11 +230,17 @@
+@@ -218,11 +232,17 @@
    assign value_start = value_offset_q == 6'd0;
    assign level_start = level_offset_q == 6'd0;
    assign value_end = {1'b0, value_offset_q} + width;
@@ -397,10 +406,10 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
 +  assign run_start = merge_level && !run_extend;
 +  assign word_start = run_start && level_start;
 +  assign level_merged = run_extend ? level_extended : word_start ? level_shifted : (level_pack | level_shifted);
-   // Word k of the page lies in SRAM (k + COLUMN) mod 2, at row k / 2 of the bank's half of the region
-   assign value_new_side = value_words[0] ^ 1'(COLUMN % 2);
-   assign value_new_address = VALUE_BASE + (bank_q ? 8'(BANK_ROWS) : 8'd0) + {3'b0, value_words[5:1]};
-@@ -231,7 +250,7 @@
+   // Word k of the page lies in SRAM (k + COLUMN + bank) mod 2, at row k / 2 of the bank's half of the
+   // region. The bank term puts a one-word page and the page being read behind it on opposite SRAMs.
+   assign value_new_side = value_words[0] ^ 1'(COLUMN % 2) ^ bank_q;
+@@ -233,7 +253,7 @@
    logic close_by_entry;
    logic page_open;
  
@@ -409,7 +418,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    assign page_open = entries != 12'd0 || entry_valid;
    assign close = close_by_entry || (flush && page_open);
  
-@@ -249,7 +268,9 @@
+@@ -251,7 +271,9 @@
  
    // Level jobs
    // Only a null gives a partial level word a deadline, because the latency of a present entry is
@@ -420,7 +429,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    logic       level_keep;
    logic       level_urgent_keep;
    logic [1:0] level_carried_slack;
-@@ -257,10 +278,13 @@
+@@ -259,10 +281,13 @@
    assign level_keep = level_dirty && !level_grant;
    assign level_urgent_keep = level_urgent && !level_grant;
    assign level_carried_slack = level_urgent_keep ? level_slack - 2'd1 : FULL_SLACK;
@@ -437,7 +446,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  
    // A word of a page closed by a flush stays in its pack register until it is written. No entry
    // reaches the column meanwhile, because a flush comes with the emit path empty and hold drops
-@@ -295,6 +319,10 @@
+@@ -297,6 +322,10 @@
        level_dirty <= 1'b0;
        level_urgent <= 1'b0;
        level_pending <= 1'b0;
@@ -448,7 +457,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
      end else if (merge_level) begin
        level_dirty <= 1'b1;
        level_urgent <= level_urgent_keep | entry_null;
-@@ -322,9 +350,16 @@
+@@ -324,9 +353,16 @@
      if (merge_level) begin
        level_pack <= level_merged;
      end
@@ -466,7 +475,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    end
  
    // Open page counters and headers
-@@ -333,12 +368,14 @@
+@@ -335,12 +371,14 @@
    logic [11:0] records_next;
    logic [5:0]  value_words_next;
    logic [3:0]  level_words_next;
@@ -482,7 +491,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  
    always_ff @(posedge column_clock) begin
      if (reset) begin
-@@ -350,6 +387,7 @@
+@@ -352,6 +390,7 @@
        value_count <= 12'd0;
        value_words <= 6'd0;
        level_words <= 4'd0;
@@ -490,7 +499,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
        page_sequence <= 16'd0;
        bank_q <= 1'b0;
      end else if (close) begin
-@@ -361,6 +399,7 @@
+@@ -363,6 +402,7 @@
        value_count <= 12'd0;
        value_words <= 6'd0;
        level_words <= 4'd0;
@@ -498,7 +507,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
        page_sequence <= page_sequence + 16'd1;
        bank_q <= !bank_q;
        header_entries[bank_q] <= entries_next;
-@@ -368,19 +407,22 @@
+@@ -370,19 +410,22 @@
        header_records[bank_q] <= records_next;
        header_sequence[bank_q] <= page_sequence;
        header_value_words[bank_q] <= value_words_next;
@@ -524,7 +533,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
        end
      end
    end
-@@ -448,8 +490,8 @@
+@@ -450,8 +493,8 @@
    logic reader_ahead;
    logic reader_ahead_of_next;
  
@@ -535,7 +544,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    assign reader_ahead = reader_here && reader_bank == bank_q && (level_bits == 4'd0 || {3'b0, level_words} + 7'(AHEAD) <= {1'b0, reader_level_passed}) && {1'b0, value_words} + 7'(AHEAD) <= {1'b0, reader_value_passed};
    assign reader_ahead_of_next = reader_here && reader_bank == !bank_q && (level_bits == 4'd0 || 6'(AHEAD) <= reader_level_passed) && 6'(AHEAD) <= reader_value_passed;
  
-@@ -460,6 +502,8 @@
+@@ -462,6 +505,8 @@
  
    assign value_offset = value_offset_q;
    assign level_offset = level_offset_q;
@@ -544,7 +553,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    assign bank = bank_q;
    assign value_due = value_dirty && value_slack == 2'd0;
    assign value_side = value_pack_side;
-@@ -475,10 +519,22 @@
+@@ -477,26 +522,29 @@
    logic [3:0] entry_level_word;
  
    assign entry_value_word = value_start ? value_words : value_words - 6'd1;
@@ -555,19 +564,30 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    entry_behind_reader : assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_valid && busy[bank_q] |-> reader_here && reader_bank == bank_q && (!merge_value || entry_value_word < reader_value_passed) && (!merge_level || {2'b0, entry_level_word} < reader_level_passed));
    no_close_over_unread_page : assert property (@(posedge clk) disable iff (reset !== 1'b0) close |-> !busy[bank_q]);
  
+-  // Header of a closed page held until the sender has sent it. The closing entry's minimum and
 +  // A level word is written only when it changed since its last write
 +  level_write_changed : assert property (@(posedge clk) disable iff (reset !== 1'b0) (level_grant || level_spill) |-> level_dirty);
 +
-+  // Run counts of a closed page held until the sender has sent its run-length header
-+  for (genvar b = 0; b < 2; b++) begin : g_runs_held
-+    logic unsent;
-+
-+    assign unsent = busy[b] && !(reader_here && reader_bank == 1'(b));
-+
-+    runs_held : assert property (@(posedge clk) disable iff (reset !== 1'b0) unsent |=> $stable({header_runs[b], header_entries[b], header_level_words[b]}));
-+  end
-+
- endmodule
++  // Header and run counts of a closed page held until the sender has sent them. The closing entry's minimum and
+   // maximum land one edge after the close, so those two are checked from the next cycle on.
+   logic [1:0]        header_unsent;
+   logic [1:0]        counts_check;
+   logic [1:0]        statistics_check;
+-  logic [1:0][69:0]  header_counts;
+-  logic [1:0][69:0]  counts_before;
++  logic [1:0][75:0]  header_counts;
++  logic [1:0][75:0]  counts_before;
+   logic [1:0][127:0] header_statistics;
+   logic [1:0][127:0] statistics_before;
+ 
+   always_comb begin
+     for (int b = 0; b < 2; b++) begin
+       header_unsent[b] = busy[b] && !(reader_here && reader_bank == 1'(b));
+-      header_counts[b] = {header_entries[b], header_nulls[b], header_records[b], header_sequence[b], header_value_words[b], header_level_words[b]};
++      header_counts[b] = {header_entries[b], header_nulls[b], header_records[b], header_sequence[b], header_value_words[b], header_level_words[b], header_runs[b]};
+       header_statistics[b] = {header_minimum[b], header_maximum[b]};
+     end
+   end
 diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
 --- a/rtl/lane/ncs_lane_reader.sv
 +++ b/rtl/lane/ncs_lane_reader.sv
@@ -590,7 +610,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
    input  logic [COLUMNS-1:0][1:0][63:0] header_minimum,
    input  logic [COLUMNS-1:0][1:0][63:0] header_maximum,
  
-@@ -218,6 +219,7 @@
+@@ -223,6 +224,7 @@
    logic [3:0]  send_column;
    logic        send_bank;
    logic [3:0]  send_level_words;
@@ -598,7 +618,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
    logic [5:0]  send_value_words;
    logic [5:0]  send_level_end;
    logic [5:0]  send_last;
-@@ -249,6 +251,9 @@
+@@ -254,6 +256,9 @@
  
    // Header words of the page being sent
    logic [11:0] page_entries;
@@ -608,7 +628,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
    logic [11:0] page_nulls;
    logic [11:0] page_records;
    logic [15:0] page_sequence;
-@@ -260,6 +265,7 @@
+@@ -265,6 +270,7 @@
  
    always_comb begin
      page_entries = '0;
@@ -616,7 +636,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
      page_nulls = '0;
      page_records = '0;
      page_sequence = '0;
-@@ -270,6 +276,7 @@
+@@ -275,6 +281,7 @@
      for (int c = 0; c < COLUMNS; c++) begin
        if (send_column == 4'(c)) begin
          page_entries = header_entries[c][send_bank];
@@ -624,7 +644,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
          page_nulls = header_nulls[c][send_bank];
          page_records = header_records[c][send_bank];
          page_sequence = header_sequence[c][send_bank];
-@@ -287,11 +294,15 @@
+@@ -292,11 +299,15 @@
        header_pair[1] = page_maximum;
      end else begin
        header_pair[0] = {page_sequence, 4'd0, page_records, 4'd0, page_nulls, 4'd0, page_entries};
@@ -642,7 +662,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
    logic        level_returning;
    logic [2:0]  level_count;
    logic [1:0]  level_write;
-@@ -299,7 +310,7 @@
+@@ -304,7 +315,7 @@
    logic [1:0]  level_pop;
    logic [LEVEL_BUFFER-1:0][63:0] level_word;
  
@@ -651,7 +671,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
    assign level_address = {send_bank, 6'(send_column) * 6'(LEVEL_REGION) + {2'd0, level_next}};
  
    always_ff @(posedge clk) begin
-@@ -326,6 +337,8 @@
+@@ -331,6 +342,8 @@
    logic [5:0] second_index;
    logic       second_present;
    logic       first_level;
@@ -660,7 +680,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
    logic       first_value;
    logic       second_level;
    logic       second_value;
-@@ -345,12 +358,14 @@
+@@ -350,12 +363,14 @@
    assign second_index = send_index + 6'd1;
    assign second_present = header_beat || send_index != send_last;
    assign first_level = !header_beat && send_index < send_level_end;
@@ -669,14 +689,14 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
    assign first_value = !header_beat && send_index >= send_level_end;
    assign second_level = !header_beat && second_index < send_level_end;
    assign second_value = !header_beat && second_present && second_index >= send_level_end;
-   assign first_side = send_index[0] ^ send_level_end[0] ^ send_column[0];
-   assign second_side = second_index[0] ^ send_level_end[0] ^ send_column[0];
+   assign first_side = send_index[0] ^ send_level_end[0] ^ send_column[0] ^ send_bank;
+   assign second_side = second_index[0] ^ send_level_end[0] ^ send_column[0] ^ send_bank;
 -  assign levels_needed = 2'(first_level) + 2'(second_level);
 +  assign levels_needed = 2'(first_run_word) + 2'(second_level);
    assign beat_single = !second_present;
    assign beat_last = send_index != 6'd0 && (!second_present || second_index == send_last);
  
-@@ -370,7 +385,9 @@
+@@ -375,7 +390,9 @@
    assign buffer_pop = issue ? sides_needed : 2'b00;
  
    always_comb begin
@@ -687,7 +707,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
        first_word = level_word[level_read];
      end else if (first_value) begin
        first_word = buffer_word[first_side][buffer_read[first_side]];
-@@ -378,7 +395,7 @@
+@@ -383,7 +400,7 @@
        first_word = header_pair[0];
      end
      if (second_level) begin
@@ -696,7 +716,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
      end else if (second_value) begin
        second_word = buffer_word[second_side][buffer_read[second_side]];
      end else if (header_beat) begin
-@@ -418,6 +435,7 @@
+@@ -423,6 +440,7 @@
        send_column <= load_column;
        send_bank <= load_bank;
        send_level_words <= load_level_words;
@@ -704,7 +724,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
        send_value_words <= load_value_words;
      end
  
-@@ -473,10 +491,12 @@
+@@ -478,10 +496,12 @@
      end
    end
  
