@@ -217,3 +217,141 @@ that the records accepted and committed both equal the records sent.
        ignored and acknowledged, as the specification says.
      - ``test=random_2`` (a write to lane address 0x3F in traffic leaves
        ``ERROR`` clear; seen to fail on the design before the fix)
+
+Page rate for every record shape
+--------------------------------
+
+The lane's page organization was redesigned so that every record shape that
+the SRAM ports can carry runs at one entry per cycle (plan, Drain bound).
+Before the RTL, a review of the striped pages from the requirements, the
+specification and the plan found RR-1 to RR-6. Closure of the first full pass
+found C-1 to C-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C-1
+     - Six 64-bit leaves per record over the six columns of one lane. Each
+       value SRAM must do useful work in every cycle, but pages alternated
+       between the SRAMs, so the reader and writer met on one port. Measured
+       0.506 entries per cycle on the first-pass lane.
+     - Serious
+     - Pages striped word by word over both value SRAMs, a reader that reads
+       whichever SRAM the writes leave free, and a 128-bit ``lp_``.
+     - ``test=wide_columns`` (1.000), ``test=wide_list`` (0.857 before,
+       1.000 after)
+   * - C-2
+     - Nulls that visit three or more columns of one lane in turn. Each null
+       writes its level word within two cycles, so the level SRAM takes 1 +
+       1/e accesses per entry on one port.
+     - Moderate
+     - None within the specified memories, listed as a miss. The
+       specification states the rate ``e / (e + 1)``.
+     - ``test=null_columns`` (0.833 first pass, 0.865 striped pages, against
+       0.889 for 8-bit levels)
+   * - C-3
+     - Shift mode held ``scan_en`` at 1 by case analysis, so its switch
+       between shift and capture at 100 MHz, into every scan flop and clock
+       gate, was timed in no mode.
+     - Moderate
+     - Shift mode times ``scan_en`` as an input with the shift budget and
+       leaves only ``test_mode`` to case analysis.
+     - Sign-off slack in shift mode
+   * - RR-1
+     - 1-bit leaves with 10-bit levels in columns 0, 2 and 4 of one lane. A
+       page holds one value word, word 0 lies in the same SRAM for all three
+       columns in both banks, and that SRAM is written every cycle, so the
+       closed page cannot be read (0.984 in the reviewer's model).
+     - Serious
+     - Word ``k`` of column ``c`` in bank ``b`` lies in SRAM ``(k + c + b) mod
+       2``, so the filling bank and the bank being read start on opposite
+       SRAMs.
+     - Rate runs of the testbench
+   * - RR-2
+     - 8-bit leaves in columns 0, 2 and 4 and a 64-bit leaf in column 1. One
+       SRAM takes 28 writes in 32 cycles while the other is free, and a
+       16-word read-ahead holds only 8 words of the free SRAM (0.998).
+     - Serious
+     - Read-ahead of 16 words per SRAM, 32 in all.
+     - Rate runs of the testbench
+   * - RR-3
+     - 1-bit leaves in two columns with a 64-bit leaf in a third. The narrow
+       columns rewrite their partial words on one SRAM for 192 cycles after
+       a page turn, and the reads owed on that SRAM exceed its free cycles
+       (about 0.997 in the reviewer's model).
+     - Moderate
+     - None yet. No fixed word-to-SRAM map splits two of three narrow
+       columns. Listed in the specification's Drain bound with its rate.
+     - No run measures it yet
+   * - RR-4
+     - With 138 ``lp_`` pins, the middle channel's segment east of the
+       centre channel carried the west lanes' pages and the east lanes' emit
+       and configuration pins, 102% of its horizontal tracks. The top's
+       global route overflowed there (x 202 to 209 um, y 117 um).
+     - Serious
+     - The lane's emit, configuration and test pins moved to its west edge,
+       so the east lanes are reached up the centre channel.
+     - Top global route of the trial layout, no overflow
+   * - RR-5
+     - The read-ahead and the wider page port add some 1,100 flops, so the
+       frozen outline would be far over 51%.
+     - Serious
+     - The lane outline is derived again from the new netlist at 51%.
+     - Floorplan check in CI
+   * - RR-6
+     - A 64-bit column with zero level bits and the page sink stalled. The
+       reader could pass five words of a page before its header was sent, so
+       the next page in that bank could change the header's statistics.
+     - Low
+     - Header words are held until the page's first beat is sent.
+     - Lane assertion on the held header
+
+Second stepping
+---------------
+
+A review of revision B (run-length coded levels) from the requirements, the
+specification and the plan found RB-1 to RB-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - RB-1
+     - A 64-bit list with 10 level bits whose every entry starts a run. Two
+       runs fit a word, so a page of 20 entries takes 10 level writes and 10
+       level reads, exactly one level access per cycle.
+     - Serious
+     - Listed as a rate exception of the second stepping until measured.
+     - A revision-B rate run
+   * - RB-2
+     - Nulls of three optional leaves in turn, each starting a run. Writing a
+       word again when a run starts in the next word adds a fifth write per
+       four entries.
+     - Serious
+     - A level word is written only when it changed since its last write.
+     - Revision-B runs and the write-queue assertion
+   * - RB-3
+     - A page of one run. The reader counted as inside the page before the
+       run-length header was sent, so the next page in that bank could
+       change it.
+     - Serious
+     - The run-length header is sent before the reader enters a page.
+     - Revision-B runs
+   * - RB-4
+     - ``ID`` is the same in both steppings, so software learns the format
+       only from each page's version byte.
+     - Low
+     - None, since the top does not change. The version field of every page
+       header tells the format.
+     - None
