@@ -233,22 +233,24 @@ Page reader
    per cycle next to a 64-bit column one SRAM is free in 4 of 32 cycles and
    the other in 28. The sender needs the words of both SRAMs in turn, so the
    free side must read about 16 words ahead for the reader to keep up when
-   those pages close. With 8 words per side that shape ran at 0.980 entries
-   per cycle, with 12 at 0.993 and with 16 at 1.000. The sender follows them and sends each page as word
-   pairs on ``lp_``: two header beats from flops, the level words, read at
-   one per cycle into a 4-word buffer, and the value words from the two
-   read-ahead buffers. Each page starts on a new beat, and a page with an
-   odd word count ends with a one-word beat (``lp_single``).
+   those pages close. In simulation that shape ran at 0.980 entries per
+   cycle with 8 words per side, 0.993 with 12 and 1.000 with 16.
+
+   The sender follows the pointers and sends each page as word pairs on
+   ``lp_``: two header beats from flops, the level words, read at one per
+   cycle into a 4-word buffer, and the value words from the two read-ahead
+   buffers. Each page starts on a new beat, and a page with an odd word
+   count ends with a one-word beat (``lp_single``).
 
 Column write mux
    The pack registers of all columns feed one write port per SRAM through a
-   three-deep write queue. A value word goes to the SRAM of its page word. Every write job carries the slack of its oldest
-   unwritten entry, and a job whose slack is zero is written in that cycle.
-   Two jobs never run out of slack together, because each takes its
-   deadline from a different entry and the lane takes at most one entry per
-   cycle. Each port serves due writes first, then queued writes, and gives
-   the reader the cycles left. This mux sits at the SRAM pins and is the
-   lane's densest area.
+   three-deep write queue. A value word goes to the SRAM of its page word.
+   Every write job carries the slack of its oldest unwritten entry, and a
+   job whose slack is zero is written in that cycle. Two jobs never run out
+   of slack together, because each takes its deadline from a different
+   entry and the lane takes at most one entry per cycle. Each port serves
+   due writes first, then queued writes, and gives the reader the cycles
+   left. This mux sits at the SRAM pins and is the lane's densest area.
 
 A 42-word value region holds 2,688 values of 1 bit, 336 of 8 bits, 168 of
 16, 84 of 32 or 42 of 64. A 10-word level region holds
