@@ -228,3 +228,53 @@ give the details, and the sign-off verdicts are in ``first_full_pass.rst``.
      - 0
      - 61,444 (die 78,400)
      - 21,097 (163,360 with partitions)
+   * - Walker with the scan order by leaf and the ECO stage (``closure.rst``)
+     - walker
+     - routed, GDS
+     - -0.5 (-15.8 before the ECO)
+     - -0.5
+     - +9.9
+     - 0
+     -
+     -
+     - 21,278
+   * - First trial of the page redesign (``closure.rst``)
+     - top
+     - global route
+     - stopped, GRT-0116
+     -
+     -
+     - about 360 gcells
+     -
+     -
+     -
+   * - Second trial, lane pins on the west edge (``closure.rst``)
+     - walker
+     - routed, GDS
+     - 0 (+37.6)
+     - 0
+     - +9.3
+     - 0
+     -
+     -
+     - 20,968
+   * -
+     - lane
+     - routed, GDS
+     - 0 (+68.7)
+     - 0
+     - +9.6
+     - 0
+     -
+     -
+     - 37,410
+   * -
+     - top
+     - global route
+     - 0 (+26.3)
+     - 0
+     - +10.1
+     - 0
+     -
+     -
+     - 18,772
