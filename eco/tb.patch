@@ -55,7 +55,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        for (int r = 0; r < timed_records; r++) begin
          u_records.start_records(r, r + 1);
          wait_beats(u_records.vectors.record_first_beat[r + 1]);
-@@ -769,20 +773,24 @@
+@@ -769,20 +773,25 @@
                                            LATENCY_GAP_CYCLES, r));
          u_registers.read(ADDR_COMMIT_LATENCY, latency);
          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
@@ -82,11 +82,12 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
          flush_behind_stream(names[i], timed_records);
        end
 -      $display("%s: COMMIT_LATENCY at most %0d", names[i], case_largest);
-+      $display("%s: COMMIT_LATENCY at most %0d, less the entries ahead of the last", names[i], case_largest);
++      $display("%s: COMMIT_LATENCY at most %0d%s", names[i], case_largest,
++               names[i] == "run_latency" ? " after the entries ahead of the last null" : "");
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1203,6 +1211,39 @@
+@@ -1203,6 +1212,39 @@
      restart_after_reset(name, 1, 10);
    endtask
  
@@ -126,7 +127,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1233,11 +1274,24 @@
+@@ -1233,11 +1275,24 @@
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
        // DR-3, DR-4 and DR-5 sustained throughput, one record shape per run
