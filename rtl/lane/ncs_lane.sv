@@ -362,9 +362,7 @@ module ncs_lane
     );
   end
 
-  // Push select
-  // Only the entry's column pushes in a cycle, so the job fields are picked by the entry's column,
-  // which is known from the input register, and not by the pushes, which wait for the page close.
+  // Push select: only the entry's column pushes in a cycle
   logic        value_push_target;
   logic [7:0]  value_job_address;
   logic [63:0] value_job_word;
@@ -382,13 +380,13 @@ module ncs_lane
     level_job_word = '0;
     level_job_slack = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      value_push_target = value_push_target | (column_entry[c] & value_push_side[c]);
-      value_job_address = value_job_address | ({8{column_entry[c]}} & value_push_address[c]);
-      value_job_word = value_job_word | ({64{column_entry[c]}} & value_push_word[c]);
-      value_job_slack = value_job_slack | ({2{column_entry[c]}} & value_push_slack[c]);
-      level_job_address = level_job_address | ({7{column_entry[c]}} & level_push_address[c]);
-      level_job_word = level_job_word | ({64{column_entry[c]}} & level_push_word[c]);
-      level_job_slack = level_job_slack | ({2{column_entry[c]}} & level_push_slack[c]);
+      value_push_target = value_push_target | (value_push[c] & value_push_side[c]);
+      value_job_address = value_job_address | ({8{value_push[c]}} & value_push_address[c]);
+      value_job_word = value_job_word | ({64{value_push[c]}} & value_push_word[c]);
+      value_job_slack = value_job_slack | ({2{value_push[c]}} & value_push_slack[c]);
+      level_job_address = level_job_address | ({7{level_push[c]}} & level_push_address[c]);
+      level_job_word = level_job_word | ({64{level_push[c]}} & level_push_word[c]);
+      level_job_slack = level_job_slack | ({2{level_push[c]}} & level_push_slack[c]);
     end
   end
 
@@ -550,6 +548,6 @@ module ncs_lane
     end
   end
 
-  pushes_from_entry : assert property (@(posedge clk) disable iff (reset !== 1'b0) (value_push & ~column_entry) == '0 && (level_push & ~column_entry) == '0);
+  one_push_per_memory : assert property (@(posedge clk) disable iff (reset !== 1'b0) $countones(value_push) <= 1 && $countones(level_push) <= 1);
 
 endmodule
