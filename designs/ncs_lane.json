@@ -43,17 +43,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=flat +seed=1",
-      "+test=deep +seed=2",
-      "+test=empty +seed=3",
+      "+test=deep_empty +seed=2",
       "+test=nested +seed=4",
       "+test=random_1 +seed=5",
       "+test=random_2 +seed=6",
       "+test=wide_list +seed=7",
       "+test=workload +seed=8",
       "+test=latency +seed=9",
-      "+test=core_reset +seed=10",
-      "+test=register_reset +seed=11",
-      "+test=both_resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=wide_columns +seed=11",
+      "+test=null_columns +seed=12",
+      "+test=null_pairs +seed=3"
     ],
     "instance": "dut.u_lane0"
   },
