@@ -391,6 +391,9 @@ turn, every cycle, cost one level write each plus the page's level reads,
 more than the level SRAM's one access per cycle. Such a stream is taken at
 ``e / (e + 1)`` entries per cycle, where ``e = floor(64 / (rep_bits +
 def_bits))`` level entries fill a level word (0.89 with 8 bits of levels).
+A second, smaller exception is two narrow columns of one lane that rewrite
+their partial value words in the same value SRAM beside a 64-bit column,
+which is taken at about 0.996 entries per cycle.
 
 Page output
 -----------

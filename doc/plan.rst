@@ -334,7 +334,7 @@ Write counts
 
 Value SRAMs
    A column's page is striped word by word over the two value SRAMs, so
-   every shape splits its value accesses evenly over them. The table gives
+   over a page every shape splits its value accesses evenly over them. The table gives
    the busier macro's accesses per cycle at one entry per cycle.
 
    .. list-table::
@@ -372,9 +372,9 @@ Value SRAMs
    A 64-bit stream fills both macros exactly. The writer takes one macro in
    every cycle and the reader must take the other one in every cycle, so
    the reader reads whichever macro the write ports leave free and puts the
-   word into a 16-word read-ahead buffer, which holds the value words read
-   while the header and level words of the next page go out (2 + 10 beats
-   at most). Its value reads run on into the next closed page.
+   word into a read-ahead buffer of 16 words per SRAM, which holds the value
+   words read while the header and level words of the next page go out and
+   while one SRAM takes nearly every write for a while. Its value reads run on into the next closed page.
 
 Level SRAM
    Present entries write a level word when it completes or at page close,
