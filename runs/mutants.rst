@@ -175,3 +175,44 @@ Lane reader, flushed column (control, two mutants)
 
 Walker loop, ``emit_null`` stuck at 1 in ``out_valid`` (control)
    Unchanged from the earlier records and not examined again here.
+
+Lane and walker after the page redesign
+---------------------------------------
+
+``signoff run signoff/ncs_lane.toml --only coverage,mutants`` on commit
+059bcc1 caught 23 of 30 mutants (76.7%, at least 85) and 13 of 20 control
+mutants (65%, at least 70), so the lane's mutant check fails and stands in
+``signoff/pending``. The survivors, none yet examined one by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Mutant
+   * - ``ncs_lane_reader.sv`` line 471
+     - ``side_done[0]`` stuck at 0 and ``side_done[1]`` stuck at 1 in
+       ``side_passed``
+   * - ``ncs_lane_reader.sv`` lines 145 and 146
+     - the column match of ``column_pending`` stuck at 0 and inverted (the
+       flush-read guard, which the top's flush timing never reaches)
+   * - ``ncs_lane_reader.sv`` line 192
+     - a bit of ``side_words`` at load inverted
+   * - ``ncs_lane_reader.sv`` line 276
+     - bit 10 of the send column match stuck at 0
+   * - ``ncs_lane_reader.sv`` line 435
+     - ``lp_first`` stuck at 0 (the top's assembler does not read it)
+   * - ``ncs_lane_write_port.sv`` lines 111 and 112
+     - the grant term of ``slot_slack`` inverted, and a slack bit stuck at 0
+   * - ``ncs_lane_column.sv`` lines 290, 453 and 454
+     - ``level_slack`` and ``level_urgent`` inverted, and the close
+       look-ahead's terms stuck at 0
+   * - ``ncs_lane.sv`` line 278
+     - the reset of ``flush_waiting`` stuck at 1
+
+Most of them change only when a write or read takes its SRAM cycle, or how
+early the lane refuses entries, which the page output does not show while
+the page contents and order stay right. They need tests that watch the
+write-through deadline and the rate at the edge of the hold rules.
+
+The walker's mutant check passed on the same commit, 26 of 30 (86.7%) and
+19 of 20 (95%).
