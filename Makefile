@@ -64,8 +64,7 @@ synth-%: $(BUILD)/%/synth.v
 # The walker's outline follows from its own area and the lane's height, and
 # the die from both outlines.
 AREAS_top := $(BUILD)/walker/synth.v
-# Until the lane's outline is frozen, it follows from both areas as well.
-AREAS_lane := $(BUILD)/walker/synth.v
+AREAS_lane :=
 $(foreach level,$(LEVELS),$(eval INPUTS_$(level)/floorplan := $(BUILD)/$(level)/synth.v $(AREAS_$(level)) $(SDC_$(level)) $(FLOW_COMMON) \
 	flow/floorplan.py flow/cells.py flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/floorplan.md5: $(BUILD)/$(level)/synth.v $(AREAS_$(level))))
