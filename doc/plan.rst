@@ -32,20 +32,23 @@ one more with the same lane limits.
      - ``ncs_walker``
      - ``u_walker``
      - 18,080
-     - 19,261
+     - 20,968
      - 2 x ``fakeram_256x128`` (record buffer)
    * - Lane
      - ``ncs_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 24,172 each
-     - 25,505 each
+     - 33,650 each
+     - 37,083 each
      - 2 x ``fakeram_256x64`` (value pages), 1 x ``fakeram7_128x64`` (level pages)
    * - Top
      - ``ncs_top``
      -
-     - 9,595
-     - 11,208
+     - 9,343
+     - 18,593
      - none of its own
+
+The counts are those of the final layouts (``make route`` on commit
+50d62ba), and the section RTL freeze compares them with the first pass.
 
 ``COLUMNS``, the number of columns per lane, is 6. It is a constant in
 ``ncs_pkg`` and changes only the lane. Trial synthesis (runs/ record
@@ -699,26 +702,26 @@ walker and 51% for the lane. The lane's notch stays in its core.
      - Macros (um2)
      - Utilization
    * - Walker
-     - 50.76 x 217.08
-     - 11,019
-     - 3,101.5
-     - 61.2
+     - 46.60 x 236.52
+     - 11,022
+     - 3,131.6
+     - 67.5
      - 2,809.0
-     - 54.2%
+     - 54.5%
    * - Lane
-     - 114.16 x 97.74
-     - 11,158
-     - 3,968.9
-     - 48.8
+     - 133.87 x 107.46
+     - 14,386
+     - 5,568.1
+     - 59.4
      - 1,765.6
-     - 51.8%
+     - 51.4%
 
-The figures are from the trial placement with the input hold rule (runs/
-record trial_placement), with the macros at their LEF outlines.
+The figures are from the detailed placement of ``make route`` on commit
+50d62ba, with the macros at their LEF outlines.
 
 The second stepping adds about 8% to lane logic inside the same outline, so
-only the cell area grows: 3,968.9 x 1.08 = 4,286.4 um2. With the same taps
-and macros that gives (4,286.4 + 48.8 + 1,765.6) / 11,158 = 54.7%, just
+only the cell area grows: 5,568.1 x 1.08 = 6,013.5 um2. With the same taps
+and macros that gives (6,013.5 + 59.4 + 1,765.6) / 14,386 = 54.5%, just
 below 55%.
 
 Floorplan
@@ -730,14 +733,15 @@ north to south, and every horizontal top-level route runs in a channel.
 
 The floorplan script derives the outlines from the synthesized areas. The
 walker spans the height of both lanes, the middle channel and a 9.72 um
-south strip, which is 9.72 + 2 x 99.90 + 9.72 = 219.24 um, and its width
+south strip, which is 9.72 + 2 x 109.62 + 9.72 = 238.68 um, and its width
 gives a core of 11,018 um2 at 54%. The lane height was chosen on the base
-netlist so that the die comes out at 1.6:1, and the lane outline (116.32 x
-99.90 um) is now frozen in the flow's settings, so the second stepping keeps
-it and its pins. The die is 2 x (184.34 - 7.50) = 353.67 um wide, twice lane
-0's east edge less half the keep-out, which puts the keep-out at the middle
-of the north edge over lane 0's notch. Partition corners sit on the 48 nm M4
-pitch, and channels round down to it, never over their width.
+netlist of the page redesign so that the die comes out at 1.6:1, and the
+lane outline (136.03 x 109.62 um, a core of 14,384 um2 at 51%) is frozen in
+the flow's settings, so the second stepping keeps it and its pins. The die
+is 2 x (199.87 - 7.50) = 384.74 um wide, twice lane 0's east edge less half
+the keep-out, which puts the keep-out at the middle of the north edge over
+lane 0's notch. Partition corners sit on the 48 nm M4 pitch, and channels
+round down to it, never over their width.
 
 .. list-table::
    :header-rows: 1
@@ -747,63 +751,68 @@ pitch, and channels round down to it, never over their width.
      - Origin (um)
      - Orientation
    * - Die
-     - 353.67 x 221.67 (1.60:1)
+     - 384.74 x 241.11 (1.60:1)
      -
      -
    * - ``u_walker``
-     - 52.92 x 219.24
+     - 48.76 x 238.68
      - 5.40, 1.10
      - R0
    * - ``u_lane0``, ``u_lane1``
-     - 116.32 x 99.90
-     - 68.02 and 194.02, 120.43
+     - 136.03 x 109.62
+     - 63.84 and 209.57, 130.18
      - R0
    * - ``u_lane2``, ``u_lane3``
-     - 116.32 x 99.90
-     - 68.02 and 194.02, 10.81
+     - 136.03 x 109.62
+     - 63.84 and 209.57, 10.84
      - MX
 
 The walker stands 4.32 um from the west margin, behind a strip of record
-port buffers and gating, and the lanes 9.70 um east of it, where the emit
+port buffers and gating, and the lanes 9.68 um east of it, where the emit
 stage sits at the middle channel's height. The centre channel between the
-west and east lanes is 9.68 um wide and the middle channel between the north
-and south lanes 9.72 um. The south strip under the south lanes (9.73 um)
+west and east lanes is 9.70 um wide and the middle channel between the north
+and south lanes 9.72 um. The south strip under the south lanes (9.76 um)
 holds the register block and its synchronizers under the centre channel,
-and the 42.26 um east strip holds the page arbiter and output registers.
+and the 38.06 um east strip holds the page arbiter and output registers.
 Every channel between partitions is under the 10 um limit.
 
 Walker
    The two record buffer SRAMs stand side by side in the south of the
    column, the western one MY at (1.08, 1.10) and the eastern one R0 at
-   (35.12, 1.10), so their pin edges face each other across 17.3 um of
-   logic. The 259 record input pins (M4, 0.48 um pitch) are on the west edge
-   above the western SRAM, and the 174 emit, configuration, clock, reset
-   and scan pins (M4, 0.096 um pitch) on the east edge, centred on the
-   middle channel.
+   (30.96, 1.10), so their pin edges face each other across logic. The 259
+   record input pins (M4, 0.48 um pitch) are on the west edge, 99.9 to
+   223.8 um from the south corner, and the 174 emit, configuration, clock,
+   reset and scan pins (M4, 0.096 um pitch) on the east edge, 115.9 to
+   132.5 um up, centred on the middle channel.
 
 Lanes
    The north lanes are R0 and the south lanes MX, so each lane's south edge
-   faces the middle channel. It carries the 172 emit, configuration, clock,
-   reset and scan pins (M5, 0.192 um pitch) at its west end, 2.1 to 34.9 um
-   from the corner. The 73 ``lp_`` pins (M4, 0.192 um pitch) are on the east
-   edge at the end nearest the middle channel, clear of the notch. Inside a
-   lane (R0) the two value SRAMs stand along the north edge, the western one
-   MY at (1.08, 56.78) and the other R0 at (37.80, 56.78), with a 20 um gap
-   between their pin edges for the pack registers, the write mux and about
-   five hold buffers per input pin. The level SRAM sits 2.1 um under the
-   western one at (1.08, 33.07), also MY.
+   faces the middle channel. Its west edge carries the 172 emit,
+   configuration, clock, reset, scan and test pins (M4, 0.192 um pitch)
+   2.1 to 34.9 um from the south corner, facing the walker's emit stage, and
+   its east edge the 138 ``lp_`` pins (M4, 0.192 um pitch) 2.1 to 28.4 um
+   from that corner. Both groups sit at the end nearest the middle channel,
+   clear of the notch. The emit pins moved from the south edge to the west
+   edge with the 128-bit page port, because the east lanes' emit routes and
+   the west lanes' page routes met in the middle channel and overflowed it
+   at global route. Inside a lane (R0) the two value SRAMs stand along the
+   north edge, the western one MY at (1.08, 66.53) and the other R0 at
+   (37.80, 66.53), with a 20 um gap between their pin edges for the pack
+   registers, the write mux and about five hold buffers per input pin. The
+   level SRAM sits under the western one at (1.08, 42.82), also MY.
 
 Keep-out
-   The 15 x 25 um keep-out at the middle of the north edge, from x 169.34
-   to 184.34 um, has no cells and no routing below M7. Each lane carries a
+   The 15 x 25 um keep-out at the middle of the north edge, from x 184.87
+   to 199.87 um, has no cells and no routing below M7. Each lane carries a
    15 x 25 um notch at its north-east corner (in R0) with placement and M1
    to M6 routing blockages. Only lane 0's notch holds the keep-out, and the
    other lanes keep theirs so that the four copies are one hardened block.
 
 Top pins
-   The record input pins (M4, 0.48 um pitch) lie straight west of the
-   walker's record pins. The 297 page output pins (M4, 0.288 um pitch) are
-   at mid-height on the east edge. The 101 register port, clock, reset, scan
+   The 259 record input pins (M4, 0.48 um pitch) lie straight west of the
+   walker's record pins, 101.1 to 224.9 um up. The 297 page output pins
+   (M4, 0.288 um pitch) are at mid-height on the east edge, 77.9 to
+   163.2 um up. The 101 register port, clock, reset, scan
    and test pins (M5, 0.192 um pitch) are on the south edge, centred under
    the centre channel.
 
@@ -1138,33 +1147,70 @@ them after the command.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 377525e, with ``COLUMNS`` at 6. After the
-freeze, an RTL change needs a reason from a report, a review or a failing
-test. The frozen RTL synthesizes to these cell counts, and the first full
-pass placed and routed it to these:
+The RTL was first frozen at commit 377525e, with ``COLUMNS`` at 6. The
+lane's page redesign, made for the failing ``wide_list`` and
+``wide_columns`` runs, changed the lane and the top's page assembler and
+arbiter, and the RTL is frozen again at commit d4546e9, the last change of
+that redesign. The lane outline was derived from its netlist and frozen at
+commit 50d62ba. After the freeze, an RTL change needs a reason from a
+report, a review or a failing test.
+
+The table gives the cells of the first full pass on the first freeze and of
+the final layouts on the second (``make route`` on commit 50d62ba). Hold
+buffers are counted by the repair's own instance names.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Synthesized cells
-     - Placed cells, final
+     - Synthesized, first
+     - Placed, first
+     - Synthesized, now
+     - Placed, now
+     - Hold buffers, first
+     - Hold buffers, now
    * - ``ncs_walker``
      - 18,080
      - 22,619
+     - 18,080
+     - 20,968
+     - 1,987
+     - 940
    * - ``ncs_lane`` (each of four)
      - 24,145
      - 29,911
+     - 33,650
+     - 37,083
+     - 3,813
+     - 1,182
    * - ``ncs_top`` (own logic)
      - 9,455
      - 21,097
+     - 9,343
+     - 18,593
+     - 4,215
+     - 1,501
    * - All levels
      - 124,115
      - 163,360
+     - 162,023
+     - 187,893
+     - 21,454
+     - 7,169
 
-The placed count is 39% over the 118,000 that the statement of work plans.
-Most of the growth is layout buffering. The top adds 4,215 hold buffers and
-6,180 slew and repair buffers, mostly on the long routes in its channels,
-each lane 3,813 hold buffers (at the SRAM inputs and on the scan links
-between neighbouring flops) and the walker 1,987, and every partition pin
-has a port buffer.
+The placed count is 59% over the 118,000 that the statement of work plans.
+Most of the growth since the first pass is the page redesign, whose
+read-ahead buffers (32 words of 64 bits), striped write queues and 128-bit
+page port add 9,505 synthesized cells to each lane. Layout buffering fell
+from 39,245 to 25,870 cells over the first pass. Hold buffers fell by two
+thirds, because three quarters of them had been on scan links between flops
+on different clock-tree leaves, and the chains are now ordered by leaf after
+the tree. At the top, the page bits no longer get four or five slew buffers
+behind a weak partition output, since the outputs leave through BUFx6f.
+The top still holds 6,677 slew and repair buffers, 4,551 of them slew
+buffers. Repair at global route puts 3,940 buffers on 3,485 nets that run
+over or into the partitions and need sharper edges against their switching
+neighbours. Traced back to their drivers, the slew buffers serve the west
+lanes' page bits (741 and 738), which run about 150 um along the middle
+channel to the east strip, the top's own flops whose QN is turned into Q
+(929), ``scan_en`` (301) and the east lanes' configuration read data (304).
