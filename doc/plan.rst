@@ -842,13 +842,15 @@ analysis is that of the statement of work, 4 mW per 256x128, 2.5 mW per
 256x64 and 1.5 mW per 128x64 macro, 34 mW for all 14.
 
 The logic's power comes from the sustained workload's activity. The
-accelerator's supply bumps sit on a 40 um checkerboard over the die, 8
-columns by 5 rows centred on it, VDD where the row and column numbers add to
+accelerator's supply bumps sit on a 40 um checkerboard over the die, 9
+columns by 6 rows centred on it, VDD where the row and column numbers add to
 an even number and VSS elsewhere, so each rail has a bump every 56.6 um on
 the diagonal. A bump's 16 um pad lies on the nearest M9 strap of its own
 net, and the IR-drop analysis feeds that strap at three points under the pad
 (its centre and both pad edges). ``scripts/bumps.py`` writes these points
-from the top's DEF for the sign-off configuration.
+from the top's DEF for the sign-off configuration. It must run again
+whenever the die changes, since a pattern centred on an older die leaves
+part of the new one without bumps.
 
 Timing
 ------

@@ -278,3 +278,33 @@ give the details, and the sign-off verdicts are in ``first_full_pass.rst``.
      -
      -
      - 18,772
+   * - Final layouts, ``make route`` at commit 50d62ba (``closure.rst``)
+     - walker
+     - routed, GDS
+     - 0 (+37.6)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 6,157
+     - 20,968
+   * -
+     - lane
+     - routed, GDS
+     - 0 (+54.7)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,557
+     - 37,083
+   * -
+     - top
+     - routed, GDS
+     - 0 (+61.6)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 74,440 (die 92,765)
+     - 18,593 (187,893 with partitions)
