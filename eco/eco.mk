@@ -34,6 +34,30 @@ DESIGN_revb_lane := $(DESIGN_lane)
 MACROS_revb_lane := $(MACROS_lane)
 SDC_revb_lane := $(SDC_lane)
 SOURCES_revb_lane := $(RTL_common) $(addprefix $(REVB)/,$(RTL_lane))
-INPUTS_revb_lane/synth := $(SOURCES_revb_lane) $(SDC_lane) tools/synth.tcl tools/tools.mk flow/dont_use.tcl flow/lane.mk eco/eco.mk
+INPUTS_revb_lane/synth := $(SOURCES_revb_lane) $(SDC_lane) tools/synth.tcl tools/tools.mk flow/dont_use.tcl flow/lane.mk
 $(BUILD)/revb_lane/synth.md5: $(REVB)/sources.stamp
 $(addprefix $(REVB)/,$(RTL_lane)): $(REVB)/sources.stamp ;
+
+# Layout of the revision-B lane: make revb-route, into $(BUILD)/revb_lane
+# The floorplan takes outline, rows, macros, keep-outs, taps, pins and grid
+# from the base lane's routed database, in a session of its own, and puts the
+# revision-B netlist into them. Every later stage is the base lane's, with the
+# same inputs.
+INPUTS_revb_lane/floorplan := $(BUILD)/revb_lane/synth.v $(BUILD)/lane/final.odb $(SDC_lane) $(FLOW_COMMON) \
+	flow/revb_geometry.tcl flow/revb_floorplan.tcl flow/scan_swap.tcl
+$(BUILD)/revb_lane/floorplan.md5: $(BUILD)/revb_lane/synth.v $(BUILD)/lane/final.odb
+
+$(BUILD)/revb_lane/floorplan.odb: $(BUILD)/revb_lane/floorplan.md5
+	$(call layout,revb_lane,revb_geometry,BASE_LEVEL=lane)
+	$(call layout,revb_lane,revb_floorplan)
+
+REVB_STAGES := global_place place cts global_route route eco final gds abstract sdc
+$(foreach stage,$(REVB_STAGES),$(eval INPUTS_revb_lane/$(stage) := $(subst $(BUILD)/lane/,$(BUILD)/revb_lane/,$(INPUTS_lane/$(stage)))))
+$(foreach stage,$(REVB_STAGES),$(eval $(BUILD)/revb_lane/$(stage).md5: $(filter $(BUILD)/revb_lane/%,$(INPUTS_revb_lane/$(stage)))))
+$(eval $(call views_rule,revb_lane))
+$(BUILD)/revb_lane/final.v $(BUILD)/revb_lane/final.spef: $(BUILD)/revb_lane/final.odb ;
+
+.PHONY: revb-route revb-views
+revb-route: route-revb_lane
+revb-views: $(call views,revb_lane)
+
