@@ -1,8 +1,8 @@
 Hopeite-NCS design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in
-it, working concrete cases through it. A second reading added five cases
+The plan was reviewed before design work from the requirements and the
+specification alone, by working concrete cases through it. A second reading added five cases
 (R2-1 to R2-5). RTL design found D-1, and a review of the changed design
 found D-2. The plan and the specification carry every fix below.
 

@@ -2,12 +2,16 @@ Hopeite-NCS integration notes
 =============================
 
 Hopeite-NCS is delivered as one hardened block, ``ncs_top``, in ASAP7. Its
-outline is a 353.67 x 221.67 um rectangle (1.60:1) in the trial placement,
-and it can still change slightly with the walker's final area. It takes
-nested records on a 256-bit stream, writes column pages on another, and is
-set up through a 32-bit register port. The accelerator carries two copies.
-Each copy is complete in itself, with its own clocks, resets, register port
-and scan ports, and nothing is shared between them inside the block.
+outline is a 384.74 x 241.11 um rectangle (1.60:1). It takes nested records
+on a 256-bit stream, writes column pages on another, and is set up through
+a 32-bit register port. The accelerator carries two copies. Each copy is
+complete in itself, with its own clocks, resets, register port and scan
+ports, and nothing is shared between them inside the block.
+
+The block comes in two revisions with the same outline, pins, views and
+timing budgets. Revision A is the first stepping. Revision B is the second
+stepping, whose four lanes code the levels of each column as runs, and it
+differs only inside ``ncs_lane`` (see Revisions below).
 
 Behaviour at the ports, the token and page formats and the register map are
 in the Hopeite-NCS interface specification. These notes cover what the chip
@@ -16,28 +20,49 @@ needs to place, connect, time and start the block.
 Views
 -----
 
+``make handoff`` writes these views for every level into ``build/LEVEL/``,
+and ``make handoff-revb`` writes revision B's lane and top into
+``build/revb_lane/`` and ``build/revb_top/``. The walker's views serve both
+revisions.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
+     - Fit for
    * - GDS
-     - The merged layout, SRAMs included
+     - ``final.gds``
+     - The merged layout, partitions and SRAMs included
+     - Tape-out merge, chip DRC and LVS
    * - LEF
-     - Outline, pins, obstructions on M1 to M7, supply pins on M8 and M9
+     - ``ncs_top.lef``
+     - Outline, pins, obstructions on M1 to M7, supply pins on M9
+     - Chip floorplan and routing
    * - Liberty
-     - One per corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
+     - ``ncs_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - One timing model per corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C),
+       FF (0.77 V, 0 C), each written in a session of its own
+     - Chip timing of the ports. Internal paths are not in it
    * - Netlist
-     - The final gate-level Verilog
+     - ``final.v``
+     - The final gate-level Verilog, partitions as instances
+     - Chip netlist, equivalence, gate-level simulation
    * - SPEF
-     - Extracted parasitics (the kit has one RC set)
+     - ``final.spef``
+     - Parasitics extracted from the routed top (the kit has one RC set)
+     - Flat timing with the partitions' own SPEF files
    * - SDC
-     - One per mode: ``func`` and ``shift``
+     - ``final_func.sdc``, ``final_shift.sdc``
+     - The block's constraints in each mode
+     - Flat timing and the chip's own constraints
 
 The SRAMs inside have a typical timing view only. The block is timed with a
-10% derate on them, and every figure on an SRAM path is an estimate. The
-Liberty views are written without a driving cell on the inputs, so the chip
-adds its own.
+10% derate on them, and every slack on an SRAM path is an estimate until the
+memories get slow and fast views. The Liberty views are written without a
+driving cell on the inputs, so the chip adds its own. They also leave out the
+block's own OCV derate, since the chip applies its own.
 
 Pins and floorplan
 ------------------
@@ -46,20 +71,28 @@ Pins and floorplan
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Place (um from the south-west corner)
    * - West
-     - Record input (``rec_``)
+     - M4, 0.48 um pitch
+     - Record input (``rec_``), 259 pins
+     - y 101.1 to 224.9
    * - East
-     - Page output (``pg_``), at mid-height
+     - M4, 0.288 um pitch
+     - Page output (``pg_``), 297 pins
+     - y 77.9 to 163.2
    * - South
-     - Register port (``reg_``), scan and test, clocks and resets, centred
-       about 12 um east of the middle of the edge
+     - M5, 0.192 um pitch
+     - Register port (``reg_``), scan and test, clocks and resets, 101 pins
+     - x 195.1 to 214.3
 
 The block uses M1 to M7 for signals and M8 and M9 for power. A 15 x 25 um
-area at the middle of the north edge is kept out for the die's process
-monitor and thermal sensor. Nothing below M7 is drawn there, and it opens
-onto the north edge, so the chip can place its cells in it and reach them
-from outside. Each copy has this area, and the chip may use either or both.
+area at the middle of the north edge (x 184.87 to 199.87 um) is kept out for
+the die's process monitor and thermal sensor. Nothing below M7 is drawn
+there, and it opens onto the north edge, so the chip can place its cells in
+it and reach them from outside. Each copy has this area, and the chip may
+use either or both.
 
 Clocks and resets
 -----------------
@@ -87,6 +120,11 @@ it completes after it). A register reset clears only the register port's
 own side. A beat or a request offered in the first cycle after a reset ends
 is taken once the logic behind the port is ready, never lost.
 
+The clock tree inside the block has 365 to 439 ps of insertion delay on
+``clk`` at SS (215 to 260 ps at FF) and 61 to 73 ps on ``reg_clk``, taken
+at the registers and SRAMs of the partitions (our clock tree check on the
+final layouts of commit 50d62ba). The Liberty views carry it in their arcs.
+
 Port timing
 -----------
 
@@ -111,23 +149,34 @@ from the pins must fit in the same figures.
        ``reg_rdata``
      - ``reg_clk``
      - 4 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode`` (func)
+     - ``clk``
+     - 530 ps
    * - Every port in ``shift``
      - its own clock
      - 4 ns
 
-``rec_tready`` does not depend on ``rec_tvalid`` in the same cycle.
+``rec_tready`` does not depend on ``rec_tvalid`` in the same cycle. The
+resets are asynchronous and have no input delay of their own. Their way to
+the synchronizers is bounded at one core period.
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``, on straps in M8 and M9 over the whole
-block. The chip connects its bumps to the M9 straps. The block is analysed
-for a static IR drop of 3% per rail at the typical corner, of which 2% is in
-the top's grid (M7 to M9) and 1% inside each partition. That analysis feeds
-each rail at points on the M9 straps on a 50 um grid, and a bump map that
-feeds the straps less densely must be checked again. The SRAM power assumed
-is 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 128x64 macro, 34 mW in
-all. The logic's power comes from the sustained workload at 850 MHz.
+The supplies are ``VDD`` and ``VSS``. The block's supply pins are its M9
+straps, 1.6 um wide at a 21.6 um pitch over the whole block, with M8 straps
+of the same size under them and M7 straps of 0.544 um at 10.8 um that join
+the partitions' M6 pins. The chip connects its bumps to the M9 straps.
+
+The block is analysed for a static IR drop of 3% per rail at the typical
+corner, of which 2% is in the top's grid (M7 to M9) and 1% inside each
+partition. The analysis assumes supply bumps on a 40 um checkerboard, 9
+columns by 6 rows centred on the block, each with a 16 um pad on the nearest
+M9 strap of its own net, and feeds each strap at three points under each
+pad. A bump map that feeds the straps less densely must be checked again.
+The SRAM power assumed is 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW
+per 128x64 macro, 34 mW in all. The logic's power comes from the sustained
+workload at 850 MHz.
 
 Scan and test
 -------------
@@ -146,8 +195,32 @@ Scan and test
      - Eight chains. Chains 0 to 6 are on ``clk``, chain 7 on ``reg_clk``.
 
 Scan is full, and both clocks shift at 100 MHz. With ``test_mode`` low the
-block works normally and ``scan_out`` is driven low. The ``clk`` chains are
-each expected to hold about 4,300 flops, and chain 7 a few hundred.
+block works normally and each ``scan_out`` follows its chain's last flop.
+Each top chain runs through the top's own flops and one chain of every
+partition, so the chains are of nearly equal length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 3
+     - ``clk``
+     - 5,664 each
+   * - 4 and 5
+     - ``clk``
+     - 5,472 each
+   * - 6
+     - ``clk``
+     - 5,201
+   * - 7
+     - ``reg_clk``
+     - 85
+
+The counts are from our scan shift check, which shifted a pattern through
+every chain of the final netlists of commit 50d62ba and compared it bit by
+bit at ``scan_out``.
 
 Register port
 -------------
@@ -182,8 +255,71 @@ Bringing the block up
 #. To finish, write 0x2 to ``CONTROL`` (``enable`` low, ``flush`` set),
    then poll ``STATUS`` until ``idle`` is high. Every page has then left.
 
-The block takes one leaf entry per cycle, nulls included, as long as no
-lane is asked for more than its SRAMs and page port can drain. The
-specification gives that bound. A list of 64-bit values in a single column
-exceeds it, and the stream then runs at about 0.82 entries per cycle (as
-measured in simulation).
+The block takes one leaf entry per cycle, nulls included, for every record
+shape that a lane's SRAMs can carry. The specification lists the shapes
+that it cannot (see Known misses).
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Level section of a page
+     - One packed level entry per entry (format version 1)
+     - Runs of equal (rep, def) pairs with a 12-bit count (format version 2)
+   * - Header word 1
+     - Version 1
+     - Version 2
+   * - ``ID``
+     - 0x4E435301
+     - 0x4E435301
+   * - Outline, pins, supply pins, port budgets
+     - As above
+     - The same, taken from revision A's lane database
+   * - Walker and top logic
+     - As built
+     - Unchanged
+   * - Lane
+     - ``build/lane/``
+     - ``build/revb_lane/``, about 9.5% more synthesized cells in the same
+       outline
+
+The host tells the revisions apart by the format version in each page's
+header, since ``ID`` and the register map are the same.
+
+Known misses
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Nulls that visit three or more columns of one lane in turn (8-bit
+       levels)
+     - 0.865 entries per cycle in revision A, 0.944 in revision B, against
+       one per cycle (the specification's bound for this shape is
+       e / (e + 1), 0.889)
+     - Each null needs a level write, and the page's level reads share the
+       level SRAM's single port
+   * - Two narrow columns of one lane beside a 64-bit column
+     - About 0.996 entries per cycle, measured on generated cases outside
+       the testbench
+     - Partial value words rewritten in the same value SRAM
+   * - Revision B, nulls that start a run at every entry over three columns
+     - 0.760 entries per cycle, against 0.8 set for that run
+     - Every null starts a run, so level writes, run-length headers and
+       the page's level reads exceed the level SRAM's one access per cycle
+   * - Revision B, a 64-bit list in which every entry starts a run
+     - 0.714 (10 level bits) and 0.952 (6 bits) entries per cycle
+     - With 10 level bits two runs fit a level word, so a page needs one
+       level write and one level read for every two entries, which leaves
+       the level SRAM no spare cycle
+   * - SRAM timing
+     - Every slack on an SRAM path is an estimate
+     - The kit's SRAM Liberty is typical only
