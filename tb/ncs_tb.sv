@@ -1203,6 +1203,114 @@ module ncs_tb;
     restart_after_reset(name, 1, 10);
   endtask
 
+  // Flat cases that the testbench builds itself, each after a core reset, all on lane 0. While the
+  // output is held for HOLD_CYCLES, the lane backs up until its hold rules stop its input.
+  localparam int HOLD_CYCLES = 600;
+
+  task automatic run_flat(string name, FlatCase flat, int records, int hold_from, bit flush_held,
+                          int ready_percent = 100, int holds = 1);
+    int pages;
+    logic [11:0] addresses [$];
+    logic [31:0] data [$];
+
+    core_reset_between_cases();
+    flat.build(records, seed, u_records.vectors, u_pages.reference);
+    u_records.rewind(seed);
+    u_pages.arm(name, seed);
+    case_records = records;
+    case_beats = u_records.vectors.beat_count;
+    case_entries = u_records.vectors.entry_count;
+    case_pages = u_pages.reference.page_count;
+    $display("case %s: %0d records, %0d beats, %0d entries, %0d pages", name, case_records, case_beats,
+             case_entries, case_pages);
+    extend_deadline(40000.0 + clk_period_ns * (40.0 * case_entries + 8.0 * case_beats + 4.0 * HOLD_CYCLES)
+                    + 100.0 * case_pages * clk_period_ns);
+
+    flat.registers(addresses, data);
+    foreach (addresses[i]) begin
+      u_registers.write(addresses[i], data[i]);
+    end
+    foreach (addresses[i]) begin
+      u_registers.read_expect(addresses[i], data[i], '1, {name, ": configuration"});
+    end
+    u_registers.write(ADDR_CONTROL, 32'h1);
+    start_traffic(0, ready_percent);
+
+    // Each hold after the first starts again as soon as one more page is out
+    if (hold_from >= 0) begin
+      while (u_records.records_taken < hold_from) begin
+        @(posedge clk);
+      end
+      for (int h = 0; h < holds; h++) begin
+        if (h > 0) begin
+          pages = u_pages.pages_received;
+          u_pages.hold_low = 0;
+          while (u_pages.pages_received == pages) begin
+            @(posedge clk);
+          end
+        end
+        u_pages.hold_low = 1;
+        wait_clk(HOLD_CYCLES);
+      end
+    end
+
+    // A flush written with the output still held
+    if (flush_held) begin
+      if (!u_records.done()) begin
+        fail($sformatf("%s: input stopped after %0d of %0d records with the output held", name,
+                       u_records.records_taken, case_records));
+      end
+      u_registers.write(ADDR_CONTROL, 32'h0);
+      u_registers.write(ADDR_CONTROL, 32'h2);
+      wait_clk(HOLD_CYCLES);
+      u_registers.read_expect(ADDR_STATUS, 32'h0, 32'h1, {name, ": STATUS with the output held"});
+      u_pages.hold_low = 0;
+      finish_case(name, 0);
+    end else begin
+      u_pages.hold_low = 0;
+      wait_traffic_done();
+      finish_case(name, 1, 1);
+    end
+  endtask
+
+  task automatic test_flat_pages();
+    FlatCase flat;
+
+    // 1500 one-bit entries in one page, so the header's entry count needs bit 10
+    flat = new;
+    flat.add_leaf(0, 0, 3'd0, 0, 0);
+    run_flat("long_column", flat, 1500, -1, 0);
+
+    // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
+    // output held from record 60. Column 5 must not close its next page while the reader is still in
+    // column 0's page, because its following page would start in a bank that is not yet read.
+    flat = new;
+    flat.add_leaf(0, 0, 3'd3, 0, 0);
+    flat.add_leaf(0, 5, 3'd4, 0, 0);
+    run_flat("held_behind_column", flat, 140, 60, 0);
+
+    // 8-bit values with 4 bits of levels close a page every 160 entries. Held from the start, the
+    // third page refills the first page's bank behind the reader and must not close there. The
+    // output is let go for one page and held again, so that the fourth page refills the second one's
+    // bank, and the fifth may only start once the third page has been sent.
+    flat = new;
+    flat.add_leaf(0, 2, 3'd1, 2, 2);
+    run_flat("held_refill", flat, 700, 0, 0, 100, 2);
+
+    // The flush finds the third page open in a bank that the reader has not left, and waits
+    flat = new;
+    flat.add_leaf(0, 2, 3'd1, 2, 2);
+    run_flat("held_flush", flat, 420, 0, 1);
+
+    // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
+    // value readers fall apart while the 64-bit column refills banks behind them
+    flat = new;
+    flat.add_leaf(0, 1, 3'd1, 0, 0);
+    flat.add_leaf(0, 3, 3'd1, 0, 0);
+    flat.add_leaf(0, 5, 3'd4, 0, 0);
+    run_flat("busy_side", flat, 252, -1, 0, 60);
+  endtask
+
   initial begin
     $assertoff;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
@@ -1218,8 +1326,12 @@ module ncs_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
 
     case (test_name)
-      // DR-8 flat records at full rate, then pages of many records
-      "flat": test_cases("flat", "long_pages", 0, 100);
+      // DR-8 flat records at full rate, then pages of many records, then the testbench's own flat
+      // cases with the page output held
+      "flat": begin
+        test_cases("flat", "long_pages", 0, 100);
+        test_flat_pages();
+      end
       // DR-10 fifteen optional and fifteen repeated levels, then DR-1 empty instances, all-absent
       // records and end steps
       "deep_empty": begin

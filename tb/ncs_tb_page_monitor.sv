@@ -55,8 +55,13 @@ module ncs_tb_page_monitor
   end
 
   function automatic void load(string name, int unsigned seed);
-    case_name = name;
     reference.load(name);
+    arm(name, seed);
+  endfunction
+
+  // Compare from the first page on, also against pages that the testbench worked out itself
+  function automatic void arm(string name, int unsigned seed);
+    case_name = name;
     for (int l = 0; l < 4; l++) begin
       current_page[l] = -1;
       current_offset[l] = 0;

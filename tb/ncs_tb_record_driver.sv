@@ -38,6 +38,11 @@ module ncs_tb_record_driver
 
   function automatic void load(string case_name, int unsigned seed);
     vectors.load(case_name);
+    rewind(seed);
+  endfunction
+
+  // Back to the first beat, also for records that the testbench built itself
+  function automatic void rewind(int unsigned seed);
     active = 0;
     refuse_from = -1;
     next_beat = 0;
