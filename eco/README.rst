@@ -56,13 +56,91 @@ patches there with ``patch -p1``, and puts the version-2 vectors under
 cases written by ``cases.py``. ``make sim-revb RUN="+test=NAME +seed=N"``
 runs one testbench run in that copy, and ``make synth-revb_lane``
 synthesizes the revision-B lane into ``$(BUILD)/revb_lane``. The sign-off
-configuration reads the copy through ``designs/ncs_top_revb.json`` and
+configurations read the copy through ``designs/ncs_top_revb.json`` and
 ``designs/ncs_lane_revb.json``, so ``make revb`` must run first with the
 default build folder.
 
 The patches are made with ``diff -ruN`` between the base files and edited
 copies, against commit 29ad051, and they must be made again whenever the
 base lane or the testbench changes.
+
+Layout
+------
+
+The revision-B lane is laid out inside the base lane's frozen outline, with
+the base lane's pins, so that the top, its channels and the walker stay as
+they are. Its floorplan is not derived again. ``flow/revb_geometry.tcl``
+reads the base lane's routed database (``$(BUILD)/lane/final.odb``) and
+writes what it finds there into ``$(BUILD)/revb_lane/geometry``: die and
+core, routing layers, the rows as the base cut them at the macros and the
+notch, macro places and orientations, the notch's blockage and obstructions,
+taps and end caps, every pin with its layer and shape, and the power grid
+down to each via. ``flow/revb_floorplan.tcl`` then reads the revision-B
+netlist and builds its floorplan from those files alone. It stops if a macro
+or a port of either side has no counterpart on the other.
+
+The grid is copied shape by shape rather than built again by
+``flow/power.tcl``, so the second stepping stays on the base's straps and
+rails even if the grid script changes later. Vias that the grid generated
+are made again from their rule and parameters, so the DEF lists them as the
+base's does. The floorplan and final DEFs of the revision-B lane have the
+same die, rows, tracks, vias, pins, blockages, taps, macro places and special
+nets as the base lane's.
+
+From global placement on, the revision-B lane runs the base stages with the
+base inputs, and each stage reruns when its content stamp changes, as in the
+base. A change of the base lane's routed database makes the revision-B
+floorplan again.
+
+The revision-B top is the base top's routed database and netlist with the
+revision-B lane's views. The top's scripts find each partition at
+``BUILD_DIR/NAME``, so its GDS merge, views and constraints run on
+``$(BUILD)/revb_levels``, a folder of links in which ``lane`` is
+``$(BUILD)/revb_lane`` and ``top`` is ``$(BUILD)/revb_top``. The latter
+holds links to the base top's database, DEF, netlists and parasitics, the
+merged GDS, the views, the constraints of each mode and a chain table.
+``flow/revb_scan_chains.tcl`` writes that table from the base top's, with
+every lane segment at the revision-B lane's chain length. The walker is the
+base's in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make revb-route``
+     - The revision-B lane from synthesis to ``$(BUILD)/revb_lane/final.gds``
+   * - ``make revb-views``
+     - Its LEF and the Liberty of each corner, each corner in a session of
+       its own
+   * - ``make handoff-revb``
+     - GDS, LEF, Liberty of each corner, netlist, SPEF and the SDC of each
+       mode for the revision-B lane and top
+   * - ``make signoff-revb``
+     - The hand-off views, the sign-off runs of ``ncs_lane_revb`` and
+       ``ncs_top_revb`` with ``--record``, then the reset and scan checks on
+       the revision-B netlists
+
+Sign-off
+--------
+
+``signoff/ncs_lane_revb.toml`` includes the locked lane limits and checks the
+files under ``build/revb_lane``. Its ``[frozen]`` table starts from the base
+lane's routed DEF and keeps pins, pin order and outline, which is the
+comparison of the two lane databases that acceptance asks for.
+``signoff/ncs_top_revb.toml`` includes the locked top limits and the top's
+power sources, takes the base top's netlist and DEF, the revision-B lane's
+LEF, GDS and Liberty, and the merged GDS in ``build/revb_top``. Its levels
+check therefore needs the revision-B lane's run on that GDS. The walker's
+base run serves both revisions.
+
+Both configurations name their files under ``build/``, so ``make
+signoff-revb`` runs with the default build folder, as ``make signoff`` does.
+The reset check runs on the patched RTL copy and on the netlists in
+``$(BUILD)/revb_levels``, and the scan check on the revision-B lane and top
+there. The flat timing, clock tree and target checks of ``make signoff`` read
+every level from the build folder itself, so they do not run on revision B
+yet.
 
 Testbench runs
 --------------

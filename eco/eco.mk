@@ -61,3 +61,75 @@ $(BUILD)/revb_lane/final.v $(BUILD)/revb_lane/final.spef: $(BUILD)/revb_lane/fin
 revb-route: route-revb_lane
 revb-views: $(call views,revb_lane)
 
+# Revision-B top: the base top's database with the revision-B lane's views
+# The top's stages find each partition at BUILD_DIR/NAME, so for revision B
+# they run on a folder of links in which the lane is the revision-B lane and
+# the top is $(BUILD)/revb_top. The latter holds links to the base top's
+# database, netlist and parasitics, and its own GDS, views, constraints and
+# chain table.
+REVB_LEVELS := $(BUILD)/revb_levels
+REVB_TOP := $(BUILD)/revb_top
+REVB_TOP_LINKS := final.odb final.def final.v final.spef synth.v
+
+$(REVB_LEVELS)/links.stamp:
+	mkdir -p $(REVB_LEVELS) $(REVB_TOP)
+	ln -sfn ../walker $(REVB_LEVELS)/walker
+	ln -sfn ../revb_lane $(REVB_LEVELS)/lane
+	ln -sfn ../revb_top $(REVB_LEVELS)/top
+	for file in $(REVB_TOP_LINKS); do ln -sfn ../top/$$file $(REVB_TOP)/$$file; done
+	touch $@
+
+DESIGN_revb_top := $(DESIGN_top)
+REVB_VIEWS := $(call views,walker) $(call views,revb_lane)
+INPUTS_revb_top/gds := $(BUILD)/top/final.odb $(BUILD)/walker/final.gds $(BUILD)/revb_lane/final.gds $(REVB_VIEWS) tools/gds.tcl tools/tools.mk
+INPUTS_revb_top/abstract := $(BUILD)/top/final.odb $(BUILD)/top/final.spef $(REVB_VIEWS) $(FLOW_COMMON) flow/abstract.tcl $(SDC_top)
+INPUTS_revb_top/sdc := $(BUILD)/top/final.odb $(BUILD)/top/final.spef $(REVB_VIEWS) $(FLOW_COMMON) flow/sdc.tcl $(SDC_top)
+$(foreach stage,gds abstract sdc,$(eval $(REVB_TOP)/$(stage).md5: $(filter $(BUILD)/%,$(INPUTS_revb_top/$(stage)))))
+
+# The recipes see BUILD as the folder of links, their prerequisites do not.
+$(REVB_TOP)/final.gds: override private BUILD := $(REVB_LEVELS)
+$(REVB_TOP)/final.gds: $(REVB_TOP)/gds.md5 | $(REVB_LEVELS)/links.stamp
+	$(call stream,top)
+
+$(call views,revb_top): override private BUILD := $(REVB_LEVELS)
+$(call views,revb_top) &: $(REVB_TOP)/abstract.md5 | $(REVB_LEVELS)/links.stamp
+	$(call layout,top,abstract,CORNER=slow)
+	$(call layout,top,abstract,CORNER=typical)
+	$(call layout,top,abstract,CORNER=fast)
+
+$(REVB_TOP)/final_func.sdc $(REVB_TOP)/final_shift.sdc: override private BUILD := $(REVB_LEVELS)
+$(REVB_TOP)/final_func.sdc $(REVB_TOP)/final_shift.sdc &: $(REVB_TOP)/sdc.md5 | $(REVB_LEVELS)/links.stamp
+	$(call layout,top,sdc,SIGNOFF_MODE=func)
+	$(call layout,top,sdc,SIGNOFF_MODE=shift)
+
+$(REVB_TOP)/final.v $(REVB_TOP)/final.spef: $(BUILD)/top/final.odb | $(REVB_LEVELS)/links.stamp ;
+
+TCLSH ?= tclsh
+$(REVB_TOP)/scan_chains.json: $(BUILD)/top/scan_chains.json $(BUILD)/revb_lane/scan_chains.json flow/revb_scan_chains.tcl \
+		| $(REVB_LEVELS)/links.stamp
+	$(TCLSH) flow/revb_scan_chains.tcl $(BUILD)/top/scan_chains.json $(BUILD)/revb_lane/scan_chains.json $@
+
+# Hand-off views of revision B: the revision-B lane and top. The walker's are
+# the base's.
+.PHONY: handoff-revb
+handoff-revb: $(foreach level,revb_lane revb_top,$(BUILD)/$(level)/final.gds $(call views,$(level)) \
+	$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/final_func.sdc $(BUILD)/$(level)/final_shift.sdc)
+
+# Sign-off of revision B: the lane's run, then the top's, whose levels check
+# needs the lane's, and the reset and scan checks on the netlists of revision
+# B. Every step runs, and any failure fails the target.
+# The checks are called here with the folder of links, not through check-reset
+# and check-scan with CHECK_NETLISTS: a chain table in that folder matches the
+# Makefile's global placement rule, which then runs a stage on the link.
+REVB_CHECKS := $(BUILD)/checks_revb
+.PHONY: signoff-revb
+signoff-revb: revb handoff-revb $(REVB_TOP)/scan_chains.json $(BUILD)/walker/final.v $(BUILD)/walker/scan_chains.json
+	@status=0; \
+	for level in ncs_lane_revb ncs_top_revb; do \
+		signoff run signoff/$$level.toml -j 4 --record || status=1; \
+	done; \
+	$(CHECK_ENV) $(PYTHON) scripts/reset_check.py --rtl $(REVB)/rtl --netlists $(REVB_LEVELS) --work $(REVB_CHECKS)/reset \
+		--platform $(PLATFORM_DIR) || status=1; \
+	$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlists $(REVB_LEVELS) --work $(REVB_CHECKS)/scan \
+		--platform $(PLATFORM_DIR) lane top || status=1; \
+	exit $$status
