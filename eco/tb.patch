@@ -87,8 +87,8 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1203,6 +1212,39 @@
-     restart_after_reset(name, 1, 10);
+@@ -1311,6 +1320,39 @@
+     run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
 +  // Rules of the run-coded levels, one case each, under back-pressure. The pages of run_one_page leave
@@ -127,7 +127,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1233,11 +1275,24 @@
+@@ -1345,11 +1387,24 @@
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
        // DR-3, DR-4 and DR-5 sustained throughput, one record shape per run
@@ -171,7 +171,7 @@ diff -ruN a/tb/ncs_tb_page_monitor.sv b/tb/ncs_tb_page_monitor.sv
    int unsigned random_state = 1;
  
    // Previous cycle, for the stability rule
-@@ -213,6 +217,13 @@
+@@ -218,6 +222,13 @@
  
      if (hold_low) begin
        pg_tready <= 1'b0;
@@ -188,7 +188,7 @@ diff -ruN a/tb/ncs_tb_page_monitor.sv b/tb/ncs_tb_page_monitor.sv
 diff -ruN a/tb/ncs_tb_pkg.sv b/tb/ncs_tb_pkg.sv
 --- a/tb/ncs_tb_pkg.sv
 +++ b/tb/ncs_tb_pkg.sv
-@@ -78,7 +78,7 @@
+@@ -78,11 +78,11 @@
    endfunction
  
    function automatic string case_path(string case_name, string file_name);
@@ -196,4 +196,9 @@ diff -ruN a/tb/ncs_tb_pkg.sv b/tb/ncs_tb_pkg.sv
 +    return {"tests/cases/v2/", case_name, "/", file_name};
    endfunction
  
+   // Format version in header word 1 of every page
+-  localparam int PAGE_VERSION = 1;
++  localparam int PAGE_VERSION = 2;
+ 
    // Record input vectors: beats.mem and records.mem
+   class RecordVectors;
