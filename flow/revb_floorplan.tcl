@@ -1,4 +1,4 @@
-# Floorplan of a new netlist in the outline, macro places, pins and grid of a routed base
+# Floorplan of a new netlist from the geometry of a routed base
 # The geometry files come from flow/revb_geometry.tcl, which reads the base's
 # final database in a session of its own.
 source flow/libraries.tcl

@@ -1,4 +1,4 @@
-# Outline, rows, macros, keep-outs, taps, pins and grid of a routed database, for a new netlist to take
+# Floorplan of a routed database, written out as commands for a new netlist to take
 read_db $::env(BUILD_DIR)/$::env(BASE_LEVEL)/final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
