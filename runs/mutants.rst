@@ -181,38 +181,145 @@ Lane and walker after the page redesign
 
 ``signoff run signoff/ncs_lane.toml --only coverage,mutants`` on commit
 059bcc1 caught 23 of 30 mutants (76.7%, at least 85) and 13 of 20 control
-mutants (65%, at least 70), so the lane's mutant check fails and stands in
-``signoff/pending``. The survivors, none yet examined one by one:
+mutants (65%, at least 70), so the lane's mutant check failed and stood in
+``signoff/pending``. The same check on commit 50d62ba, whose RTL and bench
+are those of 059bcc1, gave the same 14 survivors in 851 s with three threads.
+
+The walker's mutant check passed on the same commit, 26 of 30 (86.7%) and
+19 of 20 (95%).
+
+New checks
+~~~~~~~~~~
+
+None of the cases from the model fills a page past 1023 entries, and none
+holds the page output long enough for a column to reach the edge of its hold
+rules, so the run ``flat`` now ends with five flat cases that the testbench
+builds itself. Every leaf is required and sits right under the root, so all
+levels are 0 and the expected pages follow from the entry counts and the
+values alone. Each case runs on lane 0 after a core reset, and the page
+output is held low for 600 cycles where the table says so.
 
 .. list-table::
    :header-rows: 1
 
-   * - Where
-     - Mutant
-   * - ``ncs_lane_reader.sv`` line 471
-     - ``side_done[0]`` stuck at 0 and ``side_done[1]`` stuck at 1 in
-       ``side_passed``
-   * - ``ncs_lane_reader.sv`` lines 145 and 146
-     - the column match of ``column_pending`` stuck at 0 and inverted (the
-       flush-read guard, which the top's flush timing never reaches)
-   * - ``ncs_lane_reader.sv`` line 192
-     - a bit of ``side_words`` at load inverted
-   * - ``ncs_lane_reader.sv`` line 276
-     - bit 10 of the send column match stuck at 0
-   * - ``ncs_lane_reader.sv`` line 435
-     - ``lp_first`` stuck at 0 (the top's assembler does not read it)
-   * - ``ncs_lane_write_port.sv`` lines 111 and 112
-     - the grant term of ``slot_slack`` inverted, and a slack bit stuck at 0
-   * - ``ncs_lane_column.sv`` lines 290, 453 and 454
-     - ``level_slack`` and ``level_urgent`` inverted, and the close
-       look-ahead's terms stuck at 0
-   * - ``ncs_lane.sv`` line 278
-     - the reset of ``flush_waiting`` stuck at 1
+   * - Case
+     - Records and columns
+     - Output
+     - Mutant it catches
+   * - ``long_column``
+     - 1500 one-bit entries in column 0, no levels, one page
+     - Always ready
+     - ``ncs_lane_reader.sv`` line 276, bit 10 of ``page_entries`` stuck at 0
+       on its way past a later column (header word 0 reads 0x1DC entries
+       instead of 0x5DC)
+   * - ``held_behind_column``
+     - 32-bit column 0 and 64-bit column 5, 140 records
+     - Held from record 60
+     - ``ncs_lane_column.sv`` line 453, the value term of
+       ``close_within_four`` stuck at 0 in column 5. Column 5 closes its third
+       page while the reader waits in column 0's page, its fourth page starts
+       in the bank of the unsent second page, and that page leaves with the
+       minimum and maximum of the fourth page's first values
+   * - ``held_refill``
+     - 8-bit column 2 with 4 bits of levels (160 entries a page), 700 records
+     - Held from the start, let go for one page, held again
+     - ``ncs_lane_column.sv`` line 454, ``level_bits[2]`` stuck at 0 in
+       ``close_within_five`` of column 2. The third page closes in the bank
+       that the reader is still in, the bank counts as free once the first
+       page is sent, and the fifth page overwrites the minimum and maximum of
+       the unsent third page
+   * - ``held_flush``
+     - The same column, 420 records, flush written while held
+     - Held through the flush
+     - ``ncs_lane.sv`` line 278, reset of ``flush_waiting`` stuck at 1. The
+       flush finds the third page open in a busy bank, is dropped instead of
+       waiting, and ``STATUS`` never reads idle
+   * - ``busy_side``
+     - Two 8-bit columns of one parity and a 64-bit column, 252 records
+     - Ready in 60% of the cycles
+     - None of the survivors; kept for the reader shape of the drain bound
 
-Most of them change only when a write or read takes its SRAM cycle, or how
-early the lane refuses entries, which the page output does not show while
-the page contents and order stay right. They need tests that watch the
-write-through deadline and the rate at the edge of the hold rules.
+Each case was first run on the mutated lane with the mutant on and seen to
+fail, and passes on the lane as written. The run ``flat`` grew from 17 us to
+34 us of simulated time, about one second in Verilator. The check on commit
+ea21cc6 took 690 s with three threads and passed both bars, with nothing
+to spare on either:
 
-The walker's mutant check passed on the same commit, 26 of 30 (86.7%) and
-19 of 20 (95%).
+.. code-block:: text
+
+   PASS  mutants  all: 86.667 % (at least 85), 26 of 30 caught
+                  control: 70 % (at least 70), 14 of 20 caught (1 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and RTL
+     - All modules
+     - Control logic
+   * - Before, commit 50d62ba
+     - 23 of 30 (76.7%)
+     - 13 of 20 (65%)
+   * - With the flat cases, commit ea21cc6
+     - 26 of 30 (86.7%)
+     - 14 of 20 (70%)
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+None of the survivors below changes a page, a register or the timing of a
+port that the specification fixes, for the reasons given.
+
+Value reader 0 done in the sender's page (``ncs_lane_reader.sv`` line 471, ``side_done[0]`` stuck at 0)
+   In the cycle in which reader 0 holds the sender's page with nothing left
+   to read in its SRAM, its passed mark is its word index instead of all
+   ones. That index is already at or past the page's last word, so the only
+   effect is that a column refilling that bank may be held one cycle longer.
+   The specification gives the entry rate, not the cycle in which
+   ``rec_tready`` falls, and the pages are unchanged.
+
+Value reader 1 done in the sender's page (``ncs_lane_reader.sv`` line 471, ``side_done[1]`` stuck at 1)
+   Reader 1 counts as past every word once it has loaded the sender's page,
+   so a refilling column is held back by reader 0 alone. It could overwrite
+   a word of SRAM 1 only while reader 1 trails reader 0 by more than five
+   words inside one page and the column writes into that gap. The case
+   ``busy_side`` keeps SRAM 1 nearly always busy beside a 64-bit column and
+   did not show it. We found no stream that does, and this stays a weakness
+   of the bench, not a proven equivalence.
+
+Level write queue slack (``ncs_lane_write_port.sv`` line 111, grant term inverted) and value queue slack (line 112, ``slot_slack[0]`` stuck at 0, control)
+   A queued job's slack then never reaches 0, or wraps from 1 to 3, so the
+   job is written in slot order instead of deadline order. The port serves
+   queued words ahead of reads either way and each write takes one cycle, so
+   the same cycles are busy and every word is in SRAM before the reader can
+   ask for it. Only the edge of a word's write moves, which the committed
+   count does not see, because the top times it five edges after the commit
+   leaves the emit stage.
+
+Value reader page length (``ncs_lane_reader.sv`` line 192, a constant bit of ``side_words``)
+   The constant is the value loaded when the slot's column matches none of
+   the six columns. A slot is written at its page's close with a column
+   below six before either reader can load it, so the constant is never
+   taken. The proof needs that invariant on ``slot_column`` and did not
+   finish within its minute.
+
+Level word deadline of columns 1 and 2 (``ncs_lane_column.sv`` line 290, ``level_slack[0]`` and ``level_urgent`` inverted, control)
+   A partial level word that holds a null then never comes due and is
+   written when it completes or at the page close, as a word without a null
+   is. Its contents at that write are those it would have had, and the
+   committed count is timed by the top, so no port or register changes. The
+   same argument covers the deadline survivor of the top's record above.
+
+Flush-read guard (``ncs_lane_reader.sv`` lines 145 and 146, the column match of ``column_pending`` stuck at 0 and inverted, control)
+   Unchanged from the argument under "After the lane's page redesign". A
+   flush reaches a lane at least five quiet cycles after its last entry, so
+   the only unwritten word a flushed column can hold is a level word, and
+   the value reads that the guard delays or no longer delays read words that
+   are already in SRAM.
+
+Page start marker (``ncs_lane_reader.sv`` line 435, ``lp_first`` stuck at 0, control)
+   The top's page assembler reads ``lp_first`` only in its assertions, so no
+   port of the block depends on it.
+
+Not tried: a check of the cycle in which ``rec_tready`` falls, which the
+specification does not fix, so the first survivor has no test that can be
+written from it.
