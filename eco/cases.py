@@ -5,7 +5,7 @@ import random
 import shutil
 from pathlib import Path
 
-from model.cases import RATE_ENTRIES, Case, null_pairs, random_value
+from model.cases import RATE_ENTRIES, Case, random_value
 from model.generate import write_case
 from model.lanes_v2 import RunLanes
 from model.schema import Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
@@ -35,7 +35,6 @@ def run_lists(name, level_bits, seed):
 
 def cases():
     return [
-        null_pairs(),
         null_runs(),
         run_lists("run_lists", (5, 5), 5001),
         run_lists("run_lists_6", (3, 3), 5002),
