@@ -165,7 +165,7 @@ $(BUILD)/%/final_func.sdc $(BUILD)/%/final_shift.sdc &: $(BUILD)/%/sdc.md5
 	$(call layout,$*,sdc,SIGNOFF_MODE=shift)
 
 # Hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF and SDC
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(call views,$(level)) \
+handoff: handoff-revb $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(call views,$(level)) \
 	$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/final_func.sdc $(BUILD)/$(level)/final_shift.sdc)
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef): %: $$(dir %)final.odb ;
 
@@ -204,16 +204,18 @@ sim:
 ci:
 	bash scripts/ci.sh
 
-# Every level rebuilt to its hand-off views, the sign-off command on each,
-# then the checks that it does not make. Every step runs, and any failure
-# fails the target.
+# Every level of both revisions rebuilt to its hand-off views, the sign-off
+# command on each, then the checks that it does not make. Every step runs,
+# and any failure fails the target.
+SIGNOFF_JOBS := 12
 OWN_CHECKS := check-reset check-scan check-flat-timing check-clock-tree check-targets check-floorplan
 signoff: handoff
 	@status=0; \
 	for level in $(foreach level,$(LEVELS),$(DESIGN_$(level))); do \
-		signoff run signoff/$$level.toml -j 4 --record || status=1; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) signoff-revb || status=1; \
 	exit $$status
 
 # Revision B

@@ -69,7 +69,7 @@ revb-views: $(call views,revb_lane)
 # chain table.
 REVB_LEVELS := $(BUILD)/revb_levels
 REVB_TOP := $(BUILD)/revb_top
-REVB_TOP_LINKS := final.odb final.def final.v final.spef synth.v
+REVB_TOP_LINKS := final.odb final.def final.v final.spef synth.v place.odb place.def
 
 $(REVB_LEVELS)/links.stamp:
 	mkdir -p $(REVB_LEVELS) $(REVB_TOP)
@@ -115,6 +115,29 @@ $(REVB_TOP)/scan_chains.json: $(BUILD)/top/scan_chains.json $(BUILD)/revb_lane/s
 handoff-revb: $(foreach level,revb_lane revb_top,$(BUILD)/$(level)/final.gds $(call views,$(level)) \
 	$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/final_func.sdc $(BUILD)/$(level)/final_shift.sdc)
 
+# Own checks of revision B on the folder of levels: flat timing, clock trees,
+# targets and floorplan. The second stepping fills the frozen lane outline to
+# about 55%, which its targets hold within one point.
+REVB_LANE_UTILIZATION := 0.55
+REVB_OWN_CHECKS := check-flat-timing-revb check-clock-tree-revb check-targets-revb check-floorplan-revb
+.PHONY: $(REVB_OWN_CHECKS)
+$(REVB_OWN_CHECKS): override private SIGNOFF_OWN := $(BUILD)/signoff_own_revb
+$(REVB_OWN_CHECKS): override private BUILD := $(REVB_LEVELS)
+check-targets-revb check-floorplan-revb: override private TARGET_OPTIONS := --lane-utilization $(REVB_LANE_UTILIZATION)
+$(REVB_OWN_CHECKS): handoff-revb
+
+check-flat-timing-revb:
+	$(check_flat_timing)
+
+check-clock-tree-revb:
+	$(check_clock_tree)
+
+check-targets-revb:
+	$(check_targets)
+
+check-floorplan-revb:
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) $(TARGET_OPTIONS) $(LEVELS)
+
 # Sign-off of revision B: the lane's run, then the top's, whose levels check
 # needs the lane's, and the reset and scan checks on the netlists of revision
 # B. Every step runs, and any failure fails the target.
@@ -126,10 +149,11 @@ REVB_CHECKS := $(BUILD)/checks_revb
 signoff-revb: revb handoff-revb $(REVB_TOP)/scan_chains.json $(BUILD)/walker/final.v $(BUILD)/walker/scan_chains.json
 	@status=0; \
 	for level in ncs_lane_revb ncs_top_revb; do \
-		signoff run signoff/$$level.toml -j 4 --record || status=1; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	done; \
 	$(CHECK_ENV) $(PYTHON) scripts/reset_check.py --rtl $(REVB)/rtl --netlists $(REVB_LEVELS) --work $(REVB_CHECKS)/reset \
 		--platform $(PLATFORM_DIR) || status=1; \
 	$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlists $(REVB_LEVELS) --work $(REVB_CHECKS)/scan \
 		--platform $(PLATFORM_DIR) lane top || status=1; \
+	$(MAKE) -k $(REVB_OWN_CHECKS) || status=1; \
 	exit $$status

@@ -241,6 +241,8 @@ def check_level(level, build, stage, settings, limits):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--lane-utilization", type=float,
+                        help="lane target in place of the settings' one, for the second stepping")
     parser.add_argument("--stage", default="place")
     parser.add_argument("levels", nargs="+", choices=["walker", "lane", "top"])
     args = parser.parse_args()
@@ -248,6 +250,8 @@ def main():
     failed = False
     try:
         settings = tomllib.loads((ROOT / "flow" / "settings.toml").read_text())
+        if args.lane_utilization is not None:
+            settings["lane"]["utilization"] = args.lane_utilization
     except (OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL settings: {error}")
         return 1

@@ -321,6 +321,8 @@ def check_top(table, build, stage, settings, sizes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--lane-utilization", type=float,
+                        help="lane target in place of the settings' one, for the second stepping")
     parser.add_argument("--stage", default="final")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -331,6 +333,8 @@ def main():
     table = Table()
     try:
         settings = tomllib.loads((ROOT / "flow" / "settings.toml").read_text())
+        if args.lane_utilization is not None:
+            settings["lane"]["utilization"] = args.lane_utilization
         sizes = floorplan.cell_sizes(build)
         counts = {}
         for level in ("walker", "lane"):

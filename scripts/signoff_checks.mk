@@ -1,14 +1,18 @@
 # Checks of the project's own on the final layouts of every level
 
 SIGNOFF_OWN := $(BUILD)/signoff_own
+TARGET_OPTIONS :=
 CHECK_CORNERS := slow typical fast
 CHECK_MODES := func shift
 
 .PHONY: check-flat-timing check-clock-tree check-targets
 
+# The recipes are kept apart from the rules, so that the second stepping
+# runs them on its own folder of levels.
+
 # One session for each corner and mode. Every session runs before the
 # table is written, so that one miss does not hide the others.
-check-flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+define check_flat_timing
 	@rm -rf $(SIGNOFF_OWN)/flat_timing
 	@mkdir -p $(SIGNOFF_OWN)/flat_timing
 	@status=0; \
@@ -30,9 +34,9 @@ check-flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/
 	} > $(SIGNOFF_OWN)/flat_timing.txt; \
 	cat $(SIGNOFF_OWN)/flat_timing.txt; \
 	exit $$status
+endef
 
-check-clock-tree: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef) \
-		$(foreach partition,$(PARTITIONS),$(call views,$(partition)))
+define check_clock_tree
 	@rm -rf $(SIGNOFF_OWN)/clock_tree
 	@mkdir -p $(SIGNOFF_OWN)/clock_tree
 	@status=0; \
@@ -62,7 +66,19 @@ check-clock-tree: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)
 	} > $(SIGNOFF_OWN)/clock_tree.txt; \
 	cat $(SIGNOFF_OWN)/clock_tree.txt; \
 	exit $$status
+endef
+
+define check_targets
+	@mkdir -p $(SIGNOFF_OWN)
+	$(PYTHON) scripts/check_targets.py --build $(BUILD) --output $(SIGNOFF_OWN)/targets.txt $(TARGET_OPTIONS)
+endef
+
+check-flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+	$(check_flat_timing)
+
+check-clock-tree: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef) \
+		$(foreach partition,$(PARTITIONS),$(call views,$(partition)))
+	$(check_clock_tree)
 
 check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(BUILD)/$(level)/final.odb)
-	@mkdir -p $(SIGNOFF_OWN)
-	$(PYTHON) scripts/check_targets.py --build $(BUILD) --output $(SIGNOFF_OWN)/targets.txt
+	$(check_targets)
