@@ -1,18 +1,18 @@
 name,figure,value
 ncs_lane,bench_entry_latency,12
 ncs_lane,bench_leaves_per_cycle,1
-ncs_lane,cell_area_um2,4340.77
-ncs_lane,core_area_um2,11157.6
-ncs_lane,die_area_um2,11620.4
+ncs_lane,cell_area_um2,5731.97
+ncs_lane,core_area_um2,14385.2
+ncs_lane,die_area_um2,14911.6
 ncs_lane,excepted_endpoints,0
 ncs_lane,exceptions,2
-ncs_lane,hold_slack_ns,0.008983
+ncs_lane,hold_slack_ns,0.008988
 ncs_lane,period_ns,1.176
-ncs_lane,power_mw,13.3099
-ncs_lane,setup_slack_ns,0.031652
-ncs_lane,synth_cells,24145
-ncs_lane,timed_endpoints,22138
-ncs_lane,wire_length_um,176090
+ncs_lane,power_mw,16.5713
+ncs_lane,setup_slack_ns,0.077569
+ncs_lane,synth_cells,33650
+ncs_lane,timed_endpoints,38537
+ncs_lane,wire_length_um,260491
 ncs_top,bench_entry_latency,12
 ncs_top,bench_leaves_per_cycle,1
 ncs_top,cell_area_um2,3142.25
@@ -30,15 +30,15 @@ ncs_top,timed_endpoints,20077
 ncs_top,wire_length_um,226333
 ncs_walker,bench_entry_latency,12
 ncs_walker,bench_leaves_per_cycle,1
-ncs_walker,cell_area_um2,3403.91
-ncs_walker,core_area_um2,11019
-ncs_walker,die_area_um2,11602.2
+ncs_walker,cell_area_um2,3280.91
+ncs_walker,core_area_um2,11022.3
+ncs_walker,die_area_um2,11638.5
 ncs_walker,excepted_endpoints,0
 ncs_walker,exceptions,2
-ncs_walker,hold_slack_ns,0.006521
+ncs_walker,hold_slack_ns,0.008973
 ncs_walker,period_ns,1.176
-ncs_walker,power_mw,10.2237
-ncs_walker,setup_slack_ns,0.027178
+ncs_walker,power_mw,10.2214
+ncs_walker,setup_slack_ns,0.036471
 ncs_walker,synth_cells,18080
-ncs_walker,timed_endpoints,17320
-ncs_walker,wire_length_um,168794
+ncs_walker,timed_endpoints,21564
+ncs_walker,wire_length_um,172228
