@@ -11,8 +11,11 @@ if {$level eq "top"} {
     add_pdn_stripe -layer M1 -width 0.018 -followpins
     add_pdn_stripe -layer M2 -width 0.018 -followpins
     add_pdn_stripe -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-    add_pdn_stripe -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
-    add_pdn_stripe -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
+    # M8 and M9 carry the bumps' current across the die. At a 21.6 um pitch
+    # they dropped 2.14% at the 40 um bump pattern, and the deck caps their
+    # width at 2 um, so they come twice as dense instead.
+    add_pdn_stripe -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
+    add_pdn_stripe -layer M9 -width 1.6 -pitch 10.8 -offset 5.4
     add_pdn_connect -layers {M1 M2}
     # The stack from the M2 rails to M7 ends in a V6 row under each strap, and
     # pdngen's own cut pitch there leaves 34 nm between cuts against V6's 45.
