@@ -120,10 +120,10 @@ it completes after it). A register reset clears only the register port's
 own side. A beat or a request offered in the first cycle after a reset ends
 is taken once the logic behind the port is ready, never lost.
 
-The clock tree inside the block has 365 to 439 ps of insertion delay on
-``clk`` at SS (215 to 260 ps at FF) and 61 to 73 ps on ``reg_clk``, taken
+The clock tree inside the block has 351 to 421 ps of insertion delay on
+``clk`` at SS (207 to 250 ps at FF) and 59 to 71 ps on ``reg_clk``, taken
 at the registers and SRAMs of the partitions (our clock tree check on the
-final layouts of commit 50d62ba). The Liberty views carry it in their arcs.
+final layouts of commit 8eeb5a1). The Liberty views carry it in their arcs.
 
 Port timing
 -----------
@@ -164,7 +164,7 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS``. The block's supply pins are its M9
-straps, 1.6 um wide at a 21.6 um pitch over the whole block, with M8 straps
+straps, 1.6 um wide at a 10.8 um pitch over the whole block, with M8 straps
 of the same size under them and M7 straps of 0.544 um at 10.8 um that join
 the partitions' M6 pins. The chip connects its bumps to the M9 straps.
 
@@ -219,7 +219,7 @@ partition, so the chains are of nearly equal length.
      - 85
 
 The counts are from our scan shift check, which shifted a pattern through
-every chain of the final netlists of commit 50d62ba and compared it bit by
+every chain of the final netlists of commit 8eeb5a1 and compared it bit by
 bit at ``scan_out``.
 
 Register port

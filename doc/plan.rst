@@ -44,11 +44,12 @@ one more with the same lane limits.
      - ``ncs_top``
      -
      - 9,343
-     - 18,593
+     - 18,746
      - none of its own
 
 The counts are those of the final layouts (``make route`` on commit
-50d62ba), and the section RTL freeze compares them with the first pass.
+50d62ba for the partitions and 8eeb5a1 for the top), and the section RTL
+freeze compares them with the first pass.
 
 ``COLUMNS``, the number of columns per lane, is 6. It is a constant in
 ``ncs_pkg`` and changes only the lane. Trial synthesis (runs/ record
@@ -832,8 +833,14 @@ supply pins on M6. The rails are joined through M2, as in the kit's own grid,
 because vias stacked straight from M1 break the V1 corner spacing rule. The
 top has M1 and M2 rails in its channels and strips, M7
 straps at 10.8 um that join the partitions' M6 pins, and M8 and M9 straps at
-21.6 um over the whole die, with its supply pins on M9. The nets are
+10.8 um over the whole die, with its supply pins on M9. The nets are
 ``VDD`` and ``VSS``.
+
+Most of the top's drop is the spreading of each bump's current through the
+M8 and M9 mesh. With 1.6 um straps at 21.6 um per net, a bump 40 um from its
+neighbours of the same net sees about 3 ohms of spreading resistance, and
+the top's analysis read 2.14%. The deck caps M8 and M9 at 2 um wide, so the
+straps were made twice as dense instead, and the drop fell to 1.52%.
 
 Static IR drop is limited to 3% per rail, at the typical corner (0.7 V),
 which is 21 mV. The levels' drops add, so we split it as 2% (14 mV) for the
@@ -1158,7 +1165,8 @@ commit 50d62ba. After the freeze, an RTL change needs a reason from a
 report, a review or a failing test.
 
 The table gives the cells of the first full pass on the first freeze and of
-the final layouts on the second (``make route`` on commit 50d62ba). Hold
+the final layouts on the second (``make route`` on commit 50d62ba, and
+8eeb5a1 for the top, whose grid changed there). Hold
 buffers are counted by the repair's own instance names.
 
 .. list-table::
@@ -1189,28 +1197,28 @@ buffers are counted by the repair's own instance names.
      - 9,455
      - 21,097
      - 9,343
-     - 18,593
+     - 18,746
      - 4,215
-     - 1,501
+     - 1,974
    * - All levels
      - 124,115
      - 163,360
      - 162,023
-     - 187,893
+     - 188,046
      - 21,454
-     - 7,169
+     - 7,642
 
 The placed count is 59% over the 118,000 that the statement of work plans.
 Most of the growth since the first pass is the page redesign, whose
 read-ahead buffers (32 words of 64 bits), striped write queues and 128-bit
 page port add 9,505 synthesized cells to each lane. Layout buffering fell
-from 39,245 to 25,870 cells over the first pass. Hold buffers fell by two
-thirds, because three quarters of them had been on scan links between flops
+from 39,245 to 26,023 cells over the first pass. Hold buffers fell by almost
+two thirds, because three quarters of them had been on scan links between flops
 on different clock-tree leaves, and the chains are now ordered by leaf after
 the tree. At the top, the page bits no longer get four or five slew buffers
 behind a weak partition output, since the outputs leave through BUFx6f.
-The top still holds 6,677 slew and repair buffers, 4,551 of them slew
-buffers. Repair at global route puts 3,940 buffers on 3,485 nets that run
+The top still holds 6,436 slew and repair buffers. In its build on commit
+50d62ba, with 6,677 of them, 4,551 were slew buffers. Repair at global route puts 3,940 buffers on 3,485 nets that run
 over or into the partitions and need sharper edges against their switching
 neighbours. Traced back to their drivers, the slew buffers serve the west
 lanes' page bits (741 and 738), which run about 150 um along the middle

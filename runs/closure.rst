@@ -174,10 +174,130 @@ ended at +68.7 ps.
      - 10.1
      - 18,772
 
-Not run
--------
+Final layouts
+-------------
 
-No whole sign-off of any level on these layouts, no flat timing, scan shift
-or clock-tree check on them, and no top detailed route. The lane will grow
-again with the review fixes of its reader (32-word read-ahead), so its
-outline is not frozen yet.
+The lane outline was frozen at 136.03 x 109.62 um (commit 50d62ba), the
+outline that its netlist gives at 51%, and ``make route`` built every level
+again from empty in ``build/``. The flow is fast enough here that the three
+levels reached GDS in about 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst setup (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Placed cells
+     - Utilization at placement
+   * - walker
+     - +37.6
+     - +9.3
+     - 940
+     - 20,968
+     - 54.5%
+   * - lane
+     - +54.7
+     - +9.9
+     - 1,182
+     - 37,083
+     - 51.4%
+   * - top, 50d62ba
+     - +61.6
+     - +9.4
+     - 1,501
+     - 18,593
+     -
+   * - top, 8eeb5a1 (M8 and M9 at 10.8 um)
+     - +87.8
+     - +10.1
+     - 1,974
+     - 18,746
+     -
+   * - All levels, final
+     -
+     -
+     - 7,642 (21,454 in the first pass)
+     - 188,046 (163,360)
+     -
+
+The figures are the flow's own, on extracted wires. The top's 6,677 slew and
+repair buffers are traced by driver in the plan's RTL freeze section.
+
+Checks of our own on the layouts with the final top of commit 8eeb5a1
+(``make check-reset check-scan check-flat-timing check-clock-tree
+check-targets check-floorplan``) all passed, as they had on the top of
+50d62ba:
+
+::
+
+    reset check: PASS at rtl netlist
+    walker: PASS, 4 chains, 4180 scan flops
+    lane: PASS, 4 chains, 7553 scan flops
+    top: PASS, 8 chains, 38886 scan flops
+    mode   corner   setup_wns  setup_tns failing  hold_wns   hold_tns failing
+    func   slow          40.3        0.0       0      26.7        0.0       0
+    shift  slow        1141.9        0.0       0      26.7        0.0       0
+    func   fast         359.8        0.0       0       9.3        0.0       0
+    shift  fast        1495.7        0.0       0       9.3        0.0       0
+    top     die aspect                           1.596:1          1.6:1 +- 0.1   pass
+    top     widest channel between partitions    9.72 um          <= 10 um       pass
+
+Flat timing's worst setup slack is +40.3 ps, against +2.0 ps in the first
+pass, and no longer lies on the rst_n bound. Its worst hold slack is +9.3 ps
+at the fast corner (+5.3 ps on the top of 50d62ba).
+
+The supply bumps of the IR-drop analysis were centred on the first pass's
+die (353.67 x 221.67 um) and are written again from the final DEF (9 x 6
+bumps). The first sign-off run of the top also failed crossings in shift
+mode, where ``test_mode`` bypasses the reset synchronizers and the resets
+reach registers directly. That bypass is now listed as a tester-driven
+crossing in shift mode (``signoff/ncs_top.toml``), and ``--only crossings``
+passed 9 of 9.
+
+IR drop at the top
+------------------
+
+The top's sign-off run on the layouts of 50d62ba, with the bumps written
+again for the final die, failed ir:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1403 s
+        fail drop/VDD: 2.1409 % (at most 2), 15 mV at u_lane2 (130.327, 65.376)
+        fail drop/VSS: 2.1081 % (at most 2), 14.8 mV at u_lane3 (275.77, 65.376)
+
+The same layouts had passed with the old pattern, whose bumps happened to
+lie near the lanes' busiest corners. The drop is mostly the spreading of
+each bump's current through the M8 and M9 mesh. With 1.6 um straps at a
+21.6 um pitch per net, the mesh has about 5.4 ohms a square per net and
+layer, and a bump of 4.2 mA (80 mW over 27 bumps a net at 0.7 V) loses
+some 13 mV within its 40 um reach. The deck caps M8 and M9 at 2 um wide
+(M8.W.5, M9.W.5), so the straps were made twice as dense, at 10.8 um
+(commit 8eeb5a1). The top was rebuilt and the bumps written again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - Run
+   * - M8, M9 at 21.6 um
+     - 2.14%
+     - 2.11%
+     - whole run, layouts of 50d62ba
+   * - M8, M9 at 10.8 um
+     - 1.52%
+     - 1.31%
+     - ``--only ir``, layouts of 8eeb5a1
+
+That run also confirmed the V6 fix: drc passed 3 of 3 on the top's GDS, and
+levels passed on the partitions' whole runs.
+
+Sign-off
+--------
+
+``signoff_final.rst`` holds the summaries. The walker and the lane gave
+SIGNOFF PASS.

@@ -308,3 +308,13 @@ give the details, and the sign-off verdicts are in ``first_full_pass.rst``.
      - 0
      - 74,440 (die 92,765)
      - 18,593 (187,893 with partitions)
+   * - Top with M8 and M9 at 10.8 um, ``make route`` at commit 8eeb5a1 (``closure.rst``)
+     - top
+     - routed, GDS
+     - 0 (+87.8)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 74,452 (die 92,765)
+     - 18,746 (188,046 with partitions)

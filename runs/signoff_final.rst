@@ -1,0 +1,102 @@
+Sign-off of the final layouts
+=============================
+
+Excerpts of the whole sign-off runs on the final layouts of commit 50d62ba
+(``make route``), run one at a time with ``signoff run signoff/NAME.toml -j
+12 --record``. The walker ran at commit aa195c1 and the lane at 1c05ffa,
+both with the bench of ea21cc6. Between 50d62ba and those commits no RTL,
+constraint or layout file of the base changed, only files of revision B. Each block is the command's summary with its
+figures line. The checks of our own on the same layouts are in
+``closure.rst``.
+
+ncs_walker
+----------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  macros       7 of 7 items passed, 96 s
+    PASS  design       14 of 14 items passed, 97 s
+    PASS  coverage     3 of 3 items passed, 112 s
+    PASS  crossings    4 of 4 items passed, 113 s
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  rtl          6 of 6 items passed, 181 s
+    PASS  parasitics   3 of 3 items passed, 181 s
+    PASS  bench        15 of 15 items passed, 182 s
+    PASS  electrical   13 of 13 items passed, 182 s
+    PASS  slack        36 of 36 items passed, 185 s
+    PASS  corners      11 of 11 items passed, 190 s
+    PASS  lvs          7 of 7 items passed, 222 s
+    PASS  routing      6 of 6 items passed, 229 s
+    PASS  exceptions   3 of 3 items passed, 442 s
+    PASS  constrained  19 of 19 items passed, 443 s
+    PASS  clocks       10 of 10 items passed, 443 s
+    PASS  sdc          20 of 20 items passed, 443 s
+    PASS  gatesim      24 of 24 items passed, 628 s
+    PASS  drc          3 of 3 items passed, 652 s
+    PASS  power        3 of 3 items passed, 663 s
+    PASS  ir           2 of 2 items passed, 731 s
+    PASS  mutants      2 of 2 items passed, 742 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_leaves_per_cycle=1 bench_entry_latency=12
+        synth_cells=18080 die_area_um2=11639 core_area_um2=11022
+        cell_area_um2=3280.9 wire_length_um=1.7223e+05 power_mw=10.221
+        period_ns=1.176 setup_slack_ns=0.036471 hold_slack_ns=0.008973
+        timed_endpoints=21564 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS ncs_walker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ncs_lane
+--------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 87 s
+    PASS  crossings    4 of 4 items passed, 124 s
+    PASS  equiv        6 of 6 items passed, 141 s
+    PASS  electrical   13 of 13 items passed, 186 s
+    PASS  parasitics   3 of 3 items passed, 189 s
+    PASS  slack        36 of 36 items passed, 194 s
+    PASS  corners      11 of 11 items passed, 195 s
+    PASS  rtl          6 of 6 items passed, 201 s
+    PASS  lvs          7 of 7 items passed, 228 s
+    PASS  bench        15 of 15 items passed, 258 s
+    PASS  macros       11 of 11 items passed, 278 s
+    PASS  coverage     3 of 3 items passed, 476 s
+    PASS  exceptions   3 of 3 items passed, 491 s
+    PASS  constrained  19 of 19 items passed, 492 s
+    PASS  clocks       10 of 10 items passed, 492 s
+    PASS  sdc          20 of 20 items passed, 492 s
+    PASS  routing      6 of 6 items passed, 706 s
+    PASS  drc          3 of 3 items passed, 748 s
+    PASS  gatesim      24 of 24 items passed, 830 s
+    PASS  mutants      2 of 2 items passed, 954 s
+    PASS  power        3 of 3 items passed, 965 s
+    PASS  ir           2 of 2 items passed, 1052 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_leaves_per_cycle=1 bench_entry_latency=12
+        synth_cells=33650 die_area_um2=14912 core_area_um2=14385
+        cell_area_um2=5732 wire_length_um=2.6049e+05 power_mw=16.571
+        period_ns=1.176 setup_slack_ns=0.077569 hold_slack_ns=0.008988
+        timed_endpoints=38537 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS ncs_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
