@@ -15,19 +15,19 @@ ncs_lane,timed_endpoints,38537
 ncs_lane,wire_length_um,260491
 ncs_top,bench_entry_latency,12
 ncs_top,bench_leaves_per_cycle,1
-ncs_top,cell_area_um2,3142.25
-ncs_top,core_area_um2,77154.7
-ncs_top,die_area_um2,78398.5
-ncs_top,excepted_endpoints,958
-ncs_top,exceptions,8
-ncs_top,hold_slack_ns,0.009035
-ncs_top,max_delays_ns,11.176
+ncs_top,cell_area_um2,2940.39
+ncs_top,core_area_um2,91407
+ncs_top,die_area_um2,92764.7
+ncs_top,excepted_endpoints,1120
+ncs_top,exceptions,10
+ncs_top,hold_slack_ns,0.009815
+ncs_top,max_delays_ns,17.176
 ncs_top,period_ns,1.176
-ncs_top,power_mw,3.39502
-ncs_top,setup_slack_ns,0.136003
-ncs_top,synth_cells,9455
-ncs_top,timed_endpoints,20077
-ncs_top,wire_length_um,226333
+ncs_top,power_mw,79.759
+ncs_top,setup_slack_ns,0.106804
+ncs_top,synth_cells,9343
+ncs_top,timed_endpoints,24541
+ncs_top,wire_length_um,244279
 ncs_walker,bench_entry_latency,12
 ncs_walker,bench_leaves_per_cycle,1
 ncs_walker,cell_area_um2,3280.91

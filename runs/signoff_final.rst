@@ -100,3 +100,54 @@ ncs_lane
         period_ns=1.176 setup_slack_ns=0.077569 hold_slack_ns=0.008988
         timed_endpoints=38537 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS ncs_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+ncs_top
+-------
+
+The run at commit 8eeb5a1, on the top rebuilt with M8 and M9 at 10.8 um.
+The one open item is the rate goal under its pending row.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  structure    6 of 6 items passed, 59 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 97 s
+    PASS  placement    4 of 4 items passed, 110 s
+    PASS  crossings    9 of 9 items passed, 122 s
+    PASS  rtl          6 of 6 items passed, 225 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  parasitics   3 of 3 items passed, 228 s
+    PASS  bench        16 of 16 items passed, 228 s
+    PASS  electrical   13 of 13 items passed, 230 s
+    PASS  slack        36 of 36 items passed, 231 s
+    PASS  corners      11 of 11 items passed, 234 s
+    PASS  coverage     3 of 3 items passed, 252 s
+    PASS  grid         7 of 7 items passed, 270 s
+    PASS  macros       11 of 11 items passed, 334 s
+    PASS  routing      6 of 6 items passed, 369 s
+    PASS  gatesim      24 of 24 items passed, 482 s
+    PASS  clocks       16 of 16 items passed, 799 s
+    PASS  constrained  19 of 19 items passed, 800 s
+    PASS  exceptions   3 of 3 items passed, 802 s
+    PASS  sdc          21 of 21 items passed, 838 s
+    PASS  power        4 of 4 items passed, 842 s
+    PASS  ir           2 of 2 items passed, 1382 s
+    PASS  mutants      2 of 2 items passed, 1443 s
+    PASS  lvs          7 of 7 items passed, 1960 s
+    PASS  drc          3 of 3 items passed, 4156 s
+    PASS  levels       2 of 2 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    fail bench_min_leaves_per_cycle: 0.865 (at least 1) [open: 0.865 entries per cycle in testbench run null_columns against 1.0: nulls over four columns  ...
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_leaves_per_cycle=1 bench_entry_latency=12
+        synth_cells=9343 die_area_um2=92765 core_area_um2=91407
+        cell_area_um2=2940.4 wire_length_um=2.4428e+05 power_mw=79.759
+        period_ns=1.176 setup_slack_ns=0.1068 hold_slack_ns=0.009815
+        timed_endpoints=24541 exceptions=10 excepted_endpoints=1120
+        max_delays_ns=17.176
+    SIGNOFF OPEN ncs_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
