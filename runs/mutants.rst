@@ -176,6 +176,12 @@ Lane reader, flushed column (control, two mutants)
 Walker loop, ``emit_null`` stuck at 1 in ``out_valid`` (control)
    Unchanged from the earlier records and not examined again here.
 
+The whole sign-off run of ``ncs_top`` on commit 8eeb5a1, with the bench's
+flat cases, caught 28 of 30 (93.3%) and 17 of 20 (85%). Its survivors are
+the five argued above: the register front end's start condition, the lane's
+level word deadline, the two flushed-column guards of the lane reader, and
+the walker loop's ``emit_null`` in ``out_valid``.
+
 Lane and walker after the page redesign
 ---------------------------------------
 
