@@ -1146,8 +1146,8 @@ its page redesign (commit 377525e) gave 0.857 for ``wide_list``, 0.506 for
 ``wide_columns`` and 0.833 for ``null_columns``. Together the runs reach
 99.9% of the top's lines and 99.8% of its branches (the command's coverage
 check). The gatesim check, which repeats them on every level's final
-netlist, last passed with the runs before the redesign and has not been
-repeated. Our own scripts cover a scan shift
+netlist, passed in the whole sign-off runs of the final layouts (walker and
+lane on commit 50d62ba's layouts, the top on 8eeb5a1's). Our own scripts cover a scan shift
 simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, flat timing across the hierarchy,
 the clock trees, and the floorplan and scan targets. ``make signoff`` runs
