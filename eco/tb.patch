@@ -142,8 +142,8 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +      "null_pairs": test_sustained("null_pairs", 0.999);
 +      "null_columns": test_sustained("null_columns", 0.0);
 +      "null_rates": begin
-+        test_sustained("null_columns", 0.0);
 +        test_sustained("null_pairs", 0.999);
++        test_sustained("null_columns", 0.0);
 +      end
 +      // Nulls that start a run at every entry over three columns of 3-bit levels, then 64-bit lists
 +      // that start a run at every entry with 10, 6 and 4 bits of levels
