@@ -13,6 +13,20 @@ ncs_lane,setup_slack_ns,0.077569
 ncs_lane,synth_cells,33650
 ncs_lane,timed_endpoints,38537
 ncs_lane,wire_length_um,260491
+ncs_lane_revb,bench_entry_latency,12
+ncs_lane_revb,bench_leaves_per_cycle,1
+ncs_lane_revb,cell_area_um2,6202.51
+ncs_lane_revb,core_area_um2,14385.2
+ncs_lane_revb,die_area_um2,14911.6
+ncs_lane_revb,excepted_endpoints,0
+ncs_lane_revb,exceptions,2
+ncs_lane_revb,hold_slack_ns,0.00942
+ncs_lane_revb,period_ns,1.176
+ncs_lane_revb,power_mw,16.9138
+ncs_lane_revb,setup_slack_ns,0.061022
+ncs_lane_revb,synth_cells,36853
+ncs_lane_revb,timed_endpoints,40297
+ncs_lane_revb,wire_length_um,279487
 ncs_top,bench_entry_latency,12
 ncs_top,bench_leaves_per_cycle,1
 ncs_top,cell_area_um2,2940.39

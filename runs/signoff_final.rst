@@ -151,3 +151,56 @@ The one open item is the rate goal under its pending row.
         timed_endpoints=24541 exceptions=10 excepted_endpoints=1120
         max_delays_ns=17.176
     SIGNOFF OPEN ncs_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+ncs_lane_revb
+-------------
+
+Revision B's lane, on its layout from ``make revb-route`` (commit 944776c's
+scripts, base lane of 50d62ba). The first whole run, at commit 1db8e1d,
+failed on mutants alone (24 of 30 and 11 of 20). The pending row for them
+went in at cce361a, and the run was repeated there:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 81 s
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  grid         7 of 7 items passed, 102 s
+    PASS  structure    7 of 7 items passed, 105 s
+    PASS  design       14 of 14 items passed, 157 s
+    PASS  coverage     3 of 3 items passed, 199 s
+    PASS  equiv        6 of 6 items passed, 240 s
+    PASS  macros       11 of 11 items passed, 242 s
+    PASS  crossings    4 of 4 items passed, 250 s
+    PASS  bench        15 of 15 items passed, 256 s
+    PASS  frozen       3 of 3 items passed, 279 s
+    PASS  parasitics   3 of 3 items passed, 288 s
+    PASS  electrical   13 of 13 items passed, 288 s
+    PASS  slack        36 of 36 items passed, 294 s
+    PASS  corners      11 of 11 items passed, 295 s
+    PASS  lvs          7 of 7 items passed, 403 s
+    PASS  routing      6 of 6 items passed, 508 s
+    PASS  exceptions   3 of 3 items passed, 746 s
+    PASS  constrained  19 of 19 items passed, 747 s
+    PASS  clocks       10 of 10 items passed, 747 s
+    PASS  sdc          20 of 20 items passed, 748 s
+    PASS  drc          3 of 3 items passed, 1049 s
+    PASS  rtl          6 of 6 items passed, 1242 s
+    PASS  gatesim      24 of 24 items passed, 1318 s
+    OPEN  mutants      0 of 2 items passed, 1432 s
+    fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see /var/cache/ncs/build6/signoff/ncs_lane_revb/mutants/mutants.csv [open: ...
+    fail control: 55 % (at least 70), 11 of 20 caught (1 others proved equivalent, 1 set aside); see /var/cache/ncs/build6/signoff/ncs_lane_revb/mutants/m ...
+    PASS  power        3 of 3 items passed, 1453 s
+    PASS  ir           2 of 2 items passed, 1568 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_leaves_per_cycle=1 bench_entry_latency=12
+        synth_cells=36853 die_area_um2=14912 core_area_um2=14385
+        cell_area_um2=6202.5 wire_length_um=2.7949e+05 power_mw=16.914
+        period_ns=1.176 setup_slack_ns=0.061022 hold_slack_ns=0.00942
+        timed_endpoints=40297 exceptions=2 excepted_endpoints=0
+    SIGNOFF OPEN ncs_lane_revb (not signed off): 27 passed; open: mutants; not applicable: antenna, rebuilt, levels, goals, faults, record
