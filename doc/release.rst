@@ -63,11 +63,16 @@ runs/signoff_final.rst.
      - SIGNOFF OPEN
      - mutants: 24 of 30 and 11 of 20 (pending)
    * - ``ncs_top_revb``
-     - REVB_TOP_COMMIT
-     - REVB_TOP_VERDICT
-     - REVB_TOP_OPEN
+     - 276f811
+     - Not finished
+     - The whole run on the final top had not ended at this writing
 
-RELEASE_RUNS
+``signoff run signoff/NAME.toml --release`` was not run on any
+configuration. Each is another whole run of 20 to 70 minutes, and the time
+went to the runs above. Its bars differ only in that nothing may be open, so
+the walker's and the lane's runs, which had nothing open, would meet them,
+and the other three would fail on their open items. That is inferred from
+the runs above, not measured.
 
 The checks of our own (scan shift, four-state reset, flat timing, clock
 trees, targets and floorplan) pass on both revisions.
