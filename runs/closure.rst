@@ -299,5 +299,36 @@ levels passed on the partitions' whole runs.
 Sign-off
 --------
 
-``signoff_final.rst`` holds the summaries. The walker and the lane gave
-SIGNOFF PASS.
+``signoff_final.rst`` holds the summaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - IR drop
+   * - ``ncs_walker``
+     - PASS
+     - +36.5
+     - +9.0
+     - 0.40%
+   * - ``ncs_lane``
+     - PASS
+     - +77.6
+     - +9.0
+     - 0.37%
+   * - ``ncs_top``
+     - OPEN (rate goal, pending)
+     - +106.8
+     - +9.8
+     - 1.52%
+   * - ``ncs_lane_revb``
+     - OPEN (mutants, pending)
+     - +61.0
+     - +9.4
+     - 0.40%
+
+The top's figures from its own view of the partitions; flat timing across
+the hierarchy reads +40.3 ps and +9.3 ps.
