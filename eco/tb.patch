@@ -87,7 +87,54 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1311,6 +1320,39 @@
+@@ -1254,12 +1263,16 @@
+       end
+     end
+ 
+-    // A flush written with the output still held
++    // A flush written with the output held again
++    // The second stepping cannot close a page while the other bank waits unread, so the input only
++    // finishes once the output moves. At a low ready rate the last page then fills behind the reader
++    // in the middle of an earlier page, and the flush has to wait for it.
+     if (flush_held) begin
+-      if (!u_records.done()) begin
+-        fail($sformatf("%s: input stopped after %0d of %0d records with the output held", name,
+-                       u_records.records_taken, case_records));
++      u_pages.hold_low = 0;
++      while (!u_records.done()) begin
++        @(posedge clk);
+       end
++      u_pages.hold_low = 1;
+       u_registers.write(ADDR_CONTROL, 32'h0);
+       u_registers.write(ADDR_CONTROL, 32'h2);
+       wait_clk(HOLD_CYCLES);
+@@ -1281,6 +1294,11 @@
+     flat.add_leaf(0, 0, 3'd0, 0, 0);
+     run_flat("long_column", flat, 1500, -1, 0);
+ 
++    // One run of 2688 one-bit entries, so the run counter needs bit 11
++    flat = new;
++    flat.add_leaf(0, 0, 3'd0, 1, 1);
++    run_flat("long_run", flat, 2700, -1, 0);
++
+     // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
+     // output held from record 60. Column 5 must not close its next page while the reader is still in
+     // column 0's page, because its following page would start in a bank that is not yet read.
+@@ -1297,10 +1315,11 @@
+     flat.add_leaf(0, 2, 3'd1, 2, 2);
+     run_flat("held_refill", flat, 700, 0, 0, 100, 2);
+ 
+-    // The flush finds the third page open in a bank that the reader has not left, and waits
++    // Pages of one run close on their values every 336 entries. At 1% ready the third page opens in
++    // the first page's bank while the reader is still in it, and the flush finds it there and waits.
+     flat = new;
+     flat.add_leaf(0, 2, 3'd1, 2, 2);
+-    run_flat("held_flush", flat, 420, 0, 1);
++    run_flat("held_flush", flat, 680, 0, 1, 1);
+ 
+     // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
+     // value readers fall apart while the 64-bit column refills banks behind them
+@@ -1311,6 +1330,39 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -127,7 +174,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1345,11 +1387,24 @@
+@@ -1345,11 +1397,24 @@
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
        // DR-3, DR-4 and DR-5 sustained throughput, one record shape per run

@@ -329,3 +329,102 @@ Page start marker (``ncs_lane_reader.sv`` line 435, ``lp_first`` stuck at 0, con
 Not tried: a check of the cycle in which ``rec_tready`` falls, which the
 specification does not fix, so the first survivor has no test that can be
 written from it.
+
+Revision B lane
+---------------
+
+The sign-off run of ``signoff/ncs_lane_revb.toml`` caught 24 of 30 mutants
+(80%, at least 85) and 11 of 20 control mutants (55%, at least 70). The
+bench runs on lane 0 of the top, so a mutant in the lane is seen only
+through cases that use lane 0.
+
+The flat cases of the run ``flat`` run in revision B with version-2 pages,
+on lane 0, but two of them no longer reach the edge that they were written
+for. Levels that are all 0 make one run, so the 8-bit column of
+``held_refill`` and ``held_flush`` closes a page every 336 entries on its
+values, where the first stepping closed one every 160 on its level region.
+``held_flush`` with 420 records then made only two pages, and its flush
+never met a busy bank. Holding the output from the start does not help
+either, because a page cannot close while the other bank waits unread, so
+the input stops after about 600 records.
+
+Changes to the bench
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Records and columns
+     - Output
+     - Mutant it catches
+   * - ``held_flush``
+     - 8-bit column 2 with 4 bits of levels, 680 records, flush written
+       while held
+     - Held from the start, then ready in 1% of the cycles until the input
+       is done, then held through the flush
+     - ``ncs_lane.sv`` line 306, reset of ``flush_waiting`` stuck at 1. The
+       third page opens in the first page's bank while the reader is still
+       in it, the flush is dropped instead of waiting, and ``STATUS`` never
+       reads idle
+   * - ``long_run``
+     - 2700 one-bit entries in column 0 with 2 bits of levels, one run of
+       2688 entries in the first page
+     - Always ready
+     - None. It checks a run count past 2047, see below
+
+``held_flush`` was run on the lane with the mutant written in by hand and
+failed with ``STATUS never idle`` and two of three pages sent. It passes on
+the lane as written.
+
+The mutant check with the new bench took 954 s with three threads and still
+fails both bars:
+
+.. code-block:: text
+
+   FAIL  mutants  all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+                  control: 60 % (at least 70), 12 of 20 caught (1 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules
+     - Control logic
+   * - Before
+     - 24 of 30 (80%)
+     - 11 of 20 (55%)
+   * - With ``held_flush`` at 1% ready and ``long_run``
+     - 24 of 30 (80%)
+     - 12 of 20 (60%)
+
+Every revision-B bench run still passes (15 of 15 items). The check stays
+open in ``signoff/pending``.
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+Run count bit 11 (``ncs_lane.sv`` line 201, bit 11 of ``entry_run_count`` stuck at 0)
+   The open run's count field is updated by flipping the bits in which
+   ``count`` and ``count + 1`` differ. Bit 11 changes those bits only when
+   bits 10 to 0 are all 1 and bit 11 is 1, that is at a count of 4095, and a
+   run never grows past 4095 because the page closes there. The stored count
+   loses bit 11, but it feeds only this same increment. The mutant is
+   equivalent, and ``long_run``, whose run passes 2048, was seen to pass with
+   it.
+
+Run-slot close of column 2 (``ncs_lane_column.sv`` line 497, ``level_bits[2]`` stuck at 0 in ``close_within_five``)
+   In the first stepping ``held_refill`` caught this mutant through pages
+   that closed on their level region. With one run per page the run-slot
+   term is never the one that closes, so the case no longer reaches it. A
+   catch needs a page of column 2 with at least 4 level bits that closes on
+   its 40 run slots while it refills a bank that the reader has not left.
+   That needs changing levels, which the flat cases cannot make because all
+   their leaves are required. A burst-ready pass of ``random_2`` (4 level
+   bits in lane 0 column 2) did not fail with the mutant either. This stays
+   a gap of the bench.
+
+The other survivors are those of the base lane, with the same arguments as
+above, at the line numbers of the patched RTL: value readers done in the
+sender's page, the reader's page length constant, the write port slack, the level word deadline of
+columns 1 and 2, the flush-read guard and ``lp_first``.
