@@ -119,15 +119,18 @@ base's in both revisions.
    * - ``make signoff-revb``
      - The hand-off views, the sign-off runs of ``ncs_lane_revb`` and
        ``ncs_top_revb`` with ``--record``, then the reset and scan checks on
-       the revision-B netlists
+       the revision-B netlists and ``check-flat-timing-revb``,
+       ``check-clock-tree-revb``, ``check-targets-revb`` and
+       ``check-floorplan-revb`` on ``$(BUILD)/revb_levels``, which hold the
+       lane to 55% in the frozen outline
 
 Sign-off
 --------
 
 ``signoff/ncs_lane_revb.toml`` includes the locked lane limits and checks the
 files under ``build/revb_lane``. Its ``[frozen]`` table starts from the base
-lane's routed DEF and keeps pins, pin order and outline, which is the
-comparison of the two lane databases that acceptance asks for.
+lane's routed DEF and keeps pins, pin order and outline, so it compares
+the two lane databases.
 ``signoff/ncs_top_revb.toml`` includes the locked top limits and the top's
 power sources, takes the base top's netlist and DEF, the revision-B lane's
 LEF, GDS and Liberty, and the merged GDS in ``build/revb_top``. Its levels
