@@ -64,8 +64,9 @@ runs/signoff_final.rst.
      - mutants: 24 of 30 and 11 of 20 (pending)
    * - ``ncs_top_revb``
      - 276f811
-     - Not finished
-     - The whole run on the final top had not ended at this writing
+     - SIGNOFF FAIL
+     - crossings (configuration, since mended and passed with ``--only``);
+       open: levels (the lane's run is OPEN), goals 0.944 (pending)
 
 ``signoff run signoff/NAME.toml --release`` was not run on any
 configuration. Each is another whole run of 20 to 70 minutes, and the time

@@ -329,6 +329,12 @@ Sign-off
      - +61.0
      - +9.4
      - 0.40%
+   * - ``ncs_top_revb``
+     - FAIL (crossings, configuration mended after the run), levels and
+       goals open
+     - +106.8
+     - +9.8
+     - 1.55%
 
 The top's figures from its own view of the partitions; flat timing across
 the hierarchy reads +40.3 ps and +9.3 ps.

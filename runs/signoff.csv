@@ -42,6 +42,21 @@ ncs_top,setup_slack_ns,0.106804
 ncs_top,synth_cells,9343
 ncs_top,timed_endpoints,24541
 ncs_top,wire_length_um,244279
+ncs_top_revb,bench_entry_latency,12
+ncs_top_revb,bench_leaves_per_cycle,1
+ncs_top_revb,cell_area_um2,2940.39
+ncs_top_revb,core_area_um2,91407
+ncs_top_revb,die_area_um2,92764.7
+ncs_top_revb,excepted_endpoints,1120
+ncs_top_revb,exceptions,10
+ncs_top_revb,hold_slack_ns,0.009815
+ncs_top_revb,max_delays_ns,17.176
+ncs_top_revb,period_ns,1.176
+ncs_top_revb,power_mw,81.1993
+ncs_top_revb,setup_slack_ns,0.106804
+ncs_top_revb,synth_cells,9343
+ncs_top_revb,timed_endpoints,24541
+ncs_top_revb,wire_length_um,244279
 ncs_walker,bench_entry_latency,12
 ncs_walker,bench_leaves_per_cycle,1
 ncs_walker,cell_area_um2,3280.91

@@ -204,3 +204,65 @@ went in at cce361a, and the run was repeated there:
         period_ns=1.176 setup_slack_ns=0.061022 hold_slack_ns=0.00942
         timed_endpoints=40297 exceptions=2 excepted_endpoints=0
     SIGNOFF OPEN ncs_lane_revb (not signed off): 27 passed; open: mutants; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+ncs_top_revb
+------------
+
+Revision B's top, the top of 8eeb5a1 with the revision-B lane's views and
+merged GDS, run at commit 276f811. It failed crossings because its
+configuration lacked the shift-mode reset entry that ``ncs_top.toml`` got at
+commit 9d14b9f. The entry was added afterwards, and ``--only crossings``
+then passed 9 of 9. No whole run followed it. Levels is open because the
+revision-B lane's run is OPEN, and goals on the null shape's 0.944.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 71 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 82 s
+    PASS  design       14 of 14 items passed, 130 s
+    FAIL  crossings    7 of 8 items passed, 154 s
+    fail unlisted/shift: 345 crossings with no [[crossing]] entry: reg_rst_n (asynchronous) to u_reset.u_register_sync.u_sync.stage1 (reg_clk), rst_n (asy ...
+    PASS  placement    4 of 4 items passed, 180 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  parasitics   3 of 3 items passed, 313 s
+    PASS  rtl          6 of 6 items passed, 313 s
+    PASS  electrical   13 of 13 items passed, 314 s
+    PASS  slack        36 of 36 items passed, 317 s
+    PASS  corners      11 of 11 items passed, 318 s
+    PASS  grid         7 of 7 items passed, 411 s
+    PASS  bench        16 of 16 items passed, 432 s
+    PASS  coverage     3 of 3 items passed, 445 s
+    PASS  routing      6 of 6 items passed, 763 s
+    PASS  exceptions   3 of 3 items passed, 1027 s
+    PASS  clocks       16 of 16 items passed, 1030 s
+    PASS  gatesim      24 of 24 items passed, 1031 s
+    PASS  constrained  19 of 19 items passed, 1055 s
+    PASS  sdc          21 of 21 items passed, 1073 s
+    PASS  macros       11 of 11 items passed, 1083 s
+    PASS  power        4 of 4 items passed, 1084 s
+    PASS  ir           2 of 2 items passed, 1599 s
+    PASS  mutants      2 of 2 items passed, 1687 s
+    PASS  lvs          7 of 7 items passed, 2227 s
+    PASS  drc          3 of 3 items passed, 4209 s
+    OPEN  levels       1 of 2 items passed, 0 s
+    fail ncs_lane: build/signoff/ncs_lane_revb/report.json says OPEN [open: listed at the block's level]
+    OPEN  goals        2 of 3 items passed, 0 s
+    fail bench_min_leaves_per_cycle: 0.944 (at least 1) [open: 0.944 entries per cycle in testbench run null_rates (its null_columns part) against 1.0: in ...
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_leaves_per_cycle=1 bench_entry_latency=12
+        synth_cells=9343 die_area_um2=92765 core_area_um2=91407
+        cell_area_um2=2940.4 wire_length_um=2.4428e+05 power_mw=81.199
+        period_ns=1.176 setup_slack_ns=0.1068 hold_slack_ns=0.009815
+        timed_endpoints=24541 exceptions=10 excepted_endpoints=1120
+        max_delays_ns=17.176
+    SIGNOFF FAIL ncs_top_revb (not signed off): 26 passed; failed: crossings; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+::
+
+    PASS  crossings    9 of 9 items passed, 71 s
+    SIGNOFF PARTIAL ncs_top_revb (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record

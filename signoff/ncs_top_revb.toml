@@ -39,6 +39,12 @@ modes = ["func"]
 reason = "each reset passes a two-flop synchronizer on every clock that it reaches, on assertion and on release"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, so the tester drives both resets straight to the registers and holds them steady while the chains shift; the bypass is the design's test access, covered in func mode by the reset entry above"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_front.request_level", "u_reg_block.acknowledge_level"]
 reason = "the register port's request and acknowledge levels, each through two flops of the receiving clock"
