@@ -167,7 +167,7 @@ $(BUILD)/%/final_func.sdc $(BUILD)/%/final_shift.sdc &: $(BUILD)/%/sdc.md5
 # Hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF and SDC
 handoff: handoff-revb $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(call views,$(level)) \
 	$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/final_func.sdc $(BUILD)/$(level)/final_shift.sdc)
-$(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef): %: $$(dir %)final.odb ;
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef: $(BUILD)/$(level)/final.odb ;))
 
 # Checks
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
