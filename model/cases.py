@@ -406,15 +406,15 @@ def wide_columns():
     return case
 
 
-def null_columns():
-    rng = random.Random(1017)
+def null_columns(name="null_columns", lane=3, seed=1017, minimum_entries=RATE_ENTRIES + 6000):
+    rng = random.Random(seed)
     widths = (1, 8, 32, 64)
     # Every token is an empty item, so its four nulls go to the four columns in turn
-    leaves = [Leaf(f"n{column}", OPTIONAL, width, lane=3, column=column, level_bits=(4, 4))
+    leaves = [Leaf(f"n{column}", OPTIONAL, width, lane=lane, column=column, level_bits=(4, 4))
               for column, width in enumerate(widths)]
-    case = Case("null_columns", Schema(Group("root", REQUIRED, [Group("item", REPEATED, leaves)])))
+    case = Case(name, Schema(Group("root", REQUIRED, [Group("item", REPEATED, leaves)])))
     entries = 0
-    while entries < RATE_ENTRIES + 6000:
+    while entries < minimum_entries:
         items = rng.randint(12, 16)
         case.add({"item": [{} for _ in range(items)]})
         entries += items * len(leaves)

@@ -2,7 +2,7 @@
 
 import random
 
-from model.cases import Case, random_value
+from model.cases import Case, null_columns, random_value
 from model.lanes_v2 import MAX_RUN
 from model.schema import Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
 
@@ -89,6 +89,26 @@ def run_latency():
     return case
 
 
+def run_refill():
+    rng = random.Random(4006)
+    leaf = Leaf("v", REPEATED, 32, lane=0, column=2, level_bits=(2, 2))
+    case = Case("run_refill", Schema(Group("root", REQUIRED, [Group("g", REPEATED, [leaf])])))
+
+    # Lists of two in a list of 20, so the pair goes (0,2), (2,2), (1,2), (2,2) and every entry of
+    # column 0.2 starts a run. A record is one page that closes on its 40 run slots with 20 of its
+    # 84 value slots free, and the next page refills the bank of the page before.
+    for _ in range(16):
+        case.add({"g": [{"v": [random_value(rng, leaf) for _ in range(2)]} for _ in range(20)]})
+    return case
+
+
+def run_null_columns():
+    # The null_columns shape on lane 0, short: the four nulls of each empty item extend the open runs
+    # of the four columns in turn, and each rewrites its level word within two cycles, so the level
+    # SRAM's port is busy in nearly every cycle
+    return null_columns("run_null_columns", lane=0, seed=4007, minimum_entries=3388)
+
+
 def second_stepping_cases():
     return [
         run_saturation(),
@@ -96,4 +116,6 @@ def second_stepping_cases():
         run_flush(),
         run_one_page(),
         run_latency(),
+        run_refill(),
+        run_null_columns(),
     ]
