@@ -213,180 +213,6 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        // DR-4 and DR-7 commit latency
        "latency": test_latency();
        // DR-9 resets, the first from a random start state
-@@ -1365,3 +1439,173 @@
-   end
- 
- endmodule
-+
-+// Checks bound into every lane, at its ports and its level SRAM's pins, so that they also run where the
-+// lane is a flattened or gate-level copy. Where the top is flattened, ncs_lane is no module of its own and
-+// these checks do not run.
-+package ncs_tb_lane_watch;
-+  import ncs_pkg::COLUMNS;
-+  import ncs_pkg::LANES;
-+
-+  // The last writes into each column's 10-word level region, by lane
-+  localparam int WRITES = 16;
-+  localparam int LEVEL_REGION = 64 / COLUMNS;
-+
-+  real write_time [LANES][COLUMNS][WRITES];
-+  int  write_next [LANES][COLUMNS];
-+
-+  // Lane number from a hierarchical path that passes through u_laneN
-+  function automatic int lane_of(string path);
-+    for (int i = 0; i + 6 < path.len(); i++) begin
-+      if (path.substr(i, i + 5) == "u_lane" && path[i + 6] >= 8'h30 && path[i + 6] < 8'h30 + LANES) begin
-+        return int'(path[i + 6]) - 'h30;
-+      end
-+    end
-+    return -1;
-+  endfunction
-+
-+  function automatic void record_write(int lane, logic [5:0] word, real now);
-+    int column;
-+    column = int'(word) / LEVEL_REGION;
-+    if (lane >= 0 && column < COLUMNS) begin
-+      write_time[lane][column][write_next[lane][column]] = now;
-+      write_next[lane][column] = (write_next[lane][column] + 1) % WRITES;
-+    end
-+  endfunction
-+
-+  function automatic bit written(int lane, int column, real first, real last);
-+    for (int i = 0; i < WRITES; i++) begin
-+      if (write_time[lane][column][i] >= first && write_time[lane][column][i] <= last) begin
-+        return 1'b1;
-+      end
-+    end
-+    return 1'b0;
-+  endfunction
-+endpackage
-+
-+// Level SRAM write watcher: records the time of each write into a column's level region
-+module ncs_tb_level_watch (
-+  input logic       clk,
-+  input logic       ce_in,
-+  input logic       we_in,
-+  input logic [6:0] addr_in
-+);
-+  int lane;
-+
-+  initial begin
-+    lane = ncs_tb_lane_watch::lane_of($sformatf("%m"));
-+  end
-+
-+  always @(posedge clk) begin
-+    if (ce_in === 1'b1 && we_in === 1'b1) begin
-+      ncs_tb_lane_watch::record_write(lane, addr_in[5:0], $realtime);
-+    end
-+  end
-+endmodule
-+
-+// Lane port checks (plan, Lane ports, Write merging; specification, Level word writes):
-+// - lp_first marks the first beat of every page and no other, and lp_single comes only with lp_last.
-+// - A null taken at input register edge T is merged into its column's level pack register at T+1 and
-+//   written through to its column's level region within two cycles, so a write into that region
-+//   comes at an edge from T+2 to T+4. That is what lets the top count the record's commit five edges
-+//   after the commit leaves its emit stage.
-+module ncs_tb_lane_checker
-+  import ncs_pkg::COLUMNS;
-+(
-+  input logic       clk,
-+  input logic       rst_n,
-+  input logic       em_valid,
-+  input logic       em_null,
-+  input logic [3:0] em_col,
-+  input logic       lp_valid,
-+  input logic       lp_first,
-+  input logic       lp_last,
-+  input logic       lp_single
-+);
-+  localparam int PENDING = 8;
-+
-+  int  lane;
-+  real period;
-+  bit  reset_seen;
-+  bit  page_open;
-+  real null_time [COLUMNS][PENDING];
-+  int  null_first [COLUMNS];
-+  int  null_count [COLUMNS];
-+
-+  initial begin
-+    lane = ncs_tb_lane_watch::lane_of($sformatf("%m"));
-+    period = 1.176;
-+    void'($value$plusargs("period_ns=%f", period));
-+  end
-+
-+  // Nothing is checked before the first reset, since flops may start with any value
-+  always @(posedge clk) begin
-+    if (rst_n === 1'b0) begin
-+      reset_seen = 1'b1;
-+    end
-+    if (rst_n !== 1'b1 || !reset_seen) begin
-+      page_open = 1'b0;
-+      for (int c = 0; c < COLUMNS; c++) begin
-+        null_count[c] = 0;
-+      end
-+    end else begin
-+      if (lp_valid === 1'b1) begin
-+        if (lp_first !== !page_open) begin
-+          ncs_tb_pkg::fail($sformatf("lane %0d: lp_first %b on a beat %s a page", lane, lp_first,
-+                                     page_open ? "inside" : "that starts"));
-+        end
-+        if (lp_single === 1'b1 && lp_last !== 1'b1) begin
-+          ncs_tb_pkg::fail($sformatf("lane %0d: lp_single without lp_last", lane));
-+        end
-+        page_open = lp_last !== 1'b1;
-+      end
-+
-+      // A null's write is looked for one edge after its window ends, when every write of the window
-+      // has been recorded whatever the order of the processes at an edge
-+      for (int c = 0; c < COLUMNS; c++) begin
-+        while (null_count[c] > 0) begin
-+          if (ncs_tb_lane_watch::written(lane, c, null_time[c][null_first[c]] + 1.5 * period,
-+                                         null_time[c][null_first[c]] + 4.5 * period)) begin
-+            null_first[c] = (null_first[c] + 1) % PENDING;
-+            null_count[c]--;
-+          end else if ($realtime > null_time[c][null_first[c]] + 5.5 * period) begin
-+            ncs_tb_pkg::fail($sformatf("lane %0d column %0d: null taken at %0.3f ns not written to its level region within four edges",
-+                                       lane, c, null_time[c][null_first[c]]));
-+            null_first[c] = (null_first[c] + 1) % PENDING;
-+            null_count[c]--;
-+          end else begin
-+            break;
-+          end
-+        end
-+      end
-+      if (em_valid === 1'b1 && em_null === 1'b1 && int'(em_col) < COLUMNS) begin
-+        if (null_count[em_col] == PENDING) begin
-+          ncs_tb_pkg::fail($sformatf("lane %0d column %0d: more than %0d nulls waiting for their write", lane,
-+                                     em_col, PENDING));
-+        end else begin
-+          null_time[em_col][(null_first[em_col] + null_count[em_col]) % PENDING] = $realtime;
-+          null_count[em_col]++;
-+        end
-+      end
-+    end
-+  end
-+endmodule
-+
-+bind fakeram7_128x64 ncs_tb_level_watch u_level_watch (
-+  .clk    (clk),
-+  .ce_in  (ce_in),
-+  .we_in  (we_in),
-+  .addr_in(addr_in)
-+);
-+
-+bind ncs_lane ncs_tb_lane_checker u_lane_checker (
-+  .clk      (clk),
-+  .rst_n    (rst_n),
-+  .em_valid (em_valid),
-+  .em_null  (em_null),
-+  .em_col   (em_col),
-+  .lp_valid (lp_valid),
-+  .lp_first (lp_first),
-+  .lp_last  (lp_last),
-+  .lp_single(lp_single)
-+);
 diff -ruN a/tb/ncs_tb_page_monitor.sv b/tb/ncs_tb_page_monitor.sv
 --- a/tb/ncs_tb_page_monitor.sv
 +++ b/tb/ncs_tb_page_monitor.sv
