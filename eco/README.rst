@@ -19,8 +19,8 @@ Changes
      - The lane with run-coded levels, against ``rtl/lane/``
    * - ``tb.patch``
      - The testbench on the version-2 vectors, with the run rules, the
-       latency of nulls that only extend a run, the rate runs of run
-       coding and the lane port checks, against ``tb/``
+       latency of nulls that only extend a run and the rate runs of run
+       coding, against ``tb/``
    * - ``cases.py``
      - Writes the version-2 cases that ``tests/cases/v2`` does not hold
    * - ``eco.mk``
@@ -159,38 +159,18 @@ Testbench runs
    * - ``workload``, ``wide_list``, ``wide_columns``, ``null_pairs``
      - Sustained rate, at least 0.999 entries per cycle
    * - ``null_columns``, ``null_rates``
-     - ``null_columns`` prints its rate, ``null_rates`` runs ``null_pairs``
-       and then ``null_columns``, so that its last figure is the latter's
+     - ``null_columns`` prints its rate, ``null_rates`` runs
+       ``run_null_columns``, ``null_pairs`` and then ``null_columns``, so
+       that its last figure is the latter's
    * - ``run_rules``
      - ``run_saturation``, ``run_across_close``, ``run_flush``,
-       ``run_one_page`` and ``run_refill`` under back-pressure,
-       ``run_one_page`` with ``pg_tready`` low in bursts of 8 to 32 cycles
-       and ``run_refill`` at 5% ready; each also runs alone under its own
-       name
+       ``run_one_page``, ``run_refill`` and ``run_null_columns``, most under
+       back-pressure, ``run_one_page`` with ``pg_tready`` low in bursts of 8
+       to 32 cycles and ``run_refill`` at 5% ready; each also runs alone
+       under its own name
    * - ``null_runs``
      - Nulls that start a run at every entry over three columns of one lane
        with 3-bit levels, at least 0.8 entries per cycle
    * - ``run_lists``, ``run_lists_6``, ``run_lists_4``
      - A 64-bit list in which every entry starts a run, with 10, 6 and 4
        bits of levels, at least 0.999 entries per cycle
-
-Lane port checks
-----------------
-
-The revision-B testbench binds two checkers into every lane and every level
-SRAM, so that they run on the lane's RTL, its flattened copy and its
-netlist alike. Where the top is one flattened netlist, ``ncs_lane`` is no
-module of its own and the lane checker does not run; the page comparison
-still does.
-
-- ``lp_first`` comes on the first beat of every page and on no other, and
-  ``lp_single`` only with ``lp_last`` (plan, Lane ports).
-- A null taken at the lane's input register edge T is merged into its
-  column's level pack register at T+1 and written through within two
-  cycles, so a write into that column's 10-word level region must come at
-  an edge from T+2 to T+4 (plan, Write merging; specification, Level word
-  writes). This is the write that lets the top count the record's commit.
-
-Each was seen to fail on a lane with a fault written in by hand:
-``lp_first`` held at 0, the level deadline of column 1 or 2 moved, and the
-level write queue's slack frozen while a job waits.

@@ -338,3 +338,8 @@ Sign-off
 
 The top's figures from its own view of the partitions; flat timing across
 the hierarchy reads +40.3 ps and +9.3 ps.
+
+The release run of ``make signoff`` in a clean clone (``release_1_0.rst``)
+rebuilt the same layouts byte for byte and repeated the three revision-A
+runs with the same verdicts and figures. Its revision-B runs are recorded
+there and replace the two revision-B rows above.

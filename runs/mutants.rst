@@ -427,26 +427,18 @@ Run-slot close of column 2 (``ncs_lane_column.sv`` line 497, ``level_bits[2]`` s
 The other survivors are those of the base lane, with the same arguments as
 above, at the line numbers of the patched RTL: value readers done in the
 sender's page, the reader's page length constant, the write port slack, the level word deadline of
-columns 1 and 2, the flush-read guard and ``lp_first``. The next section
-catches four of them.
+columns 1 and 2, the flush-read guard and ``lp_first``.
 
-Lane port checks and two run-rule cases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Two run-rule cases, and lane port checks that the sign-off forbids
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three survivors of revision B's lane changed no page, but each broke a rule
-that the plan sets at the lane's ports or at its level SRAM: the level word
-deadline (two control mutants), the level write queue's slack (one mutant
-in all modules, two in control) and ``lp_first``. The revision-B testbench
-now binds two checkers into every lane and its level SRAM (``eco/README.rst``,
-Lane port checks): ``lp_first`` on the first beat of every page and no other,
-and a write into a null's column level region at an edge from T+2 to T+4
-after the null is taken at T. The model writes two more cases for the run
-rules, which ``run_rules`` runs after the other four.
+The model writes two more cases for the run rules, which ``run_rules`` runs
+after the other four:
 
 .. list-table::
    :header-rows: 1
 
-   * - Case or check
+   * - Case
      - What it does
      - Mutant it was written for
    * - ``run_refill``
@@ -460,65 +452,41 @@ rules, which ``run_rules`` runs after the other four.
    * - ``run_null_columns``
      - The ``null_columns`` shape on lane 0, 3,388 nulls over four columns;
        ``null_rates`` also runs it first
-     - Level write queue slack frozen while a job waits: queued level
-       words starve behind due writes and miss their two cycles
-   * - Null write-through check
-     - Every null's column level region is written at T+2 to T+4
-     - Level word deadline of columns 1 and 2; the queue slack mutants
-   * - Page start check
-     - ``lp_first`` on the first beat of every page and no other
-     - ``lp_first`` stuck at 0
+     - Level write queue slack (see below)
 
-Each was seen to fail on a copy of the revision-B RTL with the fault
-written in by hand, and passes on the RTL as written, in the simulator's
-runs ``run_refill``, ``latency``, ``run_null_columns`` and ``null_rates``:
+``run_refill`` was seen to fail on a copy of the revision-B RTL with
 ``level_bits[2]`` of column 2 held at 0 in ``close_within_five`` (page 4
-words 20 to 25 differ), ``level_urgent`` of column 2 inverted and bit 0 of
-``level_slack`` of column 1 inverted (nulls of lane 0 not written within four
-edges), ``lp_first`` held at 0, and the level queue's slack decremented only
-when granted (nulls of lane 0 columns 1 and 2 not written within four
-edges).
+words 20 to 25 differ) and passes on the RTL as written.
 
-``signoff run signoff/ncs_lane_revb.toml --only mutants -j 4`` on the bench
-of commit 7456f7e:
-
-.. code-block:: text
-
-   OPEN  mutants      1 of 2 items passed, 578 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
-
-and 16 of 20 control mutants caught (80%, at least 70; one proved
-equivalent and one set aside by the command's rule and drawn again).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bench
-     - All modules
-     - Control logic
-   * - Commit c72b590 (``held_flush`` and ``long_run``)
-     - 24 of 30 (80%)
-     - 12 of 20 (60%)
-   * - Commit 7456f7e (lane port checks, ``run_refill``,
-       ``run_null_columns``)
-     - 25 of 30 (83.3%)
-     - 16 of 20 (80%)
-
-The run-slot close of column 2, both level word deadlines, ``lp_first`` and
-the control mutant that holds bit 1 of a queued job's slack at 0 are now
-caught. The control bar is met, the all-modules bar is not.
+Three more survivors broke no page, but each broke a rule that the plan
+sets at the lane's ports or at its level SRAM: the level word deadline, the
+level write queue's slack and ``lp_first``. Commit 7456f7e bound two
+checkers into every lane and its level SRAM: ``lp_first`` on the first beat
+of every page and no other, and a write into a null's column level region at
+an edge from T+2 to T+4 after the null is taken at T. Each failed on a copy
+of the RTL with the fault written in by hand (``level_urgent`` of column 2
+and bit 0 of ``level_slack`` of column 1 inverted, ``lp_first`` held at 0,
+the level queue's slack counted down only when granted), and with them
+``signoff run signoff/ncs_lane_revb.toml --only mutants -j 4`` caught 25 of 30
+and 16 of 20. The whole run of ``make signoff`` at a949cec then failed the
+design check on them: the sign-off's bench must not reach inside the design,
+and a ``bind`` into ``ncs_lane`` or the SRAM does (``bench/inside``). Commit
+193384b took them out; their figures do not stand. A bench that checks the
+lane's ports would have to drive the lane as its own design, with its SRAM
+writes out of its reach, and none was written.
 
 The queue mutant of all modules (``ncs_lane_write_port.sv`` line 128,
-``!slot_grant[j]`` inverted) still survives. The command changes only slot
-0 of lane 0's level queue, so that job's slack no longer counts down and it
-is written only in a cycle with no due write. The copy written by hand
-changed every slot, and ``run_null_columns`` caught that one in the
-simulator, but a copy that changes slot 0 alone passed ``run_null_columns``,
-``run_rules`` and ``null_runs`` (the last failing only on its known rate,
-0.760). The lowest queued slot is written first in any cycle without a due
-write, and slot 0 is the lowest, so its job is late only when due writes of
-other words fill every cycle of its slack. We found no case that makes that
-happen, and made no proof that none can. The mutant check picks one
-bench run for each mutant, and for this one it ran ``null_rates``, which now
-starts with ``run_null_columns``.
+``!slot_grant[j]`` inverted) survived even with the checkers. The command
+changes only slot 0 of lane 0's level queue, so that job's slack no longer
+counts down and it is written only in a cycle with no due write. The copy
+written by hand changed every slot, and ``run_null_columns`` caught that one
+through the checker, but a copy that changes slot 0 alone passed
+``run_null_columns``, ``run_rules`` and ``null_runs`` (the last failing only
+on its known rate, 0.760). The lowest queued slot is written first in any
+cycle without a due write, and slot 0 is the lowest, so its job is late only
+when due writes of other words fill every cycle of its slack. We found no
+case that makes that happen, and made no proof that none can.
 
+The figures of the bench that stands, from the whole run of
+``ncs_lane_revb`` in ``make signoff-revb`` at commit 193384b, are in
+``release_1_0.rst``.

@@ -318,3 +318,14 @@ give the details, and the sign-off verdicts are in ``first_full_pass.rst``.
      - 0
      - 74,452 (die 92,765)
      - 18,746 (188,046 with partitions)
+   * - Clean clone, ``make handoff`` at commit 6f5ca93 with an empty build
+       folder (``release_1_0.rst``)
+     - all
+     - routed, GDS
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - as above; every ``final.def`` identical to the rows above
