@@ -21,3 +21,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline frozen from the base netlist at 51% utilization (136.03 x 109.62 um);
+# the second stepping keeps it.
+[[goal]]
+figure = "die_area_um2"
+min = 14800
+max = 15000
