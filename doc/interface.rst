@@ -626,12 +626,12 @@ format version 2 in header word 1, which is how the host tells them apart.
 Runs
 ~~~~
 
-Each column keeps the pair of its open run and a 12-bit count. The pair is
+Each column keeps the pair of its open run and its count. The pair is
 compared as it is stored, in its low ``rep_bits`` and ``def_bits`` bits. An
-entry with the same pair as the open run adds one to the count. Any other
-entry ends the open run and starts a new one with a count of 1, and so does
-the first entry of every page. Nulls and present entries are counted alike,
-so one run can hold both.
+entry with the same pair as the open run adds one to the count, as long as
+the run's slot can hold it (Slots). Any other entry ends the open run and
+starts a new one with a count of 1, and so does the first entry of every
+page. Nulls and present entries are counted alike, so one run can hold both.
 
 Page format
 ~~~~~~~~~~~
@@ -649,39 +649,53 @@ The level section starts with the run-length header word:
    * - Bits
      - Field
    * - 15:0
-     - Runs in the page
+     - Runs in the page, which is the number of slots
    * - 31:16
      - Entries covered by the runs, equal to the entry count in header word 0
    * - 36:32
-     - Run entry width, ``rep_bits + def_bits + 12``
+     - Entry slot width, ``rep_bits + def_bits + 1``
    * - 63:37
      - Zero
 
-The run words follow. A run entry is ``rep_bits + def_bits + 12`` bits wide.
-It holds rep in its low ``rep_bits`` bits, def in the next ``def_bits`` bits
-and the run's count (1 to 4095) in its top 12 bits. Run entries are placed in
-the order in which their runs started, and they fill each run word from bit
-0 upwards with as many whole entries as fit in 64 bits. Unused bits are zero.
+The run words follow, with one slot for each run.
+
+Slots
+~~~~~
+
+Let ``l`` be ``rep_bits + def_bits``. A slot starts with the run's pair, rep
+in its low ``rep_bits`` bits and def in the next ``def_bits`` bits, followed
+by a kind bit:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``rep_bits + def_bits``
-     - Run entry width
-     - Runs per word
-     - Runs per page
-   * - 1 to 4
-     - 13 to 16
-     - 4
-     - 40
-   * - 5 to 9
-     - 17 to 21
-     - 3
-     - 30
-   * - 10
-     - 22
-     - 2
-     - 20
+   * - Kind bit
+     - Slot
+     - Width
+     - Contents
+   * - 0
+     - Entry slot
+     - ``l + 1``
+     - A run of one entry
+   * - 1
+     - Run slot
+     - ``l + 13``
+     - A run of 2 to 4095 entries, its count in the 12 bits above the kind bit
+
+A run that does not repeat therefore costs one bit more than a level entry
+of the first stepping, and only a run of two or more entries carries a
+count.
+
+Slots are placed in the order in which their runs started, and they fill
+each run word from bit 0 upwards. A new run always takes an entry slot,
+placed right after the open slot if ``l + 1`` bits are left in that word,
+and otherwise at bit 0 of the next run word. An entry that repeats the pair
+of a run of one turns its entry slot into a run slot with a count of 2, but
+only if the wider slot still fits in the word. Where it does not, the entry
+starts a new run with the same pair instead. A slot never moves, so a level
+word that was written never loses a slot, and two neighbouring slots hold
+the same pair only behind an entry slot that could not grow. A decoder adds
+their counts. Unused bits are zero.
 
 A column with zero level bits has no level section. Its pages have no
 run-length header and no run words, the level-word count in header word 1 is
@@ -692,19 +706,56 @@ Page close
 
 A column's level region keeps its 10 words in each half of the level SRAM
 and holds only the run words. The lane sends the run-length header from
-flops between header word 3 and the first run word, so a page holds up to
-``10 x floor(64 / (rep_bits + def_bits + 12))`` runs (table above) and is at
-most 4 + 1 + 10 + 42 = 57 words (15 beats).
+flops between header word 3 and the first run word, so a page is at most
+4 + 1 + 10 + 42 = 57 words (15 beats).
 
-A page closes right after the entry that starts the last run that fits, the
-entry that leaves it without room for one more value of the column's width,
-or the entry that brings its entry count to 4095. A flush closes every page
-that holds an entry, as in Lane pages. A page that closes on its run slots
-therefore ends with a run of count 1, even when the next entry has the same
-pair. Note that a column whose pair changes at almost every entry (lists of
-two or three items, or an optional leaf that is present about half the
-time) closes its pages after 20 to 40 entries, where the first stepping's
-level region held 60 to 640.
+A page closes right after the entry that leaves the last of its 10 run words
+without room for one more entry slot, that is when the open slot lies in
+that word and ends less than ``l + 1`` bits below bit 64. It also closes
+right after the entry that leaves it without room for one more value of the
+column's width, or the entry that brings its entry count to 4095. A flush
+closes every page that holds an entry, as in Lane pages. The page's next
+entry always finds room, because it either adds one to a run slot, grows an
+entry slot in place where the run slot fits, or takes one entry slot.
+
+A page of entry slots alone holds ``10 x floor(64 / (l + 1))`` entries,
+where the first stepping's level region held ``10 x floor(64 / l)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``l``
+     - Entry slots per word
+     - Entries per page without repeats
+     - First stepping
+   * - 1
+     - 32
+     - 320
+     - 640
+   * - 2
+     - 21
+     - 210
+     - 320
+   * - 3
+     - 16
+     - 160
+     - 210
+   * - 4
+     - 12
+     - 120
+     - 160
+   * - 8
+     - 7
+     - 70
+     - 80
+   * - 10
+     - 5
+     - 50
+     - 60
+
+A run slot takes fewer bits than its entries took in the first stepping once
+the run is longer than ``13 / l + 1`` entries, for example six entries with
+3 bits of levels.
 
 The rules at the limits follow from these.
 
@@ -721,20 +772,21 @@ Run across a page close
 
 Flush in a run
    A flush that finds a run open closes the page with that run as its last
-   run entry, with the count reached so far. The column's next entry starts
-   a new run in a new page.
+   slot, with the count reached so far. The column's next entry starts a new
+   run in a new page.
 
 Page of one run
    When every entry of a page has the same pair, the level section is two
    words: a run-length header with one run, and one run word whose single
-   run entry counts every entry of the page.
+   slot counts every entry of the page (an entry slot for a page of one
+   entry, a run slot otherwise).
 
 Level word writes
 ~~~~~~~~~~~~~~~~~
 
-The open run and the other runs of its word are held in the column's level
-pack register. A level word is written to lane SRAM once a run starts in the
-next word, once a null that it counts has waited two cycles, or when its
+The open run and the other slots of its word are held in the column's level
+pack register. A level word is written to lane SRAM once a slot starts in
+the next word, once a null that it counts has waited two cycles, or when its
 page closes. A null that only extends the open run is counted by the word
 that holds that run, so the word is written again with the new count within
 two cycles, as for a null that starts a run. A present entry that only
@@ -743,20 +795,20 @@ word. The 12-cycle latency bound and the commit rule of Throughput and
 latency therefore hold with a run open. When a record's commit is counted,
 the level word in SRAM holds the open run with a count that includes every
 null of the record. A word that was written early is written again as its
-runs grow, and its final counts are written when a run starts in the next
+runs grow, and its final counts are written when a slot starts in the next
 word or at page close.
 
-The drain bound of Lane pages holds with ``e = floor(64 / (rep_bits +
-def_bits + 12))`` run entries in a level word (4, 3 or 2) in place of level
-entries. Nulls that start a new run in three or more columns of one lane in
-turn, every cycle, are taken at ``e / (e + 1)`` entries per cycle: 0.8 with
-up to 4 bits of levels, 0.75 with 5 to 9 and 0.67 with 10. Other streams of
-nulls are taken at least as fast. Present entries that each start a run cost
-``2 / e`` level SRAM accesses, which reaches one access per cycle with 10
-bits of levels and still fits. The worst page shape for the page output is a
-64-bit column with 10 bits of levels that starts a run with every entry. It
-closes pages of 20 entries in 35 words (9 beats), which is 0.45 beats per
-entry and so at most 0.45 beats per cycle for all lanes together.
+The drain bound of Lane pages holds with ``e`` the entries that a level
+word holds. For runs of one entry that is ``e = floor(64 / (l + 1))`` (5
+with 10 bits of levels, 7 with 8 bits, 16 with 3 bits), and more where runs
+repeat. Nulls that start a new run in three or more columns of one lane in
+turn, every cycle, are taken at ``e / (e + 1)`` entries per cycle: 0.94 with
+3 bits of levels, 0.875 with 8 and 0.83 with 10, where the first stepping
+takes 0.95, 0.89 and 0.86. Nulls that only extend their columns' open runs
+still write their level words through, one write for each null, and their
+pages hold few level words to read. Present entries that each start a run
+cost ``2 / e`` level SRAM accesses, at most 0.4 with 10 bits of levels. The
+plan derives the bound for each shape (Drain bound of the second stepping).
 
 Example
 ~~~~~~~
@@ -765,7 +817,8 @@ Take the schema of the example in Levels and nulls, with column ``a`` at
 lane 0, column 3, as 16-bit unsigned values with ``rep_bits`` 1 and
 ``def_bits`` 2. Three records arrive: ``G{a=5}, G{a=6}, G{a=7}, G{}, G{},
 G{}``, then ``G{a=8}``, then a record with no token. Column ``a`` gets eight
-entries, and the lane codes them as five runs of 15-bit run entries:
+entries in five runs. With 3 bits of levels an entry slot is 4 bits wide and
+a run slot 16 bits:
 
 .. list-table::
    :header-rows: 1
@@ -774,36 +827,42 @@ entries, and the lane codes them as five runs of 15-bit run entries:
      - rep
      - def
      - Count
-     - Run entry
+     - Slot
+     - Bits
    * - 5
      - 0
      - 2
      - 1
-     - 0x00C
+     - 0x4
+     - 3:0
    * - 6, 7
      - 1
      - 2
      - 2
-     - 0x015
+     - 0x002D
+     - 19:4
    * - null, null, null
      - 1
      - 1
      - 3
-     - 0x01B
+     - 0x003B
+     - 35:20
    * - 8
      - 0
      - 2
      - 1
-     - 0x00C
+     - 0x4
+     - 39:36
    * - null
      - 0
      - 0
      - 1
-     - 0x008
+     - 0x0
+     - 43:40
 
-Four run entries fit in a word, at bits 14:0, 29:15, 44:30 and 59:45, so
-run word 0 holds the first four runs and run word 1 the fifth. A flush then
-closes the page, which is eight words (two full beats):
+Entry 6 takes an entry slot at bits 7:4, and entry 7 turns it into a run
+slot at bits 19:4 with a count of 2. All five slots fit in run word 0. A
+flush then closes the page, which is seven words (two beats):
 
 .. list-table::
    :header-rows: 1
@@ -815,8 +874,8 @@ closes the page, which is eight words (two full beats):
      - 0x0000000300040008
      - 8 entries, 4 nulls, 3 records, sequence 0
    * - 1
-     - 0x0002000100031123
-     - Column 3, width code 2, ``rep_bits`` 1, ``def_bits`` 2, 3 level
+     - 0x0002000100021123
+     - Column 3, width code 2, ``rep_bits`` 1, ``def_bits`` 2, 2 level
        words, 1 value word, version 2
    * - 2
      - 0x0000000000000005
@@ -825,22 +884,18 @@ closes the page, which is eight words (two full beats):
      - 0x0000000000000008
      - Maximum
    * - 4
-     - 0x0000000F00080005
-     - Run-length header: 5 runs, 8 entries, run entries of 15 bits
+     - 0x0000000400080005
+     - Run-length header: 5 runs, 8 entries, entry slots of 4 bits
    * - 5
-     - 0x00018006C00A800C
+     - 0x0000004003B002D4
      - Run word 0
    * - 6
-     - 0x0000000000000008
-     - Run word 1
-   * - 7
      - 0x0008000700060005
      - Values 5, 6, 7 and 8
 
 While the page is open, run word 0 is written through after each null. It
-reads 0x00000002C00A800C within two cycles of the first null, which starts
-the third run, and 0x00000006C00A800C within two cycles of the third null.
+reads 0x00000000003002D4 within two cycles of the first null, which starts
+the third run, and 0x0000000003B002D4 within two cycles of the third null.
 The fourth run (entry 8, a present value) changes the word without forcing a
-write. The word reaches its final value when the fifth run starts in run
-word 1, and run word 1 is written at the page close, or within two cycles of
-its null if that comes first.
+write, and the last null (an entry slot of pair 0) writes it again within two
+cycles.

@@ -27,15 +27,19 @@ def run_across_close():
     pairs = Leaf("w", REPEATED, 8, lane=2, column=1)
     steady = Leaf("c", OPTIONAL, 64, lane=2, column=2)
     widest = Leaf("d", REPEATED, 32, lane=3, column=3, level_bits=(5, 5))
-    case = Case("run_across_close", Schema(Group("root", REQUIRED, [wide, pairs, steady, widest])))
+    triples = Leaf("t", REPEATED, 16, lane=3, column=4, level_bits=(5, 5))
+    case = Case("run_across_close", Schema(Group("root", REQUIRED, [wide, pairs, steady, widest, triples])))
 
     # Column 2.0 closes on values inside a run of rep 1, 2.2 closes on values with its pair
-    # unchanged, and 2.1 and 3.3 start a run with every entry, so they close on run slots.
-    for _ in range(100):
+    # unchanged, and 2.1 and 3.3 start a run with every entry, so they close on their level words.
+    # The lists of three in 3.4 give a run of two after every entry slot, so some runs meet the end
+    # of a word where their slot cannot grow and go on in a new slot.
+    for _ in range(120):
         case.add({"v": [random_value(rng, wide) for _ in range(10)],
                   "w": [random_value(rng, pairs) for _ in range(2)],
                   "c": random_value(rng, steady),
-                  "d": [random_value(rng, widest) for _ in range(2)]})
+                  "d": [random_value(rng, widest) for _ in range(2)],
+                  "t": [random_value(rng, triples) for _ in range(3)]})
     return case
 
 
@@ -91,13 +95,13 @@ def run_latency():
 
 def run_refill():
     rng = random.Random(4006)
-    leaf = Leaf("v", REPEATED, 32, lane=0, column=2, level_bits=(2, 2))
+    leaf = Leaf("v", REPEATED, 32, lane=0, column=2, level_bits=(4, 4))
     case = Case("run_refill", Schema(Group("root", REQUIRED, [Group("g", REPEATED, [leaf])])))
 
     # Lists of two in a list of 20, so the pair goes (0,2), (2,2), (1,2), (2,2) and every entry of
-    # column 0.2 starts a run. A record is one page that closes on its 40 run slots with 20 of its
-    # 84 value slots free, and the next page refills the bank of the page before.
-    for _ in range(16):
+    # column 0.2 starts a run. With 8 bits of levels a page closes on its 70 entry slots with 14 of
+    # its 84 value slots free, and the next page refills the bank of the page before.
+    for _ in range(28):
         case.add({"g": [{"v": [random_value(rng, leaf) for _ in range(2)]} for _ in range(20)]})
     return case
 

@@ -1,4 +1,4 @@
-"""Lane pages of the second stepping: levels coded as runs."""
+"""Lane pages of the second stepping: levels coded as runs in entry and run slots."""
 
 from model.lanes import MASK64, MAX_PAGE_ENTRIES, Column, ColumnPage, Lanes, Page, extend, pack
 from model.schema import COLUMNS, WIDTH_CODES
@@ -8,26 +8,69 @@ COUNT_BITS = 12
 MAX_RUN = (1 << COUNT_BITS) - 1
 
 
-def run_width(settings):
-    return settings.rep_bits + settings.def_bits + COUNT_BITS
+def entry_slot_width(settings):
+    return settings.rep_bits + settings.def_bits + 1
 
 
-def runs_per_word(settings):
-    return 64 // run_width(settings)
+def run_slot_width(settings):
+    return entry_slot_width(settings) + COUNT_BITS
+
+
+class Slot:
+    """One run of a page: its pair, its count and where its slot starts."""
+
+    def __init__(self, pair, word, start):
+        self.pair = pair
+        self.count = 1
+        self.word = word
+        self.start = start
+
+    def width(self, level_width):
+        return level_width + 1 + (COUNT_BITS if self.count > 1 else 0)
+
+    def end(self, level_width):
+        return self.start + self.width(level_width)
+
+    def bits(self, level_width):
+        if self.count == 1:
+            return self.pair
+        return self.pair | 1 << level_width | self.count << (level_width + 1)
 
 
 class RunColumn(Column):
     def __init__(self, lane, column, settings, columns=COLUMNS):
         super().__init__(lane, column, settings, columns)
-        self.level_capacity = None
-        if self.level_width:
-            self.level_capacity = (64 // columns) * runs_per_word(settings)
-        self.runs = []
+        self.level_words = 64 // columns
+        self.slots = []
 
     def pair(self, entry):
         rep_mask = (1 << self.settings.rep_bits) - 1
         def_mask = (1 << self.settings.def_bits) - 1
         return (entry.rep & rep_mask) | (entry.definition & def_mask) << self.settings.rep_bits
+
+    def extends(self, pair):
+        """An entry extends the open run when the pair matches and the slot can hold the count."""
+        if not self.slots or self.slots[-1].pair != pair:
+            return False
+        slot = self.slots[-1]
+        return slot.count > 1 or slot.start + self.level_width + 1 + COUNT_BITS <= 64
+
+    def start_slot(self, pair):
+        if not self.slots:
+            self.slots.append(Slot(pair, 0, 0))
+            return
+        last = self.slots[-1]
+        end = last.end(self.level_width)
+        if end + self.level_width + 1 <= 64:
+            self.slots.append(Slot(pair, last.word, end))
+        else:
+            self.slots.append(Slot(pair, last.word + 1, 0))
+
+    def levels_full(self):
+        """The region's last word has no room for one more entry slot."""
+        slot = self.slots[-1]
+        return (slot.word == self.level_words - 1
+                and slot.end(self.level_width) + self.level_width + 1 > 64)
 
     def take(self, entry):
         """Adds one entry; returns the page if the entry closed it."""
@@ -40,36 +83,44 @@ class RunColumn(Column):
 
         if self.level_width:
             pair = self.pair(entry)
-            if self.runs and self.runs[-1][0] == pair and self.runs[-1][1] < MAX_RUN:
-                self.runs[-1][1] += 1
+            if self.extends(pair):
+                self.slots[-1].count += 1
+                assert self.slots[-1].count <= MAX_RUN
             else:
-                self.runs.append([pair, 1])
+                self.start_slot(pair)
 
         # The page entry limit equals the counter limit, so a full run always closes its page
         if (self.page.values == self.value_capacity
-                or len(self.runs) == self.level_capacity
+                or (self.level_width and self.levels_full())
                 or len(self.page.entries) == MAX_PAGE_ENTRIES):
             return self.close()
         return None
 
-    def run_entries(self):
-        return [pair | count << self.level_width for pair, count in self.runs]
+    def run_words(self):
+        words = []
+        for slot in self.slots:
+            while len(words) <= slot.word:
+                words.append(0)
+            words[slot.word] |= slot.bits(self.level_width) << slot.start
+        return words
+
+    def runs(self):
+        """(pair, count) of every run of the open page."""
+        return [(slot.pair, slot.count) for slot in self.slots]
 
     def open_word(self):
         """Index within the run words and contents of the word holding the open run."""
-        if not self.runs:
+        if not self.slots:
             return None
-        per_word = runs_per_word(self.settings)
-        index = (len(self.runs) - 1) // per_word
-        return index, pack(self.run_entries(), run_width(self.settings))[index]
+        index = self.slots[-1].word
+        return index, self.run_words()[index]
 
     def level_section(self):
         if not self.level_width:
             return []
-        width = run_width(self.settings)
         entries = len(self.page.entries)
-        header = len(self.runs) | entries << 16 | width << 32
-        return [header] + pack(self.run_entries(), width)
+        header = len(self.slots) | entries << 16 | (self.level_width + 1) << 32
+        return [header] + self.run_words()
 
     def close(self):
         settings = self.settings
@@ -102,7 +153,7 @@ class RunColumn(Column):
 
         self.sequence = (self.sequence + 1) % 65536
         self.page = ColumnPage()
-        self.runs = []
+        self.slots = []
         return Page(self.lane, self.column, header + level_words + value_words)
 
 

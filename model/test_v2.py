@@ -47,23 +47,31 @@ def decode(words):
         raise ValueError("word count does not match the header")
 
     page["runs"] = []
+    page["slots"] = []
     if levels:
         header = levels[0]
         page["header_runs"] = field(header, 15, 0)
         page["header_entries"] = field(header, 31, 16)
-        page["run_width"] = field(header, 36, 32)
+        page["slot_width"] = field(header, 36, 32)
         page["header_spare"] = header >> 37
         level_bits = page["rep_bits"] + page["def_bits"]
-        width = level_bits + COUNT_BITS
-        per_word = 64 // width
-        for number in range(page["header_runs"]):
-            word = levels[1 + number // per_word]
-            item = word >> (number % per_word * width) & ((1 << width) - 1)
-            page["runs"].append((field(item, page["rep_bits"] - 1, 0) if page["rep_bits"] else 0,
-                                 item >> page["rep_bits"] & ((1 << page["def_bits"]) - 1),
-                                 item >> level_bits))
-        used = page["header_runs"] % per_word * width
-        page["run_tail"] = levels[-1] >> used if used else 0
+        word, start = 0, 0
+        for _ in range(page["header_runs"]):
+            if start + level_bits + 1 > 64:
+                word, start = word + 1, 0
+            bits = levels[1 + word] >> start
+            rep = field(bits, page["rep_bits"] - 1, 0) if page["rep_bits"] else 0
+            definition = bits >> page["rep_bits"] & ((1 << page["def_bits"]) - 1)
+            counted = bits >> level_bits & 1
+            count = bits >> (level_bits + 1) & MAX_RUN if counted else 1
+            width = level_bits + 1 + (COUNT_BITS if counted else 0)
+            if start + width > 64:
+                raise ValueError("run slot crosses a word")
+            page["runs"].append((rep, definition, count))
+            page["slots"].append((word, start, counted))
+            start += width
+        page["used_words"] = word + 1 if page["header_runs"] else 0
+        page["run_tail"] = levels[-1] >> start if start < 64 and page["header_runs"] else 0
 
     page["values"] = page_values(words)
     return page
@@ -112,15 +120,14 @@ class ExampleTest(unittest.TestCase):
         column, entries = example_column()
         for item in entries:
             self.assertIsNone(column.take(item))
-        self.assertEqual(column.run_entries(), [0x00C, 0x015, 0x01B, 0x00C, 0x008])
+        self.assertEqual(column.runs(), [(4, 1), (5, 2), (3, 3), (4, 1), (0, 1)])
         self.assertEqual(column.close().words, [
             0x0000000300040008,
-            0x0002000100031123,
+            0x0002000100021123,
             0x0000000000000005,
             0x0000000000000008,
-            0x0000000F00080005,
-            0x00018006C00A800C,
-            0x0000000000000008,
+            0x0000000400080005,
+            0x0000004003B002D4,
             0x0008000700060005,
         ])
 
@@ -131,14 +138,14 @@ class ExampleTest(unittest.TestCase):
             column.take(item)
             seen.append(column.open_word())
         self.assertEqual(seen, [
-            (0, 0x00000000000C),
-            (0, 0x00000006800C),
-            (0, 0x0000000A800C),
-            (0, 0x00002C00A800C),
-            (0, 0x00004C00A800C),
-            (0, 0x00006C00A800C),
-            (0, 0x18006C00A800C),
-            (1, 0x8),
+            (0, 0x4),
+            (0, 0x54),
+            (0, 0x2D4),
+            (0, 0x3002D4),
+            (0, 0x2B002D4),
+            (0, 0x3B002D4),
+            (0, 0x4003B002D4),
+            (0, 0x4003B002D4),
         ])
 
     def test_specification_text(self):
@@ -165,7 +172,8 @@ class ExampleTest(unittest.TestCase):
             column.take(item)
         page = decode(column.close().words)
         self.assertEqual(page["runs"], [(0, 2, 1), (1, 2, 2), (1, 1, 3), (0, 2, 1), (0, 0, 1)])
-        self.assertEqual((page["version"], page["level_words"], page["run_width"]), (2, 3, 15))
+        self.assertEqual((page["version"], page["level_words"], page["slot_width"]), (2, 2, 4))
+        self.assertEqual(page["slots"], [(0, 0, 0), (0, 4, 1), (0, 20, 1), (0, 36, 0), (0, 40, 0)])
         self.assertEqual(page["values"], [5, 6, 7, 8])
 
 
@@ -199,21 +207,38 @@ class RuleTest(unittest.TestCase):
         self.assertEqual([page["runs"] for page in pages], [[(0, 1, 42)]])
         self.assertEqual(decode(column.close().words)["runs"], [(0, 1, 8)])
 
-    def test_run_slots_close_the_page(self):
-        for level_bits, runs in [((1, 1), 40), ((2, 2), 40), ((4, 4), 30), ((5, 4), 30), ((5, 5), 20)]:
+    def test_entry_slots_close_the_page(self):
+        for level_bits, entries in [((1, 1), 210), ((2, 2), 120), ((4, 4), 70), ((5, 4), 60), ((5, 5), 50)]:
             with self.subTest(level_bits=level_bits):
                 column = RunColumn(0, 0, ColumnSettings(8, False, *level_bits))
-                pages = self.fill(column, [entry(n, n % 2, 1) for n in range(100)])
-                self.assertEqual(pages[0]["entries"], runs)
-                self.assertEqual(len(pages[0]["runs"]), runs)
+                pages = self.fill(column, [entry(n, n % 2, 1) for n in range(300)])
+                self.assertEqual(pages[0]["entries"], entries)
+                self.assertEqual(len(pages[0]["runs"]), entries)
                 self.assertEqual(pages[0]["level_words"], 11)
+                self.assertTrue(all(not counted for _, _, counted in pages[0]["slots"]))
 
-    def test_last_slot_closes_before_run_grows(self):
+    def test_slot_that_cannot_grow_starts_a_run(self):
+        # 3-bit entry slots: the 18th starts at bit 51, where a 15-bit run slot no longer fits, so
+        # equal pairs after it take new slots at bits 54, 57 and 60, then one at bit 0 of the next
+        # word, which the entry after that grows in place
         column = RunColumn(0, 0, ColumnSettings(8, False, 1, 1))
-        items = [entry(n, n % 2, 1) for n in range(39)] + [entry(n, 1, 1) for n in range(5)]
+        items = [entry(n, n % 2, 1) for n in range(18)] + [entry(n, 1, 1) for n in range(5)]
+        for item in items:
+            self.assertIsNone(column.take(item))
+        page = decode(column.close().words)
+        self.assertEqual(page["runs"][-5:], [(1, 1, 1)] * 4 + [(1, 1, 2)])
+        self.assertEqual(page["slots"][-5:], [(0, 51, 0), (0, 54, 0), (0, 57, 0), (0, 60, 0), (1, 0, 1)])
+
+    def test_last_word_closes_without_room_for_a_slot(self):
+        # 10-bit levels: five 11-bit entry slots fill a word. In the last word the fourth slot, at
+        # bit 33, grows into a 23-bit run slot, which leaves 8 bits, and the page closes.
+        column = RunColumn(0, 0, ColumnSettings(8, False, 5, 5))
+        items = [entry(n, n % 2, 1) for n in range(49)] + [entry(49, 0, 1)]
         pages = self.fill(column, items)
-        self.assertEqual(pages[0]["runs"][-1], (1, 1, 1))
-        self.assertEqual(decode(column.close().words)["runs"], [(1, 1, 4)])
+        self.assertEqual(len(pages), 1)
+        self.assertEqual(pages[0]["entries"], 50)
+        self.assertEqual(pages[0]["slots"][-1], (9, 33, 1))
+        self.assertEqual(pages[0]["runs"][-1], (0, 1, 2))
 
     def test_flush_mid_run(self):
         lanes = RunLanes({(0, 1): ColumnSettings(16, False, 1, 1)})
@@ -233,7 +258,7 @@ class RuleTest(unittest.TestCase):
         for page in expected.pages:
             last[(page.lane, page.column)] = decode(page.words)
         self.assertEqual(last[(0, 2)]["runs"], [(0, 1, 295)])
-        self.assertEqual(len(last[(1, 2)]["runs"]), 35)
+        self.assertEqual(len(last[(1, 2)]["runs"]), 83)
         self.assertEqual(last[(1, 2)]["runs"][-2:], [(0, 1, 1), (1, 1, 4)])
         self.assertEqual(last[(3, 1)]["runs"], [(0, 0, 295)])
 
@@ -267,7 +292,7 @@ class RuleTest(unittest.TestCase):
         for _ in range(4):
             column.take(entry(None, 0, 0))
             words.append(column.open_word())
-        self.assertEqual(words, [(0, count << 2) for count in range(1, 5)])
+        self.assertEqual(words, [(0, 0)] + [(0, 1 << 2 | count << 3) for count in range(2, 5)])
 
 
 def column_streams(records):
@@ -295,7 +320,6 @@ class CaseTest(unittest.TestCase):
             items = streams[key]
             rep_mask = (1 << column.rep_bits) - 1
             def_mask = (1 << column.def_bits) - 1
-            runs = 10 * (64 // (level_bits + COUNT_BITS)) if level_bits else None
             start = 0
             for number, page in enumerate(pages):
                 share = items[start:start + page["entries"]]
@@ -309,18 +333,22 @@ class CaseTest(unittest.TestCase):
                 if not level_bits:
                     self.assertEqual(page["level_words"], 0)
                     continue
-                per_word = 64 // (level_bits + COUNT_BITS)
                 self.assertEqual(page["header_entries"], page["entries"])
-                self.assertEqual(page["run_width"], level_bits + COUNT_BITS)
+                self.assertEqual(page["slot_width"], level_bits + 1)
                 self.assertEqual(page["header_spare"], 0)
                 self.assertEqual(page["run_tail"], 0)
-                self.assertEqual(page["level_words"], 1 + math.ceil(page["header_runs"] / per_word))
-                self.assertLessEqual(page["header_runs"], runs)
+                self.assertEqual(page["level_words"], 1 + page["used_words"])
+                self.assertLessEqual(page["used_words"], 10)
                 self.assertEqual(expand(page["runs"]),
                                  [(item.rep & rep_mask, item.definition & def_mask) for item in share])
-                for left, right in zip(page["runs"], page["runs"][1:]):
-                    self.assertNotEqual(left[:2], right[:2])
+                slots = list(zip(page["runs"], page["slots"]))
+                for (left, (word, bit, counted)), (right, _) in zip(slots, slots[1:]):
+                    self.assertEqual(counted, left[2] > 1)
                     self.assertTrue(1 <= left[2] <= MAX_RUN)
+                    # Equal pairs follow each other only behind an entry slot that could not grow
+                    if left[:2] == right[:2]:
+                        self.assertEqual(left[2], 1)
+                        self.assertGreater(bit + level_bits + 1 + COUNT_BITS, 64)
             self.assertEqual(start, len(items))
 
         for key in decoded:
