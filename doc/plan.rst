@@ -406,6 +406,102 @@ of six 64-bit leaves per record over the six columns of one lane, and a run
 of absent optional leaves over three or more columns of one lane measure
 these shapes (Verification).
 
+Drain bound of the second stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second stepping changes only what a level word holds, so the value SRAMs
+and their figures above stay as they are. A level word now holds ``e``
+entries, where ``e = floor(64 / (l + 1))`` for runs of one entry and more
+where pairs repeat, and a page adds one run-length header word on ``lp_``,
+which comes from flops and costs no SRAM access. A null still writes the
+level word that counts it through within two cycles, whether it starts a run
+or only extends one.
+
+The table gives each shape of the rate runs at one entry per cycle in one
+lane. The level words per entry are the model's figures for the busiest lane
+of each rate case (``model/lanes.py`` and ``model/lanes_v2.py``), and the
+level SRAM accesses follow from the write counts above: ``2 / e`` for present
+entries, one write per null plus ``1 / e`` reads where nulls visit three or
+more columns in turn, and about half a write per null where they alternate
+between two columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape (case)
+     - ``l``
+     - ``e``, first / second stepping
+     - Level SRAM accesses per entry, second stepping
+     - ``lp_`` words per entry, first / second
+     - Bound, first / second
+   * - Mixed workload (``workload``)
+     - 1 to 10
+     - 8.0 / 7.9
+     - 0.25
+     - 0.63 / 0.65
+     - 1 / 1
+   * - 64-bit list in one column (``wide_list``)
+     - 2
+     - 21 / 42
+     - 0.05
+     - 1.14 / 1.14
+     - 1 / 1
+   * - Six 64-bit leaves over six columns (``wide_columns``)
+     - 2
+     - 12 / 84
+     - 0.02
+     - 1.18 / 1.13
+     - 1 / 1
+   * - Absent optional leaves over four columns (``null_columns``)
+     - 8
+     - 8 / 28
+     - 1 + 1 / 28 = 1.036
+     - 0.18 / 0.05
+     - 0.889 / 0.965
+   * - Absent leaves alternating between two columns (``null_pairs``)
+     - 8
+     - 8 / 29
+     - 0.53
+     - 0.18 / 0.05
+     - 1 / 1
+   * - Nulls that start a run with every entry over three columns (``null_runs``)
+     - 3
+     - 21 / 16
+     - 1 + 1 / 16 = 1.063
+     - 0.07 / 0.09
+     - 0.955 / 0.941
+   * - 64-bit lists of two with 10 bits of levels (``run_lists``)
+     - 10
+     - 6 / 4.7
+     - 0.43
+     - 1.26 / 1.33
+     - 1 / 1
+   * - The same with 6 bits (``run_lists_6``)
+     - 6
+     - 8.4 / 8.4
+     - 0.24
+     - 1.21 / 1.24
+     - 1 / 1
+   * - The same with 4 bits (``run_lists_4``)
+     - 4
+     - 14 / 10.5
+     - 0.19
+     - 1.17 / 1.21
+     - 1 / 1
+
+Two shapes fall below one entry per cycle, and both are nulls that visit
+three or more columns of one lane in turn, each of which costs a level write
+within two cycles. Where the nulls extend runs (``null_columns``), the second
+stepping reads far fewer level words and is bounded at 0.965, above the first
+stepping's 0.889. Where every null starts a run (``null_runs``), its entry
+slot is one bit wider than a first-stepping level entry, so 16 rather than
+21 fit in a word, and the bound drops from 0.955 to 0.941. That difference is
+the cost of the kind bit, and no other shape is slower in the second
+stepping. A list whose entries each start a run (``run_lists``) holds 4.7
+entries per level word rather than 5, because its pages close on their 42
+value words in both steppings and the last level word of each is part full. ``lp_`` carries at most 1.33 words per entry, two thirds of its
+two words per cycle.
+
 Top level
 ---------
 
