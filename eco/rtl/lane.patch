@@ -13,16 +13,17 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
  // SRAMs, so the reader takes whichever SRAM the writes leave free. The lane never stalls an entry it
  // has taken, so em_ready falls instead while a column's next entries could overtake the reader in a
  // bank it refills.
-@@ -140,6 +140,8 @@
+@@ -140,6 +140,9 @@
    // Column outputs
    logic [COLUMNS-1:0][5:0]        value_offset;
    logic [COLUMNS-1:0][5:0]        level_offset;
-+  logic [COLUMNS-1:0][5:0]        count_position;
++  logic [COLUMNS-1:0][5:0]        kind_position;
 +  logic [COLUMNS-1:0][11:0]       run_count;
++  logic [COLUMNS-1:0]             run_slot;
    logic [COLUMNS-1:0]             bank;
    logic [COLUMNS-1:0]             value_due;
    logic [COLUMNS-1:0]             value_side;
-@@ -158,6 +160,9 @@
+@@ -158,6 +161,9 @@
    logic [COLUMNS-1:0][6:0]        level_push_address;
    logic [COLUMNS-1:0][63:0]       level_push_word;
    logic [COLUMNS-1:0][1:0]        level_push_slack;
@@ -32,20 +33,21 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
    logic [COLUMNS-1:0]             close;
    logic [COLUMNS-1:0]             hold;
    logic [COLUMNS-1:0]             flush_blocked;
-@@ -169,6 +174,7 @@
+@@ -169,6 +175,7 @@
    logic [COLUMNS-1:0][1:0][15:0]  header_sequence;
    logic [COLUMNS-1:0][1:0][5:0]   header_value_words;
    logic [COLUMNS-1:0][1:0][3:0]   header_level_words;
-+  logic [COLUMNS-1:0][1:0][5:0]   header_runs;
++  logic [COLUMNS-1:0][1:0][8:0]   header_runs;
    logic [COLUMNS-1:0][1:0][63:0]  header_minimum;
    logic [COLUMNS-1:0][1:0][63:0]  header_maximum;
  
-@@ -177,12 +183,18 @@
+@@ -177,12 +184,20 @@
    logic [9:0]         entry_settings;
    logic [5:0]         entry_value_offset;
    logic [5:0]         entry_level_offset;
-+  logic [5:0]         entry_count_position;
++  logic [5:0]         entry_kind_position;
 +  logic [11:0]        entry_run_count;
++  logic               entry_run_slot;
 +  logic [63:0]        entry_level_word;
    logic               entry_bank;
  
@@ -53,39 +55,41 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      entry_settings = '0;
      entry_value_offset = '0;
      entry_level_offset = '0;
-+    entry_count_position = '0;
++    entry_kind_position = '0;
 +    entry_run_count = '0;
++    entry_run_slot = 1'b0;
 +    entry_level_word = '0;
      entry_bank = 1'b0;
      for (int c = 0; c < COLUMNS; c++) begin
        column_entry[c] = in_valid && in_column == 4'(c);
-@@ -190,6 +202,9 @@
+@@ -190,6 +205,10 @@
          entry_settings = settings[c];
          entry_value_offset = value_offset[c];
          entry_level_offset = level_offset[c];
-+        entry_count_position = count_position[c];
++        entry_kind_position = kind_position[c];
 +        entry_run_count = run_count[c];
++        entry_run_slot = run_slot[c];
 +        entry_level_word = level_word[c];
          entry_bank = bank[c];
        end
      end
-@@ -231,20 +246,33 @@
+@@ -231,20 +250,34 @@
    assign value_extended = value_masked | ((entry_settings[3] && value_sign) ? ~value_mask : 64'd0);
    assign value_shifted = value_masked << entry_value_offset;
  
 -  // Level entry: rep in the low bits, def above it
-+  // Run entry: rep in the low bits, def above it, then a count of 1
++  // Entry slot: rep in the low bits, def above it, then a kind bit of 0
    logic [2:0]  rep_bits;
    logic [2:0]  def_bits;
    logic [4:0]  rep_kept;
    logic [4:0]  def_kept;
 -  logic [11:0] level_entry;
 +  logic [9:0]  level_pair;
-+  logic [21:0] run_entry;
    logic [63:0] level_shifted;
 +  logic [63:0] level_extended;
 +  logic [11:0] level_count;
 +  logic [11:0] count_toggle;
++  logic [12:0] slot_toggle;
  
    assign rep_bits = entry_settings[6:4];
    assign def_bits = entry_settings[9:7];
@@ -94,39 +98,42 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
 -  assign level_entry = {7'd0, rep_kept} | ({7'd0, def_kept} << rep_bits);
 -  assign level_shifted = {52'd0, level_entry} << entry_level_offset;
 +  assign level_pair = {5'd0, rep_kept} | ({5'd0, def_kept} << rep_bits);
-+  assign run_entry = {12'd0, level_pair} | (22'd1 << (4'(rep_bits) + 4'(def_bits)));
-+  assign level_shifted = {42'd0, run_entry} << entry_level_offset;
++  assign level_shifted = {54'd0, level_pair} << entry_level_offset;
 +
-+  // One count increment serves the lane, because at most one entry arrives per cycle. The count
-+  // field of the open run is updated by flipping the bits that the increment changes, which keeps a
-+  // 64-bit carry chain off the path from the input register to the pack register. A page closes
-+  // before a count passes 4095, so the increment never leaves its field.
++  // One count increment serves the lane, because at most one entry arrives per cycle. The kind bit
++  // and count of the open slot are updated by flipping the bits that change, which keeps a 64-bit
++  // carry chain off the path from the input register to the pack register. An entry slot that grows
++  // has zeros above its kind bit, so it flips the kind bit and bit 1 of the count (count 2). A page
++  // closes before a count passes 4095, so the increment never leaves its field.
 +  assign level_count = entry_run_count + 12'd1;
 +  assign count_toggle = entry_run_count ^ level_count;
-+  assign level_extended = entry_level_word ^ ({52'd0, count_toggle} << entry_count_position);
++  assign slot_toggle = entry_run_slot ? {count_toggle, 1'b0} : 13'b101;
++  assign level_extended = entry_level_word ^ ({51'd0, slot_toggle} << entry_kind_position);
  
    // Statistics stage
    logic [COLUMNS-1:0] stats_valid;
-@@ -314,6 +342,9 @@
+@@ -314,6 +347,10 @@
        .entry_record      (in_rep == 5'd0),
        .value_shifted     (value_shifted),
        .level_shifted     (level_shifted),
-+      .level_pair        (level_pair),
++      .entry_rep         (in_rep),
++      .entry_def         (in_def),
 +      .level_extended    (level_extended),
 +      .level_count       (level_count),
        .flush             (column_flush),
        .stats_valid       (stats_valid[c]),
        .stats_bank        (stats_bank),
-@@ -328,6 +359,8 @@
+@@ -328,6 +365,9 @@
        .reader_value_passed(reader_value_passed),
        .value_offset      (value_offset[c]),
        .level_offset      (level_offset[c]),
-+      .count_position    (count_position[c]),
++      .kind_position     (kind_position[c]),
 +      .run_count         (run_count[c]),
++      .run_slot          (run_slot[c]),
        .bank              (bank[c]),
        .value_due         (value_due[c]),
        .value_side        (value_side[c]),
-@@ -346,6 +379,9 @@
+@@ -346,6 +386,9 @@
        .level_push_address(level_push_address[c]),
        .level_push_word   (level_push_word[c]),
        .level_push_slack  (level_push_slack[c]),
@@ -136,7 +143,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
        .close             (close[c]),
        .hold              (hold[c]),
        .flush_blocked     (flush_blocked[c]),
-@@ -357,6 +393,7 @@
+@@ -357,6 +400,7 @@
        .header_sequence   (header_sequence[c]),
        .header_value_words(header_value_words[c]),
        .header_level_words(header_level_words[c]),
@@ -144,7 +151,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
        .header_minimum    (header_minimum[c]),
        .header_maximum    (header_maximum[c])
      );
-@@ -370,6 +407,10 @@
+@@ -370,6 +414,10 @@
    logic [6:0]  level_job_address;
    logic [63:0] level_job_word;
    logic [1:0]  level_job_slack;
@@ -155,7 +162,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
  
    always_comb begin
      value_push_target = 1'b0;
-@@ -379,6 +420,10 @@
+@@ -379,6 +427,10 @@
      level_job_address = '0;
      level_job_word = '0;
      level_job_slack = '0;
@@ -166,7 +173,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      for (int c = 0; c < COLUMNS; c++) begin
        value_push_target = value_push_target | (value_push[c] & value_push_side[c]);
        value_job_address = value_job_address | ({8{value_push[c]}} & value_push_address[c]);
-@@ -387,6 +432,10 @@
+@@ -387,6 +439,10 @@
        level_job_address = level_job_address | ({7{level_push[c]}} & level_push_address[c]);
        level_job_word = level_job_word | ({64{level_push[c]}} & level_push_word[c]);
        level_job_slack = level_job_slack | ({2{level_push[c]}} & level_push_slack[c]);
@@ -177,7 +184,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      end
    end
  
-@@ -423,6 +472,11 @@
+@@ -423,6 +479,11 @@
        .push_address(value_job_address),
        .push_word   (value_job_word),
        .push_slack  (value_job_slack),
@@ -189,7 +196,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
        .read_request(reader_value_request[m]),
        .read_address(reader_value_address[m]),
        .read_grant  (value_read_grant[m]),
-@@ -455,6 +509,9 @@
+@@ -455,6 +516,9 @@
    );
  
    // Level memory
@@ -199,7 +206,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
    logic        level_sram_enable;
    logic        level_sram_write;
    logic [6:0]  level_sram_address;
-@@ -462,7 +519,8 @@
+@@ -462,7 +526,8 @@
    logic [63:0] level_sram_rdata;
  
    ncs_lane_write_port #(
@@ -209,7 +216,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
    ) u_level_port (
      .clk         (clk),
      .reset       (reset),
-@@ -475,6 +533,11 @@
+@@ -475,6 +540,11 @@
      .push_address(level_job_address),
      .push_word   (level_job_word),
      .push_slack  (level_job_slack),
@@ -221,7 +228,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      .read_request(reader_level_request),
      .read_address(reader_level_address),
      .read_grant  (level_read_grant),
-@@ -510,6 +573,7 @@
+@@ -510,6 +580,7 @@
      .header_sequence   (header_sequence),
      .header_value_words(header_value_words),
      .header_level_words(header_level_words),
@@ -229,7 +236,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      .header_minimum    (header_minimum),
      .header_maximum    (header_maximum),
      .value_request     (reader_value_request),
-@@ -548,6 +612,6 @@
+@@ -548,6 +619,6 @@
      end
    end
  
@@ -240,7 +247,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
 diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
 --- a/rtl/lane/ncs_lane_column.sv
 +++ b/rtl/lane/ncs_lane_column.sv
-@@ -1,12 +1,14 @@
+@@ -1,12 +1,15 @@
 -// One lane column: value and level packing, the open page's counters and the headers of both banks.
 -// An entry is merged into the column's value and level pack registers at the pack edge. A word that
 -// completes, or the last word of a page closed by an entry, leaves as a job for its memory's write
@@ -251,39 +258,42 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
 -// other. The page after that may start in the bank that is still being read, as long as it writes
 -// only words that the reader has passed.
 +// One lane column: value packing, run coding of levels, the open page's counters and the headers of
-+// both banks. An entry is merged into the column's value pack register at the pack edge, and either
-+// extends the open run in the level pack register or starts a run in its next slot. A value word that
-+// completes, a level word left behind when a run starts in the next word, or the last word of a page
-+// closed by an entry, leaves as a job for its memory's write queue, while a partial word stays here
-+// and is written in place once its oldest unwritten entry has no slack left. Headers and statistics
-+// are kept per bank, so a closed page waits for the reader while the next page fills the other bank.
-+// Value words of a page alternate between the two value SRAMs, and the two banks start on opposite
-+// SRAMs, so the reader can take one SRAM while the column writes the other. The page after that may
-+// start in the bank that is still being read, as long as it writes only words that the reader has
-+// passed.
++// both banks. An entry is merged into the value pack register at the pack edge. In the level pack
++// register it either counts in the open slot, which turns an entry slot into a run slot where its
++// word has room for the count, or it starts an entry slot after the open one or at bit 0 of the next
++// word, so a slot never moves once placed. A value word that completes, a level word left behind when
++// a slot starts in the next word, or the last word of a page closed by an entry, leaves as a job for
++// its memory's write queue, while a partial word stays here and is written in place once its oldest
++// unwritten entry has no slack left. Headers and statistics are kept per bank, so a closed page waits
++// for the reader while the next page fills the other bank. Value words of a page alternate between
++// the two value SRAMs, and the two banks start on opposite SRAMs, so the reader can take one SRAM
++// while the column writes the other. The page after that may start in the bank that is still being
++// read, as long as it writes only words that the reader has passed.
  module ncs_lane_column
    import ncs_pkg::*;
  #(
-@@ -22,6 +24,9 @@
+@@ -22,6 +25,10 @@
    input  logic                  entry_record,
    input  logic [63:0]           value_shifted,
    input  logic [63:0]           level_shifted,
-+  input  logic [9:0]            level_pair,
++  input  logic [4:0]            entry_rep,
++  input  logic [4:0]            entry_def,
 +  input  logic [63:0]           level_extended,
 +  input  logic [11:0]           level_count,
    input  logic                  flush,
  
    input  logic                  stats_valid,
-@@ -40,6 +45,8 @@
+@@ -40,6 +47,9 @@
  
    output logic [5:0]            value_offset,
    output logic [5:0]            level_offset,
-+  output logic [5:0]            count_position,
++  output logic [5:0]            kind_position,
 +  output logic [11:0]           run_count,
++  output logic                  run_slot,
    output logic                  bank,
  
    output logic                  value_due,
-@@ -60,6 +67,9 @@
+@@ -60,6 +70,9 @@
    output logic [6:0]            level_push_address,
    output logic [63:0]           level_push_word,
    output logic [1:0]            level_push_slack,
@@ -293,30 +303,28 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  
    output logic                  close,
    output logic                  hold,
-@@ -73,6 +83,7 @@
+@@ -73,6 +86,7 @@
    output logic [1:0][15:0]      header_sequence,
    output logic [1:0][5:0]       header_value_words,
    output logic [1:0][3:0]       header_level_words,
-+  output logic [1:0][5:0]       header_runs,
++  output logic [1:0][8:0]       header_runs,
    output logic [1:0][63:0]      header_minimum,
    output logic [1:0][63:0]      header_maximum
  );
-@@ -93,7 +104,7 @@
+@@ -93,7 +107,6 @@
    logic [3:0]  settings_level_bits;
    logic [6:0]  width;
    logic [11:0] value_capacity;
 -  logic [9:0]  level_capacity;
-+  logic [5:0]  run_capacity;
  
    assign width_code = settings[2:0];
    assign value_signed = settings[3];
-@@ -126,35 +137,30 @@
+@@ -126,35 +139,22 @@
      endcase
    end
  
 -  // Whole level entries per page
-+  // Run entries per page: 10 words of 4, 3 or 2 runs
-   always_comb begin
+-  always_comb begin
 -    case (settings_level_bits)
 -      4'd0: level_capacity = 10'd0;
 -      4'd1: level_capacity = 10'(LEVEL_REGION * 64);
@@ -333,92 +341,119 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
 -      4'd12: level_capacity = 10'(LEVEL_REGION * 5);
 -      default: level_capacity = 10'(LEVEL_REGION * 4);
 -    endcase
-+    if (settings_level_bits == 4'd0) begin
-+      run_capacity = 6'd0;
-+    end else if (settings_level_bits <= 4'd4) begin
-+      run_capacity = 6'(LEVEL_REGION * 4);
-+    end else if (settings_level_bits <= 4'd9) begin
-+      run_capacity = 6'(LEVEL_REGION * 3);
-+    end else begin
-+      run_capacity = 6'(LEVEL_REGION * 2);
-+    end
-   end
- 
-   // Page limits, registered off the entry path. Settings change only while the lane is idle.
+-  end
+-
+-  // Page limits, registered off the entry path. Settings change only while the lane is idle.
++  // Slot limits, registered off the entry path. Settings change only while the lane is idle.
++  // A slot at bit q leaves room for one more entry slot while q <= 62 - 2l, an entry slot at q can
++  // grow while q <= 51 - l, and a run slot with its kind bit at k leaves room after it while
++  // k < 51 - l.
    logic [3:0]  level_bits;
-+  logic [4:0]  run_width;
++  logic [4:0]  slot_width;
++  logic [5:0]  start_room_last;
++  logic [5:0]  grow_last;
    logic [11:0] value_last;
 -  logic [11:0] level_last;
-+  logic [5:0]  run_last;
  
    always_ff @(posedge clk) begin
      level_bits <= settings_level_bits;
-+    run_width <= 5'(settings_level_bits) + 5'd12;
++    slot_width <= 5'(settings_level_bits) + 5'd1;
++    start_room_last <= 6'd62 - {1'b0, settings_level_bits, 1'b0};
++    grow_last <= 6'd51 - 6'(settings_level_bits);
      value_last <= value_capacity - 12'd1;
 -    level_last <= {2'b0, level_capacity} - 12'd1;
-+    run_last <= run_capacity - 6'd1;
    end
  
    // Page state, on the column clock
-@@ -168,6 +174,10 @@
+@@ -168,6 +168,13 @@
    logic [11:0] value_count;
    logic [5:0]  value_words;
    logic [3:0]  level_words;
-+  logic [5:0]  runs;
-+  logic [9:0]  run_pair;
-+  logic [5:0]  count_position_q;
++  logic [8:0]  runs;
++  logic [4:0]  run_rep;
++  logic [4:0]  run_def;
++  logic [5:0]  kind_position_q;
 +  logic [11:0] run_count_q;
++  logic        run_slot_q;
++  logic        run_extendable;
    logic [15:0] page_sequence;
    logic        bank_q;
    logic [1:0]  busy;
-@@ -203,10 +213,14 @@
+@@ -203,10 +210,17 @@
    logic        merge_level;
    logic        value_start;
    logic        level_start;
 +  logic        run_open;
 +  logic        run_extend;
++  logic        run_grow;
 +  logic        run_start;
 +  logic        word_start;
    logic [6:0]  value_end;
 -  logic [7:0]  level_end;
-+  logic [6:0]  slot_end;
-+  logic [6:0]  next_slot_end;
++  logic [5:0]  start_end;
++  logic [5:0]  grow_end;
++  logic        start_room;
++  logic        grow_room;
    logic        value_complete;
 -  logic        level_complete;
    logic [63:0] value_merged;
    logic [63:0] level_merged;
    logic        value_new_side;
-@@ -218,11 +232,17 @@
+@@ -218,11 +232,31 @@
    assign value_start = value_offset_q == 6'd0;
    assign level_start = level_offset_q == 6'd0;
    assign value_end = {1'b0, value_offset_q} + width;
 -  assign level_end = {2'b0, level_offset_q} + {4'b0, level_bits};
-+  assign slot_end = {1'b0, level_offset_q} + {2'b0, run_width};
-+  assign next_slot_end = slot_end + {2'b0, run_width};
++  assign start_end = level_offset_q + {1'b0, slot_width};
++  assign grow_end = kind_position_q + 6'd13;
++  assign start_room = level_offset_q <= start_room_last;
++  assign grow_room = kind_position_q < grow_last;
    assign value_complete = merge_value && value_end == 7'd64;
 -  assign level_complete = merge_level && (level_end + {4'b0, level_bits}) > 8'd64;
    assign value_merged = value_start ? value_shifted : (value_pack | value_shifted);
 -  assign level_merged = level_start ? level_shifted : (level_pack | level_shifted);
 +
-+  // The first entry of a page always starts a run, so a run never spans a page close
++  // The pair is compared on the raw levels under this column's own masks, which keeps the settings
++  // mux and the def shift of the lane's slot off the path to page close.
++  logic [4:0] rep_mask;
++  logic [4:0] def_mask;
++  logic       pair_same;
++
++  assign rep_mask = 5'((8'd1 << rep_bits) - 8'd1);
++  assign def_mask = 5'((8'd1 << def_bits) - 8'd1);
++  assign pair_same = ((entry_rep ^ run_rep) & rep_mask) == 5'd0 && ((entry_def ^ run_def) & def_mask) == 5'd0;
++
++  // The first entry of a page always starts a run, so a run never spans a page close. An entry
++  // slot that cannot grow in its word makes the next entry of its pair start a new slot.
 +  assign run_open = entries != 12'd0;
-+  assign run_extend = merge_level && run_open && level_pair == run_pair;
++  assign run_extend = merge_level && run_open && run_extendable && pair_same;
++  assign run_grow = run_extend && !run_slot_q;
 +  assign run_start = merge_level && !run_extend;
 +  assign word_start = run_start && level_start;
 +  assign level_merged = run_extend ? level_extended : word_start ? level_shifted : (level_pack | level_shifted);
    // Word k of the page lies in SRAM (k + COLUMN + bank) mod 2, at row k / 2 of the bank's half of the
    // region. The bank term puts a one-word page and the page being read behind it on opposite SRAMs.
    assign value_new_side = value_words[0] ^ 1'(COLUMN % 2) ^ bank_q;
-@@ -233,7 +253,7 @@
+@@ -230,10 +264,17 @@
+   assign level_new_address = {bank_q, LEVEL_BASE + {2'b0, level_words}};
+ 
+   // Page close
++  // The level region is full once the open slot lies in its last word with no room behind it
++  logic last_level_word;
++  logic start_closes;
++  logic grow_closes;
    logic close_by_entry;
    logic page_open;
  
 -  assign close_by_entry = entry_valid && ((merge_value && value_count == value_last) || (merge_level && entries == level_last) || entries == ENTRY_LIMIT - 12'd1);
-+  assign close_by_entry = entry_valid && ((merge_value && value_count == value_last) || (run_start && runs == run_last) || entries == ENTRY_LIMIT - 12'd1);
++  assign last_level_word = level_words == 4'(LEVEL_REGION);
++  assign start_closes = last_level_word && !start_room;
++  assign grow_closes = last_level_word && !grow_room;
++  assign close_by_entry = entry_valid && ((merge_value && value_count == value_last) || (run_start && start_closes) || (run_grow && grow_closes) || entries == ENTRY_LIMIT - 12'd1);
    assign page_open = entries != 12'd0 || entry_valid;
    assign close = close_by_entry || (flush && page_open);
  
-@@ -251,7 +271,9 @@
+@@ -251,7 +292,9 @@
  
    // Level jobs
    // Only a null gives a partial level word a deadline, because the latency of a present entry is
@@ -429,7 +464,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    logic       level_keep;
    logic       level_urgent_keep;
    logic [1:0] level_carried_slack;
-@@ -259,10 +281,13 @@
+@@ -259,10 +302,13 @@
    assign level_keep = level_dirty && !level_grant;
    assign level_urgent_keep = level_urgent && !level_grant;
    assign level_carried_slack = level_urgent_keep ? level_slack - 2'd1 : FULL_SLACK;
@@ -446,7 +481,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
  
    // A word of a page closed by a flush stays in its pack register until it is written. No entry
    // reaches the column meanwhile, because a flush comes with the emit path empty and hold drops
-@@ -297,6 +322,10 @@
+@@ -297,6 +343,10 @@
        level_dirty <= 1'b0;
        level_urgent <= 1'b0;
        level_pending <= 1'b0;
@@ -457,7 +492,7 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
      end else if (merge_level) begin
        level_dirty <= 1'b1;
        level_urgent <= level_urgent_keep | entry_null;
-@@ -324,9 +353,16 @@
+@@ -324,9 +374,20 @@
      if (merge_level) begin
        level_pack <= level_merged;
      end
@@ -466,20 +501,24 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
        level_pack_address <= level_new_address;
      end
 +    if (run_start) begin
-+      run_pair <= level_pair;
-+      count_position_q <= level_offset_q + 6'(level_bits);
++      run_rep <= entry_rep;
++      run_def <= entry_def;
++      kind_position_q <= level_offset_q + 6'(level_bits);
 +      run_count_q <= 12'd1;
++      run_slot_q <= 1'b0;
++      run_extendable <= level_offset_q <= grow_last;
 +    end else if (run_extend) begin
 +      run_count_q <= level_count;
++      run_slot_q <= 1'b1;
 +    end
    end
  
    // Open page counters and headers
-@@ -335,12 +371,14 @@
+@@ -335,12 +396,14 @@
    logic [11:0] records_next;
    logic [5:0]  value_words_next;
    logic [3:0]  level_words_next;
-+  logic [5:0]  runs_next;
++  logic [8:0]  runs_next;
  
    assign entries_next = entries + 12'(entry_valid);
    assign nulls_next = nulls + 12'(entry_valid && entry_null);
@@ -487,27 +526,27 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    assign value_words_next = value_words + 6'(merge_value && value_start);
 -  assign level_words_next = level_words + 4'(merge_level && level_start);
 +  assign level_words_next = level_words + 4'(word_start);
-+  assign runs_next = runs + 6'(run_start);
++  assign runs_next = runs + 9'(run_start);
  
    always_ff @(posedge column_clock) begin
      if (reset) begin
-@@ -352,6 +390,7 @@
+@@ -352,6 +415,7 @@
        value_count <= 12'd0;
        value_words <= 6'd0;
        level_words <= 4'd0;
-+      runs <= 6'd0;
++      runs <= 9'd0;
        page_sequence <= 16'd0;
        bank_q <= 1'b0;
      end else if (close) begin
-@@ -363,6 +402,7 @@
+@@ -363,6 +427,7 @@
        value_count <= 12'd0;
        value_words <= 6'd0;
        level_words <= 4'd0;
-+      runs <= 6'd0;
++      runs <= 9'd0;
        page_sequence <= page_sequence + 16'd1;
        bank_q <= !bank_q;
        header_entries[bank_q] <= entries_next;
-@@ -370,19 +410,22 @@
+@@ -370,19 +435,24 @@
        header_records[bank_q] <= records_next;
        header_sequence[bank_q] <= page_sequence;
        header_value_words[bank_q] <= value_words_next;
@@ -527,33 +566,58 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
        end
 -      if (merge_level) begin
 -        level_offset_q <= level_complete ? 6'd0 : level_end[5:0];
-+      // The next run goes into the slot after the one that starts now, or into the next word
++      // Next slot after the open one, or at bit 0 of the next word
 +      if (run_start) begin
-+        level_offset_q <= next_slot_end > 7'd64 ? 6'd0 : slot_end[5:0];
++        level_offset_q <= start_room ? start_end : 6'd0;
++      end else if (run_grow) begin
++        level_offset_q <= grow_room ? grow_end : 6'd0;
        end
      end
    end
-@@ -450,8 +493,8 @@
-   logic reader_ahead;
-   logic reader_ahead_of_next;
+@@ -445,13 +515,26 @@
+   // page in it never closes before the reader is done, because the close rewrites the bank's header.
+   localparam int AHEAD = 5;
+ 
+-  logic close_within_four;
+-  logic close_within_five;
+-  logic reader_ahead;
+-  logic reader_ahead_of_next;
++  logic [4:0] level_step;
++  logic [9:0] reach_limit_four;
++  logic [9:0] reach_limit_five;
++  logic [9:0] level_reach;
++  logic       close_within_four;
++  logic       close_within_five;
++  logic       reader_ahead;
++  logic       reader_ahead_of_next;
++
++  // An entry moves the open slot's end by at most 12 bits when an entry slot grows, or 2l + 1 bits
++  // when a new entry slot goes to the next word. The region is full once that end, counted over the
++  // words, passes 639 - l, so the look-ahead of n entries compares the end plus one word with
++  // 704 - l - n x level_step.
++  assign level_step = level_bits > 4'd5 ? 5'(level_bits) * 5'd2 + 5'd1 : 5'd12;
++  assign reach_limit_four = 10'd704 - 10'(level_bits) - 10'(level_step) * 10'd4;
++  assign reach_limit_five = 10'd704 - 10'(level_bits) - 10'(level_step) * 10'd5;
++  assign level_reach = {level_words, kind_position_q} + (run_slot_q ? 10'd13 : 10'd1);
  
 -  assign close_within_four = ({1'b0, value_count} + 13'(AHEAD - 1) > {1'b0, value_last}) || (level_bits != 4'd0 && {1'b0, entries} + 13'(AHEAD - 1) > {1'b0, level_last}) || entries >= ENTRY_LIMIT - 12'(AHEAD - 1);
 -  assign close_within_five = ({1'b0, value_count} + 13'(AHEAD) > {1'b0, value_last}) || (level_bits != 4'd0 && {1'b0, entries} + 13'(AHEAD) > {1'b0, level_last}) || entries >= ENTRY_LIMIT - 12'(AHEAD);
-+  assign close_within_four = ({1'b0, value_count} + 13'(AHEAD - 1) > {1'b0, value_last}) || (level_bits != 4'd0 && {1'b0, runs} + 7'(AHEAD - 1) > {1'b0, run_last}) || entries >= ENTRY_LIMIT - 12'(AHEAD - 1);
-+  assign close_within_five = ({1'b0, value_count} + 13'(AHEAD) > {1'b0, value_last}) || (level_bits != 4'd0 && {1'b0, runs} + 7'(AHEAD) > {1'b0, run_last}) || entries >= ENTRY_LIMIT - 12'(AHEAD);
++  assign close_within_four = ({1'b0, value_count} + 13'(AHEAD - 1) > {1'b0, value_last}) || (level_bits != 4'd0 && level_reach >= reach_limit_four) || entries >= ENTRY_LIMIT - 12'(AHEAD - 1);
++  assign close_within_five = ({1'b0, value_count} + 13'(AHEAD) > {1'b0, value_last}) || (level_bits != 4'd0 && level_reach >= reach_limit_five) || entries >= ENTRY_LIMIT - 12'(AHEAD);
    assign reader_ahead = reader_here && reader_bank == bank_q && (level_bits == 4'd0 || {3'b0, level_words} + 7'(AHEAD) <= {1'b0, reader_level_passed}) && {1'b0, value_words} + 7'(AHEAD) <= {1'b0, reader_value_passed};
    assign reader_ahead_of_next = reader_here && reader_bank == !bank_q && (level_bits == 4'd0 || 6'(AHEAD) <= reader_level_passed) && 6'(AHEAD) <= reader_value_passed;
  
-@@ -462,6 +505,8 @@
+@@ -462,6 +545,9 @@
  
    assign value_offset = value_offset_q;
    assign level_offset = level_offset_q;
-+  assign count_position = count_position_q;
++  assign kind_position = kind_position_q;
 +  assign run_count = run_count_q;
++  assign run_slot = run_slot_q;
    assign bank = bank_q;
    assign value_due = value_dirty && value_slack == 2'd0;
    assign value_side = value_pack_side;
-@@ -477,26 +522,29 @@
+@@ -477,26 +563,29 @@
    logic [3:0] entry_level_word;
  
    assign entry_value_word = value_start ? value_words : value_words - 6'd1;
@@ -575,8 +639,8 @@ diff -ruN a/rtl/lane/ncs_lane_column.sv b/rtl/lane/ncs_lane_column.sv
    logic [1:0]        statistics_check;
 -  logic [1:0][69:0]  header_counts;
 -  logic [1:0][69:0]  counts_before;
-+  logic [1:0][75:0]  header_counts;
-+  logic [1:0][75:0]  counts_before;
++  logic [1:0][70:0]  header_counts;
++  logic [1:0][70:0]  counts_before;
    logic [1:0][127:0] header_statistics;
    logic [1:0][127:0] statistics_before;
  
@@ -606,7 +670,7 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
    input  logic [COLUMNS-1:0][1:0][15:0] header_sequence,
    input  logic [COLUMNS-1:0][1:0][5:0]  header_value_words,
    input  logic [COLUMNS-1:0][1:0][3:0]  header_level_words,
-+  input  logic [COLUMNS-1:0][1:0][5:0]  header_runs,
++  input  logic [COLUMNS-1:0][1:0][8:0]  header_runs,
    input  logic [COLUMNS-1:0][1:0][63:0] header_minimum,
    input  logic [COLUMNS-1:0][1:0][63:0] header_maximum,
  
@@ -622,8 +686,8 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
  
    // Header words of the page being sent
    logic [11:0] page_entries;
-+  logic [5:0]  page_runs;
-+  logic [4:0]  page_run_width;
++  logic [8:0]  page_runs;
++  logic [4:0]  page_slot_width;
 +  logic [63:0] run_header;
    logic [11:0] page_nulls;
    logic [11:0] page_records;
@@ -654,9 +718,9 @@ diff -ruN a/rtl/lane/ncs_lane_reader.sv b/rtl/lane/ncs_lane_reader.sv
    end
  
 -  // Level words of the page being sent, one read per cycle into a short buffer
-+  // Run-length header, the first word of the level section
-+  assign page_run_width = 5'(page_settings[6:4]) + 5'(page_settings[9:7]) + 5'd12;
-+  assign run_header = {27'd0, page_run_width, 4'd0, page_entries, 10'd0, page_runs};
++  // Run-length header: slots, entries and entry slot width
++  assign page_slot_width = 5'(page_settings[6:4]) + 5'(page_settings[9:7]) + 5'd1;
++  assign run_header = {27'd0, page_slot_width, 4'd0, page_entries, 7'd0, page_runs};
 +
 +  // Run words of the page being sent, one read per cycle into a short buffer
    logic        level_returning;
