@@ -355,3 +355,68 @@ specification and the plan found RB-1 to RB-4.
      - None, since the top does not change. The version field of every page
        header tells the format.
      - None
+
+Version-2 level slots
+---------------------
+
+The level slots of the second stepping replaced its fixed run entries,
+because every fixed entry carried a 12-bit count also for a pair that does
+not repeat. The changed Second stepping section of the interface
+specification and the plan's drain bound were reviewed from the
+requirements alone before the RTL was changed, which found RC-1 to RC-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - RC-1
+     - Nulls with 3 bits of levels that each start a run, over three columns
+       in turn. The 16th null of a column writes its word through, and the
+       next null starts a slot in the next word. Writing the word again
+       there, unchanged, adds a write per 16 entries and takes the rate from
+       16 / 17 to 16 / 18.
+     - Serious
+     - The specification now says that a word left behind by a new slot, or
+       by a page close, is written only if it changed since its last write,
+       which the lane already did (RB-2).
+     - ``null_runs`` in the revision-B rate runs
+   * - RC-2
+     - Nulls in runs of two over three columns, with 3 bits of levels. Each
+       run slot holds two entries in 16 bits, so a word holds 8 entries and
+       the stream is taken at 8 / 9 = 0.889, below the first stepping's
+       0.955 and the 0.941 stated for runs of one.
+     - Serious
+     - The drain bound now takes ``e`` as the fewest entries that a closed
+       word can hold, given for every level width, and lists the shape.
+       Merging short runs into entry slots would pack new entries for
+       repeated pairs, which the statement of work rules out.
+     - ``null_doubles`` in the revision-B rate runs
+   * - RC-3
+     - The text said that one run can hold nulls and present entries. A
+       present entry has its node's ``def_level`` and a null a smaller one,
+       so no run can hold both, and the rule that a present entry forces no
+       write relies on that.
+     - Low
+     - Sentence replaced by the rule that def separates them.
+     - Model test of every case (runs compared with the entries)
+   * - RC-4
+     - The drain bound's ``wide_columns`` row gave ``e`` as 84 with 2 level
+       bits, more than a page of 42 entries can hold.
+     - Low
+     - The row now gives the lane's columns with level bits (three of six,
+       10 bits), ``e`` 6 and 42.
+     - Plan table from the model
+   * - RC-5
+     - The run-length header is sent from flops, so the largest page grows
+       to 57 words (15 beats) from the first stepping's 56.
+     - Low
+     - The header is the first word of the level section as sent, as the
+       statement of work asks. The page output takes pages beat by beat with
+       no length limit, so the top is unchanged.
+     - ``run_across_close`` and ``run_refill`` (full level regions) in
+       ``run_rules``

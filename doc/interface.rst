@@ -631,7 +631,8 @@ compared as it is stored, in its low ``rep_bits`` and ``def_bits`` bits. An
 entry with the same pair as the open run adds one to the count, as long as
 the run's slot can hold it (Slots). Any other entry ends the open run and
 starts a new one with a count of 1, and so does the first entry of every
-page. Nulls and present entries are counted alike, so one run can hold both.
+page. A run holds only nulls or only present entries, because a present
+entry has its node's ``def_level`` and a null a smaller one.
 
 Page format
 ~~~~~~~~~~~
@@ -706,8 +707,11 @@ Page close
 
 A column's level region keeps its 10 words in each half of the level SRAM
 and holds only the run words. The lane sends the run-length header from
-flops between header word 3 and the first run word, so a page is at most
-4 + 1 + 10 + 42 = 57 words (15 beats).
+flops between header word 3 and the first run word. The header is therefore
+the first word of the page's level section, as sent, without taking a word
+of the region. A page is at most 4 + 1 + 10 + 42 = 57 words (15 beats), one
+word more than in the first stepping. The page output takes pages of any
+length, beat by beat (Page output), so the top is the same for both.
 
 A page closes right after the entry that leaves the last of its 10 run words
 without room for one more entry slot, that is when the open slot lies in
@@ -785,9 +789,9 @@ Level word writes
 ~~~~~~~~~~~~~~~~~
 
 The open run and the other slots of its word are held in the column's level
-pack register. A level word is written to lane SRAM once a slot starts in
-the next word, once a null that it counts has waited two cycles, or when its
-page closes. A null that only extends the open run is counted by the word
+pack register. A level word is written to lane SRAM once a null that it
+counts has waited two cycles, and when a slot starts in the next word or its
+page closes, if it changed since its last write. A null that only extends the open run is counted by the word
 that holds that run, so the word is written again with the new count within
 two cycles, as for a null that starts a run. A present entry that only
 extends a run forces no write, because its latency is counted at its value
@@ -798,17 +802,17 @@ null of the record. A word that was written early is written again as its
 runs grow, and its final counts are written when a slot starts in the next
 word or at page close.
 
-The drain bound of Lane pages holds with ``e`` the entries that a level
-word holds. For runs of one entry that is ``e = floor(64 / (l + 1))`` (5
-with 10 bits of levels, 7 with 8 bits, 16 with 3 bits), and more where runs
-repeat. Nulls that start a new run in three or more columns of one lane in
-turn, every cycle, are taken at ``e / (e + 1)`` entries per cycle: 0.94 with
-3 bits of levels, 0.875 with 8 and 0.83 with 10, where the first stepping
-takes 0.95, 0.89 and 0.86. Nulls that only extend their columns' open runs
-still write their level words through, one write for each null, and their
-pages hold few level words to read. Present entries that each start a run
-cost ``2 / e`` level SRAM accesses, at most 0.4 with 10 bits of levels. The
-plan derives the bound for each shape (Drain bound of the second stepping).
+The drain bound of Lane pages holds with ``e`` the entries that a closed
+level word holds. For runs of one entry that is ``e = floor(64 / (l + 1))``
+(16 with 3 bits of levels, 7 with 8 bits, 5 with 10 bits), and for runs of
+two it is the fewest, 8, 6 and 5. Nulls that start a new run in three or
+more columns of one lane in turn, every cycle, are taken at ``e / (e + 1)``
+entries per cycle: 0.94 with 3 bits of levels, 0.875 with 8 and 0.83 with
+10, and nulls in runs of two at 0.889, 0.857 and 0.833. Nulls that only
+extend long runs still write their level words through, one write for each
+null, and their pages hold few level words to read. Present entries cost at
+most 0.4 level SRAM accesses each and keep one entry per cycle. The plan
+derives the bound for each shape (Drain bound of the second stepping).
 
 Example
 ~~~~~~~

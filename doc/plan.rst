@@ -410,20 +410,80 @@ Drain bound of the second stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The second stepping changes only what a level word holds, so the value SRAMs
-and their figures above stay as they are. A level word now holds ``e``
-entries, where ``e = floor(64 / (l + 1))`` for runs of one entry and more
-where pairs repeat, and a page adds one run-length header word on ``lp_``,
-which comes from flops and costs no SRAM access. A null still writes the
-level word that counts it through within two cycles, whether it starts a run
-or only extends one.
+and their figures above stay as they are. A page adds one run-length header
+word on ``lp_``, which comes from flops and costs no SRAM access. A null
+still writes the level word that counts it through within two cycles,
+whether it starts a run or only extends one, and a word that a new slot
+leaves behind is written again only if it changed since its last write.
 
-The table gives each shape of the rate runs at one entry per cycle in one
-lane. The level words per entry are the model's figures for the busiest lane
-of each rate case (``model/lanes.py`` and ``model/lanes_v2.py``), and the
-level SRAM accesses follow from the write counts above: ``2 / e`` for present
-entries, one write per null plus ``1 / e`` reads where nulls visit three or
-more columns in turn, and about half a write per null where they alternate
-between two columns.
+Let ``e`` be the entries that a closed level word holds. In the first
+stepping that is ``floor(64 / l)``. In the second it depends on the runs: a
+word of entry slots holds ``floor(64 / (l + 1))``, a long run holds far more,
+and runs of two hold the fewest, because a run slot of two entries is
+``l + 13`` bits wide where two entry slots take ``2l + 2``. The fewest entries
+that a closed word can hold, over every sequence of slots, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``l``
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Fewest entries in a closed word
+     - 12
+     - 9
+     - 8
+     - 8
+     - 7
+     - 7
+     - 6
+     - 6
+     - 6
+     - 5
+   * - Entry slots alone
+     - 32
+     - 21
+     - 16
+     - 12
+     - 10
+     - 9
+     - 8
+     - 7
+     - 6
+     - 5
+   * - First stepping
+     - 64
+     - 32
+     - 21
+     - 16
+     - 12
+     - 10
+     - 9
+     - 8
+     - 7
+     - 6
+
+Present entries cost ``2 / e`` level SRAM accesses, at most 0.4 in either
+stepping, so they never limit the rate. Nulls that visit three or more
+columns of one lane in turn cost one write each plus ``1 / e`` reads, and are
+taken at ``e / (e + 1)``. The worst of these streams is nulls in runs of two
+with 10 bits of levels, at 5 / 6 = 0.833 as in the first stepping. With
+fewer level bits, runs of two are slower than in the first stepping (0.889
+against 0.955 with 3 bits), which is the price of a 12-bit count on a run of
+two.
+
+The table gives each shape of the rate runs at one entry per cycle, for the
+busiest lane of its case. ``e`` is the model's figure over that lane's
+columns with level bits (``model/lanes.py`` and ``model/lanes_v2.py``), and
+the level SRAM accesses follow from the write counts above.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +495,7 @@ between two columns.
      - ``lp_`` words per entry, first / second
      - Bound, first / second
    * - Mixed workload (``workload``)
-     - 1 to 10
+     - 8
      - 8.0 / 7.9
      - 0.25
      - 0.63 / 0.65
@@ -446,11 +506,11 @@ between two columns.
      - 0.05
      - 1.14 / 1.14
      - 1 / 1
-   * - Six 64-bit leaves over six columns (``wide_columns``)
-     - 2
-     - 12 / 84
-     - 0.02
-     - 1.18 / 1.13
+   * - Six 64-bit leaves over six columns, three with levels (``wide_columns``)
+     - 10
+     - 6 / 42
+     - 0.05
+     - 1.18 / 1.12
      - 1 / 1
    * - Absent optional leaves over four columns (``null_columns``)
      - 8
@@ -470,6 +530,12 @@ between two columns.
      - 1 + 1 / 16 = 1.063
      - 0.07 / 0.09
      - 0.955 / 0.941
+   * - Nulls in runs of two over three columns (``null_doubles``)
+     - 3
+     - 21 / 8
+     - 1 + 1 / 8 = 1.125
+     - 0.07 / 0.14
+     - 0.955 / 0.889
    * - 64-bit lists of two with 10 bits of levels (``run_lists``)
      - 10
      - 6 / 4.7
@@ -489,18 +555,20 @@ between two columns.
      - 1.17 / 1.21
      - 1 / 1
 
-Two shapes fall below one entry per cycle, and both are nulls that visit
-three or more columns of one lane in turn, each of which costs a level write
-within two cycles. Where the nulls extend runs (``null_columns``), the second
-stepping reads far fewer level words and is bounded at 0.965, above the first
-stepping's 0.889. Where every null starts a run (``null_runs``), its entry
-slot is one bit wider than a first-stepping level entry, so 16 rather than
-21 fit in a word, and the bound drops from 0.955 to 0.941. That difference is
-the cost of the kind bit, and no other shape is slower in the second
-stepping. A list whose entries each start a run (``run_lists``) holds 4.7
+Three shapes fall below one entry per cycle, all of them nulls that visit
+three or more columns of one lane in turn. Where the nulls extend long runs
+(``null_columns``), the second stepping reads far fewer level words and is
+bounded at 0.965, above the first stepping's 0.889. Where every null starts
+a run (``null_runs``), its entry slot is one bit wider than a first-stepping
+level entry, so 16 rather than 21 fit in a word, and the bound drops from
+0.955 to 0.941, the cost of the kind bit. Where the nulls come in runs of two
+(``null_doubles``), each run slot holds two entries in 16 bits, and the bound
+drops to 0.889. Every other shape keeps one entry per cycle in both
+steppings. A list whose entries each start a run (``run_lists``) holds 4.7
 entries per level word rather than 5, because its pages close on their 42
-value words in both steppings and the last level word of each is part full. ``lp_`` carries at most 1.33 words per entry, two thirds of its
-two words per cycle.
+value words in both steppings and the last level word of each is part full.
+``lp_`` carries at most 1.33 words per entry, two thirds of its two words
+per cycle.
 
 Top level
 ---------
