@@ -26,20 +26,29 @@ Changes
    * - ``eco.mk``
      - Make rules, included by the Makefile
 
-In the lane, each column keeps the pair and the count of its open run. An
-entry with the same pair adds one to the count in the level pack register,
-and any other entry starts a run in the next slot of the word, or in the next
-word. One shared adder makes the count increment, because the lane takes at
-most one entry per cycle. Every write keeps the base pipeline: the pack edge
-one cycle after the input register, and the write at most two cycles later
-for a null.
+In the lane, each column keeps the pair of its open run, where its slot
+starts, and whether the slot is an entry slot or a run slot. A new pair takes
+an entry slot of ``rep_bits + def_bits + 1`` bits after the open slot, or at
+bit 0 of the next word. A repeated pair adds one to the count of a run slot,
+or turns the open entry slot into a run slot with a count of 2 where its word
+has room, and otherwise takes a new entry slot. A slot never moves. One
+shared adder makes the count increment, because the lane takes at most one
+entry per cycle, and each column compares the pair on the input register's
+levels under its own masks, so that page close does not wait for the shifted
+slot. Every write keeps the base pipeline: the pack edge one cycle after the
+input register, and the write at most two cycles later for a null.
 
-A level word that a run leaves behind is written only if it changed since its
-last write. It keeps the deadline of an unwritten null that it holds, or else
-enters the write queue without a deadline and goes ahead of the reader's
-reads. A page that closes on an entry that starts a run in the next word
-leaves two level words in one cycle, so the level write queue takes two
-jobs at once and is four deep.
+A page closes when the open slot lies in the last level word with no room for
+one more entry slot. The look-ahead that holds ``em_ready`` before a close
+counts bit positions, at most ``max(12, 2l + 1)`` bits for each entry, where
+``l`` is the column's level bits.
+
+A level word that a new slot leaves behind is written only if it changed
+since its last write. It keeps the deadline of an unwritten null that it
+holds, or else enters the write queue without a deadline and goes ahead of
+the reader's reads. A page that closes on an entry that starts a slot in the
+next word leaves two level words in one cycle, so the level write queue takes
+two jobs at once and is four deep.
 
 Per bank, the column latches the run count, the entry count and the words of
 the level section when the page closes. The reader sends the run-length
