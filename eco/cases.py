@@ -7,6 +7,7 @@ from pathlib import Path
 
 from model.cases import RATE_ENTRIES, Case, random_value
 from model.generate import write_case
+from model.lanes import Lanes
 from model.lanes_v2 import RunLanes
 from model.schema import Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
 
@@ -45,13 +46,16 @@ def cases():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", type=Path)
+    parser.add_argument("--stepping", type=int, choices=(1, 2), default=2,
+                        help="1 writes first-stepping pages, for the base testbench")
     arguments = parser.parse_args()
+    lanes_type = RunLanes if arguments.stepping == 2 else Lanes
 
     for case in cases():
         folder = arguments.out / case.name
         if folder.exists():
             shutil.rmtree(folder)
-        expected = write_case(case, folder, RunLanes)
+        expected = write_case(case, folder, lanes_type)
         print(f"{case.name:<16} {len(expected.records):>8} {expected.entries:>8} {len(expected.pages):>6}")
 
 
