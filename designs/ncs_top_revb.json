@@ -48,7 +48,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/revb/tests/cases/v2"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -58,12 +59,12 @@
       "+test=nested +seed=4",
       "+test=random_1 +seed=5",
       "+test=random_2 +seed=6",
-      "+test=wide_list +seed=7",
+      "+test=list_rates +seed=7 +cases=build/revb/tests/cases/v2",
       "+test=workload +seed=8",
       "+test=latency +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=wide_columns +seed=11",
-      "+test=null_rates +seed=12",
+      "+test=null_rates +seed=12 +cases=build/revb/tests/cases/v2",
       "+test=run_rules +seed=13"
     ]
   },

@@ -22,7 +22,9 @@ Changes
        latency of nulls that only extend a run and the rate runs of run
        coding, against ``tb/``
    * - ``cases.py``
-     - Writes the version-2 cases that ``tests/cases/v2`` does not hold
+     - Writes the version-2 cases that ``tests/cases/v2`` does not hold, or
+       with ``--stepping 1`` their first-stepping pages for the base
+       testbench
    * - ``eco.mk``
      - Make rules, included by the Makefile
 
@@ -156,21 +158,57 @@ Testbench runs
        ``latency``, ``resets``
      - As in the base, on the version-2 vectors. ``latency`` adds
        ``run_latency``, whose nulls only extend open runs
-   * - ``workload``, ``wide_list``, ``wide_columns``, ``null_pairs``
-     - Sustained rate, at least 0.999 entries per cycle
-   * - ``null_columns``, ``null_rates``
-     - ``null_columns`` prints its rate, ``null_rates`` runs
-       ``run_null_columns``, ``null_pairs`` and then ``null_columns``, so
-       that its last figure is the latter's
+   * - ``workload``, ``wide_columns``
+     - The sustained rate of one shape
+   * - ``list_rates``
+     - The rates of ``wide_list``, ``run_lists``, ``run_lists_6`` and
+       ``run_lists_4``
+   * - ``null_rates``
+     - ``run_null_columns`` under the run rules, then the rates of
+       ``null_pairs``, ``null_columns`` and ``null_runs``
    * - ``run_rules``
      - ``run_saturation``, ``run_across_close``, ``run_flush``,
        ``run_one_page``, ``run_refill`` and ``run_null_columns``, most under
        back-pressure, ``run_one_page`` with ``pg_tready`` low in bursts of 8
-       to 32 cycles and ``run_refill`` at 5% ready; each also runs alone
-       under its own name
-   * - ``null_runs``
-     - Nulls that start a run at every entry over three columns of one lane
-       with 3-bit levels, at least 0.8 entries per cycle
+       to 32 cycles and ``run_refill`` at 5% ready
+
+These twelve are the sign-off's runs. Every case of ``run_rules`` and every
+rate shape also runs alone under its own name, for ``make sim-revb``.
+
+A rate run prints one line for each of its shapes (``RATE null_runs
+0.941``) and ends with a single ``FIGURE leaves_per_cycle`` line that holds
+the lowest of them, so the top's goals see every shape. A shape that stops
+before its measurement window ends counts as 0.000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Records
+     - Fails under
+   * - ``workload``, ``wide_list``, ``wide_columns``, ``null_pairs``
+     - As in the base
+     - 0.999
    * - ``run_lists``, ``run_lists_6``, ``run_lists_4``
      - A 64-bit list in which every entry starts a run, with 10, 6 and 4
-       bits of levels, at least 0.999 entries per cycle
+       bits of levels
+     - 0.999
+   * - ``null_columns``
+     - As in the base
+     - 0.750
+   * - ``null_runs``
+     - Nulls that start a run at every entry over three columns of lane 0,
+       with 3-bit levels
+     - 0.800
+
+The drain bound keeps one entry per cycle for every shape but nulls over
+three or more columns of one lane. Those are taken at ``e / (e + 1)``,
+where ``e`` is the run entries that a level word holds at the column's level
+width, and the testbench fails them only below that rate. Their figures are
+below one, and the top's goal judges them.
+
+The shapes that ``tests/cases/v2`` lacks are read where ``make revb``
+writes them, through ``+cases=build/revb/tests/cases/v2`` in the two runs
+that need them, and the bench's data names that folder. They are not
+committed, because ``make revb`` writes them again from the model whenever
+a file of ``model/`` changes.

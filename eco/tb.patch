@@ -1,30 +1,74 @@
 diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 --- a/tb/ncs_tb.sv
 +++ b/tb/ncs_tb.sv
-@@ -647,7 +647,7 @@
+@@ -20,6 +20,8 @@
+ 
+   real clk_period_ns = 1.176;
+   string test_name = "";
++  // Lowest rate of the run's shapes, negative until one is measured
++  real run_rate = -1.0;
+   int unsigned seed = 1;
+   real deadline_ns = 0.0;
+ 
+@@ -646,8 +648,9 @@
+   // record WINDOW_SKIP before the last, and each end is placed halfway between the two reads that
    // saw the counter pass it. Both ends are found the same way, so the delay from a read's middle to
    // its sample in the core cancels. The uncertainty is half of each of those two read intervals,
-   // plus one cycle at each end for the sample's phase within its read.
+-  // plus one cycle at each end for the sample's phase within its read.
 -  task automatic test_sustained(string name, bit full_rate);
-+  task automatic test_sustained(string name, real minimum_rate);
++  // plus one cycle at each end for the sample's phase within its read. A shape that stops before its
++  // window ends gives 0.000, so that the run's figure cannot leave it out.
++  task automatic measure_rate(string name, real minimum_rate, output real figure);
      int first;
      int last;
      longint entries;
-@@ -728,9 +728,10 @@
+@@ -665,8 +668,8 @@
+     real uncertainty;
+     real rate;
+     real rate_error;
+-    real figure;
+ 
++    figure = 0.0;
+     power_up();
+     check_id();
+     load_case(name);
+@@ -726,28 +729,49 @@
+     if (rate - rate_error < 0.999 && figure > 0.999) begin
+       figure = 0.999;
      end
-     $display("FIGURE leaves_per_cycle %0.3f", figure);
+-    $display("FIGURE leaves_per_cycle %0.3f", figure);
  
 -    // Every shape but nulls over three or more columns of a lane must keep one entry per cycle
 -    if (full_rate && rate + rate_error < 0.999) begin
 -      fail($sformatf("%s: %0.5f entries per cycle, under one", name, rate + rate_error));
-+    // Every shape but nulls that start runs over three or more columns of a lane must keep one
-+    // entry per cycle, and those must keep e / (e + 1)
++    // Every shape but nulls over three or more columns of a lane must keep one entry per cycle, and
++    // those must keep the rate that the drain bound gives them
 +    if (rate + rate_error < minimum_rate) begin
 +      fail($sformatf("%s: %0.5f entries per cycle, under %0.3f", name, rate + rate_error, minimum_rate));
      end
      wait_traffic_done();
      finish_case(name);
-@@ -739,15 +740,17 @@
+   endtask
+ 
++  // Rate of nulls that start a run in three or more columns of a lane in turn. Each null costs a
++  // level write and each level word one read, so a word of e run entries takes e + 1 accesses.
++  function automatic real null_run_rate(int level_bits);
++    int slots;
++    slots = 64 / (level_bits + 12);
++    return real'(slots) / real'(slots + 1);
++  endfunction
++
++  // One line for each shape, and the lowest rate of the run as its figure
++  task automatic test_sustained(string name, real minimum_rate);
++    real figure;
++
++    measure_rate(name, minimum_rate, figure);
++    $display("RATE %s %0.3f", name, figure);
++    if (run_rate < 0.0 || figure < run_rate) begin
++      run_rate = figure;
++    end
++  endtask
++
    // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
    // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
    // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
@@ -45,7 +89,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      power_up();
      check_id();
      largest = 0;
-@@ -759,7 +762,8 @@
+@@ -759,7 +783,8 @@
        u_registers.configure(names[i]);
        u_pages.ready_percent = 100;
        case_largest = 0;
@@ -55,7 +99,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        for (int r = 0; r < timed_records; r++) begin
          u_records.start_records(r, r + 1);
          wait_beats(u_records.vectors.record_first_beat[r + 1]);
-@@ -769,20 +773,25 @@
+@@ -769,20 +794,25 @@
                                            LATENCY_GAP_CYCLES, r));
          u_registers.read(ADDR_COMMIT_LATENCY, latency);
          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
@@ -87,7 +131,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1254,12 +1263,16 @@
+@@ -1254,12 +1284,16 @@
        end
      end
  
@@ -108,7 +152,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1281,6 +1294,11 @@
+@@ -1281,6 +1315,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -120,7 +164,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1297,10 +1315,11 @@
+@@ -1297,10 +1336,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -134,7 +178,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1311,6 +1330,44 @@
+@@ -1311,6 +1351,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -179,33 +223,52 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1345,11 +1402,28 @@
+@@ -1322,6 +1400,7 @@
+     if (!$value$plusargs("seed=%d", seed)) begin
+       seed = 1;
+     end
++    void'($value$plusargs("cases=%s", case_folder));
+     deadline_ns = 100000.0;
+     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+ 
+@@ -1344,12 +1423,38 @@
+       "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
-       // DR-3, DR-4 and DR-5 sustained throughput, one record shape per run
+-      // DR-3, DR-4 and DR-5 sustained throughput, one record shape per run
 -      "workload": test_sustained("workload", 1);
 -      "wide_list": test_sustained("wide_list", 1);
 -      "wide_columns": test_sustained("wide_columns", 1);
 -      "null_pairs": test_sustained("null_pairs", 1);
 -      "null_columns": test_sustained("null_columns", 0);
++      // DR-3, DR-4 and DR-5 sustained throughput, one record shape per case
 +      "workload": test_sustained("workload", 0.999);
 +      "wide_list": test_sustained("wide_list", 0.999);
 +      "wide_columns": test_sustained("wide_columns", 0.999);
 +      "null_pairs": test_sustained("null_pairs", 0.999);
-+      "null_columns": test_sustained("null_columns", 0.0);
-+      // null_rates starts with the short lane-0 null shape of the run rules, so that its level write
-+      // queue is checked under the same load on the lane that the mutant check changes
-+      "null_rates": begin
-+        test_run_rules("run_null_columns");
-+        test_sustained("null_pairs", 0.999);
-+        test_sustained("null_columns", 0.0);
-+      end
++      "null_columns": test_sustained("null_columns", null_run_rate(8));
 +      // Nulls that start a run at every entry over three columns of 3-bit levels, then 64-bit lists
 +      // that start a run at every entry with 10, 6 and 4 bits of levels
-+      "null_runs": test_sustained("null_runs", 0.8);
++      "null_runs": test_sustained("null_runs", null_run_rate(3));
 +      "run_lists": test_sustained("run_lists", 0.999);
 +      "run_lists_6": test_sustained("run_lists_6", 0.999);
 +      "run_lists_4": test_sustained("run_lists_4", 0.999);
++      // Every null shape in one run. It starts with the short lane-0 null shape of the run rules, so
++      // that its level write queue is checked under the same load on the lane that the mutant check
++      // changes.
++      "null_rates": begin
++        test_run_rules("run_null_columns");
++        test_sustained("null_pairs", 0.999);
++        test_sustained("null_columns", null_run_rate(8));
++        test_sustained("null_runs", null_run_rate(3));
++      end
++      // Every list shape in one run
++      "list_rates": begin
++        test_sustained("wide_list", 0.999);
++        test_sustained("run_lists", 0.999);
++        test_sustained("run_lists_6", 0.999);
++        test_sustained("run_lists_4", 0.999);
++      end
 +      // Run rules of the second stepping
 +      "run_rules": test_run_rules("");
 +      "run_saturation", "run_across_close", "run_flush", "run_one_page", "run_refill", "run_null_columns":
@@ -213,6 +276,16 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        // DR-4 and DR-7 commit latency
        "latency": test_latency();
        // DR-9 resets, the first from a random start state
+@@ -1361,6 +1466,9 @@
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
++    if (run_rate >= 0.0) begin
++      $display("FIGURE leaves_per_cycle %0.3f", run_rate);
++    end
+     Report::finish_run();
+   end
+ 
 diff -ruN a/tb/ncs_tb_page_monitor.sv b/tb/ncs_tb_page_monitor.sv
 --- a/tb/ncs_tb_page_monitor.sv
 +++ b/tb/ncs_tb_page_monitor.sv
@@ -244,12 +317,16 @@ diff -ruN a/tb/ncs_tb_page_monitor.sv b/tb/ncs_tb_page_monitor.sv
 diff -ruN a/tb/ncs_tb_pkg.sv b/tb/ncs_tb_pkg.sv
 --- a/tb/ncs_tb_pkg.sv
 +++ b/tb/ncs_tb_pkg.sv
-@@ -78,11 +78,11 @@
+@@ -77,12 +77,15 @@
+     return state;
    endfunction
  
++  // Folder that holds the case folders, moved with +cases=FOLDER
++  string case_folder = "tests/cases/v2";
++
    function automatic string case_path(string case_name, string file_name);
 -    return {"tests/cases/", case_name, "/", file_name};
-+    return {"tests/cases/v2/", case_name, "/", file_name};
++    return {case_folder, "/", case_name, "/", file_name};
    endfunction
  
    // Format version in header word 1 of every page
