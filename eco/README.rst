@@ -165,7 +165,7 @@ Testbench runs
        ``run_lists_4``
    * - ``null_rates``
      - ``run_null_columns`` under the run rules, then the rates of
-       ``null_pairs``, ``null_columns`` and ``null_runs``
+       ``null_pairs``, ``null_columns``, ``null_runs`` and ``null_doubles``
    * - ``run_rules``
      - ``run_saturation``, ``run_across_close``, ``run_flush``,
        ``run_one_page``, ``run_refill`` and ``run_null_columns``, most under
@@ -195,17 +195,20 @@ before its measurement window ends counts as 0.000.
      - 0.999
    * - ``null_columns``
      - As in the base
-     - 0.750
+     - 0.833
    * - ``null_runs``
      - Nulls that start a run at every entry over three columns of lane 0,
        with 3-bit levels
-     - 0.800
+     - 0.833
+   * - ``null_doubles``
+     - Nulls in runs of two over three columns of lane 0, with 3-bit levels
+     - 0.833
 
 The drain bound keeps one entry per cycle for every shape but nulls over
 three or more columns of one lane. Those are taken at ``e / (e + 1)``,
-where ``e`` is the run entries that a level word holds at the column's level
-width, and the testbench fails them only below that rate. Their figures are
-below one, and the top's goal judges them.
+where ``e`` is the entries that a closed level word holds, and no level
+width or run length gives less than 5 / 6. The testbench fails a null shape
+only below that floor, and the top's goal judges its figure.
 
 The shapes that ``tests/cases/v2`` lacks are read where ``make revb``
 writes them, through ``+cases=build/revb/tests/cases/v2`` in the two runs

@@ -23,6 +23,19 @@ def null_runs():
     return case
 
 
+def null_doubles():
+    # Instances of g alternate in pairs between empty (def 1) and holding an empty h (def 2), so
+    # after the first of each record every null of a column is one of a run of two
+    leaves = [Leaf(name, OPTIONAL, 8, lane=0, column=column, level_bits=(1, 2))
+              for column, name in enumerate("abc")]
+    inner = Group("h", OPTIONAL, leaves)
+    case = Case("null_doubles", Schema(Group("root", REQUIRED, [Group("g", REPEATED, [inner])])))
+    instances = [{}] + [{"h": {}} if (index // 2) % 2 == 0 else {} for index in range(20)]
+    while len(case.records) * 63 < RATE_ENTRIES:
+        case.add({"g": instances})
+    return case
+
+
 def run_lists(name, level_bits, seed):
     # 64-bit lists of two items in a list of 20: the pair goes (0,2), (2,2), (1,2), (2,2) and so
     # on, so every entry starts a run
@@ -37,6 +50,7 @@ def run_lists(name, level_bits, seed):
 def cases():
     return [
         null_runs(),
+        null_doubles(),
         run_lists("run_lists", (5, 5), 5001),
         run_lists("run_lists_6", (3, 3), 5002),
         run_lists("run_lists_4", (2, 2), 5003),

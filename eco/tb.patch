@@ -32,7 +32,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      power_up();
      check_id();
      load_case(name);
-@@ -726,28 +729,49 @@
+@@ -726,28 +729,47 @@
      if (rate - rate_error < 0.999 && figure > 0.999) begin
        figure = 0.999;
      end
@@ -42,7 +42,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 -    if (full_rate && rate + rate_error < 0.999) begin
 -      fail($sformatf("%s: %0.5f entries per cycle, under one", name, rate + rate_error));
 +    // Every shape but nulls over three or more columns of a lane must keep one entry per cycle, and
-+    // those must keep the rate that the drain bound gives them
++    // those must stay above the floor of every null stream
 +    if (rate + rate_error < minimum_rate) begin
 +      fail($sformatf("%s: %0.5f entries per cycle, under %0.3f", name, rate + rate_error, minimum_rate));
      end
@@ -50,13 +50,11 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      finish_case(name);
    endtask
  
-+  // Rate of nulls that start a run in three or more columns of a lane in turn. Each null costs a
-+  // level write and each level word one read, so a word of e run entries takes e + 1 accesses.
-+  function automatic real null_run_rate(int level_bits);
-+    int slots;
-+    slots = 64 / (level_bits + 12);
-+    return real'(slots) / real'(slots + 1);
-+  endfunction
++  // Nulls that visit three or more columns of a lane in turn cost a level write each and a read for
++  // every closed level word. The fewest entries that such a word can hold are 5 (runs of two with
++  // 10 bits of levels), so no null stream may fall under 5 / 6. Above that floor the top's goal
++  // judges the figure against the shape's own bound.
++  localparam real NULL_RATE_FLOOR = 5.0 / 6.0;
 +
 +  // One line for each shape, and the lowest rate of the run as its figure
 +  task automatic test_sustained(string name, real minimum_rate);
@@ -89,7 +87,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      power_up();
      check_id();
      largest = 0;
-@@ -759,7 +783,8 @@
+@@ -759,7 +781,8 @@
        u_registers.configure(names[i]);
        u_pages.ready_percent = 100;
        case_largest = 0;
@@ -99,7 +97,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        for (int r = 0; r < timed_records; r++) begin
          u_records.start_records(r, r + 1);
          wait_beats(u_records.vectors.record_first_beat[r + 1]);
-@@ -769,20 +794,25 @@
+@@ -769,20 +792,25 @@
                                            LATENCY_GAP_CYCLES, r));
          u_registers.read(ADDR_COMMIT_LATENCY, latency);
          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
@@ -131,7 +129,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1254,12 +1284,16 @@
+@@ -1254,12 +1282,16 @@
        end
      end
  
@@ -152,7 +150,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1281,6 +1315,11 @@
+@@ -1281,6 +1313,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -164,7 +162,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1297,10 +1336,11 @@
+@@ -1297,10 +1334,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -178,7 +176,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1311,6 +1351,44 @@
+@@ -1311,6 +1349,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -223,7 +221,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1322,6 +1400,7 @@
+@@ -1322,6 +1398,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -231,7 +229,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      deadline_ns = 100000.0;
      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
  
-@@ -1344,12 +1423,38 @@
+@@ -1344,12 +1421,40 @@
        "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
@@ -246,10 +244,11 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +      "wide_list": test_sustained("wide_list", 0.999);
 +      "wide_columns": test_sustained("wide_columns", 0.999);
 +      "null_pairs": test_sustained("null_pairs", 0.999);
-+      "null_columns": test_sustained("null_columns", null_run_rate(8));
-+      // Nulls that start a run at every entry over three columns of 3-bit levels, then 64-bit lists
-+      // that start a run at every entry with 10, 6 and 4 bits of levels
-+      "null_runs": test_sustained("null_runs", null_run_rate(3));
++      "null_columns": test_sustained("null_columns", NULL_RATE_FLOOR);
++      // Nulls over three columns of 3-bit levels that start a run at every entry, or come in runs of
++      // two, then 64-bit lists that start a run at every entry with 10, 6 and 4 bits of levels
++      "null_runs": test_sustained("null_runs", NULL_RATE_FLOOR);
++      "null_doubles": test_sustained("null_doubles", NULL_RATE_FLOOR);
 +      "run_lists": test_sustained("run_lists", 0.999);
 +      "run_lists_6": test_sustained("run_lists_6", 0.999);
 +      "run_lists_4": test_sustained("run_lists_4", 0.999);
@@ -259,8 +258,9 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +      "null_rates": begin
 +        test_run_rules("run_null_columns");
 +        test_sustained("null_pairs", 0.999);
-+        test_sustained("null_columns", null_run_rate(8));
-+        test_sustained("null_runs", null_run_rate(3));
++        test_sustained("null_columns", NULL_RATE_FLOOR);
++        test_sustained("null_runs", NULL_RATE_FLOOR);
++        test_sustained("null_doubles", NULL_RATE_FLOOR);
 +      end
 +      // Every list shape in one run
 +      "list_rates": begin
@@ -335,3 +335,16 @@ diff -ruN a/tb/ncs_tb_pkg.sv b/tb/ncs_tb_pkg.sv
  
    // Record input vectors: beats.mem and records.mem
    class RecordVectors;
+@@ -398,8 +401,10 @@
+       if (PAGE_VERSION == 1) begin
+         repeat (level_words) page.push_back('0);
+       end else if (level_words != 0) begin
+-        page.push_back({27'd0, 5'(leaf_level_bits[leaf] + 12), 16'(entries), 16'd1});
+-        page.push_back(64'(entries) << leaf_level_bits[leaf]);
++        // The run's slot: an entry slot for a page of one entry, else a run slot with its kind bit
++        // set and the count above it
++        page.push_back({27'd0, 5'(leaf_level_bits[leaf] + 1), 16'(entries), 16'd1});
++        page.push_back(entries == 1 ? 64'd0 : (64'(entries) << 1 | 64'd1) << leaf_level_bits[leaf]);
+       end
+ 
+       // Values
