@@ -205,18 +205,47 @@ ci:
 	bash scripts/ci.sh
 
 # Every level of both revisions rebuilt to its hand-off views, the sign-off
-# command on each, then the checks that it does not make. Every step runs,
-# and any failure fails the target.
+# command on each, then the checks that it does not make. Every step runs
+# whatever the ones before it gave. The table at the end takes each verdict
+# from the run's report and each own check's exit status from
+# SIGNOFF_RESULTS, and fails the target unless every configuration gives
+# SIGNOFF PASS and every own check passes.
 SIGNOFF_JOBS := 12
+# The command writes each run to build/signoff/NAME whatever BUILD is, and
+# the top's levels check reads the partitions' reports there.
+SIGNOFF_REPORTS := build/signoff
+SIGNOFF_RESULTS := $(BUILD)/signoff_results
+CONFIGURATIONS := $(foreach level,$(LEVELS),$(DESIGN_$(level)))
 OWN_CHECKS := check-reset check-scan check-flat-timing check-clock-tree check-targets check-floorplan
-signoff: handoff
-	@status=0; \
-	for level in $(foreach level,$(LEVELS),$(DESIGN_$(level))); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+
+# $(call signoff_steps,CONFIGURATIONS,CHECKS)
+# Old reports and results are removed first, so that a step that cannot
+# start leaves nothing behind that the table could read as its own.
+define signoff_steps
+	mkdir -p $(SIGNOFF_RESULTS); \
+	for configuration in $(1); do \
+		rm -f $(SIGNOFF_REPORTS)/$$configuration/report.json; \
+		signoff run signoff/$$configuration.toml -j $(SIGNOFF_JOBS) --record; \
 	done; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) signoff-revb || status=1; \
-	exit $$status
+	for check in $(2); do \
+		rm -f $(SIGNOFF_RESULTS)/$$check; \
+		$(MAKE) $$check; \
+		echo $$? > $(SIGNOFF_RESULTS)/$$check; \
+	done
+endef
+
+# $(call signoff_table,CONFIGURATIONS,CHECKS)
+define signoff_table
+	$(PYTHON) scripts/signoff_table.py --reports $(SIGNOFF_REPORTS) --results $(SIGNOFF_RESULTS) \
+		--configurations $(1) --checks $(2)
+endef
+
+signoff: handoff
+	@rm -f $(foreach name,$(CONFIGURATIONS) $(REVB_CONFIGURATIONS),$(SIGNOFF_REPORTS)/$(name)/report.json) \
+		$(addprefix $(SIGNOFF_RESULTS)/,$(OWN_CHECKS) $(REVB_OWN_CHECKS))
+	@$(call signoff_steps,$(CONFIGURATIONS),$(OWN_CHECKS))
+	-@$(MAKE) signoff-revb-steps
+	@$(call signoff_table,$(CONFIGURATIONS) $(REVB_CONFIGURATIONS),$(OWN_CHECKS) $(REVB_OWN_CHECKS))
 
 # Revision B
 include eco/eco.mk

@@ -118,11 +118,14 @@ base's in both revisions.
        mode for the revision-B lane and top
    * - ``make signoff-revb``
      - The hand-off views, the sign-off runs of ``ncs_lane_revb`` and
-       ``ncs_top_revb`` with ``--record``, then the reset and scan checks on
-       the revision-B netlists and ``check-flat-timing-revb``,
-       ``check-clock-tree-revb``, ``check-targets-revb`` and
-       ``check-floorplan-revb`` on ``$(BUILD)/revb_levels``, which hold the
-       lane to 55% in the frozen outline
+       ``ncs_top_revb`` with ``--record``, then ``check-reset-revb`` and
+       ``check-scan-revb`` on the revision-B netlists and
+       ``check-flat-timing-revb``, ``check-clock-tree-revb``,
+       ``check-targets-revb`` and ``check-floorplan-revb`` on
+       ``$(BUILD)/revb_levels``, which hold the lane to 55% in the frozen
+       outline. It ends with the table of ``make signoff`` for these two
+       configurations and six checks, and exits with 0 only if both give
+       SIGNOFF PASS and all six checks pass
 
 Sign-off
 --------

@@ -119,12 +119,12 @@ handoff-revb: $(foreach level,revb_lane revb_top,$(BUILD)/$(level)/final.gds $(c
 # targets and floorplan. The second stepping fills the frozen lane outline to
 # about 55%, which its targets hold within one point.
 REVB_LANE_UTILIZATION := 0.55
-REVB_OWN_CHECKS := check-flat-timing-revb check-clock-tree-revb check-targets-revb check-floorplan-revb
-.PHONY: $(REVB_OWN_CHECKS)
-$(REVB_OWN_CHECKS): override private SIGNOFF_OWN := $(BUILD)/signoff_own_revb
-$(REVB_OWN_CHECKS): override private BUILD := $(REVB_LEVELS)
+REVB_LEVEL_CHECKS := check-flat-timing-revb check-clock-tree-revb check-targets-revb check-floorplan-revb
+.PHONY: $(REVB_LEVEL_CHECKS)
+$(REVB_LEVEL_CHECKS): override private SIGNOFF_OWN := $(BUILD)/signoff_own_revb
+$(REVB_LEVEL_CHECKS): override private BUILD := $(REVB_LEVELS)
 check-targets-revb check-floorplan-revb: override private TARGET_OPTIONS := --lane-utilization $(REVB_LANE_UTILIZATION)
-$(REVB_OWN_CHECKS): handoff-revb
+$(REVB_LEVEL_CHECKS): handoff-revb
 
 check-flat-timing-revb:
 	$(check_flat_timing)
@@ -138,22 +138,31 @@ check-targets-revb:
 check-floorplan-revb:
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) $(TARGET_OPTIONS) $(LEVELS)
 
-# Sign-off of revision B: the lane's run, then the top's, whose levels check
-# needs the lane's, and the reset and scan checks on the netlists of revision
-# B. Every step runs, and any failure fails the target.
-# The checks are called here with the folder of links, not through check-reset
-# and check-scan with CHECK_NETLISTS: a chain table in that folder matches the
+# Reset and scan checks on the patched RTL copy and the netlists of revision B
+# They call the scripts with the folder of links, not check-reset and
+# check-scan with CHECK_NETLISTS: a chain table in that folder matches the
 # Makefile's global placement rule, which then runs a stage on the link.
 REVB_CHECKS := $(BUILD)/checks_revb
-.PHONY: signoff-revb
-signoff-revb: revb handoff-revb $(REVB_TOP)/scan_chains.json $(BUILD)/walker/final.v $(BUILD)/walker/scan_chains.json
-	@status=0; \
-	for level in ncs_lane_revb ncs_top_revb; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	done; \
+REVB_INPUTS := revb handoff-revb $(REVB_TOP)/scan_chains.json $(BUILD)/walker/final.v $(BUILD)/walker/scan_chains.json
+.PHONY: check-reset-revb check-scan-revb
+check-reset-revb check-scan-revb: $(REVB_INPUTS)
+
+check-reset-revb:
 	$(CHECK_ENV) $(PYTHON) scripts/reset_check.py --rtl $(REVB)/rtl --netlists $(REVB_LEVELS) --work $(REVB_CHECKS)/reset \
-		--platform $(PLATFORM_DIR) || status=1; \
+		--platform $(PLATFORM_DIR)
+
+check-scan-revb:
 	$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --netlists $(REVB_LEVELS) --work $(REVB_CHECKS)/scan \
-		--platform $(PLATFORM_DIR) lane top || status=1; \
-	$(MAKE) -k $(REVB_OWN_CHECKS) || status=1; \
-	exit $$status
+		--platform $(PLATFORM_DIR) lane top
+
+# Sign-off of revision B: the lane's run, then the top's, whose levels check
+# needs the lane's, then the own checks, and the table of these alone.
+# signoff-revb-steps is the part that make signoff runs.
+REVB_CONFIGURATIONS := ncs_lane_revb ncs_top_revb
+REVB_OWN_CHECKS := check-reset-revb check-scan-revb $(REVB_LEVEL_CHECKS)
+.PHONY: signoff-revb signoff-revb-steps
+signoff-revb-steps: $(REVB_INPUTS)
+	@$(call signoff_steps,$(REVB_CONFIGURATIONS),$(REVB_OWN_CHECKS))
+
+signoff-revb: signoff-revb-steps
+	@$(call signoff_table,$(REVB_CONFIGURATIONS),$(REVB_OWN_CHECKS))
