@@ -35,11 +35,22 @@ signoff_step() {
   tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Function checks of the three levels, side by side
-for level in ncs_top ncs_walker ncs_lane; do
-  signoff_step "function_$level" "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 4 &
-  eval "job_$level=$!"
-done
+# Function checks of both revisions, side by side. Revision B's
+# configurations read the patched copy that make revb writes, so it comes
+# first; if it fails, their runs fail too.
+step "revision B sources" make revb
+
+FUNCTION=lock,design,bench,coverage,mutants
+function_runs=(ncs_top ncs_walker ncs_lane ncs_lane_revb ncs_top_revb)
+function_step() {
+  signoff_step "function_$1" "signoff/$1.toml" --only "$2" -j "$3" &
+  eval "job_$1=$!"
+}
+function_step ncs_top "$FUNCTION" 4
+function_step ncs_walker "$FUNCTION" 4
+function_step ncs_lane "$FUNCTION" 4
+function_step ncs_lane_revb "$FUNCTION" 4
+function_step ncs_top_revb lock,design,bench 2
 
 step "model" python3 -m unittest model.test_model
 step "flow through global placement" make ci-flow THREADS=2
@@ -50,7 +61,7 @@ step "early ncs_walker" signoff_step early_ncs_walker signoff/ncs_walker.toml --
 step "early ncs_top" signoff_step early_ncs_top signoff/ncs_top.toml --early build/top/synth.v -j 2
 step "floorplan targets" make check-floorplan THREADS=2
 
-for level in ncs_top ncs_walker ncs_lane; do
+for level in "${function_runs[@]}"; do
   eval "job=\$job_$level"
   echo "=== function $level"
   wait "$job"
