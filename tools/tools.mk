@@ -27,11 +27,13 @@ define stream
 	$(call layout,$(1),tools/gds)
 endef
 
-# $(call picture,LEVEL[,STAGE]): the placed layout unless STAGE names another
+# $(call picture,LEVEL[,STAGE[,MODE]]): the placed layout unless STAGE names
+# another, drawn as flow/picture.tcl's PICTURE=MODE if MODE is given
+picture_log = $(BUILD)/$(1)/picture_$(if $(2),$(2),place)$(if $(3),_$(3)).log
 define picture
-	LEVEL=$(1) $(LEVEL_ENV) STAGE=$(if $(2),$(2),place) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit \
-	-log $(BUILD)/$(1)/picture_$(if $(2),$(2),place).log flow/picture.tcl > /dev/null 2>&1 \
-	|| { tail -20 $(BUILD)/$(1)/picture_$(if $(2),$(2),place).log; exit 1; }
+	LEVEL=$(1) $(LEVEL_ENV) STAGE=$(if $(2),$(2),place) $(if $(3),PICTURE=$(3)) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) \
+	-no_init -no_splash -exit -log $(call picture_log,$(1),$(2),$(3)) flow/picture.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(call picture_log,$(1),$(2),$(3)); exit 1; }
 endef
 
 # $(call unmatched_constraints,LEVEL,STAGE): fails where the timer found no object for a name in the SDC
