@@ -134,9 +134,12 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/gds.md5: $(BUILD)/$(level)/fi
 INPUTS_top/gds += $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 $(BUILD)/top/gds.md5: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 
+# The top is drawn a second time without its supply, since the M8 and M9
+# straps cover nearly all of the first picture.
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.md5
 	$(call stream,$*)
 	$(call picture,$*,final)
+	$(if $(filter top,$*),$(call picture,$*,final,signal))
 
 route-%: $(BUILD)/%/final.gds
 	@grep -E "^(wns|tns|worst)" $(BUILD)/$*/final_timing.txt
