@@ -105,6 +105,60 @@ if {[llength $faults]} {
     error [join $faults "; "]
 }
 
+# Notch halo
+# The base cut its rows at the notch's placement blockage, which starts 0.5 um
+# inside the routing blockage, so a cell at a row end can have pins under the
+# M2 blockage, where the router cannot reach them. Hard placement blockages
+# cover each M2 obstruction, widened by two sites and half a row, in every row
+# that it crosses, between the fixed taps and end caps there.
+set row_site [[lindex [$block getRows] 0] getSite]
+set margin_x [expr {2 * [$row_site getWidth]}]
+set margin_y [expr {[$row_site getHeight] / 2}]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M2"} {
+        continue
+    }
+    set x1 [expr {[$box xMin] - $margin_x}]
+    set y1 [expr {[$box yMin] - $margin_y}]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2} {
+            lappend fixed [list [$cell xMin] [$cell yMin] [$cell xMax]]
+        }
+    }
+
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= $y1 || [$row_box yMin] >= $y2 || [$row_box xMax] <= $x1 || [$row_box xMin] >= $x2} {
+            continue
+        }
+        set start [expr {max($x1, [$row_box xMin])}]
+        set stop [expr {min($x2, [$row_box xMax])}]
+        set cells [lsort -integer -index 0 [lmap cell $fixed {
+            if {[lindex $cell 1] != [$row_box yMin]} continue
+            set cell
+        }]]
+        foreach cell $cells {
+            lassign $cell cell_x1 cell_y1 cell_x2
+            if {$cell_x1 > $start} {
+                odb::dbBlockage_create $block $start [$row_box yMin] [expr {min($cell_x1, $stop)}] [$row_box yMax]
+            }
+            set start [expr {max($start, $cell_x2)}]
+        }
+        if {$start < $stop} {
+            odb::dbBlockage_create $block $start [$row_box yMin] $stop [$row_box yMax]
+        }
+    }
+}
+
 # Power grid
 # The supply nets, their M6 pins and every strap, rail and via are made again
 # from the base's shapes. Generated vias are rebuilt from their rule, so the
