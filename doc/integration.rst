@@ -270,7 +270,9 @@ Revisions
      - Revision B
    * - Level section of a page
      - One packed level entry per entry (format version 1)
-     - Runs of equal (rep, def) pairs with a 12-bit count (format version 2)
+     - One slot per run of equal (rep, def) pairs: an entry slot of
+       ``rep_bits + def_bits + 1`` bits for a run of one, a run slot with a
+       12-bit count for a longer run (format version 2)
    * - Header word 1
      - Version 1
      - Version 2
@@ -285,8 +287,8 @@ Revisions
      - Unchanged
    * - Lane
      - ``build/lane/``
-     - ``build/revb_lane/``, about 9.5% more synthesized cells in the same
-       outline
+     - ``build/revb_lane/``, about 10% more synthesized cell area in the
+       same outline
 
 The host tells the revisions apart by the format version in each page's
 header, since ``ID`` and the register map are the same.
@@ -300,26 +302,19 @@ Known misses
    * - Item
      - Figure
      - Cause
-   * - Nulls that visit three or more columns of one lane in turn (8-bit
-       levels)
-     - 0.865 entries per cycle in revision A, 0.944 in revision B, against
-       one per cycle (the specification's bound for this shape is
-       e / (e + 1), 0.889)
-     - Each null needs a level write, and the page's level reads share the
-       level SRAM's single port
+   * - Nulls that visit three or more columns of one lane in turn
+     - Revision A: 0.865 entries per cycle with 8-bit levels (bound 0.889).
+       Revision B: 0.958 for nulls that extend long runs (bound 0.965),
+       0.927 for nulls that each start a run with 3-bit levels (bound
+       0.941) and 0.881 for nulls in runs of two (bound 0.889)
+     - Each null needs a level write within two cycles, and the page's level
+       reads share the level SRAM's single port. The bound is e / (e + 1)
+       for ``e`` entries in a level word (design plan, Drain bound and Drain
+       bound of the second stepping)
    * - Two narrow columns of one lane beside a 64-bit column
      - About 0.996 entries per cycle, measured on generated cases outside
        the testbench
      - Partial value words rewritten in the same value SRAM
-   * - Revision B, nulls that start a run at every entry over three columns
-     - 0.760 entries per cycle, against 0.8 set for that run
-     - Every null starts a run, so level writes, run-length headers and
-       the page's level reads exceed the level SRAM's one access per cycle
-   * - Revision B, a 64-bit list in which every entry starts a run
-     - 0.714 (10 level bits) and 0.952 (6 bits) entries per cycle
-     - With 10 level bits two runs fit a level word, so a page needs one
-       level write and one level read for every two entries, which leaves
-       the level SRAM no spare cycle
    * - SRAM timing
      - Every slack on an SRAM path is an estimate
      - The kit's SRAM Liberty is typical only
