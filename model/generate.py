@@ -7,6 +7,7 @@ from pathlib import Path
 
 from model.cases import all_cases
 from model.cases_v2 import second_stepping_cases
+from model.lane_vectors import lane_files
 from model.lanes import Lanes
 from model.lanes_v2 import RunLanes
 from model.walker import shred
@@ -99,6 +100,7 @@ def write_case(case, folder, lanes_type=Lanes):
         "records.mem": record_lines(expected.records),
         "meta.mem": [meta_line(expected)],
     }
+    files.update(lane_files(case, expected, lanes_type))
     for name, lines in files.items():
         (folder / name).write_text("\n".join(lines) + "\n")
     return expected
