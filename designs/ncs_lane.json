@@ -23,17 +23,13 @@
     "sync": false
   },
   "bench": {
-    "top": "ncs_tb",
+    "top": "ncs_lane_tb",
     "files": [
-      "rtl/common/ncs_sram_256x128.sv",
-      "rtl/walker/*.sv",
-      "rtl/top/*.sv",
-      "tb/models/fakeram_256x128.sv",
-      "tb/ncs_tb_pkg.sv",
-      "tb/ncs_tb_record_driver.sv",
-      "tb/ncs_tb_page_monitor.sv",
-      "tb/ncs_tb_register_driver.sv",
-      "tb/ncs_tb.sv"
+      "tb/lane/ncs_lane_tb_pkg.sv",
+      "tb/lane/ncs_lane_tb_emit_port.sv",
+      "tb/lane/ncs_lane_tb_page_port.sv",
+      "tb/lane/ncs_lane_tb_config_port.sv",
+      "tb/lane/ncs_lane_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -43,19 +39,18 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=flat +seed=1",
-      "+test=deep_empty +seed=2",
-      "+test=nested +seed=4",
-      "+test=random_1 +seed=5",
-      "+test=random_2 +seed=6",
+      "+test=levels +seed=2",
+      "+test=flushes +seed=3",
+      "+test=random +seed=4",
+      "+test=back_pressure +seed=5",
+      "+test=workload +seed=6",
       "+test=wide_list +seed=7",
-      "+test=workload +seed=8",
-      "+test=latency +seed=9",
-      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=wide_columns +seed=11",
-      "+test=null_columns +seed=12",
-      "+test=null_pairs +seed=3"
-    ],
-    "instance": "dut.u_lane0"
+      "+test=wide_columns +seed=8",
+      "+test=null_columns +seed=9",
+      "+test=null_pairs +seed=10",
+      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=registers +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/generate.py",

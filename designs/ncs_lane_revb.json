@@ -23,17 +23,13 @@
     "sync": false
   },
   "bench": {
-    "top": "ncs_tb",
+    "top": "ncs_lane_tb",
     "files": [
-      "rtl/common/ncs_sram_256x128.sv",
-      "rtl/walker/*.sv",
-      "rtl/top/*.sv",
-      "tb/models/fakeram_256x128.sv",
-      "build/revb/tb/ncs_tb_pkg.sv",
-      "build/revb/tb/ncs_tb_record_driver.sv",
-      "build/revb/tb/ncs_tb_page_monitor.sv",
-      "build/revb/tb/ncs_tb_register_driver.sv",
-      "build/revb/tb/ncs_tb.sv"
+      "tb/lane/ncs_lane_tb_pkg.sv",
+      "tb/lane/ncs_lane_tb_emit_port.sv",
+      "tb/lane/ncs_lane_tb_page_port.sv",
+      "tb/lane/ncs_lane_tb_config_port.sv",
+      "tb/lane/ncs_lane_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -42,20 +38,19 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=flat +seed=1",
-      "+test=deep_empty +seed=2",
-      "+test=nested +seed=4",
-      "+test=random_1 +seed=5",
-      "+test=random_2 +seed=6",
-      "+test=wide_list +seed=7",
-      "+test=workload +seed=8",
-      "+test=latency +seed=9",
-      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=wide_columns +seed=11",
-      "+test=null_rates +seed=12",
-      "+test=run_rules +seed=13"
-    ],
-    "instance": "dut.u_lane0"
+      "+test=flat +seed=1 +version=2",
+      "+test=levels +seed=2 +version=2",
+      "+test=flushes +seed=3 +version=2",
+      "+test=random +seed=4 +version=2",
+      "+test=back_pressure +seed=5 +version=2",
+      "+test=workload +seed=6 +version=2",
+      "+test=wide_list +seed=7 +version=2",
+      "+test=wide_columns +seed=8 +version=2",
+      "+test=null_columns +seed=9 +version=2",
+      "+test=null_pairs +seed=10 +version=2",
+      "+test=resets +seed=11 +version=2 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=registers +seed=12 +version=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/generate.py",
