@@ -7,6 +7,7 @@ from pathlib import Path
 
 from model.cases import RATE_ENTRIES, Case, random_value
 from model.generate import write_case
+from model.lanes import Lanes
 from model.lanes_v2 import RunLanes
 from model.schema import Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
 
@@ -19,6 +20,19 @@ def null_runs():
     case = Case("null_runs", Schema(Group("root", REQUIRED, [Group("g", REPEATED, leaves)])))
     while len(case.records) * 6 < RATE_ENTRIES:
         case.add({"g": [{}, {}]})
+    return case
+
+
+def null_doubles():
+    # Instances of g alternate in pairs between empty (def 1) and holding an empty h (def 2), so
+    # after the first of each record every null of a column is one of a run of two
+    leaves = [Leaf(name, OPTIONAL, 8, lane=0, column=column, level_bits=(1, 2))
+              for column, name in enumerate("abc")]
+    inner = Group("h", OPTIONAL, leaves)
+    case = Case("null_doubles", Schema(Group("root", REQUIRED, [Group("g", REPEATED, [inner])])))
+    instances = [{}] + [{"h": {}} if (index // 2) % 2 == 0 else {} for index in range(20)]
+    while len(case.records) * 63 < RATE_ENTRIES:
+        case.add({"g": instances})
     return case
 
 
@@ -36,6 +50,7 @@ def run_lists(name, level_bits, seed):
 def cases():
     return [
         null_runs(),
+        null_doubles(),
         run_lists("run_lists", (5, 5), 5001),
         run_lists("run_lists_6", (3, 3), 5002),
         run_lists("run_lists_4", (2, 2), 5003),
@@ -45,13 +60,16 @@ def cases():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", type=Path)
+    parser.add_argument("--stepping", type=int, choices=(1, 2), default=2,
+                        help="1 writes first-stepping pages, for the base testbench")
     arguments = parser.parse_args()
+    lanes_type = RunLanes if arguments.stepping == 2 else Lanes
 
     for case in cases():
         folder = arguments.out / case.name
         if folder.exists():
             shutil.rmtree(folder)
-        expected = write_case(case, folder, RunLanes)
+        expected = write_case(case, folder, lanes_type)
         print(f"{case.name:<16} {len(expected.records):>8} {expected.entries:>8} {len(expected.pages):>6}")
 
 
