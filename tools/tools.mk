@@ -46,3 +46,9 @@ define simulate
 	$(SIMULATION_TOOL) sim -f tb/ncs_tb.f --top ncs_tb --timescale 1ns/1ps --cache $(BUILD)/sim/cache \
 	--threads $(THREADS) $(1) +period_ns=1.176
 endef
+
+# $(call simulate_bench,FILE_LIST,TOP,PLUSARGS): one run of another testbench in the four-state simulator
+define simulate_bench
+	$(SIMULATION_TOOL) sim -f $(1) --top $(2) --timescale 1ns/1ps --cache $(BUILD)/sim/cache_$(2) \
+	--threads $(THREADS) $(3) +period_ns=1.176
+endef
