@@ -199,6 +199,8 @@ sim:
 	@mkdir -p $(BUILD)/sim
 	$(call simulate,$(RUN))
 
+include tb/lane/lane.mk
+
 # Continuous integration and sign-off
 .PHONY: ci signoff
 ci:
