@@ -38,7 +38,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=flat +seed=1",
+      "+test=refill +seed=1",
       "+test=levels +seed=2",
       "+test=flushes +seed=3",
       "+test=random +seed=4",

@@ -585,6 +585,23 @@ def open_groups():
     return case
 
 
+def bit_pages():
+    rng = random.Random(1016)
+    bit = Leaf("b", REQUIRED, 1, lane=1, column=4)
+    byte = Leaf("o", OPTIONAL, 8, lane=1, column=2, level_bits=(2, 2))
+    case = Case("bit_pages", Schema(Group("root", REQUIRED, [bit, byte])))
+
+    # Column 1.4 fills its 42 value words with 2688 one-bit values and no levels, and the flush closes
+    # its second page at 1312, and column 1.2 closes on its level region of 160 four-bit entries, one
+    # entry in every other cycle
+    for _ in range(4000):
+        data = {"b": rng.getrandbits(1)}
+        if rng.random() < 0.7:
+            data["o"] = rng.getrandbits(8)
+        case.add(data)
+    return case
+
+
 def all_cases():
     return [
         flat(),
@@ -605,4 +622,5 @@ def all_cases():
         full_schema(),
         long_pages(),
         open_groups(),
+        bit_pages(),
     ]

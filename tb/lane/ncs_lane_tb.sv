@@ -21,6 +21,8 @@ module ncs_lane_tb;
   string case_root = "tests/cases";
   real deadline_ns = 0.0;
 
+  int sender_delay = 2;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   longint cycle = 0;
@@ -58,6 +60,12 @@ module ncs_lane_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    if (failures != 0) begin
+      $finish;
+    end
   end
 
   ncs_lane dut (
@@ -278,7 +286,6 @@ module ncs_lane_tb;
   int flush_gap_max = 8;
   bit noise = 1;
   int commit_pulses = 0;
-  int sender_delay = 2;
   logic [SENDER_LATEST-1:0] sender_ready = '0;
   longint send_blocked = 0;
   longint send_commit_cycles = 0;
@@ -325,13 +332,16 @@ module ncs_lane_tb;
       item = item_memory[item_index];
 
       if (item[KIND_FLUSH]) begin
-        // Quiet gap, the flush pulse, then a gap before the next entry
+        // A quiet gap, the flush pulse, then a gap before the next entry. The first gap may be none,
+        // so the last entry is still in the lane's input register when the flush comes.
         if (flush_state == 0) begin
-          flush_wait = $urandom_range(flush_gap_max, 1);
+          flush_wait = $urandom_range(flush_gap_max);
           flush_state = 1;
-        end else if (flush_state == 1) begin
-          flush_wait--;
-          if (flush_wait == 0) begin
+        end
+        if (flush_state == 1) begin
+          if (flush_wait != 0) begin
+            flush_wait--;
+          end else begin
             cfg_flush <= 1'b1;
             for (int c = 0; c < COLUMNS; c++) begin
               if (column_fill[c] != 0) begin
@@ -776,19 +786,16 @@ module ncs_lane_tb;
   endtask
 
   // Tests
-  task automatic test_flat();
-    power_up();
-    full_rate();
-    run_lanes("flat");
-    run_lanes("long_pages");
-  endtask
-
-  // Levels up to 16, empty instances and lists, end steps, one-token records and the full schema
+  // Every width at full rate and a page of 1000 records, then levels up to 16, empty instances and
+  // lists, end steps, one-token records and the full schema
   task automatic test_levels();
     string names [8];
     names = '{"deep_optional", "deep_repeated", "empty_instances", "end_step", "deep_closes",
               "single_beat", "full_schema", "open_groups"};
     power_up();
+    full_rate();
+    run_lanes("flat");
+    run_lanes("long_pages");
     foreach (names[i]) begin
       for (int lane = 0; lane < LANES; lane++) begin
         select_lane(names[i], lane);
@@ -853,6 +860,36 @@ module ncs_lane_tb;
     run_case("wide_columns", 1);
   endtask
 
+  // Columns that close pages faster than the page port drains them: each refills a bank behind the
+  // reader or waits for it, and flushes find open pages in busy banks
+  task automatic test_refill();
+    int percents [4];
+    percents = '{3, 8, 20, 45};
+    power_up();
+    foreach (percents[i]) begin
+      traffic(100, percents[i], i == 3 ? 6 : 1, 0);
+      option_flush_hold = (i % 2 == 0) ? 200 : 0;
+      run_case("single_beat", 3);
+      run_case("single_beat", 1);
+    end
+    traffic(100, 1, 1, 0);
+    option_flush_hold = 150;
+    run_case("bit_pages", 1);
+    traffic(100, 100, 1, 5);
+    hold_min = 300;
+    hold_max = 1500;
+    option_flush_hold = 0;
+    run_case("bit_pages", 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      traffic(100, 5, 1, 0);
+      option_flush_hold = 100;
+      run_case("flat", lane);
+    end
+    traffic(100, 15, 2, 0);
+    run_case("full_schema", 2);
+    run_case("random_2", 0);
+  endtask
+
   task automatic test_rate(string name, int lane, real minimum);
     power_up();
     full_rate();
@@ -870,13 +907,17 @@ module ncs_lane_tb;
     end
   endtask
 
-  // Nulls over four columns of one lane are the listed exception of the rate, held at about
-  // e / (e + 1) with 8-bit levels
+  // Nulls over four columns of one lane are the listed exception of the rate. In the first stepping
+  // each null writes its level word within two cycles, so with 8-bit levels the lane can take at
+  // most 8 / 9 entries per cycle, and a faster lane has left out writes that the commit needs.
   task automatic test_null_columns();
     power_up();
     full_rate();
     run_case("null_columns", 3);
     measure_rate(0.85);
+    if (version == 1 && case_rate > 8.0 / 9.0 + 0.002) begin
+      fail($sformatf("null_columns lane 3: %0.5f entries per cycle, over the drain bound of 8 / 9", case_rate));
+    end
   endtask
 
   task automatic test_null_pairs();
@@ -1034,7 +1075,7 @@ module ncs_lane_tb;
     clear_counts();
 
     case (test_name)
-      "flat": test_flat();
+      "refill": test_refill();
       "levels": test_levels();
       "flushes": test_flushes();
       "random": test_random();
@@ -1049,8 +1090,11 @@ module ncs_lane_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("test %s passed at cycle %0d", test_name, cycle);
-    $display("BENCH PASS");
+    @(negedge clk);
+    if (failures == 0) begin
+      $display("test %s passed at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

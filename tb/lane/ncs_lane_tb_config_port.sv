@@ -22,11 +22,10 @@ module ncs_lane_tb_config_port
       if ($isunknown(cfg_ack)) begin
         fail("cfg_ack unknown");
       end
-      if (cfg_ack && !outstanding) begin
-        fail("cfg_ack without a request waiting");
-      end
       if (cfg_ack && cfg_req) begin
         fail("cfg_ack in the cycle of the request");
+      end else if (cfg_ack && !outstanding) begin
+        fail("cfg_ack without a request waiting");
       end
       if (cfg_req && outstanding) begin
         fail("testbench sent a second request before cfg_ack");

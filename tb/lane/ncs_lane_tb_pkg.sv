@@ -24,9 +24,13 @@ package ncs_lane_tb_pkg;
   localparam logic [9:0] STATUS_ADDRESS = 10'h040;
   localparam logic [9:0] COMMITS_ADDRESS = 10'h041;
 
+  // The testbench stops at the next falling clock edge, so every check that fails on the same edge
+  // reports
+  int failures = 0;
+
   function automatic void fail(string message);
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
-    $finish;
+    failures++;
   endfunction
 
 endpackage
