@@ -1317,6 +1317,132 @@ control output is unknown after reset, flat timing across the hierarchy,
 the clock trees, and the floorplan and scan targets. ``make signoff`` runs
 them after the command.
 
+
+Lane testbench
+~~~~~~~~~~~~~~
+
+Both lane configurations are signed off with a testbench of their own
+(``tb/lane/``), in which one ``ncs_lane`` is the design. It plays the top's
+part at the lane's ports from each case's lane vectors (Test vectors, Lane
+vectors): one lane's entries, commits and flushes go out on ``em_`` and
+``cfg_flush``, the column settings and register reads on ``cfg_``, and the
+testbench drives ``lp_ready`` and compares every ``lp_`` beat with the
+model. A case runs one lane from idle to idle. The lanes of a case and the
+cases of a run follow each other without a reset, so the expected page
+sequence numbers are moved on by the pages that each column has already
+sent. ``+version=2`` reads the vectors of the second stepping.
+
+The testbench sends as the top does, and no earlier:
+
+* An entry goes out in cycle ``k`` only if ``em_ready`` was high in cycle
+  ``k - 2``, because the emit stage registers ``em_ready`` once ahead of its
+  output register. ``+sender_delay=3`` sends one cycle later still. That is
+  one reading of the five-entry look-ahead of Input hold, and the lane does
+  not hold it: in run ``levels`` with seed 3, column 3 of lane 1 then
+  closes a page over a bank still being read.
+* A commit that travels without one of the lane's entries is a pulse in a
+  cycle of its own.
+* A flush may come in the cycle after the lane's last entry, and the next
+  entry follows at least six cycles after it.
+* The lane registers ``rst_n`` at its boundary, so its logic leaves reset
+  one cycle after ``rst_n`` rises. The first access after a reset goes out
+  in the cycle after that. A ``cfg_req`` pulse in the first cycle with
+  ``rst_n`` high is lost, so the top must not send one there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Pages
+     - Every beat equals the model's: both words, ``lp_col``, ``lp_first``,
+       ``lp_last`` and ``lp_single``, and the pages of the lane come in the
+       model's order
+   * - Framing
+     - A page starts with ``lp_first``, keeps its column and ends with
+       ``lp_last``; ``lp_single`` only on a last beat, with bits 127:64 zero
+   * - Page ready
+     - ``lp_valid`` in cycle ``k`` only if ``lp_ready`` was high in cycle
+       ``k - 1`` or ``k - 2``, which is three pairs counted from the cycle in
+       which the assembler lowers it
+   * - Refill and close
+     - The first entry of a column's page ``n`` arrives at most one cycle
+       before page ``n - 2`` has sent its header, and the entry that closes
+       page ``n`` at most one cycle before page ``n - 2`` has sent its last
+       beat
+   * - Idle
+     - ``lp_idle`` is low while an entry sent two or more cycles before is
+       not yet in a sent page, and high within 200 cycles of the last page
+   * - Emit ready
+     - ``em_ready`` and ``lp_valid`` are low after three edges of reset, and
+       ``em_ready`` is high after three cycles of ``lp_idle`` with nothing
+       arriving
+   * - Configuration
+     - One ``cfg_ack`` for each request, a cycle or more after it and within
+       64 cycles. Column settings read back with reserved bits 0 and are
+       cleared by reset. Addresses without a register read 0 and ignore
+       writes. The status bit is a value that ``lp_idle`` showed during the
+       read, the commit count lies between the commits sent three cycles
+       before the request and those sent by the acknowledge, and both are
+       exact at idle
+   * - Rate
+     - The full-rate shapes take at least 0.999 entries per cycle. In the
+       first stepping ``null_columns`` lies between 0.85 and the drain bound
+       of 8 / 9, above which the lane has left out level writes that commits
+       rely on
+
+The rate is counted from the 1000th entry of the case to the 1000th before
+its end, in the cycles in which the lane could have taken an entry, so the
+cycles of commit-only pulses are left out. The runs use fixed seeds, and the
+resets run starts from random flop values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases and traffic
+   * - ``refill``
+     - ``single_beat`` (a 64-bit column closing every 42 entries), ``bit_pages``,
+       ``flat``, ``full_schema`` and ``random_2`` against 1% to 45% page ready
+       and long holds, with flushes behind held pages
+   * - ``levels``
+     - ``flat`` and ``long_pages`` at full rate, then the level and null
+       cases (``deep_optional`` to ``open_groups``) on every lane with random
+       sender and page rates
+   * - ``flushes``
+     - ``nested_repeats`` and ``random_2``, whose lane streams flush every 16
+       and 25 records, on every lane, half of them with held pages at each
+       flush, and register reads in traffic
+   * - ``random``
+     - ``random_1`` on every lane at 50% page ready, in bursts of up to 40
+       cycles, and with holds of up to 3000 cycles
+   * - ``back_pressure``
+     - ``flat`` at 20% page ready in single cycles, ``full_schema`` in short
+       runs, ``long_pages`` and ``wide_columns`` with long holds
+   * - ``workload``
+     - Lane 0 of ``workload`` at full rate (figure ``leaves_per_cycle``),
+       then its other lanes under random traffic
+   * - ``wide_list``, ``wide_columns``, ``null_pairs``
+     - The rate of each shape at full rate, ``null_pairs`` on every lane
+   * - ``null_columns``
+     - The rate of nulls over four columns, between 0.85 and 8 / 9
+   * - ``resets``
+     - Twelve resets of 2 to 52 cycles in traffic, some while pages wait
+       behind held page ready, each followed by an access (reads of a column,
+       the commit count or the status, or a column write) in the first cycle
+       after the lane has left reset, then whole cases from sequence number 0
+   * - ``registers``
+     - Reset values, addresses without a register, settings with reserved
+       bits, 300 commits without entries under reads, and
+       ``empty_instances`` with reads in traffic
+
+With the first stepping the twelve runs take about 9 s of simulation and
+reach 99.8% of the lane's lines and 99.6% of its branches. The one line left
+is the level capacity of 12 level bits, which the settings cannot reach
+because rep and def take at most five bits each. The first stepping cannot
+close a page on its 4095-entry limit with six columns, because its largest
+page holds 2,688 entries. In the second stepping ``run_saturation`` does.
+
 RTL freeze
 ----------
 

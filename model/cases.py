@@ -587,11 +587,11 @@ def open_groups():
 
 def bit_pages():
     rng = random.Random(1016)
-    bit = Leaf("b", REQUIRED, 1, lane=1, column=4)
+    bit = Leaf("b", REQUIRED, 1, lane=1, column=0)
     byte = Leaf("o", OPTIONAL, 8, lane=1, column=2, level_bits=(2, 2))
     case = Case("bit_pages", Schema(Group("root", REQUIRED, [bit, byte])))
 
-    # Column 1.4 fills its 42 value words with 2688 one-bit values and no levels, and the flush closes
+    # Column 1.0 fills its 42 value words with 2688 one-bit values and no levels, and the flush closes
     # its second page at 1312, and column 1.2 closes on its level region of 160 four-bit entries, one
     # entry in every other cycle
     for _ in range(4000):
@@ -599,6 +599,18 @@ def bit_pages():
         if rng.random() < 0.7:
             data["o"] = rng.getrandbits(8)
         case.add(data)
+    return case
+
+
+def level_pages():
+    rng = random.Random(1017)
+    byte = Leaf("v", REQUIRED, 8, lane=0, column=2, level_bits=(2, 2))
+    case = Case("level_pages", Schema(Group("root", REQUIRED, [byte])))
+
+    # One entry a record in column 0.2, whose pages close on their level region of 160 four-bit
+    # entries, so the column takes an entry in every cycle that the lane allows
+    for _ in range(800):
+        case.add({"v": rng.getrandbits(8)})
     return case
 
 
@@ -623,4 +635,5 @@ def all_cases():
         long_pages(),
         open_groups(),
         bit_pages(),
+        level_pages(),
     ]

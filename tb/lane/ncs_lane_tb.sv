@@ -789,9 +789,14 @@ module ncs_lane_tb;
   // Every width at full rate and a page of 1000 records, then levels up to 16, empty instances and
   // lists, end steps, one-token records and the full schema
   task automatic test_levels();
-    string names [8];
+    string names [$];
     names = '{"deep_optional", "deep_repeated", "empty_instances", "end_step", "deep_closes",
               "single_beat", "full_schema", "open_groups"};
+    if (version == 2) begin
+      names.push_back("run_one_page");
+      names.push_back("run_latency");
+      names.push_back("run_across_close");
+    end
     power_up();
     full_rate();
     run_lanes("flat");
@@ -809,8 +814,11 @@ module ncs_lane_tb;
 
   // Flushes every few records, some behind held pages, and reads in traffic
   task automatic test_flushes();
-    string names [2];
+    string names [$];
     names = '{"nested_repeats", "random_2"};
+    if (version == 2) begin
+      names.push_back("run_flush");
+    end
     power_up();
     foreach (names[i]) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -858,6 +866,34 @@ module ncs_lane_tb;
     hold_min = 100;
     hold_max = 1500;
     run_case("wide_columns", 1);
+
+    // A page closes on its 4095-entry limit only in the second stepping, where one run counts them
+    if (version == 2) begin
+      traffic(100, 50, 1, 0);
+      run_case("run_saturation", 0);
+      run_case("run_saturation", 1);
+    end
+  endtask
+
+  // Page ready held from the start, let go for one page and held again, so that a column refills the
+  // bank of the page being sent and runs into its next close while the reader waits
+  task automatic run_case_held(string name, int lane, int hold);
+    int sent;
+    select_lane(name, lane);
+    allow_cycles(longint'(item_last - item_first) * 4 + 4 * hold + 40000);
+    configure(0);
+    ready_low = 1;
+    start_case();
+    wait_cycles(hold);
+    ready_low = 0;
+    sent = page_number;
+    while (page_number == sent) begin
+      @(negedge clk);
+    end
+    ready_low = 1;
+    wait_cycles(hold);
+    ready_low = 0;
+    finish_case();
   endtask
 
   // Columns that close pages faster than the page port drains them: each refills a bank behind the
@@ -872,6 +908,12 @@ module ncs_lane_tb;
       run_case("single_beat", 3);
       run_case("single_beat", 1);
     end
+    traffic(100, 100, 1, 0);
+    option_flush_hold = 0;
+    run_case_held("level_pages", 0, 600);
+    traffic(100, 2, 1, 0);
+    option_flush_hold = 300;
+    run_case("level_pages", 0);
     traffic(100, 1, 1, 0);
     option_flush_hold = 150;
     run_case("bit_pages", 1);
@@ -888,6 +930,12 @@ module ncs_lane_tb;
     traffic(100, 15, 2, 0);
     run_case("full_schema", 2);
     run_case("random_2", 0);
+    if (version == 2) begin
+      traffic(100, 5, 1, 0);
+      run_case("run_refill", 0);
+      traffic(100, 30, 3, 2);
+      run_case("run_refill", 0);
+    end
   endtask
 
   task automatic test_rate(string name, int lane, real minimum);
@@ -909,14 +957,19 @@ module ncs_lane_tb;
 
   // Nulls over four columns of one lane are the listed exception of the rate. In the first stepping
   // each null writes its level word within two cycles, so with 8-bit levels the lane can take at
-  // most 8 / 9 entries per cycle, and a faster lane has left out writes that the commit needs.
+  // most 8 / 9 entries per cycle, and a faster lane has left out writes that the commit needs. In the
+  // second stepping no null stream may fall under 5 / 6.
   task automatic test_null_columns();
     power_up();
     full_rate();
     run_case("null_columns", 3);
-    measure_rate(0.85);
+    measure_rate(version == 2 ? 5.0 / 6.0 : 0.85);
     if (version == 1 && case_rate > 8.0 / 9.0 + 0.002) begin
       fail($sformatf("null_columns lane 3: %0.5f entries per cycle, over the drain bound of 8 / 9", case_rate));
+    end
+    if (version == 2) begin
+      run_case("run_null_columns", 0);
+      measure_rate(5.0 / 6.0);
     end
   endtask
 
@@ -1070,6 +1123,8 @@ module ncs_lane_tb;
     end
     if (version == 2) begin
       case_root = "tests/cases/v2";
+    end
+    if ($value$plusargs("cases=%s", case_root)) begin
     end
     void'($urandom(seed));
     clear_counts();
