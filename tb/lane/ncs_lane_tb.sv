@@ -933,8 +933,11 @@ module ncs_lane_tb;
     if (version == 2) begin
       traffic(100, 5, 1, 0);
       run_case("run_refill", 0);
-      traffic(100, 30, 3, 2);
-      run_case("run_refill", 0);
+      traffic(100, 100, 1, 0);
+      run_case_held("run_refill", 0, 300);
+      run_case_held("run_across_close", 2, 300);
+      traffic(100, 3, 1, 0);
+      run_case("run_across_close", 2);
     end
   endtask
 
