@@ -1402,9 +1402,11 @@ resets run starts from random flop values.
    * - Run
      - Cases and traffic
    * - ``refill``
-     - ``single_beat`` (a 64-bit column closing every 42 entries), ``bit_pages``,
-       ``flat``, ``full_schema`` and ``random_2`` against 1% to 45% page ready
-       and long holds, with flushes behind held pages
+     - ``single_beat`` (a 64-bit column closing every 42 entries),
+       ``level_pages`` with page ready held, let go for one page and held
+       again, ``bit_pages``, ``flat``, ``full_schema`` and ``random_2``
+       against 1% to 45% page ready and long holds, with flushes behind held
+       pages
    * - ``levels``
      - ``flat`` and ``long_pages`` at full rate, then the level and null
        cases (``deep_optional`` to ``open_groups``) on every lane with random
@@ -1436,12 +1438,20 @@ resets run starts from random flop values.
        bits, 300 commits without entries under reads, and
        ``empty_instances`` with reads in traffic
 
-With the first stepping the twelve runs take about 9 s of simulation and
-reach 99.8% of the lane's lines and 99.6% of its branches. The one line left
-is the level capacity of 12 level bits, which the settings cannot reach
-because rep and def take at most five bits each. The first stepping cannot
-close a page on its 4095-entry limit with six columns, because its largest
-page holds 2,688 entries. In the second stepping ``run_saturation`` does.
+With ``+version=2`` the runs also take the run-rule cases of the second
+stepping: ``levels`` adds ``run_one_page``, ``run_latency`` and
+``run_across_close``, ``flushes`` adds ``run_flush``, ``refill`` adds
+``run_refill`` and ``run_across_close`` under held page ready,
+``back_pressure`` adds ``run_saturation``, and ``null_columns`` adds
+``run_null_columns``. Null streams must then keep at least 5 / 6 entries per
+cycle.
+
+With the first stepping the twelve runs take about 7 s of simulation in the
+sign-off command, reach every line and branch of the lane, and catch 27 of
+30 mutants and 17 of 20 in control logic (the mutant record gives the
+survivors). The first stepping cannot close a page on its 4095-entry limit
+with six columns, because its largest page holds 2,688 entries. In the
+second stepping ``run_saturation`` does.
 
 RTL freeze
 ----------

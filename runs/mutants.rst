@@ -490,3 +490,128 @@ case that makes that happen, and made no proof that none can.
 The figures of the bench that stands, from the whole run of
 ``ncs_lane_revb`` in ``make signoff-revb`` at commit 193384b, are in
 ``release_1_0.rst``.
+
+Lane testbench
+--------------
+
+Both lane configurations now take the lane testbench of the plan
+(Verification, Lane testbench), in which ``ncs_lane`` is the design and the
+testbench drives its ports from the model's lane vectors. The draw of each
+configuration is the same as before, because the RTL did not change. The
+runs were made with ``signoff run signoff/ncs_lane.toml --only
+design,bench,coverage,mutants -j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - ``ncs_lane``, all modules
+     - ``ncs_lane``, control logic
+     - ``ncs_lane_revb``, all modules
+     - ``ncs_lane_revb``, control logic
+   * - Top testbench, last records above
+     - 26 of 30
+     - 14 of 20
+     - 25 of 30
+     - 12 of 20
+   * - Lane testbench, first version (commit 914f582)
+     - 23 of 30
+     - 14 of 20
+     -
+     -
+   * - With ``refill``, the drain-bound ceiling and ``bit_pages`` (60d6c86)
+     - 25 of 30
+     - 17 of 20
+     -
+     -
+   * - With ``level_pages`` and ``bit_pages`` on column 0 (a1c64da)
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 23 of 30 (76.7%)
+     - 13 of 20 (65%)
+
+On ``ncs_lane`` the twelve runs also reach every line and branch of the lane
+and take 7.1 s of simulation, and both bars pass
+(``build/so_lane_8``). Every survivor of the first lane run was answered by
+a test, first on a copy of the lane with the mutant written in by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - Value term of ``close_within_four`` stuck at 0 in column 5
+     - ``single_beat`` lane 3 in run ``refill``: column 5 starts page 3
+       before page 1 has sent its header
+   * - ``side_done[1]`` stuck at 1 in the reader's passed mark
+     - ``single_beat`` lane 3 at slow page ready: page 0 beat 22 differs
+   * - Bit 10 of ``page_entries`` stuck at 0 past a later column
+     - ``bit_pages``, whose column 0 closes a page of 1,312 entries
+   * - ``level_bits[2]`` stuck at 0 in ``close_within_five`` of column 2
+     - ``level_pages`` with page ready held, let go for one page and held
+       again: column 2 closes page 15 before page 13 is sent
+   * - Reset of ``flush_waiting`` stuck at 1 (control)
+     - Run ``random``: a flush behind held pages is dropped and the run
+       stops on its watchdog
+   * - ``level_slack[0]`` of column 1 and ``level_urgent`` of column 2
+       inverted (control)
+     - Run ``null_columns``: without each null's write-through the lane
+       takes 1.000 entries per cycle, over the drain bound of 8 / 9
+
+Survivors that remain on the base lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane testbench sees every port of the lane, and none of the six changes
+one under traffic that the plan allows.
+
+Level queue slack (``ncs_lane_write_port.sv`` line 111, ``!slot_grant[j]`` inverted) and value queue slack (line 112, ``slot_slack[0]`` stuck at 0, control)
+   The mutant changes the cycle in which a queued word is written and
+   nothing else. The slack of a queued job then stops counting down or wraps
+   from 1 to 3, so the job never comes due and is written in slot order
+   instead of deadline order. Each port still serves a due pack word first,
+   then any queued word, then a closed word, and the reader only in a cycle
+   with none of these, so the port is busy in the same cycles, the queue
+   holds as many words in each cycle and a push never finds it full where it
+   did not. A read is granted only when no write waits on its port, so every
+   read returns what it returned before, and ``lp_data`` is unchanged. The
+   hold rules look at pack registers, banks and the reader, not at the
+   queue, so ``em_ready`` is unchanged, and so are ``lp_idle``,
+   ``cfg_rdata`` and the commit count, which counts ``em_commit`` pulses.
+   What moves is the edge at which a word reaches SRAM, which only the
+   top's committed-record count relies on, and no lane port shows it.
+
+Reader page length constant (``ncs_lane_reader.sv`` line 192)
+   The constant is taken only for a slot whose column matches none of the
+   six. A slot is written at its page's close with the column that closed
+   it, before either reader can load it, so the constant is never taken.
+
+Reader 0 done in the sender's page (line 471, ``side_done[0]`` stuck at 0)
+   Its passed mark is then its word index, which is already at or past the
+   page's last word, for the one cycle before the reader moves on, so a
+   refilling column can be held one cycle longer. The rate runs did not
+   move.
+
+Flush-read guard (lines 145 and 146, the column match of ``column_pending`` stuck at 0 and inverted, control)
+   A flushed page's unwritten value word is written within two cycles of
+   its entry. The testbench lets a flush follow the last entry in the next
+   cycle, where the top waits at least five, but in none of the runs did a
+   reader ask for such a word within those two cycles. We found no stream
+   that shows these mutants and made no proof, so they stay weaknesses of
+   the testbench.
+
+Revision B
+~~~~~~~~~~
+
+On ``ncs_lane_revb`` the lane testbench with ``+version=2`` runs every
+second-stepping case of ``tests/cases/v2`` and catches 23 of 30 and 13 of 20
+(``build/so_lane_revb_2``), against 85% and 70%, so the check stays open in
+``signoff/pending``. Coverage passes. Its survivors are the base lane's six
+at the patched line numbers, the run-count bit 11 argued equivalent above,
+and four of the version-2 slots: ``level_offset_q[0]`` in
+``run_extendable`` of column 0, ``level_bits[1]`` in ``reach_limit_five``
+of column 1, ``level_bits[2]`` in ``close_within_five`` of column 2 and the
+level queue's spill slack (two mutants, control). The two look-ahead terms
+were written into copies of the patched lane by hand, and neither failed
+``run_refill`` at 5% page ready, ``run_refill`` and ``run_across_close``
+lane 2 with page ready held, let go for one page and held again, or
+``run_across_close`` at 3% ready.

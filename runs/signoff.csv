@@ -1,5 +1,4 @@
 name,figure,value
-ncs_lane,bench_entry_latency,12
 ncs_lane,bench_leaves_per_cycle,1
 ncs_lane,cell_area_um2,5731.97
 ncs_lane,core_area_um2,14385.2
@@ -13,7 +12,6 @@ ncs_lane,setup_slack_ns,0.077569
 ncs_lane,synth_cells,33650
 ncs_lane,timed_endpoints,38537
 ncs_lane,wire_length_um,260491
-ncs_lane_revb,bench_entry_latency,12
 ncs_lane_revb,bench_leaves_per_cycle,1
 ncs_lane_revb,cell_area_um2,6202.51
 ncs_lane_revb,core_area_um2,14385.2
