@@ -329,3 +329,25 @@ give the details, and the sign-off verdicts are in ``first_full_pass.rst``.
      - 0
      - as above
      - as above; every ``final.def`` identical to the rows above
+   * - Revision-B lane on the version-2 slots, ``make revb-route`` at
+       commit f6aa5bb (``revb_slots.rst``)
+     - revision-B lane
+     - routed, GDS
+     - 0 (+73.1)
+     - 0
+     - +9.7
+     - 0
+     - 8
+     - 8,125 (die 14,912)
+     - 41,173
+   * - The same with placement blockages at the notch, ``make revb-route``
+       at commit 64467d3 (``revb_slots.rst``)
+     - revision-B lane
+     - routed, GDS
+     - 0 (+72.7)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 8,111 (die 14,912)
+     - 41,146
