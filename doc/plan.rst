@@ -272,7 +272,10 @@ No entry stalls once the input register has taken it, so the lane refuses
 work ahead of time instead. ``em_ready`` is registered, and the emit stage
 registers it again before its own output register, so after the lane lowers
 ``em_ready`` the entry in its input register and four more can still arrive.
-Every rule below therefore looks five entries ahead. A bank of a column is
+Every rule below therefore looks five entries ahead. The emit stage sends an
+entry to a lane in cycle ``k`` only if that lane's ``em_ready`` was high in
+cycle ``k - 2``. A sender that answered one cycle later would overrun the
+look-ahead, which the lane testbench shows (Verification, Lane testbench). A bank of a column is
 busy from the close of its page until the sender has sent that page's last
 beat. The reader is in a page once the sender has sent the page's header,
 and it has passed a value word once both value read pointers have read it
@@ -804,6 +807,10 @@ flops have none. The gates that hold ``rec_tready`` and ``pg_tvalid`` low in
 reset are ``clk`` flops and release one cycle after the synchronizer, when
 the partitions' boundary registers have left reset. ``reg_ack`` comes from a
 ``reg_clk`` flop held low by the ``reg_clk`` copy of the core reset.
+A partition's logic leaves reset one cycle after the top's, so a
+``cfg_req`` in that first cycle would be lost. The top sends none there,
+because its first configuration request follows a register-port request
+that has to cross into the core domain first.
 
 The core domain alone needs 4 ``clk`` cycles to reset (two synchronizer
 flops, the boundary register and one cycle to clear the pipeline). The
