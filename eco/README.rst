@@ -95,8 +95,13 @@ The grid is copied shape by shape rather than built again by
 rails even if the grid script changes later. Vias that the grid generated
 are made again from their rule and parameters, so the DEF lists them as the
 base's does. The floorplan and final DEFs of the revision-B lane have the
-same die, rows, tracks, vias, pins, blockages, taps, macro places and special
-nets as the base lane's.
+same die, rows, tracks, vias, pins, taps, macro places and special nets as
+the base lane's, and the base's blockages. The base cut its rows at the
+notch's placement blockage, 0.5 um inside its routing blockage, so
+``flow/revb_floorplan.tcl`` also places hard placement blockages over the M2
+routing blockage, row by row between the fixed taps and end caps, to keep
+cells whose pins the router could not reach out of it
+(runs/revb_slots.rst).
 
 From global placement on, the revision-B lane runs the base stages with the
 base inputs, and each stage reruns when its content stamp changes, as in the
@@ -160,6 +165,11 @@ there. The flat timing, clock tree, target and floorplan checks run on
 
 Testbench runs
 --------------
+
+``ncs_lane_revb`` runs the lane testbench of ``tb/lane/`` with
+``+version=2``, which reads ``tests/cases/v2`` and adds the second-stepping
+cases (design plan, Verification, Lane testbench). ``ncs_top_revb`` runs the
+top testbench patched by ``tb.patch``, in these twelve runs:
 
 .. list-table::
    :header-rows: 1
