@@ -958,17 +958,21 @@ module ncs_lane_tb;
     end
   endtask
 
-  // Nulls over four columns of one lane are the listed exception of the rate. In the first stepping
-  // each null writes its level word within two cycles, so with 8-bit levels the lane can take at
-  // most 8 / 9 entries per cycle, and a faster lane has left out writes that the commit needs. In the
-  // second stepping no null stream may fall under 5 / 6.
+  // Nulls over four columns of one lane are the listed exception of the rate. Each null writes its
+  // level word within two cycles, so the lane can take at most e / (e + 1) entries per cycle, where
+  // a closed level word holds e entries: 8 with 8-bit levels in the first stepping and 28 on average
+  // in this case's runs in the second. A faster lane has left out writes that the commit needs. In
+  // the second stepping no null stream may fall under 5 / 6.
   task automatic test_null_columns();
+    real ceiling;
     power_up();
     full_rate();
     run_case("null_columns", 3);
     measure_rate(version == 2 ? 5.0 / 6.0 : 0.85);
-    if (version == 1 && case_rate > 8.0 / 9.0 + 0.002) begin
-      fail($sformatf("null_columns lane 3: %0.5f entries per cycle, over the drain bound of 8 / 9", case_rate));
+    ceiling = version == 2 ? 28.0 / 29.0 : 8.0 / 9.0;
+    if (case_rate > ceiling + 0.002) begin
+      fail($sformatf("null_columns lane 3: %0.5f entries per cycle, over the drain bound of %0.4f", case_rate,
+                     ceiling));
     end
     if (version == 2) begin
       run_case("run_null_columns", 0);
