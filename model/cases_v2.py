@@ -106,6 +106,27 @@ def run_refill():
     return case
 
 
+def run_close_ahead():
+    rng = random.Random(4009)
+    byte = Leaf("v", REPEATED, 8, lane=0, column=2, level_bits=(2, 2))
+    case = Case("run_close_ahead", Schema(Group("root", REQUIRED, [byte])))
+
+    def add(length):
+        case.add({"v": [random_value(rng, byte) for _ in range(length)]})
+
+    # Lists of one and three give runs of two of (0,1) and (1,1) in turn, a run slot of 17 bits each
+    # with 4 bits of levels, and 8 entries in each of the first nine run words. The last word starts
+    # with a run of one, so its run slots grow at bits 5, 22 and 39 and the entry slot that starts at
+    # bit 56 closes the page five entries after its slot end first passes bit 11 of that word.
+    for _ in range(8):
+        for _ in range(18):
+            add(1)
+            add(3)
+        for length in (3, 1, 3, 1):
+            add(length)
+    return case
+
+
 def run_null_columns():
     # The null_columns shape on lane 0, short: the four nulls of each empty item extend the open runs
     # of the four columns in turn, and each rewrites its level word within two cycles, so the level
@@ -121,5 +142,6 @@ def second_stepping_cases():
         run_one_page(),
         run_latency(),
         run_refill(),
+        run_close_ahead(),
         run_null_columns(),
     ]

@@ -938,6 +938,8 @@ module ncs_lane_tb;
       run_case_held("run_across_close", 2, 300);
       traffic(100, 3, 1, 0);
       run_case("run_across_close", 2);
+      traffic(100, 5, 1, 0);
+      run_case("run_close_ahead", 0);
     end
   endtask
 
