@@ -1393,10 +1393,12 @@ The testbench sends as the top does, and no earlier:
        before the request and those sent by the acknowledge, and both are
        exact at idle
    * - Rate
-     - The full-rate shapes take at least 0.999 entries per cycle. In the
-       first stepping ``null_columns`` lies between 0.85 and the drain bound
-       of 8 / 9, above which the lane has left out level writes that commits
-       rely on
+     - The full-rate shapes take at least 0.999 entries per cycle.
+       ``null_columns`` stays under its drain bound plus 0.002, above which
+       the lane has left out level writes that commits rely on. The bound
+       is 8 / 9 in the first stepping and 28 / 29 in the second, whose level
+       words hold 28 of this case's entries on average. The floor is 0.85,
+       and 5 / 6 in the second stepping
 
 The rate is counted from the 1000th entry of the case to the 1000th before
 its end, in the cycles in which the lane could have taken an entry, so the
@@ -1448,10 +1450,15 @@ resets run starts from random flop values.
 With ``+version=2`` the runs also take the run-rule cases of the second
 stepping: ``levels`` adds ``run_one_page``, ``run_latency`` and
 ``run_across_close``, ``flushes`` adds ``run_flush``, ``refill`` adds
-``run_refill`` and ``run_across_close`` under held page ready,
-``back_pressure`` adds ``run_saturation``, and ``null_columns`` adds
-``run_null_columns``. Null streams must then keep at least 5 / 6 entries per
-cycle.
+``run_refill`` and ``run_across_close`` under held page ready and
+``run_close_ahead`` at 5% page ready, ``back_pressure`` adds
+``run_saturation``, and ``null_columns`` adds ``run_null_columns``. Null
+streams must then keep at least 5 / 6 entries per cycle.
+``run_close_ahead`` closes each page on the largest move of its open slot
+that six entries can make, right past the point where the lane must hold
+it. Under this sender a column sees at most four entries after it raises
+``hold``, so the five-entry terms of Input hold keep one entry of margin
+there.
 
 With the first stepping the twelve runs take about 7 s of simulation in the
 sign-off command, reach every line and branch of the lane, and catch 27 of

@@ -603,15 +603,137 @@ Revision B
 ~~~~~~~~~~
 
 On ``ncs_lane_revb`` the lane testbench with ``+version=2`` runs every
-second-stepping case of ``tests/cases/v2`` and catches 23 of 30 and 13 of 20
-(``build/so_lane_revb_2``), against 85% and 70%, so the check stays open in
-``signoff/pending``. Coverage passes. Its survivors are the base lane's six
-at the patched line numbers, the run-count bit 11 argued equivalent above,
-and four of the version-2 slots: ``level_offset_q[0]`` in
-``run_extendable`` of column 0, ``level_bits[1]`` in ``reach_limit_five``
-of column 1, ``level_bits[2]`` in ``close_within_five`` of column 2 and the
-level queue's spill slack (two mutants, control). The two look-ahead terms
-were written into copies of the patched lane by hand, and neither failed
-``run_refill`` at 5% page ready, ``run_refill`` and ``run_across_close``
-lane 2 with page ready held, let go for one page and held again, or
-``run_across_close`` at 3% ready.
+second-stepping case of ``tests/cases/v2``. At a1c64da it caught 23 of 30
+and 13 of 20 (``build/so_lane_revb_2``), against 26 and 14. Coverage passes.
+The survivors were the base lane's six at the patched line numbers, the run
+count's bit 11, four terms of the version-2 slots and the level queue's
+spill slack (two control mutants).
+
+Two control survivors, the level word deadline of columns 1 and 2
+(``ncs_lane_column.sv`` line 336, ``level_slack[0]`` of column 1 and
+``level_urgent`` of column 2 inverted), were caught on the base lane by the
+drain ceiling of ``null_columns``, which the second stepping did not check.
+The run now holds it to ``e / (e + 1)`` in both steppings, with ``e`` the
+entries of a closed level word: 8 in the first stepping and, from the
+model's pages of lane 3, 116,000 entries in 4,144 run words, so 28 in the
+second. A lane whose nulls skip their write-through has left out writes that
+the commit counts on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - ``null_columns`` lane 3, entries per cycle
+     - Result
+   * - As written
+     - 0.95921
+     - Passes, under 28 / 29 + 0.002 = 0.9675
+   * - ``level_slack[0]`` of column 1 inverted, by hand
+     - 1.00000
+     - Fails, over the drain bound
+   * - ``level_urgent`` of column 2 inverted, by hand
+     - 1.00000
+     - Fails, over the drain bound
+
+Each mutant was written into a copy of the patched lane and selected by a
+plusarg, and the copy with none selected passes the run.
+
+``signoff run signoff/ncs_lane_revb.toml --only design,bench,coverage,mutants
+-j 4`` then passed design, bench (15 of 15, 8.8 s of simulation) and
+coverage, and the mutant check caught both in its own draw:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 535 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   95,control,caught,"test=null_columns,seed=9,version=2",...ncs_lane_column.sv:336: g_column[1].u_column.level_slack[0] inverted
+   103,control,caught,"test=null_columns,seed=9,version=2",...ncs_lane_column.sv:336: g_column[2].u_column.level_urgent inverted
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules
+     - Control logic
+   * - Lane testbench at a1c64da (``build/so_lane_revb_2``)
+     - 23 of 30 (76.7%)
+     - 13 of 20 (65%)
+   * - With the drain ceiling and ``run_close_ahead`` (``build/so_revb_1``)
+     - 23 of 30 (76.7%)
+     - 15 of 20 (75%)
+
+The control bar now passes. The bar over all modules stays open, because
+each of its seven survivors is either equivalent or moves only the cycle of
+an SRAM write or of ``em_ready``, as argued below, so no test at the lane's
+ports can catch it.
+
+The new case ``run_close_ahead`` (``tests/cases/v2``) drives column 0.2 with
+4 bits of levels in runs of two, so that the last run word of each page
+starts with a run of one, its run slots grow at bits 5, 22 and 39 and the
+entry slot at bit 56 closes the page. That is the largest move of the open
+slot that a page can make before it closes, six entries from a slot end of
+bit 10, where ``close_within_five`` holds the lane and
+``close_within_four`` does not yet. The run ``refill`` sends it at 5% page
+ready, so the column refills the bank of a page that is still being sent.
+It passes on the lane as written and did not catch the look-ahead survivor,
+for the reason given below. With ``+sender_delay=3`` it fails the copy with
+``level_bits[2]`` of column 2 stuck at 0 (column 2 closes page 2 before
+page 0 is sent, at 1% and 5% ready) and passes on the lane as written.
+
+Survivors that remain on revision B
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+None of the survivors below changes a page, a register or a port that the
+testbench can check, under traffic that the plan allows.
+
+Run count bit 11 (``ncs_lane.sv`` line 204, bit 11 of ``entry_run_count`` stuck at 0 for one column)
+   The open slot's count is updated by flipping the bits in which ``x`` and
+   ``x + 1`` differ, and those are bit 0 up to the lowest zero bit of
+   ``x``. Clearing bit 11 leaves that mask as it is for every 12-bit
+   ``x``: below 2047 it ends under bit 11, and for ``x`` ending in eleven
+   ones both masks are ``0xFFF``. The stored count then differs in bit 11
+   alone, and its low eleven bits stay equal to the true count's, so every
+   level word is written with the same bits. The mutant is equivalent for
+   every input, and ``run_saturation`` (a run of 4,095) passes with it. The
+   command's proof did not finish within its minute.
+
+Slot growth of column 0 (``ncs_lane_column.sv`` line 386, ``level_offset_q[0]`` stuck at 0 in ``run_extendable``)
+   The mutant differs only for a slot that starts at bit ``52 - l``, which
+   is odd only when ``l`` is odd. Every slot of a word starts at a sum of
+   slot widths from bit 0, ``l + 1`` for an entry slot and ``l + 13`` for a
+   run slot, and both are even when ``l`` is odd, so a slot never starts at
+   an odd bit then. The settings change only while the lane is idle, when
+   every column's next slot is at bit 0.
+
+Slot look-ahead of columns 1 and 2 (line 533, ``level_bits[1]`` stuck at 0 in ``reach_limit_five`` of column 1, line 537, ``level_bits[2]`` stuck at 0 in ``close_within_five`` of column 2)
+   Under the top's sender a column sees at most four entries after the cycle
+   in which it raises ``hold``: the entries sent in cycles ``t - 1`` to
+   ``t + 2`` are merged at edges ``t + 1`` to ``t + 4``, and none is sent
+   later because ``em_ready`` is low from cycle ``t + 1``. A column whose
+   open page is in a busy bank also has its other bank busy, with the page
+   closed between them, and the reader is not in that one, so
+   ``close_within_four`` holds the lane as well. The level term of
+   ``close_within_five`` is therefore one entry of margin beyond the rule
+   that protects the page, and the mutants only lower ``em_ready`` later in
+   some cycles. For ``reach_limit_five`` the mutated limit is also at least 7
+   bits beyond the farthest that six entries can move a slot
+   (``3 x 12 + (l + 1) + (2l + 1)`` bits for ``l`` up to 10). The exact cycle
+   in which ``em_ready`` falls is not fixed by the specification.
+   ``run_close_ahead`` reaches the edge where the five-entry term matters and
+   fails the column 2 mutant only with a sender one cycle late, which the
+   lane does not have to hold (Verification, Lane testbench).
+
+Level queue slack and spill slack (``ncs_lane_write_port.sv`` line 128, ``!slot_grant[j]`` inverted, line 118, ``spill_slack[1]`` inverted, line 123, bit 1 of the pushed slack stuck at 0, the last two control)
+   Each changes the deadline of a queued level word and nothing else. A
+   spill without a null is lazy and never comes due. With a null, its slack
+   of 1 or 0 becomes 3 or 2, and a pushed job's slack of 2 becomes 0, so
+   the job is written a few cycles late, or comes due beside another job
+   and one of them is written a cycle or more late. Queued words are written
+   ahead of every read, and a pack word that misses its slot is written
+   later with the same or newer contents, so every read returns what it
+   returned before. Only the edge of a level write moves, which the top's
+   committed count does not see (see the base lane above).
+
+The base lane's other survivors keep their arguments above: reader 0 done in
+the sender's page (line 489), the reader's page length constant (line
+193) and the flush-read guard (lines 146 and 147, control).
