@@ -1455,10 +1455,12 @@ stepping: ``levels`` adds ``run_one_page``, ``run_latency`` and
 ``run_saturation``, and ``null_columns`` adds ``run_null_columns``. Null
 streams must then keep at least 5 / 6 entries per cycle.
 ``run_close_ahead`` closes each page on the largest move of its open slot
-that six entries can make, right past the point where the lane must hold
-it. Under this sender a column sees at most four entries after it raises
-``hold``, so the five-entry terms of Input hold keep one entry of margin
-there.
+that six entries can make, from the slot end at which the five-entry
+look-ahead holds the lane and the four-entry one does not yet. Counted from
+the cycle in which a column raises ``hold``, this sender lets at most four
+more entries reach it, so the five-entry terms of Input hold keep one entry
+in reserve, and a lane without the level term of the five-entry look-ahead
+fails the case only with ``+sender_delay=3``.
 
 With the first stepping the twelve runs take about 7 s of simulation in the
 sign-off command, reach every line and branch of the lane, and catch 27 of

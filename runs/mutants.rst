@@ -529,6 +529,12 @@ design,bench,coverage,mutants -j 4``.
      - 17 of 20 (85%)
      - 23 of 30 (76.7%)
      - 13 of 20 (65%)
+   * - With the second stepping's drain ceiling and ``run_close_ahead``
+       (``build/so_lane_1``, ``build/so_revb_1``)
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 23 of 30 (76.7%)
+     - 15 of 20 (75%)
 
 On ``ncs_lane`` the twelve runs also reach every line and branch of the lane
 and take 7.1 s of simulation, and both bars pass
@@ -686,16 +692,16 @@ Survivors that remain on revision B
 None of the survivors below changes a page, a register or a port that the
 testbench can check, under traffic that the plan allows.
 
-Run count bit 11 (``ncs_lane.sv`` line 204, bit 11 of ``entry_run_count`` stuck at 0 for one column)
+Run count bit 11 (``ncs_lane.sv`` line 204, bit 11 of ``entry_run_count`` stuck at 0 in the column select)
    The open slot's count is updated by flipping the bits in which ``x`` and
    ``x + 1`` differ, and those are bit 0 up to the lowest zero bit of
    ``x``. Clearing bit 11 leaves that mask as it is for every 12-bit
-   ``x``: below 2047 it ends under bit 11, and for ``x`` ending in eleven
-   ones both masks are ``0xFFF``. The stored count then differs in bit 11
+   ``x``: when bits 10 to 0 are not all ones the mask ends below bit 11,
+   and when they are, both masks are ``0xFFF``. The stored count then differs in bit 11
    alone, and its low eleven bits stay equal to the true count's, so every
    level word is written with the same bits. The mutant is equivalent for
    every input, and ``run_saturation`` (a run of 4,095) passes with it. The
-   command's proof did not finish within its minute.
+   command's proof did not settle it.
 
 Slot growth of column 0 (``ncs_lane_column.sv`` line 386, ``level_offset_q[0]`` stuck at 0 in ``run_extendable``)
    The mutant differs only for a slot that starts at bit ``52 - l``, which
