@@ -1,11 +1,13 @@
-Hopeite-NCS release 1.0
+Hopeite-NCS release 1.1
 =======================
 
-Release 1.0 holds both revisions of the block. Revision A is the first
-stepping. Revision B is the second stepping, whose lanes code the levels of
-each column as runs (Hopeite-NCS interface specification, Second stepping:
-run-length coded levels). Both share the walker, the top and the lane's
-outline and pins, and the chip integration notes cover both.
+Release 1.1 holds both revisions of the block. Revision A is the first
+stepping, and its RTL and layouts are those of release 1.0. Revision B is
+the second stepping, whose lanes code the levels of each column as runs
+(Hopeite-NCS interface specification, Second stepping: run-length coded
+levels). Release 1.1 changes revision B's level format, which has not
+shipped, and signs both revisions off again. Both share the walker, the top
+and the lane's outline and pins, and the chip integration notes cover both.
 
 Contents
 --------
@@ -19,6 +21,11 @@ Contents
    * - RTL
      - ``rtl/``, frozen at commit d4546e9
      - ``rtl/`` with ``eco/rtl/lane.patch`` (``make revb``)
+   * - Testbenches
+     - The top testbench (``tb/``) for the walker and the top, the lane
+       testbench (``tb/lane/``) for the lane
+     - The top testbench patched by ``eco/tb.patch`` for the top, the lane
+       testbench with ``+version=2`` for the lane
    * - Layouts
      - ``make route``: walker and lane as of commit 50d62ba, top as of
        8eeb5a1
@@ -32,20 +39,50 @@ Contents
      - ``signoff/ncs_walker.toml``, ``ncs_lane_revb.toml``,
        ``ncs_top_revb.toml``
 
+Changes since release 1.0
+-------------------------
+
+Version-2 level format
+   In release 1.0 every run entry of a version-2 page carried a 12-bit
+   count, also for a run of one entry. A run of one now takes an entry slot
+   of ``rep_bits + def_bits + 1`` bits, whose extra bit tells it from a run
+   slot, and only a repeated pair turns its slot into a run slot with the
+   count. A slot never moves, a level word holds up to 32 entry slots, and a
+   page closes when its last run word has no room for one more entry slot.
+   The run-length header's bits 36:32 now give the entry slot width. A host
+   that decodes version-2 pages of release 1.0 must take the new rules
+   (Hopeite-NCS interface specification, Second stepping: Slots).
+Rates of revision B
+   Lists whose entries each start a run now keep one entry per cycle (0.714
+   before, with 10 bits of levels), and nulls that start a run at every
+   entry reach 0.927 (0.760 before). Every rate shape of each revision is
+   in its sign-off bench (runs/revb_slots.rst).
+Lane testbench
+   The lane configurations of both revisions run a testbench in which the
+   lane is the design, driven at the lane's own ports from the model's
+   cases, in place of the top testbench.
+Revision-B lane layout
+   Rebuilt on the new RTL inside the frozen outline with the base pins. Its
+   floorplan adds placement blockages at the notch's routing halo
+   (runs/revb_slots.rst).
+Sign-off and CI
+   ``make signoff`` ends with a table of every configuration's verdict and
+   every check of our own, and exits non-zero unless all pass. CI also runs
+   revision B's function checks.
+
 Verdicts
 --------
 
-The verdicts of 1.0 come from a clean clone with an empty build folder
-(runs/release_1_0.rst), where every level of both revisions was rebuilt
-from synthesis. ``make signoff`` at commit a949cec ran the whole sign-off
-runs one at a time with ``signoff run signoff/NAME.toml -j 12 --record``,
-then the checks of our own. Its revision-B half failed the design check,
-because the revision-B bench reached inside the design. Commit 193384b took
-that part of the bench out, and ``make signoff-revb`` ran again at that
-commit for the two revision-B runs and their checks of our own. So no
-single ``make signoff`` ran at the release commit: revision A's figures come
-from a949cec, revision B's from 193384b, and the commits after 193384b
-change only documents and records.
+The verdicts of 1.1 come from one ``make signoff`` at commit ac0248b, in a
+clean clone with an empty build folder (runs/release_1_1.rst). It rebuilt
+every level of both revisions from synthesis, ran the five whole sign-off
+runs one at a time with ``signoff run signoff/NAME.toml -j 14 --record``,
+then the checks of our own, and ended with its table. The commits after
+ac0248b change documents and records, and add to the lane testbench a
+drain-bound ceiling for revision B's ``null_columns`` run and the case
+``run_close_ahead``. With them revision B's lane catches 23 of 30 and 15 of
+20 mutants (``--only design,bench,coverage,mutants`` at 9100091, control bar
+met), where the release build, on the testbench of ac0248b, caught 23 and 13.
 
 .. list-table::
    :header-rows: 1
@@ -57,53 +94,32 @@ change only documents and records.
      - SIGNOFF PASS, 28 checks
      -
    * - ``ncs_lane``
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
      -
    * - ``ncs_top``
      - SIGNOFF OPEN, 28 checks pass
      - goals: ``bench_min_leaves_per_cycle`` 0.865 (pending)
    * - ``ncs_lane_revb``
-     - SIGNOFF OPEN, 27 checks pass
-     - mutants: 25 of 30 and 12 of 20 (pending)
+     - SIGNOFF OPEN, 28 checks pass
+     - mutants: 23 of 30 and 13 of 20 (pending)
    * - ``ncs_top_revb``
-     - SIGNOFF OPEN, 27 checks pass
-     - levels (the revision-B lane's run is OPEN), goals 0.944 (pending)
+     - not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed
+     - not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed
 
-The checks of our own (scan shift, four-state reset, flat timing, clock
-trees, targets and floorplan) pass on both revisions: revision A's in ``make signoff`` at a949cec,
-revision B's in ``make signoff-revb`` at 193384b.
+not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed
 
 Runs with ``--release``
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/NAME.toml --release -j 12``, each a whole run of its
-own:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Configuration
-     - Commit
-     - What it reported
-   * - ``ncs_walker``
-     - 0b77809
-     - SIGNOFF PASS, 29 checks (the release bars add ``record``, which
-       compared 16 figures with ``runs/signoff.csv`` and passed)
-   * - ``ncs_lane``
-     - 0b77809
-     - SIGNOFF PASS, 28 checks (``record`` as for the walker)
-   * - ``ncs_top``, ``ncs_lane_revb``, ``ncs_top_revb``
-     - not run
-     - Not run. Each has an open item in ``signoff/pending`` (the rate goal
-       of both tops, the lane's mutants), and under ``--release`` an open
-       item fails, so these runs would report SIGNOFF FAIL on those items.
-       That is inferred from the command's rule, not measured: the three
-       runs take about three hours, which went to the release build.
-
-The walker's and the lane's RTL, bench, constraints and layouts are the
-same at 0b77809, a949cec and 193384b; the commits between changed revision
-B's bench, the model's second-stepping cases, the make rule of the hand-off
-views, documents and the revision-B pending rows.
+``signoff run signoff/ncs_walker.toml --release -j 8`` ran as a whole run
+of its own at commit 76aa7f4 and gave SIGNOFF PASS with 29 checks: the
+release bars add ``record``, which compared the walker's figures with
+``runs/signoff.csv``. Between 76aa7f4 and ac0248b no input of the walker's
+run changed. ``ncs_lane`` has no open item either, but its ``--release`` run
+was not made: its record figures change with the lane testbench and were
+first recorded by the release build itself, and a further whole run did not
+fit after it. ``ncs_lane_revb`` holds an open item. ``ncs_top`` and ``ncs_top_revb`` hold open
+items, which fail a ``--release`` run, so none was made.
 
 Open items
 ----------
@@ -114,33 +130,29 @@ Open items
    * - Item
      - Figure
      - Cause
-   * - Nulls over four columns of one lane (8-bit levels), under the top's
-       goal of one entry per cycle
-     - 0.865 (revision A), 0.944 (revision B) entries per cycle in the
-       bench run ``null_columns``
+   * - Nulls that visit three or more columns of one lane in turn, under the
+       top's goal of one entry per cycle
+     - Revision A: 0.865 in ``null_columns`` (bound 0.889). Revision
+       B: not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed (bounds 0.965, 0.941 and 0.889)
      - Each null's level word is written within two cycles, so the level
        SRAM takes a write for every entry, and the page's level reads share
-       its single port. Revision A's figure is also under the
-       specification's own bound for this shape, e / (e + 1) = 0.889, and
-       revision B's is over it.
+       its single port. Every figure is about 1% under its shape's bound.
+   * - Revision B, mutants of the lane under the lane testbench
+     - 23 of 30 (76.7%, at least 85) and 13 of 20 (65%, at least 70) in the release build; 23 of 30 and 15 of 20 with the stronger bench of 9100091 (``--only``)
+     - Survivors move the cycle of a queued SRAM write, the reader's done
+       mark, the flush-read guard, bit 11 of a run count and the slot
+       look-ahead of columns 1 and 2 (runs/mutants.rst)
    * - Two narrow columns beside a 64-bit column
      - About 0.996 entries per cycle, outside the bench
      - Partial value words rewritten in the same value SRAM
-   * - Revision B, every entry starts a run
-     - 0.760 (``null_runs``), 0.714 (``run_lists``, 10 level bits), 0.952
-       (``run_lists_6``), outside the sign-off bench
-     - More than one level SRAM access per entry in the version-2 format
-       (design review RB-1); no read-ahead for run words was tried
-   * - Revision B, mutants of the lane
-     - 25 of 30 caught (83.3%, at least 85); 16 of 20 control mutants
-       (80%, bar met)
-     - The level queue's slot-0 slack, the value readers' done marks, a
-       constant of the reader's page length and bit 11 of the run count
-       survive, with four control mutants (spill and value-port queue
-       slack, the flush-read guard); bit 11 is argued equivalent, the
-       others stay weaknesses of the bench (runs/mutants.rst)
+   * - Revision B's top bench time
+     - not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed s of simulation for the twelve runs, against the bench
+       rule of 40 s
+     - Ten rate shapes of over 106,000 entries each, the window that shows
+       a rate of one as 1.000
    * - Placed cells
-     - 188,046 against the planned 118,000
+     - 188,046 (revision A), 204,298 (revision B) against the planned
+       118,000
      - The lane's read-ahead and 128-bit page port; layout buffering
    * - SRAM timing
      - Every slack on an SRAM path is an estimate
@@ -155,8 +167,8 @@ revisions with::
 
     make signoff
 
-It builds every level from synthesis (11 minutes to GDS for all levels on
-this machine, 10 more for the hand-off views), writes the hand-off views of
-both revisions, and runs the five sign-off runs and the checks of our own
-(the five sign-off runs took 14, 27, 71, 26 and 67 minutes here). The layouts it builds are the same, byte for byte, as
-those of the earlier builds (runs/release_1_0.rst).
+It builds every level from synthesis and writes the hand-off views of both
+revisions (11 minutes on this machine), runs the five sign-off runs and the
+checks of our own, and ends with the table of verdicts. not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed It exits
+with 0 only when every configuration gives SIGNOFF PASS and every check of
+our own passes.
