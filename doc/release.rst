@@ -103,10 +103,14 @@ met), where the release build, on the testbench of ac0248b, caught 23 and 13.
      - SIGNOFF OPEN, 28 checks pass
      - mutants: 23 of 30 and 13 of 20 (pending)
    * - ``ncs_top_revb``
-     - not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed
-     - not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed
+     - SIGNOFF OPEN, 27 checks pass
+     - levels (the revision-B lane's run is OPEN), goals: ``bench_min_leaves_per_cycle`` 0.881 (pending)
 
-not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed
+The twelve checks of our own pass on both revisions: the four-state reset
+check, scan shift through every chain (38,886 flops in revision A and
+40,702 in revision B, in 8 chains), flat timing (+40.3 ps setup and +9.3 ps
+hold in both), the clock trees, the targets and the floorplan. The target
+exited non-zero, because three configurations are not SIGNOFF PASS.
 
 Runs with ``--release``
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,7 +137,7 @@ Open items
    * - Nulls that visit three or more columns of one lane in turn, under the
        top's goal of one entry per cycle
      - Revision A: 0.865 in ``null_columns`` (bound 0.889). Revision
-       B: not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed (bounds 0.965, 0.941 and 0.889)
+       B: 0.958 in ``null_columns``, 0.927 in ``null_runs`` and 0.881 in ``null_doubles`` (bounds 0.965, 0.941 and 0.889)
      - Each null's level word is written within two cycles, so the level
        SRAM takes a write for every entry, and the page's level reads share
        its single port. Every figure is about 1% under its shape's bound.
@@ -146,7 +150,7 @@ Open items
      - About 0.996 entries per cycle, outside the bench
      - Partial value words rewritten in the same value SRAM
    * - Revision B's top bench time
-     - not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed s of simulation for the twelve runs, against the bench
+     - 61 s of simulation for the twelve runs, against the bench
        rule of 40 s
      - Ten rate shapes of over 106,000 entries each, the window that shows
        a rate of one as 1.000
@@ -169,6 +173,7 @@ revisions with::
 
 It builds every level from synthesis and writes the hand-off views of both
 revisions (11 minutes on this machine), runs the five sign-off runs and the
-checks of our own, and ends with the table of verdicts. not yet known: the release build was still running the revision-B top's sign-off and the checks of our own when this was committed It exits
+checks of our own, and ends with the table of verdicts. The release build took 3 hours 16 minutes on this machine's 15 cores,
+with sign-off runs of 15, 19, 71, 19 and 58 minutes. It exits
 with 0 only when every configuration gives SIGNOFF PASS and every check of
 our own passes.

@@ -116,5 +116,88 @@ routing and the DRC deck:
             period_ns=1.176 setup_slack_ns=0.073563 hold_slack_ns=0.009133 ...
    SIGNOFF OPEN ncs_lane_revb (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
 
-The revision-B top's run and the checks of our own were still running when
-this page was first committed.
+``ncs_top_revb`` took 58 minutes and is OPEN on two items: ``levels``,
+because the revision-B lane's run is OPEN, and its rate goal under its
+pending row. Its bench ran the ten rate shapes in two merged runs and took
+61 s, over the bench rule's 40 s, which the command notes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 187 s
+         note: the runs took 61 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      24 of 24 items passed, 719 s
+   PASS  mutants      2 of 2 items passed, 1520 s
+   PASS  drc          3 of 3 items passed, 3451 s
+   OPEN  levels       1 of 2 items passed, 0 s
+         fail ncs_lane: build/signoff/ncs_lane_revb/report.json says OPEN [open: listed at the block's level]
+   OPEN  goals        2 of 3 items passed, 0 s
+         fail bench_min_leaves_per_cycle: 0.881 (at least 1) [open: 0.881 entries per cycle in
+         testbench run null_rates, its null_doubles shape, ...]
+   figures: ... power_mw=81.795 period_ns=1.176 setup_slack_ns=0.1068 hold_slack_ns=0.009815 ...
+   SIGNOFF OPEN ncs_top_revb (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The rate lines of its two merged runs:
+
+.. code-block:: text
+
+   RATE null_pairs 1.000
+   RATE null_columns 0.958
+   RATE null_runs 0.927
+   RATE null_doubles 0.881
+   FIGURE leaves_per_cycle 0.881
+   RATE wide_list 1.000
+   RATE run_lists 1.000
+   RATE run_lists_6 1.000
+   RATE run_lists_4 1.000
+   FIGURE leaves_per_cycle 1.000
+
+Checks of our own and the table
+-------------------------------
+
+The twelve checks of our own pass. Scan shift ran through 4,180 walker,
+7,553 lane and 38,886 top flops in revision A and 8,007 lane and 40,702
+top flops in revision B, with no wrong or unknown bit. Flat timing of the
+top with its partitions gives the same worst slacks in both revisions:
+
+.. code-block:: text
+
+   mode   corner   setup_wns  setup_tns failing  hold_wns   hold_tns failing
+   func   slow          40.3        0.0       0      26.7        0.0       0
+   func   fast         356.7        0.0       0       9.3        0.0       0
+
+The targets check gives the revision-B lane 55.0% at placement, in the
+frozen outline, and 1.8% SLVT over the 204,298 placed cells of revision B.
+
+The target ended with its table and exited non-zero, after 3 hours 16
+minutes:
+
+.. code-block:: text
+
+   configuration           verdict  failed or open
+   ncs_walker              PASS
+   ncs_lane                PASS
+   ncs_top                 OPEN     open: goals
+   ncs_lane_revb           OPEN     open: mutants
+   ncs_top_revb            OPEN     open: levels, goals
+
+   own check               result   note
+   check-reset             pass
+   check-scan              pass
+   check-flat-timing       pass
+   check-clock-tree        pass
+   check-targets           pass
+   check-floorplan         pass
+   check-reset-revb        pass
+   check-scan-revb         pass
+   check-flat-timing-revb  pass
+   check-clock-tree-revb   pass
+   check-targets-revb      pass
+   check-floorplan-revb    pass
+
+   NOT SIGNED OFF: SIGNOFF PASS in 2 of 5 configurations, 12 of 12 own checks pass
+   make: *** [Makefile:252: signoff] Error 1
+
+Not run here: ``--release`` on ``ncs_lane``, which has no open item, and on
+the three configurations that have one. ``--release`` on ``ncs_walker``
+ran at 76aa7f4 and gave SIGNOFF PASS with 29 checks.
+

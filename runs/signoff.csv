@@ -7,24 +7,24 @@ ncs_lane,excepted_endpoints,0
 ncs_lane,exceptions,2
 ncs_lane,hold_slack_ns,0.008988
 ncs_lane,period_ns,1.176
-ncs_lane,power_mw,16.5713
+ncs_lane,power_mw,16.8267
 ncs_lane,setup_slack_ns,0.077569
 ncs_lane,synth_cells,33650
 ncs_lane,timed_endpoints,38537
 ncs_lane,wire_length_um,260491
 ncs_lane_revb,bench_leaves_per_cycle,1
-ncs_lane_revb,cell_area_um2,6202.51
+ncs_lane_revb,cell_area_um2,6285.93
 ncs_lane_revb,core_area_um2,14385.2
 ncs_lane_revb,die_area_um2,14911.6
 ncs_lane_revb,excepted_endpoints,0
 ncs_lane_revb,exceptions,2
-ncs_lane_revb,hold_slack_ns,0.00942
+ncs_lane_revb,hold_slack_ns,0.009133
 ncs_lane_revb,period_ns,1.176
-ncs_lane_revb,power_mw,16.9138
-ncs_lane_revb,setup_slack_ns,0.061022
-ncs_lane_revb,synth_cells,36853
-ncs_lane_revb,timed_endpoints,40297
-ncs_lane_revb,wire_length_um,279487
+ncs_lane_revb,power_mw,17.0741
+ncs_lane_revb,setup_slack_ns,0.073563
+ncs_lane_revb,synth_cells,37151
+ncs_lane_revb,timed_endpoints,40771
+ncs_lane_revb,wire_length_um,278810
 ncs_top,bench_entry_latency,12
 ncs_top,bench_leaves_per_cycle,1
 ncs_top,cell_area_um2,2940.39
@@ -35,7 +35,7 @@ ncs_top,exceptions,10
 ncs_top,hold_slack_ns,0.009815
 ncs_top,max_delays_ns,17.176
 ncs_top,period_ns,1.176
-ncs_top,power_mw,79.759
+ncs_top,power_mw,80.7806
 ncs_top,setup_slack_ns,0.106804
 ncs_top,synth_cells,9343
 ncs_top,timed_endpoints,24541
@@ -50,7 +50,7 @@ ncs_top_revb,exceptions,10
 ncs_top_revb,hold_slack_ns,0.009815
 ncs_top_revb,max_delays_ns,17.176
 ncs_top_revb,period_ns,1.176
-ncs_top_revb,power_mw,81.1993
+ncs_top_revb,power_mw,81.7953
 ncs_top_revb,setup_slack_ns,0.106804
 ncs_top_revb,synth_cells,9343
 ncs_top_revb,timed_endpoints,24541
