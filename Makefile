@@ -225,12 +225,16 @@ OWN_CHECKS := check-reset check-scan check-flat-timing check-clock-tree check-ta
 
 # $(call signoff_steps,CONFIGURATIONS,CHECKS)
 # Old reports and results are removed first, so that a step that cannot
-# start leaves nothing behind that the table could read as its own.
+# start leaves nothing behind that the table could read as its own. A
+# configuration without a row in signoff/pending runs with the release bars,
+# whose record check compares its figures with the committed runs/signoff.csv;
+# one with open items cannot pass them and records its figures instead.
 define signoff_steps
 	mkdir -p $(SIGNOFF_RESULTS); \
 	for configuration in $(1); do \
 		rm -f $(SIGNOFF_REPORTS)/$$configuration/report.json; \
-		signoff run signoff/$$configuration.toml -j $(SIGNOFF_JOBS) --record; \
+		if grep -q "^$$configuration:" signoff/pending; then mode=--record; else mode=--release; fi; \
+		signoff run signoff/$$configuration.toml -j $(SIGNOFF_JOBS) $$mode --out $(SIGNOFF_REPORTS)/$$configuration; \
 	done; \
 	for check in $(2); do \
 		rm -f $(SIGNOFF_RESULTS)/$$check; \

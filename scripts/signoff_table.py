@@ -11,23 +11,24 @@ def configuration_row(reports, name):
     try:
         report = json.loads(path.read_text())
         verdict = report["verdict"]
+        bars = "release" if report.get("release") else "normal"
         statuses = {check: result.get("status") for check, result in report["checks"].items()}
     except FileNotFoundError:
-        return "FAIL", f"no report at {path}"
+        return "FAIL", "", f"no report at {path}"
     except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
-        return "FAIL", f"unreadable report {path}: {error}"
+        return "FAIL", "", f"unreadable report {path}: {error}"
 
     if report.get("name") != name:
-        return "FAIL", f"{path} is the report of {report.get('name')}"
+        return "FAIL", bars, f"{path} is the report of {report.get('name')}"
     if verdict not in ("PASS", "OPEN", "FAIL"):
-        return "FAIL", f"the run ended {verdict}"
+        return "FAIL", bars, f"the run ended {verdict}"
 
     missed = []
     for status in ("fail", "open"):
         names = [check for check, found in statuses.items() if found == status]
         if names:
             missed.append(f"{status}: {', '.join(names)}")
-    return verdict, "; ".join(missed)
+    return verdict, bars, "; ".join(missed)
 
 
 def check_row(results, name):
@@ -56,16 +57,16 @@ def main():
 
     width = max(len(name) for name in ["configuration", *arguments.configurations, *arguments.checks]) + 2
     print()
-    print(f"{'configuration':<{width}}verdict  failed or open")
-    for name, verdict, note in configurations:
-        print(f"{name:<{width}}{verdict:<9}{note}".rstrip())
+    print(f"{'configuration':<{width}}verdict  bars     failed or open")
+    for name, verdict, bars, note in configurations:
+        print(f"{name:<{width}}{verdict:<9}{bars:<9}{note}".rstrip())
     print()
     print(f"{'own check':<{width}}result   note")
     for name, result, note in checks:
         print(f"{name:<{width}}{result:<9}{note}".rstrip())
     print()
 
-    passed = sum(verdict == "PASS" for _, verdict, _ in configurations)
+    passed = sum(verdict == "PASS" for _, verdict, _, _ in configurations)
     checks_passed = sum(result == "pass" for _, result, _ in checks)
     signed_off = passed == len(configurations) and checks_passed == len(checks)
     print(f"{'SIGNED OFF' if signed_off else 'NOT SIGNED OFF'}: SIGNOFF PASS in {passed} of {len(configurations)} "
