@@ -258,3 +258,6 @@ signoff: handoff
 
 # Revision B
 include eco/eco.mk
+
+# Cycle accounting of the rate shapes, outside the sign-off testbench
+include tb/probe/probe.mk

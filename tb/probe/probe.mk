@@ -1,0 +1,23 @@
+# Cycle accounting of the null rate shapes, make rate-accounting, into $(BUILD)/rate_accounting
+# The probe wraps the top testbench in the simulator and traces the emit stage and the lanes; the
+# script checks that every window's cycles add up and writes one table set per revision.
+RATE_ACCOUNTING = $(BUILD)/rate_accounting
+RATE_PROBE := tb/probe/ncs_rate_probe.sv
+
+.PHONY: rate-accounting
+rate-accounting: BUILD := $(abspath $(BUILD))
+rate-accounting: THREADS := 2
+rate-accounting: revb
+	@mkdir -p $(RATE_ACCOUNTING) $(BUILD)/sim
+	$(call simulate_bench,tb/ncs_tb.f $(RATE_PROBE),ncs_rate_probe,+test=null_columns +seed=12 \
+	+probe_trace=$(RATE_ACCOUNTING)/revision_a.trace) > $(RATE_ACCOUNTING)/revision_a.log 2>&1 \
+	|| { tail -20 $(RATE_ACCOUNTING)/revision_a.log; exit 1; }
+	cd $(REVB) && $(call simulate_bench,tb/ncs_tb.f $(CURDIR)/$(RATE_PROBE),ncs_rate_probe,+test=null_rates +seed=12 \
+	+cases=tests/cases/v2 +probe_trace=$(RATE_ACCOUNTING)/revision_b.trace) > $(RATE_ACCOUNTING)/revision_b.log 2>&1 \
+	|| { tail -20 $(RATE_ACCOUNTING)/revision_b.log; exit 1; }
+	$(PYTHON) scripts/rate_accounting.py --label "Revision A" --shape null_columns:8 \
+	--log $(RATE_ACCOUNTING)/revision_a.log --trace $(RATE_ACCOUNTING)/revision_a.trace \
+	--output $(RATE_ACCOUNTING)/revision_a.txt
+	$(PYTHON) scripts/rate_accounting.py --label "Revision B" --shape null_columns:28 --shape null_runs:16 \
+	--shape null_doubles:8 --log $(RATE_ACCOUNTING)/revision_b.log --trace $(RATE_ACCOUNTING)/revision_b.trace \
+	--output $(RATE_ACCOUNTING)/revision_b.txt
