@@ -409,6 +409,37 @@ of six 64-bit leaves per record over the six columns of one lane, and a run
 of absent optional leaves over three or more columns of one lane measure
 these shapes (Verification).
 
+The shape of nulls over four columns runs at 0.865, 2.5 cycles per
+80-entry page under the bound. The lane takes entries at full rate until a
+page is four entries from closing with the other bank unread, then holds
+while the reader reads the four waiting pages. In the steady window
+(run record Rate accounting of the null shapes) the level SRAM makes
+exactly one write per entry and one read per eight entries, and its only
+other cycles are idle ones, 10 per hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle level SRAM cycles per hold
+     - Cycles
+     - Cause
+   * - Page turns
+     - 6
+     - The sender reads a page's level words only while that page is
+       loaded, so each of the three turns inside a hold leaves two cycles
+       between the last read of one page and the first of the next
+   * - Restart
+     - 2
+     - The column lets the lane go with five level words left to read, and
+       the next write comes seven cycles later
+   * - Empty emit stage
+     - 2
+     - The stage raises the walker's ready only with one entry left, so it
+       drains for two cycles before the walker's next entry arrives
+
+Without the page turns the shape would run at 0.879, and without all three
+at 0.889.
+
 Drain bound of the second stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -572,6 +603,49 @@ entries per level word rather than 5, because its pages close on their 42
 value words in both steppings and the last level word of each is part full.
 ``lp_`` carries at most 1.33 words per entry, two thirds of its two words
 per cycle.
+
+The three null shapes lose the same idle level SRAM cycles as in the first
+stepping: two at each page turn inside a hold, two at the restart and two
+while the emit stage is empty. The writes are one per entry and the reads
+are those of the pages, so these idle cycles are the whole distance to each
+shape's own port bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Measured
+     - Bound
+     - Entries per level word read
+     - Idle cycles per hold
+     - Without page turns
+     - Without idle cycles
+   * - ``null_doubles``
+     - 0.881
+     - 0.889
+     - 9.34
+     - 8
+     - 0.892
+     - 0.903
+   * - ``null_runs``
+     - 0.927
+     - 0.941
+     - 16.1
+     - 8
+     - 0.934
+     - 0.941
+   * - ``null_columns``
+     - 0.958
+     - 0.965
+     - 28.2
+     - 10
+     - 0.962
+     - 0.966
+
+A hold reads three pages in ``null_runs`` and ``null_doubles`` and four in
+``null_columns``. The words of ``null_doubles`` hold more than the fewest
+entries of the bound, because pairs that meet a word's end and each
+record's first null take entry slots, so its own bound is 0.903.
 
 Top level
 ---------
