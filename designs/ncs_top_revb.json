@@ -60,10 +60,10 @@
       "+test=random_1 +seed=5",
       "+test=random_2 +seed=6",
       "+test=list_rates +seed=7 +cases=build/revb/tests/cases/v2",
-      "+test=workload +seed=8",
+      "+test=workload +seed=8 +cases=build/revb/tests/cases/v2",
       "+test=latency +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=wide_columns +seed=11",
+      "+test=wide_columns +seed=11 +cases=build/revb/tests/cases/v2",
       "+test=null_rates +seed=12 +cases=build/revb/tests/cases/v2",
       "+test=run_rules +seed=13"
     ]

@@ -1,10 +1,11 @@
-"""Writes the revision-B cases that tests/cases/v2 lacks into the folder given."""
+"""Writes the revision-B rate cases into the folder given."""
 
 import argparse
 import random
 import shutil
 from pathlib import Path
 
+from model import cases as base_cases
 from model.cases import RATE_ENTRIES, Case, random_value
 from model.generate import write_case
 from model.lanes import Lanes
@@ -12,18 +13,18 @@ from model.lanes_v2 import RunLanes
 from model.schema import Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
 
 
-def null_runs():
+def null_runs(entries=RATE_ENTRIES):
     # Two empty instances a record, so every null starts a run and the nulls visit three columns of
     # lane 0 in turn: a(0,1), b(0,1), c(0,1), a(1,1), b(1,1), c(1,1)
     leaves = [Leaf(name, OPTIONAL, 8, lane=0, column=column, level_bits=(1, 2))
               for column, name in enumerate("abc")]
     case = Case("null_runs", Schema(Group("root", REQUIRED, [Group("g", REPEATED, leaves)])))
-    while len(case.records) * 6 < RATE_ENTRIES:
+    while len(case.records) * 6 < entries:
         case.add({"g": [{}, {}]})
     return case
 
 
-def null_doubles():
+def null_doubles(entries=RATE_ENTRIES):
     # Instances of g alternate in pairs between empty (def 1) and holding an empty h (def 2), so
     # after the first of each record every null of a column is one of a run of two
     leaves = [Leaf(name, OPTIONAL, 8, lane=0, column=column, level_bits=(1, 2))
@@ -31,30 +32,50 @@ def null_doubles():
     inner = Group("h", OPTIONAL, leaves)
     case = Case("null_doubles", Schema(Group("root", REQUIRED, [Group("g", REPEATED, [inner])])))
     instances = [{}] + [{"h": {}} if (index // 2) % 2 == 0 else {} for index in range(20)]
-    while len(case.records) * 63 < RATE_ENTRIES:
+    while len(case.records) * 63 < entries:
         case.add({"g": instances})
     return case
 
 
-def run_lists(name, level_bits, seed):
+def run_lists(name, level_bits, seed, entries=RATE_ENTRIES):
     # 64-bit lists of two items in a list of 20: the pair goes (0,2), (2,2), (1,2), (2,2) and so
     # on, so every entry starts a run
     rng = random.Random(seed)
     leaf = Leaf("v", REPEATED, 64, lane=0, column=0, level_bits=level_bits)
     case = Case(name, Schema(Group("root", REQUIRED, [Group("g", REPEATED, [leaf])])))
-    while len(case.records) * 40 < RATE_ENTRIES:
+    while len(case.records) * 40 < entries:
         case.add({"g": [{"v": [random_value(rng, leaf) for _ in range(2)]} for _ in range(20)]})
     return case
 
 
-def cases():
+def cases(entries=RATE_ENTRIES):
     return [
-        null_runs(),
-        null_doubles(),
-        run_lists("run_lists", (5, 5), 5001),
-        run_lists("run_lists_6", (3, 3), 5002),
-        run_lists("run_lists_4", (2, 2), 5003),
+        null_runs(entries),
+        null_doubles(entries),
+        run_lists("run_lists", (5, 5), 5001, entries),
+        run_lists("run_lists_6", (3, 3), 5002, entries),
+        run_lists("run_lists_4", (2, 2), 5003, entries),
     ]
+
+
+# The revision-B testbench bounds each end of its rate window to a few cycles, so a window of 30,000
+# entries tells 1.000 from 0.999. The window leaves out the first and last 24 records, whose reads of
+# the commit counter bound its ends.
+WINDOW_ENTRIES = 30000
+SKIP_RECORDS = 24
+CASE_ENTRIES = WINDOW_ENTRIES + 2 * SKIP_RECORDS * base_cases.MAX_RECORD_ENTRIES
+
+
+def rate_cases():
+    # Shorter copies of the committed rate cases, the same records cut off earlier, then the shapes
+    # of the second stepping. A workload record holds 47 entries on average.
+    return [
+        base_cases.workload(records=CASE_ENTRIES // 47),
+        base_cases.wide_list(CASE_ENTRIES),
+        base_cases.wide_columns(CASE_ENTRIES),
+        base_cases.null_pairs(CASE_ENTRIES),
+        base_cases.null_columns(minimum_entries=CASE_ENTRIES),
+    ] + cases(CASE_ENTRIES)
 
 
 def main():
@@ -65,8 +86,14 @@ def main():
     arguments = parser.parse_args()
     lanes_type = RunLanes if arguments.stepping == 2 else Lanes
 
-    for case in cases():
-        folder = arguments.out / case.name
+    # The first stepping's pages of the long shapes go straight into the folder, for the base
+    # testbench; the second stepping's rate cases go into its rates folder
+    selected, out = cases(), arguments.out
+    if arguments.stepping == 2:
+        selected, out = rate_cases(), arguments.out / "rates"
+
+    for case in selected:
+        folder = out / case.name
         if folder.exists():
             shutil.rmtree(folder)
         expected = write_case(case, folder, lanes_type)

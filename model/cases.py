@@ -323,7 +323,7 @@ def random_case(name, seed, minimum_nodes):
     return case
 
 
-def workload():
+def workload(records=2400):
     rng = random.Random(1009)
     dense = (4, 4)
     root = Group("root", REQUIRED, [
@@ -351,7 +351,7 @@ def workload():
     def int32():
         return rng.randint(-2**31, 2**31 - 1)
 
-    while len(case.records) < 2400:
+    while len(case.records) < records:
         points = []
         for _ in range(rng.randint(4, 9)):
             point = {"x": int32(), "tags": [rng.getrandbits(32) for _ in range(rng.randint(0, 4))]}
@@ -385,23 +385,23 @@ def workload():
 RATE_ENTRIES = 110000
 
 
-def wide_list():
+def wide_list(entries=RATE_ENTRIES + 1000):
     rng = random.Random(1010)
     leaf = Leaf("v", REPEATED, 64, signed=True, lane=2, column=5)
     case = Case("wide_list", Schema(Group("root", REQUIRED, [leaf])))
-    while len(case.records) * 64 < RATE_ENTRIES + 1000:
+    while len(case.records) * 64 < entries:
         case.add({"v": [random_value(rng, leaf) for _ in range(64)]})
     return case
 
 
-def wide_columns():
+def wide_columns(entries=RATE_ENTRIES + 6000):
     rng = random.Random(1016)
     # Odd columns carry the widest levels that the settings allow, even ones none
     leaves = [Leaf(f"w{column}", REQUIRED, 64, signed=column % 2 == 1, lane=1, column=column,
                    level_bits=(5, 5) if column % 2 else None)
               for column in range(COLUMNS)]
     case = Case("wide_columns", Schema(Group("root", REQUIRED, leaves)))
-    while len(case.records) * COLUMNS < RATE_ENTRIES + 6000:
+    while len(case.records) * COLUMNS < entries:
         case.add({leaf.name: random_value(rng, leaf) for leaf in leaves})
     return case
 
@@ -421,7 +421,7 @@ def null_columns(name="null_columns", lane=3, seed=1017, minimum_entries=RATE_EN
     return case
 
 
-def null_pairs():
+def null_pairs(minimum_entries=RATE_ENTRIES + 6000):
     rng = random.Random(1018)
     # One group per pair of columns, each record a list of empty instances of one group, so the
     # record's nulls alternate between two columns of one lane. The other groups are absent and add
@@ -434,7 +434,7 @@ def null_pairs():
             groups.append(Group(f"g{lane}_{column}", REPEATED, leaves))
     case = Case("null_pairs", Schema(Group("root", REQUIRED, groups)))
     entries = 0
-    while entries < RATE_ENTRIES + 6000:
+    while entries < minimum_entries:
         group = groups[len(case.records) % len(groups)]
         items = rng.randint(16, 21)
         case.add({group.name: [{} for _ in range(items)]})
