@@ -1399,6 +1399,128 @@ the clock trees, and the floorplan and scan targets. ``make signoff`` runs
 them after the command.
 
 
+Rate windows of the second stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's top testbench (``eco/tb.patch``) measures ten rate shapes, so
+windows of the first stepping's length would take about 60 s of simulation
+against the bench rule of 40 s. Its windows hold about 30,000 entries
+instead. The cases are the first records of the committed rate cases, and
+the shapes of the second stepping, written by ``eco/cases.py`` at that length
+(``rates/`` beside the version-2 cases). A window runs from the commit of
+record 24 to the commit of record N - 25, and ``RECORDS_COMMITTED`` is read
+back to back until the last record commits.
+
+A shorter window needs its ends known more closely than half a read
+interval, and the testbench gets that from two facts at the ports. First, a
+read is timed by the falling ``reg_clk`` edge that raises its request. The
+core samples the counter a fixed number of ``clk`` edges after that edge,
+give or take one, while the end of a read moves by a whole ``reg_clk``
+cycle with the phase of the two clocks. The first read of a window only
+starts the chain and the records start as it ends, because a request that
+follows a finished one waits one ``reg_clk`` cycle longer for the
+acknowledge to clear. Second, records commit no faster than their entries
+leave the top's emit stage, one a cycle, and write merging moves a commit by
+at most two cycles. So a read that finds record ``j`` not yet committed
+places the commit of a later record ``k`` at least
+``entries(j + 1 .. k) - 2`` cycles after the read, and a read that finds
+``j`` committed places an earlier ``k`` that much before it. Each end of the
+window takes the tightest of these bounds over all reads of the case.
+
+For example, ``workload`` has about 47 entries a record and a read every 51
+cycles, so its 24 records before the window give about 22 reads. The commit
+of record 24 is placed no earlier than 95 cycles after the read at cycle
+3,886, which found record 22 not yet committed, and no later than a bound
+carried back from the read at cycle 7,151. That is a range of 7 cycles with
+the sample's phase, against 53 for the two reads around the commit alone. At
+one entry per cycle the reads that came closest to some commit decide, so
+each end is known to about 4 cycles. A shape below one entry per cycle gains
+less, because the bound assumes the fastest rate, and ``null_doubles`` keeps
+31 cycles.
+
+At one entry per cycle a window of ``E`` entries with an uncertainty of
+``U`` cycles shows 1.000 while ``U / E`` stays under 0.001, so these windows
+would still show 1.000 with 30 cycles of uncertainty. The hard check of
+0.999 fails a full-rate shape that loses more than about 40 cycles in its
+window. The windows of ``signoff run signoff/ncs_top_revb.toml --only
+design,bench -j 4`` at commit 53564a5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Run
+     - Entries in the window
+     - Window, cycles
+     - Uncertainty, cycles
+     - Entries per cycle
+   * - ``workload``
+     - ``workload``
+     - 31,058
+     - 31,061
+     - 9.0
+     - 0.99990 +/- 0.00029
+   * - ``wide_columns``
+     - ``wide_columns``
+     - 32,778
+     - 32,780
+     - 8.0
+     - 0.99994 +/- 0.00024
+   * - ``wide_list``
+     - ``list_rates``
+     - 29,952
+     - 29,954
+     - 8.0
+     - 0.99993 +/- 0.00027
+   * - ``run_lists``
+     - ``list_rates``
+     - 31,120
+     - 31,122
+     - 8.0
+     - 0.99994 +/- 0.00026
+   * - ``run_lists_6``
+     - ``list_rates``
+     - 31,120
+     - 31,121
+     - 8.0
+     - 0.99997 +/- 0.00026
+   * - ``run_lists_4``
+     - ``list_rates``
+     - 31,120
+     - 31,122
+     - 8.5
+     - 0.99995 +/- 0.00027
+   * - ``null_pairs``
+     - ``null_rates``
+     - 30,182
+     - 30,184
+     - 7.5
+     - 0.99995 +/- 0.00025
+   * - ``null_columns``
+     - ``null_rates``
+     - 30,312
+     - 31,658
+     - 13.5
+     - 0.95750 +/- 0.00041
+   * - ``null_runs``
+     - ``null_rates``
+     - 32,778
+     - 35,324
+     - 9.0
+     - 0.92792 +/- 0.00024
+   * - ``null_doubles``
+     - ``null_rates``
+     - 29,988
+     - 34,070
+     - 31.0
+     - 0.88019 +/- 0.00080
+
+Every figure is printed to 0.001, and its uncertainty is at most 0.0008
+entries per cycle (0.0003 for the full-rate shapes). The twelve runs took
+19.2 s in that run (``rtl_simulation_s``), against 60 s with the windows of
+the first stepping. The first stepping's bench keeps its windows and takes
+26.4 s for ``ncs_top`` and 23.6 s for ``ncs_walker``.
+
 Lane testbench
 ~~~~~~~~~~~~~~
 

@@ -22,8 +22,9 @@ Changes
        latency of nulls that only extend a run and the rate runs of run
        coding, against ``tb/``
    * - ``cases.py``
-     - Writes the version-2 cases that ``tests/cases/v2`` does not hold, or
-       with ``--stepping 1`` their first-stepping pages for the base
+     - Writes the ten rate cases of the second stepping at the length of
+       their window into ``rates/``, or with ``--stepping 1`` the long
+       first-stepping pages of the second stepping's shapes for the base
        testbench
    * - ``eco.mk``
      - Make rules, included by the Makefile
@@ -63,8 +64,8 @@ Building
 
 ``make revb`` copies ``rtl/`` and ``tb/`` to ``$(BUILD)/revb``, applies both
 patches there with ``patch -p1``, and puts the version-2 vectors under
-``$(BUILD)/revb/tests/cases/v2``: links to the committed folders and the
-cases written by ``cases.py``. ``make sim-revb RUN="+test=NAME +seed=N"``
+``$(BUILD)/revb/tests/cases/v2``: links to the committed folders, and the
+rate cases written by ``cases.py`` in its ``rates`` folder. ``make sim-revb RUN="+test=NAME +seed=N"``
 runs one testbench run in that copy, and ``make synth-revb_lane``
 synthesizes the revision-B lane into ``$(BUILD)/revb_lane``. The sign-off
 configurations read the copy through ``designs/ncs_top_revb.json`` and
@@ -209,14 +210,14 @@ before its measurement window ends counts as 0.000.
      - Records
      - Fails under
    * - ``workload``, ``wide_list``, ``wide_columns``, ``null_pairs``
-     - As in the base
+     - The first records of the base case
      - 0.999
    * - ``run_lists``, ``run_lists_6``, ``run_lists_4``
      - A 64-bit list in which every entry starts a run, with 10, 6 and 4
        bits of levels
      - 0.999
    * - ``null_columns``
-     - As in the base
+     - The first records of the base case
      - 0.833
    * - ``null_runs``
      - Nulls that start a run at every entry over three columns of lane 0,
@@ -232,8 +233,15 @@ where ``e`` is the entries that a closed level word holds, and no level
 width or run length gives less than 5 / 6. The testbench fails a null shape
 only below that floor, and the top's goal judges its figure.
 
-The shapes that ``tests/cases/v2`` lacks are read where ``make revb``
-writes them, through ``+cases=build/revb/tests/cases/v2`` in the two runs
-that need them, and the bench's data names that folder. They are not
-committed, because ``make revb`` writes them again from the model whenever
-a file of ``model/`` changes.
+Every rate case holds about 33,000 entries, and its window leaves out the
+first and last 24 records, so that the bench's twelve runs take about 20 s
+of simulation. The testbench bounds each end of a window from every read of
+the commit counter, to about 4 cycles, which tells 1.000 from 0.999 in
+30,000 entries (design plan, Verification, Rate windows of the second
+stepping). The base testbench keeps its long windows.
+
+The rate cases are read where ``make revb`` writes them, through
+``+cases=build/revb/tests/cases/v2`` in the four runs that need them, and
+the bench's data names that folder. They are not committed, because ``make
+revb`` writes them again from the model whenever a file of ``model/``
+changes.
