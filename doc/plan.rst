@@ -438,7 +438,13 @@ other cycles are idle ones, 10 per hold:
        drains for two cycles before the walker's next entry arrives
 
 Without the page turns the shape would run at 0.879, and without all three
-at 0.889.
+at 0.889. The page turns and the restart are lane costs that a later
+stepping could remove. A level read pointer that runs on into the next
+closed page, as the value readers already do, would gain 0.014 entries per
+cycle. A release of the hold that counts the level words which the next five
+entries can reach, rather than five, would hide the restart and the empty
+stage and gain 0.009 more, but it needs a new argument for the five-entry
+look-ahead. The empty stage alone could also be removed in the top.
 
 Drain bound of the second stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,23 +627,23 @@ shape's own port bound.
      - Without page turns
      - Without idle cycles
    * - ``null_doubles``
-     - 0.881
+     - 0.880
      - 0.889
      - 9.34
      - 8
      - 0.892
      - 0.903
    * - ``null_runs``
-     - 0.927
+     - 0.928
      - 0.941
-     - 16.1
+     - 16.3
      - 8
-     - 0.934
-     - 0.941
+     - 0.935
+     - 0.942
    * - ``null_columns``
-     - 0.958
+     - 0.957
      - 0.965
-     - 28.2
+     - 28.1
      - 10
      - 0.962
      - 0.966
@@ -645,7 +651,9 @@ shape's own port bound.
 A hold reads three pages in ``null_runs`` and ``null_doubles`` and four in
 ``null_columns``. The words of ``null_doubles`` hold more than the fewest
 entries of the bound, because pairs that meet a word's end and each
-record's first null take entry slots, so its own bound is 0.903.
+record's first null take entry slots, so its own bound is 0.903. The same
+two lane changes would gain 0.011 and 0.011 in ``null_doubles``, 0.007 and
+0.007 in ``null_runs``, and 0.005 and 0.003 in ``null_columns``.
 
 Top level
 ---------

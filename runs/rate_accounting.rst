@@ -10,19 +10,27 @@ repeat at every hold of the lane, and nothing is left unexplained.
 Run
 ---
 
-``make rate-accounting`` at commit 3716851, with two threads. The probe
+``make rate-accounting`` with two threads. The probe
 (``tb/probe/ncs_rate_probe.sv``) instantiates the unchanged top testbench
 and writes one trace line per ``clk`` cycle. It runs ``+test=null_columns
 +seed=12`` on revision A, and ``+test=null_rates +seed=12
 +cases=tests/cases/v2`` on revision B in ``build/revb``.
 ``scripts/rate_accounting.py`` reads the trace and the simulator output and
 writes ``build/rate_accounting/revision_a.txt`` and ``revision_b.txt``. The
-whole target takes about 30 s.
+whole target takes about 30 s. Revision A's tables come from commit
+3716851. Revision B's come from the testbench with rate windows of about
+30,000 entries (runs/bench_time.rst), run after that change; over the
+former windows of about 110,000 entries the same causes took the same
+cycles at each hold.
 
 The window of each shape is the testbench's own, from the cycle after the
-commit of record 8 leaves the emit stage to the cycle in which the commit of
-record N - 9 leaves it. The entries in it equal the testbench's count
-exactly. The script fails when the cycles of either table do not add up to
+commit of the last record left out at the start (record 8 in revision A,
+24 in revision B) leaves the emit stage to the cycle in which the commit of
+the window's last record leaves it. The entries in it equal the
+testbench's count exactly. Revision B's testbench figure is its own
+estimate of the window's cycles, within the uncertainty that it prints
+(at most 31 cycles), so it differs from the probe's exact count in the
+fourth digit. The script fails when the cycles of either table do not add up to
 the window, when an access or a stall has no cause, or when the entries
 differ. Deleting one trace line inside revision A's window makes it fail:
 
@@ -49,30 +57,30 @@ sender rule of Input hold), or the stage was empty.
      - B ``null_columns`` (lane 3)
    * - Entry taken
      - 115,052
-     - 108,990
-     - 109,902
-     - 115,052
+     - 29,988
+     - 32,778
+     - 30,312
    * - ``em_ready`` low, a page closes within four entries while the other
        bank is unread
      - 16,560
-     - 13,226
-     - 7,752
-     - 4,692
+     - 3,638
+     - 2,278
+     - 1,242
    * - ``em_ready`` high again, still low two cycles earlier (restart)
      - 720
-     - 778
-     - 456
-     - 204
+     - 214
+     - 134
+     - 54
    * - Emit stage empty, walker refilling it after its ready fell
      - 720
-     - 778
-     - 456
-     - 204
+     - 214
+     - 134
+     - 54
    * - Sum, the window
      - 133,052
-     - 123,772
-     - 118,566
-     - 120,152
+     - 34,054
+     - 35,324
+     - 31,662
 
 No other hold term, flush, commit-only transfer, other lane or walker gap
 took a cycle in these windows.
@@ -93,40 +101,40 @@ makes the limit.
      - B ``null_columns``
    * - Write of a partial word holding a null, at its deadline
      - 100,672
-     - 107,822
-     - 109,215
-     - 114,640
+     - 29,667
+     - 32,574
+     - 30,204
    * - Write of a completed word from the queue
      - 14,380
-     - 1,168
-     - 687
-     - 412
+     - 321
+     - 204
+     - 108
    * - Read for the page reader
      - 14,400
-     - 11,670
-     - 6,840
-     - 4,080
+     - 3,210
+     - 2,010
+     - 1,080
    * - Idle at a page turn: the page's level words are read, the next
        page's wait for its last beat
      - 2,160
-     - 1,556
-     - 912
-     - 612
+     - 428
+     - 268
+     - 162
    * - Idle after a restart: every closed page read, no write due yet
      - 720
-     - 778
-     - 456
-     - 204
+     - 214
+     - 134
+     - 54
    * - Idle after the emit stage ran empty
      - 720
-     - 778
-     - 456
-     - 204
+     - 214
+     - 134
+     - 54
    * - Sum, the window
      - 133,052
-     - 123,772
-     - 118,566
-     - 120,152
+     - 34,054
+     - 35,324
+     - 31,662
 
 The last two rows are the lane port's restart and empty-stage cycles seen
 four cycles later, when the writes of the missing entries would have been
@@ -145,14 +153,14 @@ Rates
      - B ``null_columns``
    * - Testbench
      - 0.86466
-     - 0.88055
-     - 0.92689
-     - 0.95755
+     - 0.88019
+     - 0.92792
+     - 0.95750
    * - Probe window
      - 0.86471
-     - 0.88057
-     - 0.92693
-     - 0.95755
+     - 0.88060
+     - 0.92792
+     - 0.95736
    * - Drain bound of the plan
      - 8 / 9 = 0.889
      - 8 / 9 = 0.889
@@ -161,28 +169,28 @@ Rates
    * - Entries per level word read
      - 7.99
      - 9.34
-     - 16.07
-     - 28.20
+     - 16.31
+     - 28.07
    * - Without idle cycles (writes and reads only)
      - 0.88876
-     - 0.90328
-     - 0.94141
-     - 0.96575
+     - 0.90331
+     - 0.94222
+     - 0.96560
    * - Without the page-turn cycles
      - 0.87898
-     - 0.89178
-     - 0.93411
-     - 0.96246
+     - 0.89181
+     - 0.93502
+     - 0.96229
    * - Without the restart and empty-stage cycles
      - 0.87418
-     - 0.89178
-     - 0.93411
-     - 0.96082
+     - 0.89181
+     - 0.93502
+     - 0.96064
    * - Pages closed, holds
      - 1,440, 360
-     - 1,167, 389
-     - 687, 228
-     - 412, 102
+     - 321, 107
+     - 204, 67
+     - 108, 27
 
 Where the cycles go
 -------------------
@@ -217,8 +225,9 @@ over three). Each hold costs, beyond the reads themselves:
 
 That is 10 cycles a hold in revision A (2.5 per page) and in revision B's
 ``null_columns``, and 8 a hold in ``null_runs`` and ``null_doubles``. Taken
-off, revision A and revision B's ``null_columns`` and ``null_runs`` come
-within 0.0003 of the plan's bound.
+off, revision A and revision B's ``null_columns`` come within 0.0002 of
+the plan's bound, and ``null_runs`` passes it by 0.001, because its words
+hold 16.3 entries against the bound's 16.
 
 ``null_doubles`` reads one level word for 9.34 entries, not for 8, so its
 own port bound is 0.903, above the plan's 8 / 9, and the idle cycles cost

@@ -15,7 +15,7 @@ WRITE_DELAY = 4
 REFILL_CYCLES = 6
 
 WINDOW_LINE = re.compile(r"^(\w+): (\d+) entries of records (\d+) to (\d+) in ([\d.]+) cycles \+/- ([\d.]+), ([\d.]+)")
-CASE_LINE = re.compile(r"^case (\w+): (\d+) records")
+CASE_LINE = re.compile(r"^case (?:rates/)?(\w+): (\d+) records")
 
 
 class CheckError(Exception):
