@@ -143,3 +143,54 @@ side by side (top 793 s of mutants, walker 287 s, lane 418 s) while the
 model tests, the lane through global placement, its equivalence proof,
 synthesis of walker and top, the three early checks and the floorplan check
 ran.
+
+Whole CI run on 15 cores
+------------------------
+
+``.ci/run`` gives each side-by-side step a share of ``nproc`` threads: a
+fifth to the flow chain and the rest to the function runs, weighted by their
+mutants (top 4, lane with the second stepping 3, walker and lane 2 each,
+revision-B top 1, in twelfths). On this machine that is 3 threads for the
+chain and 4, 3, 2, 2 and 1 for the function runs, 15 in all. The model tests
+of both steppings run side by side inside the chain.
+
+In a fresh clone of commit f1543f1 with an empty home folder, on the whole
+machine with nothing else running, it ended with ``ci: 14 passed, 0
+failed in 1004 s`` (16 min 47 s wall time by ``/usr/bin/time``, 915% of a
+core). The 1.1 dry run of the same checks, less the second stepping's model
+tests, took 1 h 26 min on two cores. The longest steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Wall time (s)
+   * - ``ncs_top`` function checks (mutants 849 s)
+     - 4
+     - 851
+   * - ``ncs_walker`` function checks
+     - 2
+     - 695
+   * - ``ncs_lane`` function checks
+     - 2
+     - 668
+   * - ``ncs_lane_revb`` function checks (OPEN on its pending mutants)
+     - 3
+     - 668
+   * - Early ``ncs_lane`` (constraints at global placement)
+     - 3
+     - 429
+   * - Floorplan targets (walker and lane to views, top floorplan)
+     - 3
+     - 182
+   * - ``ncs_walker`` and ``ncs_top`` early checks
+     - 3
+     - 134 and 108
+   * - Model tests of both steppings
+     - 2
+     - 59
+
+The flow chain, at 1004 s, is the longest path. The early ``ncs_lane`` check
+spends its time in one timing session, so its three threads do not
+shorten it.
