@@ -45,14 +45,15 @@ Changes since release 1.1
 -------------------------
 
 No RTL, constraint, floorplan, layout script or layout of either revision
-changed: ``git diff`` between 1.1 (ac0248b) and 1.2 is empty under
+changed: ``git diff`` between 1.1 (ac0248b) and 1.2 (d18382c) is empty under
 ``rtl/``, ``constraints/``, ``flow/`` and ``eco/rtl/``.
 
 Revision-B top testbench
    The rate windows hold about 30,000 entries instead of 110,000, and each
    end of a window is bounded from every read of ``RECORDS_COMMITTED``, to
    about 4 cycles where it was 27. The twelve runs take 19.2 s of
-   simulation instead of 61 s, within the bench rule of 40 s, with every
+   simulation alone and 25.0 s in the release build, instead of 61 s,
+   within the bench rule of 40 s, with every
    shape in its own window and the 0.999 check on every shape whose bound
    is 1 (runs/bench_time.rst). The null shapes read 0.880, 0.928 and 0.957
    over the new windows, against 0.881, 0.927 and 0.958 over the long ones.
@@ -76,8 +77,45 @@ Sign-off and CI
 Verdicts
 --------
 
-The verdicts of release 1.2 come from one ``make signoff`` at the release
-commit, in a clean clone with an empty build folder (runs/release_1_2.rst).
+The verdicts of 1.2 come from one ``make signoff`` at commit d18382c, in a
+clean clone with an empty build folder (runs/release_1_2.rst). It rebuilt
+every level of both revisions from synthesis, with every routed DEF
+identical to 1.1's, and ran the five whole sign-off runs one at a time with
+``signoff run signoff/NAME.toml -j 14``. The walker and the lane, which
+have no row in ``signoff/pending``, ran with ``--release`` and their own
+``--out``. The other three ran with ``--record``. The checks of our own
+followed, and the table ended the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Open or failed
+   * - ``ncs_walker``
+     - SIGNOFF PASS with ``--release``, 29 checks
+     -
+   * - ``ncs_lane``
+     - SIGNOFF PASS with ``--release``, 29 checks
+     -
+   * - ``ncs_top``
+     - SIGNOFF OPEN, 28 checks pass
+     - goals: ``bench_min_leaves_per_cycle`` 0.865 (pending)
+   * - ``ncs_lane_revb``
+     - SIGNOFF OPEN, 28 checks pass
+     - mutants: 23 of 30 over all modules (pending); control 15 of 20 passes
+   * - ``ncs_top_revb``
+     - SIGNOFF OPEN, 27 checks pass
+     - levels (the revision-B lane's run is OPEN), goals:
+       ``bench_min_leaves_per_cycle`` 0.880 (pending)
+
+The 29th check of the two ``--release`` runs is ``record``, which found
+every main figure equal to ``runs/signoff.csv``. The twelve checks of our
+own pass on both revisions: the four-state reset check, scan shift through
+every chain (38,886 flops in revision A and 40,702 in revision B, in 8
+chains), flat timing (+40.3 ps setup and +9.3 ps hold in both), the clock
+trees, the targets and the floorplan. The target exited non-zero, because
+three configurations are not SIGNOFF PASS.
 
 Open items
 ----------
@@ -100,7 +138,8 @@ Open items
        restart and two while the emit stage is empty
        (runs/rate_accounting.rst).
    * - Revision B, mutants of the lane under the lane testbench
-     - 23 of 30 (76.7%, at least 85) and 13 of 20 (65%, at least 70) in the release build; 23 of 30 and 15 of 20 with the stronger bench of 9100091 (``--only``)
+     - 23 of 30 (76.7%, at least 85) and 15 of 20 (75%, at least 70, met)
+       in the release build
      - Survivors move the cycle of a queued SRAM write, the reader's done
        mark, the flush-read guard, bit 11 of a run count and the slot
        look-ahead of columns 1 and 2 (runs/mutants.rst)
@@ -125,8 +164,8 @@ revisions with::
     make signoff
 
 It builds every level from synthesis and writes the hand-off views of both
-revisions (11 minutes on this machine), runs the five sign-off runs and the
-checks of our own, and ends with the table of verdicts. The release build took 3 hours 16 minutes on this machine's 15 cores,
-with sign-off runs of 15, 19, 71, 19 and 58 minutes. It exits
-with 0 only when every configuration gives SIGNOFF PASS and every check of
-our own passes.
+revisions (7 minutes on this machine), runs the five sign-off runs and the
+checks of our own, and ends with the table of verdicts. The release build
+took 2 hours 40 minutes on this machine's 15 cores, with sign-off runs of
+14, 14, 54, 15 and 57 minutes. It exits with 0 only when every
+configuration gives SIGNOFF PASS and every check of our own passes.

@@ -351,3 +351,15 @@ give the details, and the sign-off verdicts are in ``first_full_pass.rst``.
      - 0
      - 8,111 (die 14,912)
      - 41,146
+   * - Clean clone, ``make signoff`` at commit d18382c with an empty build
+       folder, release 1.2 (``release_1_2.rst``)
+     - all, both revisions
+     - routed, GDS
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - as above; every ``final.def`` identical to release 1.1's; walker and
+       lane SIGNOFF PASS with ``--release``
