@@ -304,13 +304,15 @@ Known misses
      - Cause
    * - Nulls that visit three or more columns of one lane in turn
      - Revision A: 0.865 entries per cycle with 8-bit levels (bound 0.889).
-       Revision B: 0.958 for nulls that extend long runs (bound 0.965),
-       0.927 for nulls that each start a run with 3-bit levels (bound
-       0.941) and 0.881 for nulls in runs of two (bound 0.889)
+       Revision B: 0.957 for nulls that extend long runs (bound 0.965),
+       0.928 for nulls that each start a run with 3-bit levels (bound
+       0.941) and 0.880 for nulls in runs of two (bound 0.889)
      - Each null needs a level write within two cycles, and the page's level
        reads share the level SRAM's single port. The bound is e / (e + 1)
        for ``e`` entries in a level word (design plan, Drain bound and Drain
-       bound of the second stepping)
+       bound of the second stepping). The rest is idle level SRAM cycles
+       at each hold of the lane: at page turns, at the restart and while
+       the emit stage is empty
    * - Two narrow columns of one lane beside a 64-bit column
      - About 0.996 entries per cycle, measured on generated cases outside
        the testbench
