@@ -194,3 +194,6 @@ tests, took 1 h 26 min on two cores. The longest steps:
 The flow chain, at 1004 s, is the longest path. The early ``ncs_lane`` check
 spends its time in one timing session, so its three threads do not
 shorten it.
+
+A second run in the same way, in a fresh clone of 03e354c after the release
+1.2 records, ended with ``ci: 14 passed, 0 failed in 1029 s`` (17 min 13 s).
