@@ -13,24 +13,24 @@ from model.lanes_v2 import RunLanes
 from model.schema import Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
 
 
-def null_runs(entries=RATE_ENTRIES):
+def null_runs(entries=RATE_ENTRIES, name="null_runs", places=((0, 0), (0, 1), (0, 2))):
     # Two empty instances a record, so every null starts a run and the nulls visit three columns of
     # lane 0 in turn: a(0,1), b(0,1), c(0,1), a(1,1), b(1,1), c(1,1)
-    leaves = [Leaf(name, OPTIONAL, 8, lane=0, column=column, level_bits=(1, 2))
-              for column, name in enumerate("abc")]
-    case = Case("null_runs", Schema(Group("root", REQUIRED, [Group("g", REPEATED, leaves)])))
+    leaves = [Leaf(leaf_name, OPTIONAL, 8, lane=lane, column=column, level_bits=(1, 2))
+              for leaf_name, (lane, column) in zip("abc", places)]
+    case = Case(name, Schema(Group("root", REQUIRED, [Group("g", REPEATED, leaves)])))
     while len(case.records) * 6 < entries:
         case.add({"g": [{}, {}]})
     return case
 
 
-def null_doubles(entries=RATE_ENTRIES):
+def null_doubles(entries=RATE_ENTRIES, name="null_doubles", places=((0, 0), (0, 1), (0, 2))):
     # Instances of g alternate in pairs between empty (def 1) and holding an empty h (def 2), so
     # after the first of each record every null of a column is one of a run of two
-    leaves = [Leaf(name, OPTIONAL, 8, lane=0, column=column, level_bits=(1, 2))
-              for column, name in enumerate("abc")]
+    leaves = [Leaf(leaf_name, OPTIONAL, 8, lane=lane, column=column, level_bits=(1, 2))
+              for leaf_name, (lane, column) in zip("abc", places)]
     inner = Group("h", OPTIONAL, leaves)
-    case = Case("null_doubles", Schema(Group("root", REQUIRED, [Group("g", REPEATED, [inner])])))
+    case = Case(name, Schema(Group("root", REQUIRED, [Group("g", REPEATED, [inner])])))
     instances = [{}] + [{"h": {}} if (index // 2) % 2 == 0 else {} for index in range(20)]
     while len(case.records) * 63 < entries:
         case.add({"g": instances})
@@ -68,13 +68,22 @@ CASE_ENTRIES = WINDOW_ENTRIES + 2 * SKIP_RECORDS * base_cases.MAX_RECORD_ENTRIES
 
 def rate_cases():
     # Shorter copies of the committed rate cases, the same records cut off earlier, then the shapes
-    # of the second stepping. A workload record holds 47 entries on average.
+    # of the second stepping, and the listed shapes again under the host's mapping rule. A workload
+    # record holds 47 entries on average.
+    spread = base_cases.spread(3)
     return [
         base_cases.workload(records=CASE_ENTRIES // 47),
         base_cases.wide_list(CASE_ENTRIES),
         base_cases.wide_columns(CASE_ENTRIES),
         base_cases.null_pairs(CASE_ENTRIES),
         base_cases.null_columns(minimum_entries=CASE_ENTRIES),
+        base_cases.null_columns("null_columns_spread", minimum_entries=CASE_ENTRIES,
+                                places=base_cases.spread(4)),
+        base_cases.narrow_columns(entries=CASE_ENTRIES),
+        base_cases.narrow_columns("narrow_columns_spread", places=spread, entries=CASE_ENTRIES),
+        base_cases.lane_bursts(CASE_ENTRIES),
+        null_runs(CASE_ENTRIES, "null_runs_spread", spread),
+        null_doubles(CASE_ENTRIES, "null_doubles_spread", spread),
     ] + cases(CASE_ENTRIES)
 
 

@@ -1,7 +1,7 @@
 diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 --- a/tb/ncs_tb.sv
 +++ b/tb/ncs_tb.sv
-@@ -13,13 +13,15 @@
+@@ -13,7 +13,7 @@
    localparam int LATENCY_LIMIT = 12;
    localparam int LATENCY_PAIRS = 8;
    localparam int LATENCY_FOURS = 4;
@@ -10,15 +10,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    localparam int CORE_RESET_EDGES = 4;
    localparam int REGISTER_RESET_EDGES = 2;
    localparam int CLK_PER_REG_CLK = 9;
- 
-   real clk_period_ns = 1.176;
-   string test_name = "";
-+  // Lowest rate of the run's shapes, negative until one is measured
-+  real run_rate = -1.0;
-   int unsigned seed = 1;
-   real deadline_ns = 0.0;
- 
-@@ -641,36 +643,73 @@
+@@ -643,26 +643,63 @@
    endtask
  
    // Sustained rate in entries per clk cycle. Records stream from the first one with the input never
@@ -28,7 +20,6 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 -  // saw the counter pass it. Both ends are found the same way, so the delay from a read's middle to
 -  // its sample in the core cancels. The uncertainty is half of each of those two read intervals,
 -  // plus one cycle at each end for the sample's phase within its read.
--  task automatic test_sustained(string name, bit full_rate);
 +  // starved and RECORDS_COMMITTED read back to back until the last record commits, so the record
 +  // buffer holds a backlog all through the window. The window runs from the commit of record
 +  // WINDOW_SKIP to the commit of the record WINDOW_SKIP before the last.
@@ -72,7 +63,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +    latest += 1.0;
 +  endfunction
 +
-+  task automatic measure_rate(string name, real minimum_rate, output real figure);
+   task automatic measure_rate(string name, real minimum_rate, output real figure);
      int first;
      int last;
      longint entries;
@@ -96,10 +87,8 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      real window;
      real uncertainty;
      real rate;
-     real rate_error;
--    real figure;
- 
-+    figure = 0.0;
+@@ -671,8 +708,8 @@
+     figure = 0.0;
      power_up();
      check_id();
 -    load_case(name);
@@ -109,7 +98,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      first = WINDOW_SKIP;
      last = case_records - 1 - WINDOW_SKIP;
      if (last <= first) begin
-@@ -678,44 +717,42 @@
+@@ -680,44 +717,42 @@
        return;
      end
  
@@ -177,42 +166,26 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      rate = real'(entries) / window;
      rate_error = real'(entries) / (window - uncertainty) - rate;
      $display("%s: %0d entries of records %0d to %0d in %0.1f cycles +/- %0.1f, %0.5f +/- %0.5f entries per cycle",
-@@ -726,28 +763,47 @@
-     if (rate - rate_error < 0.999 && figure > 0.999) begin
-       figure = 0.999;
-     end
--    $display("FIGURE leaves_per_cycle %0.3f", figure);
- 
--    // Every shape but nulls over three or more columns of a lane must keep one entry per cycle
--    if (full_rate && rate + rate_error < 0.999) begin
--      fail($sformatf("%s: %0.5f entries per cycle, under one", name, rate + rate_error));
-+    // Every shape but nulls over three or more columns of a lane must keep one entry per cycle, and
-+    // those must stay above the floor of every null stream
-+    if (rate + rate_error < minimum_rate) begin
-+      fail($sformatf("%s: %0.5f entries per cycle, under %0.3f", name, rate + rate_error, minimum_rate));
+@@ -735,13 +770,14 @@
+       fail($sformatf("%s: %0.5f entries per cycle, under %0.3f", name, rate + rate_error, minimum_rate));
      end
      wait_traffic_done();
 -    finish_case(name);
 +    finish_case({"rates/", name});
-+  endtask
-+
-+  // Nulls that visit three or more columns of a lane in turn cost a level write each and a read for
+   endtask
+ 
+   // Nulls that visit three or more columns of a lane in turn cost a level write each and a read for
+-  // every closed level word. A level word holds at least 6 entries (10 bits of levels), so no null
+-  // stream may fall under 6 / 7. Above that floor the top's goal judges the figure.
+-  localparam real NULL_RATE_FLOOR = 6.0 / 7.0;
 +  // every closed level word. The fewest entries that such a word can hold are 5 (runs of two with
 +  // 10 bits of levels), so no null stream may fall under 5 / 6. Above that floor the top's goal
 +  // judges the figure against the shape's own bound.
 +  localparam real NULL_RATE_FLOOR = 5.0 / 6.0;
-+
-+  // One line for each shape, and the lowest rate of the run as its figure
-+  task automatic test_sustained(string name, real minimum_rate);
-+    real figure;
-+
-+    measure_rate(name, minimum_rate, figure);
-+    $display("RATE %s %0.3f", name, figure);
-+    if (run_rate < 0.0 || figure < run_rate) begin
-+      run_rate = figure;
-+    end
-   endtask
  
+   // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column
+   // lose a few cycles at each turn of the busy SRAM, under 1% of the stream
+@@ -761,15 +797,17 @@
    // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
    // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
    // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
@@ -233,7 +206,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      power_up();
      check_id();
      largest = 0;
-@@ -759,7 +815,8 @@
+@@ -781,7 +819,8 @@
        u_registers.configure(names[i]);
        u_pages.ready_percent = 100;
        case_largest = 0;
@@ -243,7 +216,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        for (int r = 0; r < timed_records; r++) begin
          u_records.start_records(r, r + 1);
          wait_beats(u_records.vectors.record_first_beat[r + 1]);
-@@ -769,20 +826,25 @@
+@@ -791,20 +830,25 @@
                                            LATENCY_GAP_CYCLES, r));
          u_registers.read(ADDR_COMMIT_LATENCY, latency);
          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
@@ -275,7 +248,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1254,12 +1316,16 @@
+@@ -1276,12 +1320,16 @@
        end
      end
  
@@ -296,7 +269,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1281,6 +1347,11 @@
+@@ -1303,6 +1351,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -308,7 +281,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1297,10 +1368,11 @@
+@@ -1319,10 +1372,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -322,7 +295,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1311,6 +1383,44 @@
+@@ -1333,6 +1387,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -367,7 +340,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1322,6 +1432,7 @@
+@@ -1344,6 +1436,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -375,21 +348,21 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      deadline_ns = 100000.0;
      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
  
-@@ -1344,12 +1455,40 @@
+@@ -1366,8 +1459,7 @@
        "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
--      // DR-3, DR-4 and DR-5 sustained throughput, one record shape per run
--      "workload": test_sustained("workload", 1);
--      "wide_list": test_sustained("wide_list", 1);
--      "wide_columns": test_sustained("wide_columns", 1);
--      "null_pairs": test_sustained("null_pairs", 1);
--      "null_columns": test_sustained("null_columns", 0);
+-      // DR-3, DR-4 and DR-5 sustained throughput. Each listed shape is followed by its records under
+-      // the host's mapping rule, which must keep one entry per cycle.
 +      // DR-3, DR-4 and DR-5 sustained throughput, one record shape per case
-+      "workload": test_sustained("workload", 0.999);
-+      "wide_list": test_sustained("wide_list", 0.999);
-+      "wide_columns": test_sustained("wide_columns", 0.999);
-+      "null_pairs": test_sustained("null_pairs", 0.999);
+       "workload": test_sustained("workload", 0.999);
+       "wide_list": test_sustained("wide_list", 0.999);
+       "wide_columns": begin
+@@ -1376,11 +1468,39 @@
+         test_sustained("narrow_columns_spread", 0.999);
+       end
+       "null_pairs": test_sustained("null_pairs", 0.999);
+-      "null_columns": begin
 +      "null_columns": test_sustained("null_columns", NULL_RATE_FLOOR);
 +      // Nulls over three columns of 3-bit levels that start a run at every entry, or come in runs of
 +      // two, then 64-bit lists that start a run at every entry with 10, 6 and 4 bits of levels
@@ -404,10 +377,14 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +      "null_rates": begin
 +        test_run_rules("run_null_columns");
 +        test_sustained("null_pairs", 0.999);
-+        test_sustained("null_columns", NULL_RATE_FLOOR);
+         test_sustained("null_columns", NULL_RATE_FLOOR);
 +        test_sustained("null_runs", NULL_RATE_FLOOR);
 +        test_sustained("null_doubles", NULL_RATE_FLOOR);
-+      end
+         test_sustained("null_columns_spread", 0.999);
++        test_sustained("null_runs_spread", 0.999);
++        test_sustained("null_doubles_spread", 0.999);
+         test_sustained("lane_bursts", 0.999);
+       end
 +      // Every list shape in one run
 +      "list_rates": begin
 +        test_sustained("wide_list", 0.999);
@@ -422,16 +399,6 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        // DR-4 and DR-7 commit latency
        "latency": test_latency();
        // DR-9 resets, the first from a random start state
-@@ -1361,6 +1500,9 @@
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
- 
-+    if (run_rate >= 0.0) begin
-+      $display("FIGURE leaves_per_cycle %0.3f", run_rate);
-+    end
-     Report::finish_run();
-   end
- 
 diff -ruN a/tb/ncs_tb_page_monitor.sv b/tb/ncs_tb_page_monitor.sv
 --- a/tb/ncs_tb_page_monitor.sv
 +++ b/tb/ncs_tb_page_monitor.sv

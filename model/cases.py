@@ -406,12 +406,19 @@ def wide_columns(entries=RATE_ENTRIES + 6000):
     return case
 
 
-def null_columns(name="null_columns", lane=3, seed=1017, minimum_entries=RATE_ENTRIES + 6000):
+def spread(count):
+    """The host's mapping rule: leaf k in node order goes to lane k mod 4, column k div 4."""
+    return [(index % LANES, index // LANES) for index in range(count)]
+
+
+def null_columns(name="null_columns", lane=3, seed=1017, minimum_entries=RATE_ENTRIES + 6000,
+                 places=None):
     rng = random.Random(seed)
     widths = (1, 8, 32, 64)
+    places = places or [(lane, column) for column in range(len(widths))]
     # Every token is an empty item, so its four nulls go to the four columns in turn
-    leaves = [Leaf(f"n{column}", OPTIONAL, width, lane=lane, column=column, level_bits=(4, 4))
-              for column, width in enumerate(widths)]
+    leaves = [Leaf(f"n{column}", OPTIONAL, width, lane=place[0], column=place[1], level_bits=(4, 4))
+              for column, (width, place) in enumerate(zip(widths, places))]
     case = Case(name, Schema(Group("root", REQUIRED, [Group("item", REPEATED, leaves)])))
     entries = 0
     while entries < minimum_entries:
@@ -440,6 +447,52 @@ def null_pairs(minimum_entries=RATE_ENTRIES + 6000):
         case.add({group.name: [{} for _ in range(items)]})
         entries += 2 * items + 2 * (len(groups) - 1)
     return case
+
+
+def narrow_columns(name="narrow_columns", places=((0, 0), (0, 2), (0, 4)), entries=RATE_ENTRIES):
+    rng = random.Random(1019)
+    # Two 1-bit columns of one parity and a 64-bit column, all without level bits. Flat records put
+    # one entry in each column in turn, so the 1-bit columns rewrite their partial words in one value
+    # SRAM for 192 cycles after each page turn.
+    leaves = [Leaf(leaf_name, REQUIRED, width, lane=lane, column=column)
+              for leaf_name, width, (lane, column) in zip(("a", "b", "wide"), (1, 1, 64), places)]
+    case = Case(name, Schema(Group("root", REQUIRED, leaves)))
+    while len(case.records) * len(leaves) < entries:
+        case.add({leaf.name: random_value(rng, leaf) for leaf in leaves})
+    return case
+
+
+def lane_bursts(entries=RATE_ENTRIES):
+    rng = random.Random(1020)
+    # Every column of every lane in use, mapped by the rule. Each item either lacks the six leaves of
+    # one lane, which then takes their six nulls in turn at the item's end, or holds only that lane's
+    # six leaves, which then take their values in six consecutive cycles. The lane goes round.
+    places = spread(LANES * COLUMNS)
+    leaves = [Leaf(f"c{index}", OPTIONAL, WIDTHS[index % len(WIDTHS)], lane=lane, column=column,
+                   level_bits=(4, 4)) for index, (lane, column) in enumerate(places)]
+    case = Case("lane_bursts", Schema(Group("root", REQUIRED, [Group("item", REPEATED, leaves)])))
+    items = 0
+    while len(case.records) * 2 * len(leaves) < entries:
+        record = []
+        for _ in range(2):
+            lane = items % LANES
+            alone = items // LANES % 2 == 1
+            record.append({leaf.name: random_value(rng, leaf) for leaf in leaves
+                           if (leaf.lane == lane) == alone})
+            items += 1
+        case.add({"item": record})
+    return case
+
+
+def rate_shape_cases():
+    """Rate shapes of the first stepping's testbench that only it reads, so the second stepping's
+    folder leaves them out."""
+    return [
+        null_columns("null_columns_spread", places=spread(4)),
+        narrow_columns(),
+        narrow_columns("narrow_columns_spread", places=spread(3)),
+        lane_bursts(),
+    ]
 
 
 def single_beat():

@@ -5,7 +5,7 @@ import shutil
 from dataclasses import dataclass
 from pathlib import Path
 
-from model.cases import all_cases
+from model.cases import all_cases, rate_shape_cases
 from model.cases_v2 import second_stepping_cases
 from model.lane_vectors import lane_files
 from model.lanes import Lanes
@@ -113,9 +113,9 @@ def write_all(out, stepping=1):
             shutil.rmtree(old)
     out.mkdir(parents=True, exist_ok=True)
 
-    cases, lanes_type = all_cases(), Lanes
+    cases, lanes_type = all_cases() + rate_shape_cases(), Lanes
     if stepping == 2:
-        cases, lanes_type = cases + second_stepping_cases(), RunLanes
+        cases, lanes_type = all_cases() + second_stepping_cases(), RunLanes
 
     rows = []
     for case in cases:

@@ -260,7 +260,7 @@ class CrossCheckTest(unittest.TestCase):
                              f"{case.name} record {number}")
 
     def test_cases(self):
-        for case in cases.all_cases():
+        for case in cases.all_cases() + cases.rate_shape_cases():
             with self.subTest(case=case.name):
                 self.assert_matches_striping(case)
 
@@ -467,7 +467,8 @@ class VectorTest(unittest.TestCase):
         for folder in COMMITTED.iterdir():
             if (folder / "meta.mem").is_file():
                 sizes[folder.name] = int((folder / "meta.mem").read_text(), 16) >> 32 & 0xFFFFFFFF
-        rate_cases = ("workload", "wide_list", "wide_columns", "null_columns", "null_pairs")
+        rate_cases = ("workload", "wide_list", "wide_columns", "null_columns", "null_pairs",
+                      "null_columns_spread", "narrow_columns", "narrow_columns_spread", "lane_bursts")
         for name in rate_cases:
             self.assertTrue(110000 <= sizes[name] <= 125000, f"{name}: {sizes[name]}")
         self.assertLess(sum(size for name, size in sizes.items() if name not in rate_cases), 40000)

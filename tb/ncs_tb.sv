@@ -20,6 +20,8 @@ module ncs_tb;
 
   real clk_period_ns = 1.176;
   string test_name = "";
+  // Lowest rate of the run's shapes, negative until one is measured
+  real run_rate = -1.0;
   int unsigned seed = 1;
   real deadline_ns = 0.0;
 
@@ -647,7 +649,7 @@ module ncs_tb;
   // saw the counter pass it. Both ends are found the same way, so the delay from a read's middle to
   // its sample in the core cancels. The uncertainty is half of each of those two read intervals,
   // plus one cycle at each end for the sample's phase within its read.
-  task automatic test_sustained(string name, bit full_rate);
+  task automatic measure_rate(string name, real minimum_rate, output real figure);
     int first;
     int last;
     longint entries;
@@ -665,8 +667,8 @@ module ncs_tb;
     real uncertainty;
     real rate;
     real rate_error;
-    real figure;
 
+    figure = 0.0;
     power_up();
     check_id();
     load_case(name);
@@ -726,14 +728,34 @@ module ncs_tb;
     if (rate - rate_error < 0.999 && figure > 0.999) begin
       figure = 0.999;
     end
-    $display("FIGURE leaves_per_cycle %0.3f", figure);
 
-    // Every shape but nulls over three or more columns of a lane must keep one entry per cycle
-    if (full_rate && rate + rate_error < 0.999) begin
-      fail($sformatf("%s: %0.5f entries per cycle, under one", name, rate + rate_error));
+    // Every shape but the two listed ones must keep one entry per cycle, and those must stay above
+    // their floors
+    if (rate + rate_error < minimum_rate) begin
+      fail($sformatf("%s: %0.5f entries per cycle, under %0.3f", name, rate + rate_error, minimum_rate));
     end
     wait_traffic_done();
     finish_case(name);
+  endtask
+
+  // Nulls that visit three or more columns of a lane in turn cost a level write each and a read for
+  // every closed level word. A level word holds at least 6 entries (10 bits of levels), so no null
+  // stream may fall under 6 / 7. Above that floor the top's goal judges the figure.
+  localparam real NULL_RATE_FLOOR = 6.0 / 7.0;
+
+  // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column
+  // lose a few cycles at each turn of the busy SRAM, under 1% of the stream
+  localparam real NARROW_RATE_FLOOR = 0.99;
+
+  // One line for each shape, and the lowest rate of the run as its figure
+  task automatic test_sustained(string name, real minimum_rate);
+    real figure;
+
+    measure_rate(name, minimum_rate, figure);
+    $display("RATE %s %0.3f", name, figure);
+    if (run_rate < 0.0 || figure < run_rate) begin
+      run_rate = figure;
+    end
   endtask
 
   // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
@@ -1344,12 +1366,21 @@ module ncs_tb;
       "random_1": test_cases("random_1", "", 30, 50);
       // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
       "random_2": test_random2();
-      // DR-3, DR-4 and DR-5 sustained throughput, one record shape per run
-      "workload": test_sustained("workload", 1);
-      "wide_list": test_sustained("wide_list", 1);
-      "wide_columns": test_sustained("wide_columns", 1);
-      "null_pairs": test_sustained("null_pairs", 1);
-      "null_columns": test_sustained("null_columns", 0);
+      // DR-3, DR-4 and DR-5 sustained throughput. Each listed shape is followed by its records under
+      // the host's mapping rule, which must keep one entry per cycle.
+      "workload": test_sustained("workload", 0.999);
+      "wide_list": test_sustained("wide_list", 0.999);
+      "wide_columns": begin
+        test_sustained("wide_columns", 0.999);
+        test_sustained("narrow_columns", NARROW_RATE_FLOOR);
+        test_sustained("narrow_columns_spread", 0.999);
+      end
+      "null_pairs": test_sustained("null_pairs", 0.999);
+      "null_columns": begin
+        test_sustained("null_columns", NULL_RATE_FLOOR);
+        test_sustained("null_columns_spread", 0.999);
+        test_sustained("lane_bursts", 0.999);
+      end
       // DR-4 and DR-7 commit latency
       "latency": test_latency();
       // DR-9 resets, the first from a random start state
@@ -1361,6 +1392,9 @@ module ncs_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    if (run_rate >= 0.0) begin
+      $display("FIGURE leaves_per_cycle %0.3f", run_rate);
+    end
     Report::finish_run();
   end
 
