@@ -464,22 +464,20 @@ def narrow_columns(name="narrow_columns", places=((0, 0), (0, 2), (0, 4)), entri
 
 def lane_bursts(entries=RATE_ENTRIES):
     rng = random.Random(1020)
-    # Every column of every lane in use, mapped by the rule. Each item either lacks the six leaves of
-    # one lane, which then takes their six nulls in turn at the item's end, or holds only that lane's
-    # six leaves, which then take their values in six consecutive cycles. The lane goes round.
+    # Every column of every lane in use, mapped by the rule. A record's first item lacks the six
+    # leaves of one lane, which then takes their six nulls in turn at the item's end, and its second
+    # holds only that lane's six leaves, whose values follow the nulls in the next six cycles. The
+    # lane goes round from record to record.
     places = spread(LANES * COLUMNS)
     leaves = [Leaf(f"c{index}", OPTIONAL, WIDTHS[index % len(WIDTHS)], lane=lane, column=column,
                    level_bits=(4, 4)) for index, (lane, column) in enumerate(places)]
     case = Case("lane_bursts", Schema(Group("root", REQUIRED, [Group("item", REPEATED, leaves)])))
-    items = 0
     while len(case.records) * 2 * len(leaves) < entries:
         record = []
-        for _ in range(2):
-            lane = items % LANES
-            alone = items // LANES % 2 == 1
+        lane = len(case.records) % LANES
+        for alone in (False, True):
             record.append({leaf.name: random_value(rng, leaf) for leaf in leaves
                            if (leaf.lane == lane) == alone})
-            items += 1
         case.add({"item": record})
     return case
 
