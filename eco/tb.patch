@@ -183,9 +183,9 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +  // judges the figure against the shape's own bound.
 +  localparam real NULL_RATE_FLOOR = 5.0 / 6.0;
  
-   // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column
-   // lose a few cycles at each turn of the busy SRAM, under 1% of the stream
-@@ -761,15 +797,17 @@
+   // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column keep
+   // that SRAM busy in nearly every cycle. The stream may fall short of one entry per cycle, but not by
+@@ -762,15 +798,17 @@
    // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
    // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
    // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
@@ -206,7 +206,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      power_up();
      check_id();
      largest = 0;
-@@ -781,7 +819,8 @@
+@@ -782,7 +820,8 @@
        u_registers.configure(names[i]);
        u_pages.ready_percent = 100;
        case_largest = 0;
@@ -216,7 +216,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        for (int r = 0; r < timed_records; r++) begin
          u_records.start_records(r, r + 1);
          wait_beats(u_records.vectors.record_first_beat[r + 1]);
-@@ -791,20 +830,25 @@
+@@ -792,20 +831,25 @@
                                            LATENCY_GAP_CYCLES, r));
          u_registers.read(ADDR_COMMIT_LATENCY, latency);
          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
@@ -248,7 +248,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1276,12 +1320,16 @@
+@@ -1277,12 +1321,16 @@
        end
      end
  
@@ -269,7 +269,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1303,6 +1351,11 @@
+@@ -1304,6 +1352,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -281,7 +281,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1319,10 +1372,11 @@
+@@ -1320,10 +1373,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -295,7 +295,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1333,6 +1387,44 @@
+@@ -1334,6 +1388,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -340,7 +340,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1344,6 +1436,7 @@
+@@ -1345,6 +1437,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -348,7 +348,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      deadline_ns = 100000.0;
      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
  
-@@ -1366,8 +1459,7 @@
+@@ -1367,8 +1460,7 @@
        "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
@@ -358,7 +358,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        "workload": test_sustained("workload", 0.999);
        "wide_list": test_sustained("wide_list", 0.999);
        "wide_columns": begin
-@@ -1376,11 +1468,39 @@
+@@ -1377,11 +1469,39 @@
          test_sustained("narrow_columns_spread", 0.999);
        end
        "null_pairs": test_sustained("null_pairs", 0.999);

@@ -743,8 +743,9 @@ module ncs_tb;
   // stream may fall under 6 / 7. Above that floor the top's goal judges the figure.
   localparam real NULL_RATE_FLOOR = 6.0 / 7.0;
 
-  // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column
-  // lose a few cycles at each turn of the busy SRAM, under 1% of the stream
+  // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column keep
+  // that SRAM busy in nearly every cycle. The stream may fall short of one entry per cycle, but not by
+  // 1%.
   localparam real NARROW_RATE_FLOOR = 0.99;
 
   // One line for each shape, and the lowest rate of the run as its figure
