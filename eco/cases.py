@@ -58,12 +58,7 @@ def cases(entries=RATE_ENTRIES):
     ]
 
 
-# The revision-B testbench bounds each end of its rate window to a few cycles, so a window of 30,000
-# entries tells 1.000 from 0.999. The window leaves out the first and last 24 records, whose reads of
-# the commit counter bound its ends.
-WINDOW_ENTRIES = 30000
-SKIP_RECORDS = 24
-CASE_ENTRIES = WINDOW_ENTRIES + 2 * SKIP_RECORDS * base_cases.MAX_RECORD_ENTRIES
+CASE_ENTRIES = base_cases.SHORT_RATE_ENTRIES
 
 
 def rate_cases():

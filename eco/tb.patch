@@ -1,93 +1,7 @@
 diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 --- a/tb/ncs_tb.sv
 +++ b/tb/ncs_tb.sv
-@@ -13,7 +13,7 @@
-   localparam int LATENCY_LIMIT = 12;
-   localparam int LATENCY_PAIRS = 8;
-   localparam int LATENCY_FOURS = 4;
--  localparam int WINDOW_SKIP = 8;
-+  localparam int WINDOW_SKIP = 24;
-   localparam int CORE_RESET_EDGES = 4;
-   localparam int REGISTER_RESET_EDGES = 2;
-   localparam int CLK_PER_REG_CLK = 9;
-@@ -643,26 +643,63 @@
-   endtask
- 
-   // Sustained rate in entries per clk cycle. Records stream from the first one with the input never
--  // starved and RECORDS_COMMITTED read back to back, so the record buffer holds a backlog all
--  // through the window. The window runs from the commit of record WINDOW_SKIP to the commit of the
--  // record WINDOW_SKIP before the last, and each end is placed halfway between the two reads that
--  // saw the counter pass it. Both ends are found the same way, so the delay from a read's middle to
--  // its sample in the core cancels. The uncertainty is half of each of those two read intervals,
--  // plus one cycle at each end for the sample's phase within its read.
-+  // starved and RECORDS_COMMITTED read back to back until the last record commits, so the record
-+  // buffer holds a backlog all through the window. The window runs from the commit of record
-+  // WINDOW_SKIP to the commit of the record WINDOW_SKIP before the last.
-+  //
-+  // A read is timed by the falling reg_clk edge that raises its request. The core samples the counter
-+  // a fixed number of clk edges later, give or take one, while the read's own length moves by a
-+  // reg_clk cycle with the phase of the two clocks. A read that finds record k not yet committed
-+  // places k's commit after it, and one that finds it committed places it before. Records also commit
-+  // no faster than their entries leave the top's emit stage, one a cycle, give or take the two cycles
-+  // of write merging. So a read that finds record j not yet committed places the commit of a later
-+  // record k at least entries(j + 1 .. k) - 2 cycles after it, and likewise backwards. Each end takes
-+  // the tightest bound of all reads, which at one entry per cycle lies within a few cycles of the
-+  // commit. A shape that stops before its window ends gives 0.000, so that the run's figure cannot
-+  // leave it out.
-+  localparam int MERGE_CYCLES = 2;
-+
-+  // Bounds of the commit of record k, from every read: its count, its request cycle
-+  function automatic void commit_bounds(int k, int counts [$], longint requests [$], longint ahead [$],
-+                                        output real earliest, output real latest);
-+    longint gap;
-+    real bound;
-+
-+    earliest = -1.0e30;
-+    latest = 1.0e30;
-+    foreach (counts[i]) begin
-+      if (counts[i] <= k) begin
-+        gap = ahead[k + 1] - ahead[counts[i] + 1] - MERGE_CYCLES;
-+        bound = real'(requests[i] + (gap > 0 ? gap : 0));
-+        if (bound > earliest) begin
-+          earliest = bound;
-+        end
-+      end else begin
-+        gap = ahead[counts[i]] - ahead[k + 1] - MERGE_CYCLES;
-+        bound = real'(requests[i] - (gap > 0 ? gap : 0));
-+        if (bound < latest) begin
-+          latest = bound;
-+        end
-+      end
-+    end
-+    earliest -= 1.0;
-+    latest += 1.0;
-+  endfunction
-+
-   task automatic measure_rate(string name, real minimum_rate, output real figure);
-     int first;
-     int last;
-     longint entries;
-     logic [31:0] committed;
-     bit acknowledged;
--    bit started;
-     longint read_start;
--    real previous_read;
--    real this_read;
--    real window_start;
--    real window_end;
--    real start_error;
--    real end_error;
-+    int counts [$];
-+    longint requests [$];
-+    longint ahead [$];
-+    real start_earliest;
-+    real start_latest;
-+    real end_earliest;
-+    real end_latest;
-     real window;
-     real uncertainty;
-     real rate;
-@@ -671,8 +708,8 @@
+@@ -708,8 +708,8 @@
      figure = 0.0;
      power_up();
      check_id();
@@ -98,75 +12,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      first = WINDOW_SKIP;
      last = case_records - 1 - WINDOW_SKIP;
      if (last <= first) begin
-@@ -680,44 +717,42 @@
-       return;
-     end
- 
-+    // Commit counter polled from the first record to the last. The first read only starts the chain,
-+    // and the records start as it ends: a request that follows a finished one waits a reg_clk cycle
-+    // longer for the acknowledge to clear, so only those that follow another are timed alike.
-     u_pages.ready_percent = 100;
-+    u_registers.access(1'b0, ADDR_RECORDS_COMMITTED, 32'h0, committed, acknowledged);
-     u_records.start(0);
--
--    // Commit counter polled from the first record on
--    started = 0;
--    previous_read = -1.0;
-     forever begin
-       read_start = u_records.cycle;
--      u_registers.access(1'b0, ADDR_RECORDS_COMMITTED, 32'h0, committed, acknowledged, previous_read >= 0.0);
--      this_read = real'(read_start + u_records.cycle) / 2.0;
--      if (!started && committed > first) begin
--        if (previous_read < 0.0) begin
--          fail($sformatf("%s: record %0d committed before the first read", name, first));
--          return;
--        end
--        window_start = (previous_read + this_read) / 2.0;
--        start_error = (this_read - previous_read) / 2.0 + 1.0;
--        started = 1;
--      end
--      if (committed > last) begin
--        window_end = (previous_read + this_read) / 2.0;
--        end_error = (this_read - previous_read) / 2.0 + 1.0;
-+      u_registers.access(1'b0, ADDR_RECORDS_COMMITTED, 32'h0, committed, acknowledged, 1);
-+      if (counts.size() == 0 && committed > first) begin
-+        fail($sformatf("%s: record %0d committed before the first read", name, first));
-+        return;
-+      end
-+      counts.push_back(int'(committed));
-+      requests.push_back(read_start);
-+      if (committed >= case_records) begin
-         break;
-       end
-       if (u_records.cycle - u_records.last_take_cycle > longint'(STALL_CYCLES)) begin
-         fail($sformatf("%s: %0d records committed, stalled", name, committed));
-         return;
-       end
--      previous_read = this_read;
-     end
- 
--    // Rate and figure
--    entries = 0;
--    for (int r = first + 1; r <= last; r++) begin
--      entries += longint'(u_records.vectors.record_entries[r]);
-+    // Entries ahead of each record
-+    ahead.push_back(0);
-+    for (int r = 0; r < case_records; r++) begin
-+      ahead.push_back(ahead[r] + longint'(u_records.vectors.record_entries[r]));
-     end
--    window = window_end - window_start;
--    uncertainty = start_error + end_error;
-+
-+    // Rate and figure
-+    commit_bounds(first, counts, requests, ahead, start_earliest, start_latest);
-+    commit_bounds(last, counts, requests, ahead, end_earliest, end_latest);
-+    entries = ahead[last + 1] - ahead[first + 1];
-+    window = (end_earliest + end_latest - start_earliest - start_latest) / 2.0;
-+    uncertainty = (end_latest - end_earliest + start_latest - start_earliest) / 2.0;
-     rate = real'(entries) / window;
-     rate_error = real'(entries) / (window - uncertainty) - rate;
-     $display("%s: %0d entries of records %0d to %0d in %0.1f cycles +/- %0.1f, %0.5f +/- %0.5f entries per cycle",
-@@ -735,13 +770,14 @@
+@@ -770,13 +770,14 @@
        fail($sformatf("%s: %0.5f entries per cycle, under %0.3f", name, rate + rate_error, minimum_rate));
      end
      wait_traffic_done();
@@ -185,7 +31,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
    // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column keep
    // that SRAM busy in nearly every cycle. The stream may fall short of one entry per cycle, but not by
-@@ -762,15 +798,17 @@
+@@ -797,15 +798,17 @@
    // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
    // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
    // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
@@ -206,7 +52,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      power_up();
      check_id();
      largest = 0;
-@@ -782,7 +820,8 @@
+@@ -817,7 +820,8 @@
        u_registers.configure(names[i]);
        u_pages.ready_percent = 100;
        case_largest = 0;
@@ -216,7 +62,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        for (int r = 0; r < timed_records; r++) begin
          u_records.start_records(r, r + 1);
          wait_beats(u_records.vectors.record_first_beat[r + 1]);
-@@ -792,20 +831,25 @@
+@@ -827,20 +831,25 @@
                                            LATENCY_GAP_CYCLES, r));
          u_registers.read(ADDR_COMMIT_LATENCY, latency);
          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
@@ -248,7 +94,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1277,12 +1321,16 @@
+@@ -1312,12 +1321,16 @@
        end
      end
  
@@ -269,7 +115,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1304,6 +1352,11 @@
+@@ -1339,6 +1352,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -281,7 +127,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1320,10 +1373,11 @@
+@@ -1355,10 +1373,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -295,7 +141,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1334,6 +1388,44 @@
+@@ -1369,6 +1388,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -340,7 +186,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1345,6 +1437,7 @@
+@@ -1380,6 +1437,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -348,7 +194,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      deadline_ns = 100000.0;
      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
  
-@@ -1367,8 +1460,7 @@
+@@ -1402,8 +1460,7 @@
        "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
@@ -358,7 +204,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        "workload": test_sustained("workload", 0.999);
        "wide_list": test_sustained("wide_list", 0.999);
        "wide_columns": begin
-@@ -1377,11 +1469,39 @@
+@@ -1412,11 +1469,39 @@
          test_sustained("narrow_columns_spread", 0.999);
        end
        "null_pairs": test_sustained("null_pairs", 0.999);

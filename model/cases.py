@@ -380,9 +380,17 @@ def workload(records=2400):
     return case
 
 
-# Each end of the testbench's rate window is known to about 27 cycles. A rate of exactly one then
-# shows as 1.000 only when the window holds more than 106,000 entries.
+# The first rate cases were written for windows whose ends were known to only 27 cycles, which
+# needed over 106,000 entries to show 1.000. They keep that length, so their figures stay comparable
+# from release to release.
 RATE_ENTRIES = 110000
+
+# The testbench now bounds each end of a window to a few cycles, so 30,000 entries tell 1.000 from
+# 0.999. The window leaves out the first and last 24 records, whose reads of the commit counter
+# bound its ends.
+WINDOW_ENTRIES = 30000
+SKIP_RECORDS = 24
+SHORT_RATE_ENTRIES = WINDOW_ENTRIES + 2 * SKIP_RECORDS * MAX_RECORD_ENTRIES
 
 
 def wide_list(entries=RATE_ENTRIES + 1000):
@@ -486,10 +494,10 @@ def rate_shape_cases():
     """Rate shapes of the first stepping's testbench that only it reads, so the second stepping's
     folder leaves them out."""
     return [
-        null_columns("null_columns_spread", places=spread(4)),
-        narrow_columns(),
-        narrow_columns("narrow_columns_spread", places=spread(3)),
-        lane_bursts(),
+        null_columns("null_columns_spread", minimum_entries=SHORT_RATE_ENTRIES, places=spread(4)),
+        narrow_columns(entries=SHORT_RATE_ENTRIES),
+        narrow_columns("narrow_columns_spread", places=spread(3), entries=SHORT_RATE_ENTRIES),
+        lane_bursts(SHORT_RATE_ENTRIES),
     ]
 
 

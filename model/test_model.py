@@ -467,11 +467,14 @@ class VectorTest(unittest.TestCase):
         for folder in COMMITTED.iterdir():
             if (folder / "meta.mem").is_file():
                 sizes[folder.name] = int((folder / "meta.mem").read_text(), 16) >> 32 & 0xFFFFFFFF
-        rate_cases = ("workload", "wide_list", "wide_columns", "null_columns", "null_pairs",
-                      "null_columns_spread", "narrow_columns", "narrow_columns_spread", "lane_bursts")
-        for name in rate_cases:
+        long_cases = ("workload", "wide_list", "wide_columns", "null_columns", "null_pairs")
+        short_cases = tuple(case.name for case in cases.rate_shape_cases())
+        for name in long_cases:
             self.assertTrue(110000 <= sizes[name] <= 125000, f"{name}: {sizes[name]}")
-        self.assertLess(sum(size for name, size in sizes.items() if name not in rate_cases), 40000)
+        for name in short_cases:
+            self.assertTrue(cases.SHORT_RATE_ENTRIES <= sizes[name] <= 34000, f"{name}: {sizes[name]}")
+        others = long_cases + short_cases
+        self.assertLess(sum(size for name, size in sizes.items() if name not in others), 40000)
 
 
 if __name__ == "__main__":

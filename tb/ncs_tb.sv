@@ -13,7 +13,7 @@ module ncs_tb;
   localparam int LATENCY_LIMIT = 12;
   localparam int LATENCY_PAIRS = 8;
   localparam int LATENCY_FOURS = 4;
-  localparam int WINDOW_SKIP = 8;
+  localparam int WINDOW_SKIP = 24;
   localparam int CORE_RESET_EDGES = 4;
   localparam int REGISTER_RESET_EDGES = 2;
   localparam int CLK_PER_REG_CLK = 9;
@@ -643,26 +643,63 @@ module ncs_tb;
   endtask
 
   // Sustained rate in entries per clk cycle. Records stream from the first one with the input never
-  // starved and RECORDS_COMMITTED read back to back, so the record buffer holds a backlog all
-  // through the window. The window runs from the commit of record WINDOW_SKIP to the commit of the
-  // record WINDOW_SKIP before the last, and each end is placed halfway between the two reads that
-  // saw the counter pass it. Both ends are found the same way, so the delay from a read's middle to
-  // its sample in the core cancels. The uncertainty is half of each of those two read intervals,
-  // plus one cycle at each end for the sample's phase within its read.
+  // starved and RECORDS_COMMITTED read back to back until the last record commits, so the record
+  // buffer holds a backlog all through the window. The window runs from the commit of record
+  // WINDOW_SKIP to the commit of the record WINDOW_SKIP before the last.
+  //
+  // A read is timed by the falling reg_clk edge that raises its request. The core samples the counter
+  // a fixed number of clk edges later, give or take one, while the read's own length moves by a
+  // reg_clk cycle with the phase of the two clocks. A read that finds record k not yet committed
+  // places k's commit after it, and one that finds it committed places it before. Records also commit
+  // no faster than their entries leave the top's emit stage, one a cycle, give or take the two cycles
+  // of write merging. So a read that finds record j not yet committed places the commit of a later
+  // record k at least entries(j + 1 .. k) - 2 cycles after it, and likewise backwards. Each end takes
+  // the tightest bound of all reads, which at one entry per cycle lies within a few cycles of the
+  // commit. A shape that stops before its window ends gives 0.000, so that the run's figure cannot
+  // leave it out.
+  localparam int MERGE_CYCLES = 2;
+
+  // Bounds of the commit of record k, from every read: its count, its request cycle
+  function automatic void commit_bounds(int k, int counts [$], longint requests [$], longint ahead [$],
+                                        output real earliest, output real latest);
+    longint gap;
+    real bound;
+
+    earliest = -1.0e30;
+    latest = 1.0e30;
+    foreach (counts[i]) begin
+      if (counts[i] <= k) begin
+        gap = ahead[k + 1] - ahead[counts[i] + 1] - MERGE_CYCLES;
+        bound = real'(requests[i] + (gap > 0 ? gap : 0));
+        if (bound > earliest) begin
+          earliest = bound;
+        end
+      end else begin
+        gap = ahead[counts[i]] - ahead[k + 1] - MERGE_CYCLES;
+        bound = real'(requests[i] - (gap > 0 ? gap : 0));
+        if (bound < latest) begin
+          latest = bound;
+        end
+      end
+    end
+    earliest -= 1.0;
+    latest += 1.0;
+  endfunction
+
   task automatic measure_rate(string name, real minimum_rate, output real figure);
     int first;
     int last;
     longint entries;
     logic [31:0] committed;
     bit acknowledged;
-    bit started;
     longint read_start;
-    real previous_read;
-    real this_read;
-    real window_start;
-    real window_end;
-    real start_error;
-    real end_error;
+    int counts [$];
+    longint requests [$];
+    longint ahead [$];
+    real start_earliest;
+    real start_latest;
+    real end_earliest;
+    real end_latest;
     real window;
     real uncertainty;
     real rate;
@@ -680,44 +717,42 @@ module ncs_tb;
       return;
     end
 
+    // Commit counter polled from the first record to the last. The first read only starts the chain,
+    // and the records start as it ends: a request that follows a finished one waits a reg_clk cycle
+    // longer for the acknowledge to clear, so only those that follow another are timed alike.
     u_pages.ready_percent = 100;
+    u_registers.access(1'b0, ADDR_RECORDS_COMMITTED, 32'h0, committed, acknowledged);
     u_records.start(0);
-
-    // Commit counter polled from the first record on
-    started = 0;
-    previous_read = -1.0;
     forever begin
       read_start = u_records.cycle;
-      u_registers.access(1'b0, ADDR_RECORDS_COMMITTED, 32'h0, committed, acknowledged, previous_read >= 0.0);
-      this_read = real'(read_start + u_records.cycle) / 2.0;
-      if (!started && committed > first) begin
-        if (previous_read < 0.0) begin
-          fail($sformatf("%s: record %0d committed before the first read", name, first));
-          return;
-        end
-        window_start = (previous_read + this_read) / 2.0;
-        start_error = (this_read - previous_read) / 2.0 + 1.0;
-        started = 1;
+      u_registers.access(1'b0, ADDR_RECORDS_COMMITTED, 32'h0, committed, acknowledged, 1);
+      if (counts.size() == 0 && committed > first) begin
+        fail($sformatf("%s: record %0d committed before the first read", name, first));
+        return;
       end
-      if (committed > last) begin
-        window_end = (previous_read + this_read) / 2.0;
-        end_error = (this_read - previous_read) / 2.0 + 1.0;
+      counts.push_back(int'(committed));
+      requests.push_back(read_start);
+      if (committed >= case_records) begin
         break;
       end
       if (u_records.cycle - u_records.last_take_cycle > longint'(STALL_CYCLES)) begin
         fail($sformatf("%s: %0d records committed, stalled", name, committed));
         return;
       end
-      previous_read = this_read;
+    end
+
+    // Entries ahead of each record
+    ahead.push_back(0);
+    for (int r = 0; r < case_records; r++) begin
+      ahead.push_back(ahead[r] + longint'(u_records.vectors.record_entries[r]));
     end
 
     // Rate and figure
-    entries = 0;
-    for (int r = first + 1; r <= last; r++) begin
-      entries += longint'(u_records.vectors.record_entries[r]);
-    end
-    window = window_end - window_start;
-    uncertainty = start_error + end_error;
+    commit_bounds(first, counts, requests, ahead, start_earliest, start_latest);
+    commit_bounds(last, counts, requests, ahead, end_earliest, end_latest);
+    entries = ahead[last + 1] - ahead[first + 1];
+    window = (end_earliest + end_latest - start_earliest - start_latest) / 2.0;
+    uncertainty = (end_latest - end_earliest + start_latest - start_earliest) / 2.0;
     rate = real'(entries) / window;
     rate_error = real'(entries) / (window - uncertainty) - rate;
     $display("%s: %0d entries of records %0d to %0d in %0.1f cycles +/- %0.1f, %0.5f +/- %0.5f entries per cycle",

@@ -23,8 +23,8 @@ package ncs_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h4E43_5301;
 
   // Vector file limits
-  localparam int MAX_BEATS = 1 << 17;
-  localparam int MAX_RECORDS = 1 << 16;
+  localparam int MAX_BEATS = 1 << 16;
+  localparam int MAX_RECORDS = 1 << 15;
   localparam int MAX_PAGE_LINES = 1 << 18;
   localparam int MAX_REG_LINES = 1 << 10;
 
