@@ -1,6 +1,6 @@
-# Cycle accounting of the null rate shapes, make rate-accounting, into $(BUILD)/rate_accounting
-# The probe wraps the top testbench in the simulator and traces the emit stage and the lanes; the
-# script checks that every window's cycles add up and writes one table set per revision.
+# Cycle accounting of the null rate shapes and the narrow-column shape, make rate-accounting, into
+# $(BUILD)/rate_accounting. The probe wraps the top testbench in the simulator and traces the emit stage
+# and the lanes; the script checks that every window's cycles add up and writes the tables of each run.
 RATE_ACCOUNTING = $(BUILD)/rate_accounting
 RATE_PROBE := tb/probe/ncs_rate_probe.sv
 
@@ -21,3 +21,15 @@ rate-accounting: revb
 	$(PYTHON) scripts/rate_accounting.py --label "Revision B" --shape null_columns:28 --shape null_runs:16 \
 	--shape null_doubles:8 --log $(RATE_ACCOUNTING)/revision_b.log --trace $(RATE_ACCOUNTING)/revision_b.trace \
 	--output $(RATE_ACCOUNTING)/revision_b.txt
+	$(call simulate_bench,tb/ncs_tb.f $(RATE_PROBE),ncs_rate_probe,+test=wide_columns +seed=11 \
+	+probe_trace=$(RATE_ACCOUNTING)/narrow_a.trace) > $(RATE_ACCOUNTING)/narrow_a.log 2>&1 \
+	|| { tail -20 $(RATE_ACCOUNTING)/narrow_a.log; exit 1; }
+	cd $(REVB) && $(call simulate_bench,tb/ncs_tb.f $(CURDIR)/$(RATE_PROBE),ncs_rate_probe,+test=wide_columns +seed=11 \
+	+cases=tests/cases/v2 +probe_trace=$(RATE_ACCOUNTING)/narrow_b.trace) > $(RATE_ACCOUNTING)/narrow_b.log 2>&1 \
+	|| { tail -20 $(RATE_ACCOUNTING)/narrow_b.log; exit 1; }
+	$(PYTHON) scripts/rate_accounting.py --label "Revision A" --value-shape narrow_columns \
+	--log $(RATE_ACCOUNTING)/narrow_a.log --trace $(RATE_ACCOUNTING)/narrow_a.trace \
+	--output $(RATE_ACCOUNTING)/narrow_a.txt
+	$(PYTHON) scripts/rate_accounting.py --label "Revision B" --value-shape narrow_columns \
+	--log $(RATE_ACCOUNTING)/narrow_b.log --trace $(RATE_ACCOUNTING)/narrow_b.trace \
+	--output $(RATE_ACCOUNTING)/narrow_b.txt
