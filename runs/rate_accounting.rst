@@ -269,3 +269,235 @@ cycles earlier, which is the term that set the ``em_ready`` the sender
 used. The idle rows after a restart and after an empty stage are told
 apart by the lane port four cycles earlier, the delay of a null's write,
 and only their sum is certain.
+
+The narrow-column shape
+-----------------------
+
+``narrow_columns`` runs at 0.996 in both revisions. Its flat records hold
+three required leaves of lane 0 without level bits: ``a`` and ``b`` of
+1 bit in columns 0 and 2, and ``wide`` of 64 bits in column 4, so the lane
+takes ``a``, ``b`` and ``wide`` in turn at one entry per cycle. We traced
+both value SRAMs of lane 0 as well and charged every cycle of the
+testbench's window at the lane port and at each value SRAM port. The whole
+loss is 37 cycles at each page turn of the narrow columns, and it comes
+from the value SRAM that holds both narrow partial words.
+
+Run
+~~~
+
+``make rate-accounting`` runs the shape after the null shapes, with
+``+test=wide_columns +seed=11`` on revision A and the same plus
+``+cases=tests/cases/v2`` on revision B in ``build/revb`` (the short copy
+``rates/narrow_columns``). The probe now also traces, per lane and cycle,
+each value SRAM's access (a write with its column and whether it was due or
+queued, or a read), both value read sides, the sender and every column's
+hold terms. ``scripts/rate_accounting.py --value-shape narrow_columns``
+writes ``build/rate_accounting/narrow_a.txt`` and ``narrow_b.txt``. The
+tables come from commit 69d7f8b, and the target now takes about 60 s. The
+null-shape tables of that run are the same as before.
+
+Windows and checks are those of the null shapes, with a table for each
+value SRAM in place of the level SRAM's. The script also fails when a
+value SRAM is written and read in one cycle. Revision A's window is
+110,431 cycles against the testbench's estimate of 110,408 +/- 53, and
+revision B's is 33,073 against 33,073.5 +/- 8.5. The entries equal the
+testbench's count in both.
+
+.. list-table:: Lane 0 port
+   :header-rows: 1
+
+   * - Cycles
+     - A ``narrow_columns``
+     - B ``narrow_columns``
+   * - Entry taken
+     - 109,950
+     - 32,925
+   * - ``em_ready`` low, column 4 (64-bit): its page closes within four
+       entries while the other bank is unread
+     - 429
+     - 132
+   * - ``em_ready`` high again, still low two cycles earlier (restart)
+     - 26
+     - 8
+   * - Emit stage empty, walker refilling it after its ready fell
+     - 26
+     - 8
+   * - Sum, the window
+     - 110,431
+     - 33,073
+
+No other column or hold term held the lane.
+
+.. list-table:: Lane 0 value SRAM ports
+   :header-rows: 1
+
+   * - Cycles
+     - A, SRAM 0
+     - A, SRAM 1
+     - B, SRAM 0
+     - B, SRAM 1
+   * - Write of a 1-bit partial word at its deadline
+     - 36,020
+     - 36,136
+     - 10,788
+     - 10,820
+   * - Write of a completed 1-bit word from the queue
+     - 572
+     - 572
+     - 172
+     - 170
+   * - Write of a 64-bit word from the queue
+     - 18,325
+     - 18,324
+     - 5,487
+     - 5,487
+   * - Read of a 64-bit page word
+     - 18,312
+     - 18,309
+     - 5,481
+     - 5,478
+   * - Read of a 1-bit page word
+     - 546
+     - 546
+     - 168
+     - 168
+   * - Idle, every closed page's words in this SRAM read
+     - 33,669
+     - 33,671
+     - 10,085
+     - 10,077
+   * - Idle, read-ahead full (16 words)
+     - 2,764
+     - 2,654
+     - 824
+     - 808
+   * - Idle, reader loads a page that has just closed
+     - 223
+     - 219
+     - 68
+     - 65
+   * - Sum, the window
+     - 110,431
+     - 110,431
+     - 33,073
+     - 33,073
+
+.. list-table:: Rates
+   :header-rows: 1
+
+   * - Entries per cycle
+     - A
+     - B
+   * - Testbench
+     - 0.99585
+     - 0.99551
+   * - Probe window
+     - 0.99564
+     - 0.99553
+   * - One narrow page period (8,064 entries in 8,101 cycles)
+     - 0.99543
+     - 0.99543
+   * - Value SRAM load over the window (SRAM 0, SRAM 1)
+     - 0.668, 0.669
+     - 0.668, 0.669
+
+Where the cycles go
+~~~~~~~~~~~~~~~~~~~
+
+Each narrow entry comes three cycles after the previous one of its column,
+later than its word's two-cycle deadline, and every 1-bit entry is written
+on its own: 73,300 narrow writes for the 36,650 records of revision A's
+window. Columns 0 and 2 have the same parity and turn their pages together.
+Word ``k`` of both therefore lies in the same SRAM, ``(k + c + b) mod 2``,
+which takes two writes per record for 64 records (192 cycles). The 64-bit
+column writes a whole word every record, alternating between the SRAMs, and
+needs one read in six cycles from each (21 words of a 42-entry page every
+126 cycles). While an SRAM holds the narrow partial words it is written in
+0.83 of its cycles and read in 0.13, against 0.17 and 0.21 in the other
+stretches. The 64-bit reads need the remaining 1/6 of its cycles, which
+leaves none. The readers keep up through every ordinary switch of the busy
+SRAM and every 64-bit page turn, and no hold falls there.
+
+The lane holds only at the narrow columns' page turn. A narrow page holds
+42 words (2,688 entries), exactly 64 pages of the 64-bit column, and
+columns 0, 2 and 4 close in three consecutive cycles every 8,064 entries.
+Word 41 and the next page's word 0 (in the other bank) lie in the same
+SRAM, which therefore holds the narrow partial words for 384 cycles of
+entries (421 with the hold). After the close the sender's queue holds both
+narrow pages and then the 64-bit page that closed with them, and each
+narrow page has 21 words in the busy SRAM. In the 117 cycles from column
+2's close to the hold the busy SRAM makes 97 or 98 writes and 19 or 20
+reads and is never idle. The 64-bit column's next page is then four entries
+from its close while its other bank still waits behind both narrow pages,
+and it holds the lane by the third rule of the plan's Input hold. During
+the 35 hold cycles the busy SRAM reads the last 2 words of column 0, all 21
+of column 2 and 7 of the 64-bit page, and the lane goes on once the reader
+is five words into that page. The restart and the empty emit stage add two
+cycles each, as for the null shapes. Each turn costs 37 cycles: 13 turns
+(481 cycles) in revision A and 4 (148) in revision B.
+
+The read-ahead does not help here. The busy SRAM's read-ahead held at most
+one word at each close, and the SRAM was read in every cycle that its
+writes left free until the release. The words it owes are in pages that
+close at the turn, and no deeper buffer could have read them earlier. The
+other SRAM reads its 42 narrow words at once and then sits with its
+read-ahead full for 73 cycles per turn, which costs nothing, since the
+sender waits for the busy side.
+
+This is not a bound of the SRAM ports. Over a narrow page period each
+value SRAM is busy for 0.67 of its cycles, and one entry per cycle fits
+with a third to spare. It is a loss of the word-to-SRAM map. While both
+narrow partial words sit in one SRAM, it has one cycle in six for reads,
+and the 64-bit column's two banks give the reader 117 cycles for about 50
+reads there (the script counts 49 to 50 from the close to the release).
+
+What a later stepping could gain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A deeper read-ahead gains nothing, for the reason above.
+* A map that puts the two narrow columns' partial words in different SRAMs
+  would give each SRAM one narrow write and half a 64-bit write per record,
+  0.50 of its cycles (0.4978 of the window's writes per SRAM). That leaves
+  0.502 x 117 = 58.8 read cycles before the 64-bit column's hold point,
+  against the 50 reads owed, and the hold would not come. The shape would
+  then take 109,950 entries in 109,950 cycles in revision A and 32,925 in
+  32,925 in revision B, 1.000, as the spread copy does.
+
+A fixed map only moves the collision to another pair of columns (design
+review RR-3). For example, SRAM ``(k + c + floor(c / 2) + b) mod 2`` parts
+columns 0 and 2 but joins columns 0 and 4. To remove the loss for every
+mapping, the lane would need an SRAM offset per column among the column
+settings, which the host sets so that two narrow columns of one lane start
+in different SRAMs.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Deleting the trace line of cycle 150001, inside revision A's window and
+without a commit, gives:
+
+.. code-block:: text
+
+   FAIL Revision A narrow_columns: lane port categories add up to 110430, the window is 110431 cycles
+   FAIL Revision A narrow_columns: value SRAM 0 categories add up to 110430, the window is 110431 cycles
+   FAIL Revision A narrow_columns: value SRAM 1 categories add up to 110430, the window is 110431 cycles
+   FAIL Revision A narrow_columns: 109949 entries in the window, the testbench counts 109950
+
+Clearing SRAM 0's read-ahead count in cycle 150069, where it sat idle with
+its read-ahead full, leaves that cycle without a cause:
+
+.. code-block:: text
+
+   FAIL Revision A narrow_columns: 1 cycles 'idle: unexplained, reader has words to read'
+
+Not checked
+~~~~~~~~~~~
+
+Only seed 11 and this one mapping were traced. The gain of the split map
+is arithmetic from this trace, not a simulation. It takes the write share
+of each SRAM as even over the 117 cycles and counts the owed reads from the
+close to the release, which includes a few 64-bit words read while the
+release reaches the sender (the hold rule needs about 45). Narrow columns
+of 8 or 16 bits, whose entries share word writes, were not traced. The
+probe reads the lane's internal names, so it must follow any rename in the
+value ports or the page reader.
