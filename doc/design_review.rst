@@ -252,9 +252,11 @@ found C-1 to C-3.
        1/e accesses per entry on one port.
      - Moderate
      - None within the specified memories, listed as a miss. The
-       specification states the rate ``e / (e + 1)``.
+       specification states the rate ``e / (e + 1)`` and the host's mapping
+       rule that keeps every record away from this shape.
      - ``test=null_columns`` (0.833 first pass, 0.865 striped pages, against
-       0.889 for 8-bit levels)
+       0.889 for 8-bit levels); ``null_columns_spread`` and ``lane_bursts``
+       under the mapping rule (1.000)
    * - C-3
      - Shift mode held ``scan_en`` at 1 by case analysis, so its switch
        between shift and capture at 100 MHz, into every scan flop and clock
@@ -286,9 +288,12 @@ found C-1 to C-3.
        a page turn, and the reads owed on that SRAM exceed its free cycles
        (about 0.997 in the reviewer's model).
      - Moderate
-     - None yet. No fixed word-to-SRAM map splits two of three narrow
-       columns. Listed in the specification's Drain bound with its rate.
-     - No run measures it yet
+     - None in the lane. No fixed word-to-SRAM map splits two of three
+       narrow columns. Listed in the specification's Drain bound with its
+       rate, and kept away from every record by the host's mapping rule.
+     - ``narrow_columns`` in run ``wide_columns`` of both top testbenches
+       (0.996), and the same records under the mapping rule,
+       ``narrow_columns_spread`` (1.000)
    * - RR-4
      - With 138 ``lp_`` pins, the middle channel's segment east of the
        centre channel carried the west lanes' pages and the east lanes' emit

@@ -255,9 +255,142 @@ Bringing the block up
 #. To finish, write 0x2 to ``CONTROL`` (``enable`` low, ``flush`` set),
    then poll ``STATUS`` until ``idle`` is high. Every page has then left.
 
+Mapping leaves to columns
+-------------------------
+
 The block takes one leaf entry per cycle, nulls included, for every record
-shape that a lane's SRAMs can carry. The specification lists the shapes
-that it cannot (see Known misses).
+when the host places the leaves by the mapping rule of the specification
+(Lane pages, Drain bound). Number the schema's leaves in node order from 0,
+counting leaves only, and put leaf ``k`` in lane ``k mod 4`` and column
+``k div 4``. Widths and level bits can be chosen freely.
+
+The rule works because every instance of a group gives every leaf below it
+an entry, one per cycle. Spread in turn over the lanes, the leaves below
+any repeated group, and below the root, put at most half of each instance's
+entries into one lane, which the lane's SRAMs serve with room to spare. The
+further entries of a repeated leaf all go to its own column, which the lane
+takes at full rate anyway. Any other mapping is fine as long as, for the
+root and for every repeated group with two or more leaves below it, no lane
+holds more than half of those leaves.
+
+Take an order record with eleven leaves:
+
+.. code-block:: text
+
+   root
+     order_id   required 64-bit
+     customer   required 32-bit
+     lines      repeated group
+       sku        required 64-bit
+       quantity   required 16-bit
+       discount   optional 8-bit
+       tags       repeated 32-bit
+     shipping   optional group
+       carrier    optional 8-bit
+       express    optional 1-bit
+       weight     optional 32-bit
+     notes      repeated group
+       code       optional 16-bit
+       flag       optional 1-bit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Leaf
+     - ``k``
+     - ``lane``
+     - ``column``
+   * - 1
+     - ``order_id``
+     - 0
+     - 0
+     - 0
+   * - 2
+     - ``customer``
+     - 1
+     - 1
+     - 0
+   * - 4
+     - ``sku``
+     - 2
+     - 2
+     - 0
+   * - 5
+     - ``quantity``
+     - 3
+     - 3
+     - 0
+   * - 6
+     - ``discount``
+     - 4
+     - 0
+     - 1
+   * - 7
+     - ``tags``
+     - 5
+     - 1
+     - 1
+   * - 9
+     - ``carrier``
+     - 6
+     - 2
+     - 1
+   * - 10
+     - ``express``
+     - 7
+     - 3
+     - 1
+   * - 11
+     - ``weight``
+     - 8
+     - 0
+     - 2
+   * - 13
+     - ``code``
+     - 9
+     - 1
+     - 2
+   * - 14
+     - ``flag``
+     - 10
+     - 2
+     - 2
+
+Nodes 0, 3, 8 and 12 are the root and the groups. The check for each group
+that repeats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Leaves below it
+     - Most in one lane
+     - Allowed
+   * - root
+     - 11
+     - 3 (lanes 0, 1 and 2)
+     - 5
+   * - ``lines``
+     - 4
+     - 1
+     - 2
+   * - ``notes``
+     - 2
+     - 1
+     - 1
+
+``shipping`` is optional, so its instances never repeat, and ``tags`` is a
+single leaf. A mapping that puts the four leaves of ``lines`` in columns 0
+to 3 of lane 0 breaks the rule. A record with many empty ``lines``
+instances then sends four nulls per instance to four columns of lane 0 in
+turn, and the lane takes them at under one entry per cycle, as in the
+testbench's ``null_columns`` shape.
+
+A schema holds at most 24 leaves, one column each, because every record
+gives every leaf an entry. A wider table is shredded in several passes of
+at most 24 leaves each, with a flush and a new schema between them, and
+each pass is mapped by the same rule.
 
 Revisions
 ---------

@@ -201,7 +201,9 @@ root, and a group's subtree is the contiguous range from the group to its
 The host writes the levels, depths and ranges. The block does not check them
 against each other. Every group must contain at least one leaf. Nodes that
 the schema does not use must lie outside the root's range. Two leaves may
-share one column only if they never appear in the same record.
+share one column only if they never appear in the same record. Leaves
+placed by the mapping rule (Lane pages, Drain bound) keep one entry per
+cycle for every record.
 
 Levels and nulls
 ----------------
@@ -385,15 +387,49 @@ Drain bound. Each lane SRAM has one port, shared by fill writes and page
 reads. A value word is written once it is full or after it has waited two
 cycles. A level word is written once it is full, once it holds a null that
 has waited two cycles, or when its page closes. The lane takes one entry
-per cycle for every value width and level width and every column mapping,
-with one exception: nulls that visit three or more columns of one lane in
-turn, every cycle, cost one level write each plus the page's level reads,
-more than the level SRAM's one access per cycle. Such a stream is taken at
-``e / (e + 1)`` entries per cycle, where ``e = floor(64 / (rep_bits +
-def_bits))`` level entries fill a level word (0.89 with 8 bits of levels).
-A second, smaller exception is two narrow columns of one lane that rewrite
-their partial value words in the same value SRAM beside a 64-bit column,
-which is taken at about 0.996 entries per cycle.
+per cycle for every value width and level width, and for every mapping of
+leaves to columns that meets the mapping rule below. Two record streams
+need more than the ports give when one lane takes nearly every entry:
+
+* Nulls that visit three or more columns of one lane in turn, every cycle.
+  Each costs one level write plus its share of the page's level reads, more
+  than the level SRAM's one access per cycle. Such a stream is taken at
+  ``e / (e + 1)`` entries per cycle, where ``e = floor(64 / (rep_bits +
+  def_bits))`` level entries fill a level word (0.889 with 8 bits of
+  levels).
+* Two 1-bit columns of one lane with column numbers of the same parity and
+  no level bits, beside a 64-bit column of that lane, taking entries in
+  turn every cycle. The partial words of both 1-bit columns lie in the same
+  value SRAM, which takes a rewrite in two of every three cycles and cannot
+  also serve its share of the 64-bit column's writes and reads. The
+  stream is taken at 0.996 entries per cycle.
+
+Mapping rule. Both streams need one lane to take entries of three or more
+of its columns in nearly every cycle. Every instance of a group gives every
+leaf below it at least one entry, one per cycle, so over whole instances of
+a repeated group (or whole records) a lane takes no larger share of the
+entries than its share of the leaves below that group. Only the further
+entries of a repeated leaf, or of a repeated group with one leaf, add to
+this, and they go to one column. The host keeps every record out of both
+streams by this rule: for the root and for every repeated group with two or
+more leaves below it, no lane holds more than half of those leaves. Leaf
+``k`` of the schema in node order (counting leaves only, from 0) placed in
+lane ``k mod 4`` and column ``k div 4`` meets the rule for every group,
+because the leaves below a group are consecutive in node order. A lane then
+takes entries of more than one column in at most every second cycle on
+average, which needs at most 0.6 level SRAM accesses per cycle and about
+half of each value SRAM's cycles. The entries that one instance gives a
+lane, and those that the next instance gives it, may still come in
+consecutive cycles (up to twelve over six columns), and the lane takes such
+bursts at full rate. The rule is sufficient, not necessary, and it places
+no limit on value widths or level widths.
+
+A schema never has more leaves than the 24 columns. Two leaves may share a
+column only if they never appear in the same record, and every record
+gives every leaf within the root's range an entry, a null at the latest
+when the root closes. A wider table is therefore split into several
+schemas of at most 24 leaves, each shredded in a pass of its own after a
+flush, and each pass can meet the rule.
 
 Page output
 -----------
@@ -812,7 +848,10 @@ entries per cycle: 0.94 with 3 bits of levels, 0.875 with 8 and 0.83 with
 extend long runs still write their level words through, one write for each
 null, and their pages hold few level words to read. Present entries cost at
 most 0.4 level SRAM accesses each and keep one entry per cycle. The plan
-derives the bound for each shape (Drain bound of the second stepping).
+derives the bound for each shape (Drain bound of the second stepping). A
+null still costs at most one level write and ``e`` is at least 5, so the
+mapping rule of Lane pages keeps every record at one entry per cycle in
+this stepping too.
 
 Example
 ~~~~~~~

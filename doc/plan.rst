@@ -409,11 +409,34 @@ of six 64-bit leaves per record over the six columns of one lane, and a run
 of absent optional leaves over three or more columns of one lane measure
 these shapes (Verification).
 
+Mapping rule
+   The two shapes under one entry per cycle, nulls over three or more
+   columns and two 1-bit columns beside a 64-bit column, both need one lane
+   to take entries of three or more of its columns in nearly every cycle.
+   The host decides which lane takes which leaf, so it can keep every
+   record away from them. A group instance gives every leaf below it at
+   least one entry, so over whole instances of a repeated group ``G`` a
+   lane takes at most the share of ``G``'s leaves that it holds, plus the
+   further entries of repeated leaves and one-leaf groups, which stay in
+   one column. If no lane holds more than half of the leaves below the
+   root or below any repeated group with two or more leaves, a lane takes
+   entries of several columns in at most half the cycles. The level SRAM
+   then needs at most ``0.5 (1 + 1 / e)`` accesses per cycle, 0.58 with
+   ``e = 6`` in the first stepping and 0.6 with ``e = 5`` in the second.
+   Each value SRAM needs about 0.5 per cycle: every present entry writes
+   at most once, and only 64-bit entries add a read, split evenly over
+   the two macros. Leaf ``k`` in node order placed in lane ``k mod 4``,
+   column ``k div 4``, meets the condition for every group, because the
+   leaves below a group are consecutive in node order and a run of ``n >=
+   2`` consecutive leaves puts at most ``ceil(n / 4) <= n / 2`` into one
+   lane. The interface specification gives this as the mapping rule. The
+   testbench runs every listed shape again under it (Verification).
+
 The shape of nulls over four columns runs at 0.865, 2.5 cycles per
 80-entry page under the bound. The lane takes entries at full rate until a
 page is four entries from closing with the other bank unread, then holds
 while the reader reads the four waiting pages. In the steady window
-(run record Rate accounting of the null shapes) the level SRAM makes
+(run record Rate accounting of the listed shapes) the level SRAM makes
 exactly one write per entry and one read per eight entries, and its only
 other cycles are idle ones, 10 per hold:
 
@@ -445,6 +468,24 @@ cycle. A release of the hold that counts the level words which the next five
 entries can reach, rather than five, would hide the restart and the empty
 stage and gain 0.009 more, but it needs a new argument for the five-entry
 look-ahead. The empty stage alone could also be removed in the top.
+
+Two 1-bit columns of one parity beside a 64-bit column, each taking an
+entry in turn, run at 0.996. Every 1-bit entry comes after its word's
+two-cycle wait and rewrites the word, and both partial words lie in one
+value SRAM, which is written in 0.83 of its cycles while they are there.
+The readers keep up except at the 1-bit columns' page turn, every 8,064
+entries, which falls together with a 64-bit page close. The busy SRAM then
+owes about 50 reads in the 117 cycles before the 64-bit column's next page
+is four entries from closing, and has about 20 cycles free for them, so
+that column holds the lane for 35 cycles, 37 with the restart and the empty
+emit stage (run record Rate accounting of the listed shapes, The
+narrow-column shape). Over a period each value SRAM is busy for 0.67 of its
+cycles, so this is a loss of the fixed word-to-SRAM map and not a port
+bound. A deeper read-ahead would not help, because the owed words are in
+pages that close at the turn. An SRAM offset per column among the column
+settings, which the host would set so that two narrow columns of a lane
+start in different SRAMs, would give 1.000 in a later stepping. The
+mapping rule above keeps every record away from both shapes in this one.
 
 Drain bound of the second stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -603,8 +644,10 @@ a run (``null_runs``), its entry slot is one bit wider than a first-stepping
 level entry, so 16 rather than 21 fit in a word, and the bound drops from
 0.955 to 0.941, the cost of the kind bit. Where the nulls come in runs of two
 (``null_doubles``), each run slot holds two entries in 16 bits, and the bound
-drops to 0.889. Every other shape keeps one entry per cycle in both
-steppings. A list whose entries each start a run (``run_lists``) holds 4.7
+drops to 0.889. The value side is the same in both steppings, so two 1-bit
+columns beside a 64-bit column (``narrow_columns``) run at 0.996 in both.
+Every other shape keeps one entry per cycle in both steppings, and so do
+all four listed shapes under the mapping rule. A list whose entries each start a run (``run_lists``) holds 4.7
 entries per level word rather than 5, because its pages close on their 42
 value words in both steppings and the last level word of each is part full.
 ``lp_`` carries at most 1.33 words per entry, two thirds of its two words
@@ -1270,13 +1313,16 @@ The twelve runs are named by their ``+test=`` argument and use fixed seeds.
      - ``wide_list``
      - A list of 64-bit values in one column, figure ``leaves_per_cycle``
    * - ``wide_columns``
-     - ``wide_columns``
-     - Six 64-bit leaves a record over the six columns of lane 1, figure
-       ``leaves_per_cycle``
+     - ``wide_columns``, ``narrow_columns``, ``narrow_columns_spread``
+     - Six 64-bit leaves a record over the six columns of lane 1, then two
+       1-bit columns of one parity beside a 64-bit column of lane 0, then
+       the same records under the mapping rule, figure ``leaves_per_cycle``
    * - ``null_columns``
-     - ``null_columns``
+     - ``null_columns``, ``null_columns_spread``, ``lane_bursts``
      - Empty instances only, so nulls with 8-bit levels visit four columns of
-       lane 3 in turn, figure ``leaves_per_cycle``
+       lane 3 in turn, then the same records under the mapping rule, then
+       bursts of twelve entries into one lane under the rule, figure
+       ``leaves_per_cycle``
    * - ``null_pairs``
      - ``null_pairs``
      - Empty instances only, so each record's nulls alternate between two
@@ -1306,12 +1352,16 @@ its input register), that an entry refilling a busy bank writes only words
 the reader has passed, and that no page closes over a bank still being read.
 Every page assembler checks that it never overflows.
 
-Six runs print the figures that the top's sign-off holds to the
-specification. The limit on ``leaves_per_cycle`` holds for every run that
-prints it. Every rate run but ``null_columns`` also fails outright when its
-rate, with its uncertainty added, stays under 0.999, because the
-specification keeps one entry per cycle for every shape except nulls over
-three or more columns.
+Seven runs print the figures that the top's sign-off holds to the
+specification. A rate run measures one or more record shapes, each in its
+own window, prints ``RATE shape figure`` for each and ends with one
+``FIGURE leaves_per_cycle`` line that holds the lowest of them, so the
+limit on ``leaves_per_cycle`` holds for every shape. A shape also fails its
+run outright when its rate, with its uncertainty added, stays under 0.999,
+because the specification keeps one entry per cycle for every shape but
+the two that it lists. Those fail only under a floor: ``null_columns``
+under 6 / 7, the least that nulls over three or more columns reach with
+10 bits of levels, and ``narrow_columns`` under 0.99.
 
 .. list-table::
    :header-rows: 1
@@ -1324,11 +1374,11 @@ three or more columns.
    * - ``leaves_per_cycle``
      - ``workload``, ``wide_list``, ``wide_columns``, ``null_columns``,
        ``null_pairs``
-     - Entries per cycle from the commit of record 8 to the commit of record
-       N - 9 (records counted from 0), with the input never starved and the
-       output always ready
+     - Entries per cycle from the commit of record 24 to the commit of
+       record N - 25 (records counted from 0), with the input never starved
+       and the output always ready, the lowest shape of the run
      - at least 1.000
-     - 1.000, 1.000, 1.000, 0.865, 1.000
+     - 1.000, 1.000, 0.996, 0.865, 1.000
    * - ``entry_latency``
      - ``latency``
      - Largest ``COMMIT_LATENCY`` over records that wait behind no other
@@ -1336,54 +1386,86 @@ three or more columns.
      - 12
 
 The testbench reads ``RECORDS_COMMITTED`` over the register port back to
-back from the first record on, while the record buffer holds a backlog.
-Each end of the window lies halfway between the two reads that saw the count
-pass it and is uncertain by half a read interval plus one cycle, so with
-reads 51 cycles apart a window is known to +/- 53 cycles. A rate that rounds
-to 1.000 while its lower bound is under 0.999 is printed as 0.999, so a run
-that is to show 1.000 needs more than 106,000 entries in its window. Each
-rate case has between 110,000 and 120,000 entries.
+back from the first record to the last, while the record buffer holds a
+backlog, and bounds each end of the window from every read (Rate windows
+of the second stepping, below). The first five rate cases keep the 110,000
+to 120,000 entries that an earlier window needed, whose ends lay halfway
+between the two reads around each commit and were known to only +/- 53
+cycles. The four shapes added with the mapping rule hold about 33,000
+entries. The windows of ``signoff run signoff/ncs_top.toml --only
+design,bench -j 4`` at commit d5318b7:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Records
+   * - Shape
+     - Run
      - Entries in the window
      - Window, cycles
      - Entries per cycle
    * - ``workload``
-     - 2,400
-     - 113,252
-     - 113,214
-     - 1.00034 +/- 0.00047
+     - ``workload``
+     - 111,744
+     - 111,745.0 +/- 7.0
+     - 0.99999 +/- 0.00006
    * - ``wide_list``
-     - 1,735
-     - 109,952
-     - 109,949
-     - 1.00003 +/- 0.00048
+     - ``wide_list``
+     - 107,904
+     - 107,904.5 +/- 6.5
+     - 1.00000 +/- 0.00006
    * - ``wide_columns``
-     - 19,334
-     - 115,902
-     - 115,919
-     - 0.99986 +/- 0.00046
+     - ``wide_columns``
+     - 115,710
+     - 115,712.5 +/- 8.5
+     - 0.99998 +/- 0.00007
+   * - ``narrow_columns``
+     - ``wide_columns``
+     - 32,925
+     - 33,073.5 +/- 8.5
+     - 0.99551 +/- 0.00026
+   * - ``narrow_columns_spread``
+     - ``wide_columns``
+     - 32,925
+     - 32,927.5 +/- 8.5
+     - 0.99992 +/- 0.00026
    * - ``null_columns``
-     - 2,070
-     - 115,052
-     - 133,061
-     - 0.86466 +/- 0.00034
+     - ``null_columns``
+     - 113,192
+     - 130,904.5 +/- 32.5
+     - 0.86469 +/- 0.00021
+   * - ``null_columns_spread``
+     - ``null_columns``
+     - 30,312
+     - 30,313.0 +/- 7.0
+     - 0.99997 +/- 0.00023
+   * - ``lane_bursts``
+     - ``null_columns``
+     - 30,720
+     - 30,721.5 +/- 7.5
+     - 0.99995 +/- 0.00024
    * - ``null_pairs``
-     - 1,971
-     - 115,010
-     - 115,000
-     - 1.00009 +/- 0.00046
+     - ``null_pairs``
+     - 113,106
+     - 113,108.0 +/- 8.0
+     - 0.99998 +/- 0.00007
 
-``null_columns`` is the listed miss of the rate (see Drain bound). Its level
-words hold eight entries, and the bound of ``e / (e + 1)`` gives 0.889 for
-it, so the lane loses about 2.7% more than the level SRAM's accesses
-explain. ``null_pairs`` sits at the edge of that exception. Nulls that
-alternate between two columns of a lane share their level words and keep
-one entry per cycle.
+``null_columns`` and ``narrow_columns`` are the listed misses of the rate
+(see Drain bound). The level words of ``null_columns`` hold eight entries,
+and the bound of ``e / (e + 1)`` gives 0.889 for it. The rest is idle
+level SRAM cycles at each hold of the lane, and the narrow shape loses 37
+cycles at each page turn of its 1-bit columns (run record Rate accounting
+of the listed shapes). ``null_pairs`` sits at the edge of the first
+exception. Nulls that alternate between two columns of a lane share their
+level words and keep one entry per cycle.
+
+The same records under the mapping rule keep one entry per cycle:
+``null_columns_spread`` puts the four leaves of ``null_columns`` in lanes
+0 to 3, and ``narrow_columns_spread`` the three leaves of
+``narrow_columns`` in lanes 0 to 2, column 0 each. ``lane_bursts`` uses all
+24 columns under the rule and gives one lane the most that the rule
+allows in a row: the six nulls of its leaves at the end of one item and
+its six values at the start of the next, twelve entries of six columns in
+consecutive cycles.
 
 The latency figure comes from records sent alone: after each the run reads
 ``RECORDS_COMMITTED`` and ``COMMIT_LATENCY`` 40 cycles later and clears the
@@ -1393,8 +1475,9 @@ each commit comes on the second slot. The ``deep_closes`` case (40 records
 of one token, a leaf at depth 16 that opens and closes all 15 groups above
 it) gives 11.
 
-These figures come from the twelve runs on the RTL of commit 99c37a2 in the
-bench stage of the sign-off command, all of which passed. The lane before
+The latency figure first came from the twelve runs on the RTL of commit
+99c37a2 in the bench stage of the sign-off command, all of which passed, and
+the rate table from the run named above. The lane before
 its page redesign (commit 377525e) gave 0.857 for ``wide_list``, 0.506 for
 ``wide_columns`` and 0.833 for ``null_columns``. Together the runs reach
 99.9% of the top's lines and 99.8% of its branches (the command's coverage
@@ -1410,14 +1493,16 @@ them after the command.
 Rate windows of the second stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision B's top testbench (``eco/tb.patch``) measures ten rate shapes, so
-windows of the first stepping's length would take about 60 s of simulation
-against the bench rule of 40 s. Its windows hold about 30,000 entries
-instead. The cases are the first records of the committed rate cases, and
-the shapes of the second stepping, written by ``eco/cases.py`` at that length
-(``rates/`` beside the version-2 cases). A window runs from the commit of
-record 24 to the commit of record N - 25, and ``RECORDS_COMMITTED`` is read
-back to back until the last record commits.
+Revision B's top testbench (``eco/tb.patch``) measures sixteen rate shapes,
+so windows of the first stepping's length would take about 90 s of
+simulation against the bench rule of 40 s. Its windows hold about 30,000
+entries instead. The cases are the first records of the committed rate
+cases, the shapes of the second stepping and the listed shapes under the
+mapping rule, written by ``eco/cases.py`` at that length (``rates/`` beside
+the version-2 cases). A window runs from the commit of record 24 to the
+commit of record N - 25, and ``RECORDS_COMMITTED`` is read back to back
+until the last record commits. The first stepping's testbench places its
+windows in the same way.
 
 A shorter window needs its ends known more closely than half a read
 interval, and the testbench gets that from two facts at the ports. First, a
@@ -1451,7 +1536,8 @@ At one entry per cycle a window of ``E`` entries with an uncertainty of
 would still show 1.000 with 30 cycles of uncertainty. The hard check of
 0.999 fails a full-rate shape that loses more than about 40 cycles in its
 window. The windows of ``signoff run signoff/ncs_top_revb.toml --only
-design,bench -j 4`` at commit 53564a5:
+design,bench -j 4`` at commit d5318b7, whose first ten shapes read as they
+did at commit 53564a5:
 
 .. list-table::
    :header-rows: 1
@@ -1522,12 +1608,47 @@ design,bench -j 4`` at commit 53564a5:
      - 34,070
      - 31.0
      - 0.88019 +/- 0.00080
+   * - ``null_columns_spread``
+     - ``null_rates``
+     - 30,312
+     - 30,313
+     - 7.0
+     - 0.99997 +/- 0.00023
+   * - ``null_runs_spread``
+     - ``null_rates``
+     - 32,778
+     - 32,781
+     - 8.5
+     - 0.99992 +/- 0.00026
+   * - ``null_doubles_spread``
+     - ``null_rates``
+     - 29,988
+     - 29,990
+     - 8.0
+     - 0.99993 +/- 0.00027
+   * - ``lane_bursts``
+     - ``null_rates``
+     - 30,720
+     - 30,722
+     - 7.5
+     - 0.99995 +/- 0.00024
+   * - ``narrow_columns``
+     - ``wide_columns``
+     - 32,925
+     - 33,074
+     - 8.5
+     - 0.99551 +/- 0.00026
+   * - ``narrow_columns_spread``
+     - ``wide_columns``
+     - 32,925
+     - 32,927
+     - 8.0
+     - 0.99994 +/- 0.00024
 
 Every figure is printed to 0.001, and its uncertainty is at most 0.0008
 entries per cycle (0.0003 for the full-rate shapes). The twelve runs took
-19.2 s in that run (``rtl_simulation_s``), against 60 s with the windows of
-the first stepping. The first stepping's bench keeps its windows and takes
-26.4 s for ``ncs_top`` and 23.6 s for ``ncs_walker``.
+23.5 s in that run (``rtl_simulation_s``), and 24.3 s on the first
+stepping's bench (runs/bench_time.rst).
 
 Lane testbench
 ~~~~~~~~~~~~~~

@@ -22,8 +22,8 @@ Changes
        latency of nulls that only extend a run and the rate runs of run
        coding, against ``tb/``
    * - ``cases.py``
-     - Writes the ten rate cases of the second stepping at the length of
-       their window into ``rates/``, or with ``--stepping 1`` the long
+     - Writes the sixteen rate cases of the second stepping at the length
+       of their window into ``rates/``, or with ``--stepping 1`` the long
        first-stepping pages of the second stepping's shapes for the base
        testbench
    * - ``eco.mk``
@@ -181,14 +181,19 @@ top testbench patched by ``tb.patch``, in these twelve runs:
        ``latency``, ``resets``
      - As in the base, on the version-2 vectors. ``latency`` adds
        ``run_latency``, whose nulls only extend open runs
-   * - ``workload``, ``wide_columns``
+   * - ``workload``
      - The sustained rate of one shape
+   * - ``wide_columns``
+     - The rates of ``wide_columns``, ``narrow_columns`` and
+       ``narrow_columns_spread``
    * - ``list_rates``
      - The rates of ``wide_list``, ``run_lists``, ``run_lists_6`` and
        ``run_lists_4``
    * - ``null_rates``
      - ``run_null_columns`` under the run rules, then the rates of
-       ``null_pairs``, ``null_columns``, ``null_runs`` and ``null_doubles``
+       ``null_pairs``, ``null_columns``, ``null_runs``, ``null_doubles``,
+       ``null_columns_spread``, ``null_runs_spread``,
+       ``null_doubles_spread`` and ``lane_bursts``
    * - ``run_rules``
      - ``run_saturation``, ``run_across_close``, ``run_flush``,
        ``run_one_page``, ``run_refill`` and ``run_null_columns``, most under
@@ -226,15 +231,30 @@ before its measurement window ends counts as 0.000.
    * - ``null_doubles``
      - Nulls in runs of two over three columns of lane 0, with 3-bit levels
      - 0.833
+   * - ``narrow_columns``
+     - The first records of the base case: two 1-bit columns of one parity
+       beside a 64-bit column of lane 0
+     - 0.99
+   * - ``null_columns_spread``, ``null_runs_spread``,
+       ``null_doubles_spread``, ``narrow_columns_spread``
+     - The records of the listed shape under the host's mapping rule
+       (leaf ``k`` in lane ``k mod 4``, column ``k div 4``)
+     - 0.999
+   * - ``lane_bursts``
+     - The first records of the base case: under the mapping rule, twelve
+       entries of six columns of one lane in consecutive cycles
+     - 0.999
 
 The drain bound keeps one entry per cycle for every shape but nulls over
-three or more columns of one lane. Those are taken at ``e / (e + 1)``,
-where ``e`` is the entries that a closed level word holds, and no level
-width or run length gives less than 5 / 6. The testbench fails a null shape
-only below that floor, and the top's goal judges its figure.
+three or more columns of one lane and two 1-bit columns of one parity
+beside a 64-bit column. Nulls are taken at ``e / (e + 1)``, where ``e`` is
+the entries that a closed level word holds, and no level width or run
+length gives less than 5 / 6. The testbench fails a null shape only below
+that floor, and the narrow-column shape below 0.99, and the top's goal
+judges their figures. Under the mapping rule every shape must keep 0.999.
 
 Every rate case holds about 33,000 entries, and its window leaves out the
-first and last 24 records, so that the bench's twelve runs take about 20 s
+first and last 24 records, so that the bench's twelve runs take about 23 s
 of simulation. The testbench bounds each end of a window from every read of
 the commit counter, to about 4 cycles, which tells 1.000 from 0.999 in
 30,000 entries (design plan, Verification, Rate windows of the second

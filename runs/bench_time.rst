@@ -202,3 +202,88 @@ so the allowance is not used in this design, but the bench does not rely on
 that. A shape below one entry per cycle gains little from reads far from its
 ends, so ``null_doubles`` keeps 31 cycles of uncertainty (0.0008). The gatesim
 and mutant checks, which repeat these runs, were not run for this change.
+
+Release 1.3: rate shapes of the mapping rule
+--------------------------------------------
+
+Both top testbenches gained the listed rate shapes under the host's mapping
+rule and the narrow-column shape, six shapes in revision B and four in
+revision A. Revision B's new shapes are short cases like the others and
+added about 4 s. Revision A's first try kept its old windows and gave the
+new shapes long cases of 110,000 entries, as the old windows need. That
+took 30.9 s alone and up to 37.2 s beside other work, too near the rule.
+The first stepping's testbench now bounds its window ends from every read
+as revision B's does, so its four new cases hold about 33,000 entries. The
+five long cases keep their length, and their figures move only in the
+fifth digit (``null_columns`` 0.86466 to 0.86469).
+
+Each column is ``signoff run signoff/NAME.toml --only design,bench -j 4``
+at commit d5318b7, one configuration at a time on an otherwise idle
+machine (``build/so_t13_top``, ``so_t13_top_revb``, ``so_t13_walker``).
+Times are the simulator's wall time of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``ncs_top`` (s)
+     - ``ncs_walker`` (s)
+     - ``ncs_top_revb`` (s)
+   * - ``flat``
+     - 0.78
+     - 1.09
+     - 1.03
+   * - ``deep_empty``
+     - 0.42
+     - 0.35
+     - 0.38
+   * - ``nested``
+     - 0.28
+     - 0.33
+     - 0.26
+   * - ``random_1``
+     - 0.40
+     - 0.33
+     - 0.34
+   * - ``random_2``
+     - 0.41
+     - 0.46
+     - 0.47
+   * - ``wide_list`` (revision B: ``list_rates``)
+     - 2.88
+     - 3.63
+     - 3.99
+   * - ``workload``
+     - 3.09
+     - 3.17
+     - 1.05
+   * - ``latency``
+     - 1.25
+     - 1.34
+     - 2.04
+   * - ``resets``
+     - 1.62
+     - 1.60
+     - 1.65
+   * - ``wide_columns``
+     - 4.99
+     - 5.73
+     - 3.13
+   * - ``null_columns`` (revision B: ``null_rates``)
+     - 5.21
+     - 5.47
+     - 7.96
+   * - ``null_pairs`` (revision B: ``run_rules``)
+     - 2.99
+     - 3.20
+     - 1.19
+   * - Total (``rtl_simulation_s``)
+     - 24.3
+     - 26.7
+     - 23.5
+
+All three stay within the 40 s rule. The same runs before the change took
+21.2 s for ``ncs_top`` at 1aad667 and 19.2 s for ``ncs_top_revb`` at
+53564a5. Beside another sign-off run and the model's tests, the first run of
+``ncs_top`` with long new cases took 47.0 s, so the margin matters in the
+release build, where the bench runs beside other checks.

@@ -1,11 +1,14 @@
-Rate accounting of the null shapes
-==================================
+Rate accounting of the listed shapes
+====================================
 
 The null shapes of the rate runs came out about 1% under the drain bound in
 both revisions, and the rate runs alone could not say why. We traced the
 busiest lane and the top's emit stage cycle by cycle over each shape's
 window and counted what every cycle did. The loss is three small costs that
-repeat at every hold of the lane, and nothing is left unexplained.
+repeat at every hold of the lane, and nothing is left unexplained. The
+second listed shape, two 1-bit columns beside a 64-bit column, has a
+section of its own at the end: it loses 37 cycles at each page turn of its
+1-bit columns.
 
 Run
 ---
@@ -17,22 +20,23 @@ and writes one trace line per ``clk`` cycle. It runs ``+test=null_columns
 +cases=tests/cases/v2`` on revision B in ``build/revb``.
 ``scripts/rate_accounting.py`` reads the trace and the simulator output and
 writes ``build/rate_accounting/revision_a.txt`` and ``revision_b.txt``. The
-whole target takes about 30 s. Revision A's tables come from commit
-3716851. Revision B's come from the testbench with rate windows of about
-30,000 entries (runs/bench_time.rst), run after that change; over the
-former windows of about 110,000 entries the same causes took the same
-cycles at each hold.
+whole target takes about 30 s. The tables come from commit 3411829, in
+which both top testbenches bound the ends of their rate windows from every
+read of the commit counter (runs/bench_time.rst). Revision A keeps its long
+case of 115,000 entries and revision B's window holds about 30,000. Over
+the former windows, from commit 3716851 in revision A, the same causes took
+the same cycles at each hold.
 
 The window of each shape is the testbench's own, from the cycle after the
-commit of the last record left out at the start (record 8 in revision A,
-24 in revision B) leaves the emit stage to the cycle in which the commit of
+commit of the last record left out at the start (record 24) leaves the
+emit stage to the cycle in which the commit of
 the window's last record leaves it. The entries in it equal the
-testbench's count exactly. Revision B's testbench figure is its own
-estimate of the window's cycles, within the uncertainty that it prints
-(at most 31 cycles), so it differs from the probe's exact count in the
-fourth digit. The script fails when the cycles of either table do not add up to
+testbench's count exactly. The testbench's figure is its own estimate of
+the window's cycles, within the uncertainty that it prints (at most 33
+cycles), so it differs from the probe's exact count in the fourth digit. The script fails when the cycles of either table do not add up to
 the window, when an access or a stall has no cause, or when the entries
-differ. Deleting one trace line inside revision A's window makes it fail:
+differ. Deleting one trace line inside revision A's window made it fail, at
+commit 3716851:
 
 .. code-block:: text
 
@@ -56,28 +60,28 @@ sender rule of Input hold), or the stage was empty.
      - B ``null_runs`` (lane 0)
      - B ``null_columns`` (lane 3)
    * - Entry taken
-     - 115,052
+     - 113,192
      - 29,988
      - 32,778
      - 30,312
    * - ``em_ready`` low, a page closes within four entries while the other
        bank is unread
-     - 16,560
+     - 16,284
      - 3,638
      - 2,278
      - 1,242
    * - ``em_ready`` high again, still low two cycles earlier (restart)
-     - 720
+     - 708
      - 214
      - 134
      - 54
    * - Emit stage empty, walker refilling it after its ready fell
-     - 720
+     - 708
      - 214
      - 134
      - 54
    * - Sum, the window
-     - 133,052
+     - 130,892
      - 34,054
      - 35,324
      - 31,662
@@ -100,38 +104,38 @@ makes the limit.
      - B ``null_runs``
      - B ``null_columns``
    * - Write of a partial word holding a null, at its deadline
-     - 100,672
+     - 99,044
      - 29,667
      - 32,574
      - 30,204
    * - Write of a completed word from the queue
-     - 14,380
+     - 14,148
      - 321
      - 204
      - 108
    * - Read for the page reader
-     - 14,400
+     - 14,160
      - 3,210
      - 2,010
      - 1,080
    * - Idle at a page turn: the page's level words are read, the next
        page's wait for its last beat
-     - 2,160
+     - 2,124
      - 428
      - 268
      - 162
    * - Idle after a restart: every closed page read, no write due yet
-     - 720
+     - 708
      - 214
      - 134
      - 54
    * - Idle after the emit stage ran empty
-     - 720
+     - 708
      - 214
      - 134
      - 54
    * - Sum, the window
-     - 133,052
+     - 130,892
      - 34,054
      - 35,324
      - 31,662
@@ -152,12 +156,12 @@ Rates
      - B ``null_runs``
      - B ``null_columns``
    * - Testbench
-     - 0.86466
+     - 0.86469
      - 0.88019
      - 0.92792
      - 0.95750
    * - Probe window
-     - 0.86471
+     - 0.86477
      - 0.88060
      - 0.92792
      - 0.95736
@@ -172,22 +176,22 @@ Rates
      - 16.31
      - 28.07
    * - Without idle cycles (writes and reads only)
-     - 0.88876
+     - 0.88881
      - 0.90331
      - 0.94222
      - 0.96560
    * - Without the page-turn cycles
-     - 0.87898
+     - 0.87904
      - 0.89181
      - 0.93502
      - 0.96229
    * - Without the restart and empty-stage cycles
-     - 0.87418
+     - 0.87423
      - 0.89181
      - 0.93502
      - 0.96064
    * - Pages closed, holds
-     - 1,440, 360
+     - 1,416, 354
      - 321, 107
      - 204, 67
      - 108, 27
@@ -287,43 +291,40 @@ Run
 
 ``make rate-accounting`` runs the shape after the null shapes, with
 ``+test=wide_columns +seed=11`` on revision A and the same plus
-``+cases=tests/cases/v2`` on revision B in ``build/revb`` (the short copy
-``rates/narrow_columns``). The probe now also traces, per lane and cycle,
+``+cases=tests/cases/v2`` on revision B in ``build/revb`` (its copy
+``rates/narrow_columns``). Both revisions read the same records, about
+33,000 entries. The probe now also traces, per lane and cycle,
 each value SRAM's access (a write with its column and whether it was due or
 queued, or a read), both value read sides, the sender and every column's
 hold terms. ``scripts/rate_accounting.py --value-shape narrow_columns``
 writes ``build/rate_accounting/narrow_a.txt`` and ``narrow_b.txt``. The
-tables come from commit 69d7f8b, and the target now takes about 60 s. The
-null-shape tables of that run are the same as before.
+tables come from commit 3411829, and the target takes about 30 s with two
+threads. A first run at 69d7f8b, when revision A's case still held 110,000
+entries, found the same 37 cycles at each of its 13 turns.
 
 Windows and checks are those of the null shapes, with a table for each
 value SRAM in place of the level SRAM's. The script also fails when a
-value SRAM is written and read in one cycle. Revision A's window is
-110,431 cycles against the testbench's estimate of 110,408 +/- 53, and
-revision B's is 33,073 against 33,073.5 +/- 8.5. The entries equal the
-testbench's count in both.
+value SRAM is written and read in one cycle. The window is 33,073 cycles
+in both revisions, against the testbench's estimate of 33,073.5 +/- 8.5,
+and the entries equal the testbench's count. Every count below is the same
+in both revisions, because the shape has no level bits and the second
+stepping changes only the level path.
 
 .. list-table:: Lane 0 port
    :header-rows: 1
 
    * - Cycles
-     - A ``narrow_columns``
-     - B ``narrow_columns``
+     - ``narrow_columns``
    * - Entry taken
-     - 109,950
      - 32,925
    * - ``em_ready`` low, column 4 (64-bit): its page closes within four
        entries while the other bank is unread
-     - 429
      - 132
    * - ``em_ready`` high again, still low two cycles earlier (restart)
-     - 26
      - 8
    * - Emit stage empty, walker refilling it after its ready fell
-     - 26
      - 8
    * - Sum, the window
-     - 110,431
      - 33,073
 
 No other column or hold term held the lane.
@@ -332,53 +333,33 @@ No other column or hold term held the lane.
    :header-rows: 1
 
    * - Cycles
-     - A, SRAM 0
-     - A, SRAM 1
-     - B, SRAM 0
-     - B, SRAM 1
+     - SRAM 0
+     - SRAM 1
    * - Write of a 1-bit partial word at its deadline
-     - 36,020
-     - 36,136
      - 10,788
      - 10,820
    * - Write of a completed 1-bit word from the queue
-     - 572
-     - 572
      - 172
      - 170
    * - Write of a 64-bit word from the queue
-     - 18,325
-     - 18,324
      - 5,487
      - 5,487
    * - Read of a 64-bit page word
-     - 18,312
-     - 18,309
      - 5,481
      - 5,478
    * - Read of a 1-bit page word
-     - 546
-     - 546
      - 168
      - 168
    * - Idle, every closed page's words in this SRAM read
-     - 33,669
-     - 33,671
      - 10,085
      - 10,077
    * - Idle, read-ahead full (16 words)
-     - 2,764
-     - 2,654
      - 824
      - 808
    * - Idle, reader loads a page that has just closed
-     - 223
-     - 219
      - 68
      - 65
    * - Sum, the window
-     - 110,431
-     - 110,431
      - 33,073
      - 33,073
 
@@ -386,19 +367,14 @@ No other column or hold term held the lane.
    :header-rows: 1
 
    * - Entries per cycle
-     - A
-     - B
+     - ``narrow_columns``
    * - Testbench
-     - 0.99585
      - 0.99551
    * - Probe window
-     - 0.99564
      - 0.99553
    * - One narrow page period (8,064 entries in 8,101 cycles)
      - 0.99543
-     - 0.99543
    * - Value SRAM load over the window (SRAM 0, SRAM 1)
-     - 0.668, 0.669
      - 0.668, 0.669
 
 Where the cycles go
@@ -406,8 +382,7 @@ Where the cycles go
 
 Each narrow entry comes three cycles after the previous one of its column,
 later than its word's two-cycle deadline, and every 1-bit entry is written
-on its own: 73,300 narrow writes for the 36,650 records of revision A's
-window. Columns 0 and 2 have the same parity and turn their pages together.
+on its own: 21,950 narrow writes for the 10,975 records of the window. Columns 0 and 2 have the same parity and turn their pages together.
 Word ``k`` of both therefore lies in the same SRAM, ``(k + c + b) mod 2``,
 which takes two writes per record for 64 records (192 cycles). The 64-bit
 column writes a whole word every record, alternating between the SRAMs, and
@@ -433,8 +408,8 @@ and it holds the lane by the third rule of the plan's Input hold. During
 the 35 hold cycles the busy SRAM reads the last 2 words of column 0, all 21
 of column 2 and 7 of the 64-bit page, and the lane goes on once the reader
 is five words into that page. The restart and the empty emit stage add two
-cycles each, as for the null shapes. Each turn costs 37 cycles: 13 turns
-(481 cycles) in revision A and 4 (148) in revision B.
+cycles each, as for the null shapes. Each turn costs 37 cycles, and the
+window holds 4 turns (148 cycles).
 
 The read-ahead does not help here. The busy SRAM's read-ahead held at most
 one word at each close, and the SRAM was read in every cycle that its
@@ -460,8 +435,8 @@ What a later stepping could gain
   0.50 of its cycles (0.4978 of the window's writes per SRAM). That leaves
   0.502 x 117 = 58.8 read cycles before the 64-bit column's hold point,
   against the 50 reads owed, and the hold would not come. The shape would
-  then take 109,950 entries in 109,950 cycles in revision A and 32,925 in
-  32,925 in revision B, 1.000, as the spread copy does.
+  then take its 32,925 entries in 32,925 cycles, 1.000, as the spread copy
+  does.
 
 A fixed map only moves the collision to another pair of columns (design
 review RR-3). For example, SRAM ``(k + c + floor(c / 2) + b) mod 2`` parts
@@ -473,8 +448,8 @@ in different SRAMs.
 Seen to fail
 ~~~~~~~~~~~~
 
-Deleting the trace line of cycle 150001, inside revision A's window and
-without a commit, gives:
+Deleting the trace line of cycle 150001, inside the window of revision A's
+former long case and without a commit, gave at 69d7f8b:
 
 .. code-block:: text
 
