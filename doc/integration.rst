@@ -429,6 +429,10 @@ header, since ``ID`` and the register map are the same.
 Known misses
 ------------
 
+The two rate misses need a schema that breaks the mapping rule (Mapping
+leaves to columns). Every listed shape, run again with its leaves placed
+by the rule, takes 1.000 entries per cycle in both revisions.
+
 .. list-table::
    :header-rows: 1
 
@@ -439,17 +443,24 @@ Known misses
      - Revision A: 0.865 entries per cycle with 8-bit levels (bound 0.889).
        Revision B: 0.957 for nulls that extend long runs (bound 0.965),
        0.928 for nulls that each start a run with 3-bit levels (bound
-       0.941) and 0.880 for nulls in runs of two (bound 0.889)
+       0.941) and 0.880 for nulls in runs of two (bound 0.889). Under the
+       mapping rule 1.000 in every one of them. Top testbenches in ``make
+       signoff`` at 20760ce
      - Each null needs a level write within two cycles, and the page's level
        reads share the level SRAM's single port. The bound is e / (e + 1)
        for ``e`` entries in a level word (design plan, Drain bound and Drain
        bound of the second stepping). The rest is idle level SRAM cycles
        at each hold of the lane: at page turns, at the restart and while
        the emit stage is empty
-   * - Two narrow columns of one lane beside a 64-bit column
-     - About 0.996 entries per cycle, measured on generated cases outside
-       the testbench
-     - Partial value words rewritten in the same value SRAM
+   * - Two 1-bit columns of one parity beside a 64-bit column of one lane
+     - 0.996 entries per cycle in both revisions (``narrow_columns``), and
+       1.000 under the mapping rule. Top testbenches in ``make signoff`` at
+       20760ce
+     - Both 1-bit partial words lie in one value SRAM, which is written in
+       five of every six cycles. At each page turn of the 1-bit columns it
+       owes about 50 page reads with about 20 cycles free, and the 64-bit
+       column holds the lane for 37 cycles (run record Rate accounting of
+       the listed shapes)
    * - SRAM timing
      - Every slack on an SRAM path is an estimate
      - The kit's SRAM Liberty is typical only

@@ -401,28 +401,31 @@ need more than the ports give when one lane takes nearly every entry:
   no level bits, beside a 64-bit column of that lane, taking entries in
   turn every cycle. The partial words of both 1-bit columns lie in the same
   value SRAM, which takes a rewrite in two of every three cycles and cannot
-  also serve its share of the 64-bit column's writes and reads. The
-  stream is taken at 0.996 entries per cycle.
+  also serve its share of the 64-bit column's writes and reads at each
+  page turn of the 1-bit columns. The stream is taken at 0.996 entries per
+  cycle (the top testbench's ``narrow_columns`` shape, in both steppings).
 
-Mapping rule. Both streams need one lane to take entries of three or more
-of its columns in nearly every cycle. Every instance of a group gives every
+Mapping rule. Both streams need one lane to take entries of three or more of
+its columns in nearly every cycle. Every instance of a group gives every
 leaf below it at least one entry, one per cycle, so over whole instances of
 a repeated group (or whole records) a lane takes no larger share of the
-entries than its share of the leaves below that group. Only the further
-entries of a repeated leaf, or of a repeated group with one leaf, add to
-this, and they go to one column. The host keeps every record out of both
-streams by this rule: for the root and for every repeated group with two or
-more leaves below it, no lane holds more than half of those leaves. Leaf
-``k`` of the schema in node order (counting leaves only, from 0) placed in
-lane ``k mod 4`` and column ``k div 4`` meets the rule for every group,
-because the leaves below a group are consecutive in node order. A lane then
-takes entries of more than one column in at most every second cycle on
-average, which needs at most 0.6 level SRAM accesses per cycle and about
-half of each value SRAM's cycles. The entries that one instance gives a
+entries than its share of the leaves below that group. Only further
+instances of the repeated groups and leaves inside it add to this, and the
+same holds for each of those one level down, or their entries go to one
+column. The host keeps every record out of both streams by this rule: for
+the root and for every repeated group with two or more leaves below it, no
+lane holds more than half of those leaves. Leaf ``k`` of the schema in node
+order (counting leaves only, from 0) placed in lane ``k mod 4`` and column
+``k div 4`` meets the rule for every group, because the leaves below a group
+are consecutive in node order. A lane then takes entries of more than one
+column in at most every second cycle on average. Those entries need at most
+0.6 level SRAM accesses per cycle and about half of each value SRAM's
+cycles, and the entries of a single column that may fill the other cycles
+are taken at full rate on their own. The entries that one instance gives a
 lane, and those that the next instance gives it, may still come in
 consecutive cycles (up to twelve over six columns), and the lane takes such
-bursts at full rate. The rule is sufficient, not necessary, and it places
-no limit on value widths or level widths.
+bursts at full rate. The rule is sufficient, not necessary, and it places no
+limit on value widths or level widths.
 
 A schema never has more leaves than the 24 columns. Two leaves may share a
 column only if they never appear in the same record, and every record

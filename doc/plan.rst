@@ -416,9 +416,11 @@ Mapping rule
    The host decides which lane takes which leaf, so it can keep every
    record away from them. A group instance gives every leaf below it at
    least one entry, so over whole instances of a repeated group ``G`` a
-   lane takes at most the share of ``G``'s leaves that it holds, plus the
-   further entries of repeated leaves and one-leaf groups, which stay in
-   one column. If no lane holds more than half of the leaves below the
+   lane takes at most the share of ``G``'s leaves that it holds. Further
+   instances of a repeated group inside ``G`` add entries in the share of
+   that group's leaves, and further entries of a repeated leaf or of a
+   one-leaf group stay in one column. If no lane holds more than half of
+   the leaves below the
    root or below any repeated group with two or more leaves, a lane takes
    entries of several columns in at most half the cycles. The level SRAM
    then needs at most ``0.5 (1 + 1 / e)`` accesses per cycle, 0.58 with

@@ -1,15 +1,17 @@
-Hopeite-NCS release 1.2
+Hopeite-NCS release 1.3
 =======================
 
-Release 1.2 holds both revisions of the block. Revision A is the first
+Release 1.3 holds both revisions of the block. Revision A is the first
 stepping, and its RTL and layouts are those of release 1.0. Revision B is
 the second stepping, whose lanes code the levels of each column as runs
 (Hopeite-NCS interface specification, Second stepping: run-length coded
-levels), and its RTL and layouts are those of release 1.1. Release 1.2
-changes no design file of either revision. It shortens revision B's top
-testbench, accounts for the rate lost under the drain bound, and signs both
-revisions off again from one clean build. Both share the walker, the top
-and the lane's outline and pins, and the chip integration notes cover both.
+levels), and its RTL and layouts are those of release 1.1. Release 1.3
+changes no design file of either revision. It gives the host a rule for
+mapping leaves to columns under which every record runs at one entry per
+cycle, shows it with testbench runs, measures the narrow-column shape in
+the sign-off testbenches, and signs both revisions off again from one clean
+build. Both share the walker, the top and the lane's outline and pins, and
+the chip integration notes cover both.
 
 Contents
 --------
@@ -41,46 +43,54 @@ Contents
      - ``signoff/ncs_walker.toml``, ``ncs_lane_revb.toml``,
        ``ncs_top_revb.toml``
 
-Changes since release 1.1
+Changes since release 1.2
 -------------------------
 
 No RTL, constraint, floorplan, layout script or layout of either revision
-changed: ``git diff`` between 1.1 (ac0248b) and 1.2 (d18382c) is empty under
+changed: ``git diff`` between 1.2 (d18382c) and 1.3 (20760ce) is empty under
 ``rtl/``, ``constraints/``, ``flow/`` and ``eco/rtl/``.
 
-Revision-B top testbench
-   The rate windows hold about 30,000 entries instead of 110,000, and each
-   end of a window is bounded from every read of ``RECORDS_COMMITTED``, to
-   about 4 cycles where it was 27. The twelve runs take 19.2 s of
-   simulation alone and 25.0 s in the release build, instead of 61 s,
-   within the bench rule of 40 s, with every
-   shape in its own window and the 0.999 check on every shape whose bound
-   is 1 (runs/bench_time.rst). The null shapes read 0.880, 0.928 and 0.957
-   over the new windows, against 0.881, 0.927 and 0.958 over the long ones.
-Lane testbench
-   Revision B's ``null_columns`` run checks the second stepping's drain
-   ceiling, and the case ``run_close_ahead`` reaches the slot look-ahead's
-   edge (runs/mutants.rst). The release build of 1.1 did not run them.
+Mapping rule
+   The specification's Drain bound now states the condition of its two
+   exceptions. Both need one lane to take entries of three or more of its
+   columns in nearly every cycle. If no lane holds more than half of the
+   leaves below the root or below any repeated group with two or more
+   leaves, which leaf ``k`` in lane ``k mod 4`` and column ``k div 4``
+   gives, no record meets either. The integration notes give the rule with
+   a worked schema (Mapping leaves to columns).
+Rate shapes
+   Both top testbenches run every listed shape again with its leaves placed
+   by the rule: ``null_columns_spread`` in both revisions and
+   ``null_runs_spread`` and ``null_doubles_spread`` in revision B, each in
+   its own window with its own ``RATE`` line and the hard 0.999 check. All
+   give 1.000, as does ``lane_bursts``, which gives one lane twelve entries
+   of six columns in a row under the rule. The narrow-column shape
+   (``narrow_columns``, two 1-bit columns of one parity beside a 64-bit
+   column) is a rate shape of both top testbenches at 0.996, and 1.000
+   under the rule (``narrow_columns_spread``).
+First-stepping top testbench
+   It bounds each end of a rate window from every read of
+   ``RECORDS_COMMITTED``, as revision B's has since 1.2, so its new cases
+   hold about 33,000 entries. The five long cases keep their length and
+   their figures. The twelve runs take 24.3 s alone for ``ncs_top``, 26.7 s
+   for ``ncs_walker`` and 23.5 s for ``ncs_top_revb`` (runs/bench_time.rst).
 Rate accounting
-   ``make rate-accounting`` traces the busiest lane and the emit stage over
-   each null shape's window and accounts for every cycle. The rate lost
-   under each drain bound is idle level SRAM cycles at each hold of the
-   lane: two at each page turn inside the hold, two at the restart and two
-   while the emit stage is empty (runs/rate_accounting.rst, design plan,
-   Drain bound).
-Sign-off and CI
-   ``make signoff`` runs a configuration with no row in ``signoff/pending``
-   with the release bars, so its whole run is also the ``--release`` run.
-   CI shares the machine's cores between its steps and also runs the
-   second stepping's model tests (runs/ci_flow.rst).
+   ``make rate-accounting`` also traces both value SRAMs of the busiest
+   lane over the narrow shape's window. The loss is 37 cycles at each page
+   turn of the 1-bit columns, where the value SRAM that holds both 1-bit
+   partial words owes the reads of their pages. It is a loss of the fixed
+   word-to-SRAM map and not a port bound, since each SRAM is busy for 0.67
+   of its cycles. A per-column SRAM offset among the column settings would
+   remove it in a later stepping, and a deeper read-ahead would not
+   (runs/rate_accounting.rst, The narrow-column shape).
 
 Verdicts
 --------
 
-The verdicts of 1.2 come from one ``make signoff`` at commit d18382c, in a
-clean clone with an empty build folder (runs/release_1_2.rst). It rebuilt
+The verdicts of 1.3 come from one ``make signoff`` at commit 20760ce, in a
+clean clone with an empty build folder (runs/release_1_3.rst). It rebuilt
 every level of both revisions from synthesis, with every routed DEF
-identical to 1.1's, and ran the five whole sign-off runs one at a time with
+identical to 1.2's, and ran the five whole sign-off runs one at a time with
 ``signoff run signoff/NAME.toml -j 14``. The walker and the lane, which
 have no row in ``signoff/pending``, ran with ``--release`` and their own
 ``--out``. The other three ran with ``--record``. The checks of our own
@@ -110,7 +120,7 @@ followed, and the table ended the target.
        ``bench_min_leaves_per_cycle`` 0.880 (pending)
 
 The 29th check of the two ``--release`` runs is ``record``, which found
-every main figure equal to ``runs/signoff.csv``. The twelve checks of our
+every main figure within its bar of ``runs/signoff.csv``. The twelve checks of our
 own pass on both revisions: the four-state reset check, scan shift through
 every chain (38,886 flops in revision A and 40,702 in revision B, in 8
 chains), flat timing (+40.3 ps setup and +9.3 ps hold in both), the clock
@@ -130,7 +140,8 @@ Open items
        top's goal of one entry per cycle
      - Revision A: 0.865 in ``null_columns`` (bound 0.889). Revision
        B: 0.957 in ``null_columns``, 0.928 in ``null_runs`` and 0.880 in
-       ``null_doubles`` (bounds 0.965, 0.941 and 0.889)
+       ``null_doubles`` (bounds 0.965, 0.941 and 0.889). Every one of them
+       at 1.000 under the mapping rule
      - Each null's level word is written within two cycles, so the level
        SRAM takes a write for every entry, and the page's level reads share
        its single port. The rest of each gap is idle level SRAM cycles at
@@ -143,9 +154,13 @@ Open items
      - Survivors move the cycle of a queued SRAM write, the reader's done
        mark, the flush-read guard, bit 11 of a run count and the slot
        look-ahead of columns 1 and 2 (runs/mutants.rst)
-   * - Two narrow columns beside a 64-bit column
-     - About 0.996 entries per cycle, outside the bench
-     - Partial value words rewritten in the same value SRAM
+   * - Two 1-bit columns of one parity beside a 64-bit column, under the
+       top's goal of one entry per cycle
+     - 0.996 in ``narrow_columns`` in both revisions, 1.000 under the
+       mapping rule
+     - Both 1-bit partial words lie in one value SRAM, which owes the reads
+       of their pages at each page turn and holds the lane for 37 cycles
+       (runs/rate_accounting.rst)
    * - Placed cells
      - 188,046 (revision A), 204,298 (revision B) against the planned
        118,000
@@ -166,6 +181,7 @@ revisions with::
 It builds every level from synthesis and writes the hand-off views of both
 revisions (7 minutes on this machine), runs the five sign-off runs and the
 checks of our own, and ends with the table of verdicts. The release build
-took 2 hours 40 minutes on this machine's 15 cores, with sign-off runs of
-14, 14, 54, 15 and 57 minutes. It exits with 0 only when every
+took 3 hours 9 minutes on this machine's 15 cores, with sign-off runs of
+13, 15, 65, 22 and 64 minutes, while a CI run shared the machine for its
+first 25 minutes. It exits with 0 only when every
 configuration gives SIGNOFF PASS and every check of our own passes.

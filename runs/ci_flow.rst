@@ -197,3 +197,14 @@ shorten it.
 
 A second run in the same way, in a fresh clone of 03e354c after the release
 1.2 records, ended with ``ci: 14 passed, 0 failed in 1029 s`` (17 min 13 s).
+
+Release 1.3 run
+---------------
+
+In a fresh clone of commit 20760ce with an empty home folder, started at
+niceness 15 beside the release build's ``make signoff``, CI ended with
+``ci: 14 passed, 0 failed in 1470 s`` (24 min 35 s). The ``ncs_top``
+function checks took 1293 s (mutants 1122 s) and the walker's 1124 s,
+against 851 s and 695 s in the whole-machine run above. The top testbench
+now runs four more rate shapes and the machine was shared, and we did not
+repeat the run on an idle machine.

@@ -35,7 +35,7 @@ ncs_top,exceptions,10
 ncs_top,hold_slack_ns,0.009815
 ncs_top,max_delays_ns,17.176
 ncs_top,period_ns,1.176
-ncs_top,power_mw,80.7806
+ncs_top,power_mw,80.7777
 ncs_top,setup_slack_ns,0.106804
 ncs_top,synth_cells,9343
 ncs_top,timed_endpoints,24541
@@ -50,7 +50,7 @@ ncs_top_revb,exceptions,10
 ncs_top_revb,hold_slack_ns,0.009815
 ncs_top_revb,max_delays_ns,17.176
 ncs_top_revb,period_ns,1.176
-ncs_top_revb,power_mw,81.6949
+ncs_top_revb,power_mw,81.6931
 ncs_top_revb,setup_slack_ns,0.106804
 ncs_top_revb,synth_cells,9343
 ncs_top_revb,timed_endpoints,24541
