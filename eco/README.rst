@@ -258,7 +258,8 @@ first and last 24 records, so that the bench's twelve runs take about 23 s
 of simulation. The testbench bounds each end of a window from every read of
 the commit counter, to about 4 cycles, which tells 1.000 from 0.999 in
 30,000 entries (design plan, Verification, Rate windows of the second
-stepping). The base testbench keeps its long windows.
+stepping). The base testbench places its windows the same way, and keeps
+the long cases of its first five rate shapes.
 
 The rate cases are read where ``make revb`` writes them, through
 ``+cases=build/revb/tests/cases/v2`` in the four runs that need them, and

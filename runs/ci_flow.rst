@@ -208,3 +208,9 @@ function checks took 1293 s (mutants 1122 s) and the walker's 1124 s,
 against 851 s and 695 s in the whole-machine run above. The top testbench
 now runs four more rate shapes and the machine was shared, and we did not
 repeat the run on an idle machine.
+
+A second run, in a fresh clone of 247e3b9 after the release 1.3 records, on
+the whole machine with nothing else running, ended with ``ci: 14 passed, 0
+failed in 1058 s`` (17 min 43 s). The ``ncs_top`` function checks took
+887 s and the walker's 721 s, against 851 s and 695 s before the new rate
+shapes, and the flow chain stayed the longest path.
