@@ -1,7 +1,7 @@
 diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 --- a/tb/ncs_tb.sv
 +++ b/tb/ncs_tb.sv
-@@ -708,8 +708,8 @@
+@@ -711,8 +711,8 @@
      figure = 0.0;
      power_up();
      check_id();
@@ -12,7 +12,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      first = WINDOW_SKIP;
      last = case_records - 1 - WINDOW_SKIP;
      if (last <= first) begin
-@@ -770,13 +770,14 @@
+@@ -773,13 +773,14 @@
        fail($sformatf("%s: %0.5f entries per cycle, under %0.3f", name, rate + rate_error, minimum_rate));
      end
      wait_traffic_done();
@@ -31,7 +31,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
    // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column keep
    // that SRAM busy in nearly every cycle. The stream may fall short of one entry per cycle, but not by
-@@ -797,15 +798,17 @@
+@@ -800,15 +801,17 @@
    // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
    // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
    // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
@@ -52,7 +52,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      power_up();
      check_id();
      largest = 0;
-@@ -817,7 +820,8 @@
+@@ -820,7 +823,8 @@
        u_registers.configure(names[i]);
        u_pages.ready_percent = 100;
        case_largest = 0;
@@ -62,7 +62,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        for (int r = 0; r < timed_records; r++) begin
          u_records.start_records(r, r + 1);
          wait_beats(u_records.vectors.record_first_beat[r + 1]);
-@@ -827,20 +831,25 @@
+@@ -830,20 +834,25 @@
                                            LATENCY_GAP_CYCLES, r));
          u_registers.read(ADDR_COMMIT_LATENCY, latency);
          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
@@ -94,7 +94,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1312,12 +1321,16 @@
+@@ -1315,12 +1324,16 @@
        end
      end
  
@@ -115,7 +115,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1339,6 +1352,11 @@
+@@ -1342,6 +1355,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -127,7 +127,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1355,10 +1373,11 @@
+@@ -1358,10 +1376,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -141,7 +141,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1369,6 +1388,44 @@
+@@ -1372,6 +1391,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -186,15 +186,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1380,6 +1437,7 @@
-     if (!$value$plusargs("seed=%d", seed)) begin
-       seed = 1;
-     end
-+    void'($value$plusargs("cases=%s", case_folder));
-     deadline_ns = 100000.0;
-     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
- 
-@@ -1402,8 +1460,7 @@
+@@ -1406,8 +1463,7 @@
        "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
@@ -204,7 +196,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        "workload": test_sustained("workload", 0.999);
        "wide_list": test_sustained("wide_list", 0.999);
        "wide_columns": begin
-@@ -1412,11 +1469,39 @@
+@@ -1416,11 +1472,39 @@
          test_sustained("narrow_columns_spread", 0.999);
        end
        "null_pairs": test_sustained("null_pairs", 0.999);
@@ -242,9 +234,9 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +      "run_rules": test_run_rules("");
 +      "run_saturation", "run_across_close", "run_flush", "run_one_page", "run_refill", "run_null_columns":
 +        test_run_rules(test_name);
-       // DR-4 and DR-7 commit latency
-       "latency": test_latency();
-       // DR-9 resets, the first from a random start state
+       // One rate case of any folder, for example of the random-schema regression: +case=NAME, and
+       // +floor=F for its lowest rate where the drain bound allows less than one entry per cycle
+       "rate_case": begin
 diff -ruN a/tb/ncs_tb_page_monitor.sv b/tb/ncs_tb_page_monitor.sv
 --- a/tb/ncs_tb_page_monitor.sv
 +++ b/tb/ncs_tb_page_monitor.sv
@@ -276,16 +268,15 @@ diff -ruN a/tb/ncs_tb_page_monitor.sv b/tb/ncs_tb_page_monitor.sv
 diff -ruN a/tb/ncs_tb_pkg.sv b/tb/ncs_tb_pkg.sv
 --- a/tb/ncs_tb_pkg.sv
 +++ b/tb/ncs_tb_pkg.sv
-@@ -77,12 +77,15 @@
-     return state;
+@@ -78,14 +78,14 @@
    endfunction
  
-+  // Folder that holds the case folders, moved with +cases=FOLDER
+   // Folder that holds the case folders, moved with +cases=FOLDER
+-  string case_folder = "tests/cases";
 +  string case_folder = "tests/cases/v2";
-+
+ 
    function automatic string case_path(string case_name, string file_name);
--    return {"tests/cases/", case_name, "/", file_name};
-+    return {case_folder, "/", case_name, "/", file_name};
+     return {case_folder, "/", case_name, "/", file_name};
    endfunction
  
    // Format version in header word 1 of every page
@@ -294,7 +285,7 @@ diff -ruN a/tb/ncs_tb_pkg.sv b/tb/ncs_tb_pkg.sv
  
    // Record input vectors: beats.mem and records.mem
    class RecordVectors;
-@@ -398,8 +401,10 @@
+@@ -401,8 +401,10 @@
        if (PAGE_VERSION == 1) begin
          repeat (level_words) page.push_back('0);
        end else if (level_words != 0) begin

@@ -20,6 +20,9 @@ module ncs_tb;
 
   real clk_period_ns = 1.176;
   string test_name = "";
+  // Case and floor of the rate_case test
+  string rate_case_name = "";
+  real rate_case_floor = 0.999;
   // Lowest rate of the run's shapes, negative until one is measured
   real run_rate = -1.0;
   int unsigned seed = 1;
@@ -1380,6 +1383,7 @@ module ncs_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    void'($value$plusargs("cases=%s", case_folder));
     deadline_ns = 100000.0;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
 
@@ -1416,6 +1420,16 @@ module ncs_tb;
         test_sustained("null_columns", NULL_RATE_FLOOR);
         test_sustained("null_columns_spread", 0.999);
         test_sustained("lane_bursts", 0.999);
+      end
+      // One rate case of any folder, for example of the random-schema regression: +case=NAME, and
+      // +floor=F for its lowest rate where the drain bound allows less than one entry per cycle
+      "rate_case": begin
+        void'($value$plusargs("floor=%f", rate_case_floor));
+        if ($value$plusargs("case=%s", rate_case_name)) begin
+          test_sustained(rate_case_name, rate_case_floor);
+        end else begin
+          fail("rate_case: no +case=NAME");
+        end
       end
       // DR-4 and DR-7 commit latency
       "latency": test_latency();

@@ -77,8 +77,11 @@ package ncs_tb_pkg;
     return state;
   endfunction
 
+  // Folder that holds the case folders, moved with +cases=FOLDER
+  string case_folder = "tests/cases";
+
   function automatic string case_path(string case_name, string file_name);
-    return {"tests/cases/", case_name, "/", file_name};
+    return {case_folder, "/", case_name, "/", file_name};
   endfunction
 
   // Format version in header word 1 of every page
