@@ -261,3 +261,6 @@ include eco/eco.mk
 
 # Cycle accounting of the rate shapes, outside the sign-off testbench
 include tb/probe/probe.mk
+
+# Rate regression on seeded random schemas
+include tb/rate/rate.mk

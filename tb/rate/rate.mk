@@ -1,0 +1,45 @@
+# Rate regression on seeded random schemas, make rate-regression, into $(BUILD)/rate_regression
+# model/rate_schemas.py writes every case of RATE_SCHEMAS schemas from seed RATE_FIRST_SEED for each
+# stepping, and the top testbench of each revision runs each case as a run of its own (+test=rate_case),
+# RATE_JOBS side by side with one thread each. scripts/rate_regression.py then reads every log and
+# fails unless each case ran, passed and gave its RATE line. RATE_HOLD_TO_RULE=1 holds every case to
+# the rule's floor instead of its own, which the packed mappings must fail.
+RATE_REGRESSION = $(BUILD)/rate_regression
+RATE_FIRST_SEED ?= 1
+RATE_SCHEMAS ?= 8
+RATE_JOBS ?= 8
+RATE_HOLD_TO_RULE ?= 0
+
+.PHONY: rate-regression rate-cases
+rate-regression: BUILD := $(abspath $(BUILD))
+rate-regression: revb
+	rm -rf $(RATE_REGRESSION)
+	mkdir -p $(RATE_REGRESSION) $(BUILD)/sim
+	for stepping in 1 2; do \
+		$(PYTHON) -m model.rate_schemas $(RATE_REGRESSION)/stepping_$$stepping/rates --stepping $$stepping \
+		--seeds $(RATE_FIRST_SEED) $(RATE_SCHEMAS) --jobs $(RATE_JOBS) \
+		$(if $(filter 1,$(RATE_HOLD_TO_RULE)),--hold-to-rule) || exit 1; \
+	done
+	$(MAKE) --no-print-directory rate-cases RATE_FOLDER=$(RATE_REGRESSION)/stepping_1/rates \
+		RATE_ROOT=$(RATE_REGRESSION)/stepping_1/rates RATE_SOURCES=$(CURDIR)
+	$(MAKE) --no-print-directory rate-cases RATE_FOLDER=$(RATE_REGRESSION)/stepping_2/rates \
+		RATE_ROOT=$(RATE_REGRESSION)/stepping_2 RATE_SOURCES=$(REVB)
+	$(PYTHON) scripts/rate_regression.py --folder "Revision A" $(RATE_REGRESSION)/stepping_1/rates \
+		--folder "Revision B" $(RATE_REGRESSION)/stepping_2/rates --output $(RATE_REGRESSION)/summary.txt
+
+# Every case of RATE_FOLDER on the testbench in RATE_SOURCES, which finds it below RATE_ROOT: revision
+# B's testbench takes its rate cases from the folder rates/ of its case folder. The first case runs
+# alone, so that the simulator's cache holds the build before the others start.
+ifneq ($(RATE_FOLDER),)
+RATE_CASES := $(shell cut -d' ' -f1 $(RATE_FOLDER)/cases.txt)
+RATE_LOGS := $(addprefix $(RATE_FOLDER)/,$(addsuffix .log,$(RATE_CASES)))
+rate-cases: THREADS := 1
+rate-cases:
+	$(MAKE) --no-print-directory $(firstword $(RATE_LOGS))
+	$(MAKE) --no-print-directory -j$(RATE_JOBS) $(RATE_LOGS)
+
+$(RATE_FOLDER)/%.log: $(RATE_FOLDER)/cases.txt
+	@floor=$$(awk '$$1 == "$*" {print $$2}' $<); \
+	cd $(RATE_SOURCES) && $(call simulate,+test=rate_case +seed=1 +case=$* +floor=$$floor +cases=$(RATE_ROOT)) \
+	> $@.part 2>&1; echo "exit status $$?" >> $@.part; mv $@.part $@
+endif
