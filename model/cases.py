@@ -457,13 +457,13 @@ def null_pairs(minimum_entries=RATE_ENTRIES + 6000):
     return case
 
 
-def narrow_columns(name="narrow_columns", places=((0, 0), (0, 2), (0, 4)), entries=RATE_ENTRIES):
+def narrow_columns(name="narrow_columns", places=((0, 0), (0, 2), (0, 4)), entries=RATE_ENTRIES, width=1):
     rng = random.Random(1019)
     # Two 1-bit columns of one parity and a 64-bit column, all without level bits. Flat records put
     # one entry in each column in turn, so the 1-bit columns rewrite their partial words in one value
     # SRAM for 192 cycles after each page turn.
-    leaves = [Leaf(leaf_name, REQUIRED, width, lane=lane, column=column)
-              for leaf_name, width, (lane, column) in zip(("a", "b", "wide"), (1, 1, 64), places)]
+    leaves = [Leaf(leaf_name, REQUIRED, leaf_width, lane=lane, column=column)
+              for leaf_name, leaf_width, (lane, column) in zip(("a", "b", "wide"), (width, width, 64), places)]
     case = Case(name, Schema(Group("root", REQUIRED, leaves)))
     while len(case.records) * len(leaves) < entries:
         case.add({leaf.name: random_value(rng, leaf) for leaf in leaves})
@@ -498,6 +498,16 @@ def rate_shape_cases():
         narrow_columns(entries=SHORT_RATE_ENTRIES),
         narrow_columns("narrow_columns_spread", places=spread(3), entries=SHORT_RATE_ENTRIES),
         lane_bursts(SHORT_RATE_ENTRIES),
+    ]
+
+
+def accounting_cases():
+    """Narrow-column shapes that only the rate accounting runs: two columns of 8 and of 16 bits of
+    one parity, and two 1-bit columns of different parity, each beside a 64-bit column of lane 0."""
+    return [
+        narrow_columns("narrow_8", entries=SHORT_RATE_ENTRIES, width=8),
+        narrow_columns("narrow_16", entries=SHORT_RATE_ENTRIES, width=16),
+        narrow_columns("narrow_parity", places=((0, 0), (0, 1), (0, 4)), entries=SHORT_RATE_ENTRIES),
     ]
 
 

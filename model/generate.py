@@ -5,7 +5,7 @@ import shutil
 from dataclasses import dataclass
 from pathlib import Path
 
-from model.cases import all_cases, rate_shape_cases
+from model.cases import accounting_cases, all_cases, rate_shape_cases
 from model.cases_v2 import second_stepping_cases
 from model.lane_vectors import lane_files
 from model.lanes import Lanes
@@ -106,8 +106,9 @@ def write_case(case, folder, lanes_type=Lanes):
     return expected
 
 
-def write_all(out, stepping=1):
-    """Writes every case below ``out``; returns one summary row per case."""
+def write_all(out, stepping=1, accounting=False):
+    """Writes every case below ``out``, or only the rate accounting's own shapes; returns one summary
+    row per case."""
     for old in out.iterdir() if out.exists() else []:
         if (old / "meta.mem").is_file():
             shutil.rmtree(old)
@@ -116,6 +117,8 @@ def write_all(out, stepping=1):
     cases, lanes_type = all_cases() + rate_shape_cases(), Lanes
     if stepping == 2:
         cases, lanes_type = all_cases() + second_stepping_cases(), RunLanes
+    if accounting:
+        cases = accounting_cases()
 
     rows = []
     for case in cases:
@@ -130,14 +133,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stepping", type=int, choices=(1, 2), default=1)
     parser.add_argument("--out", type=Path)
+    parser.add_argument("--accounting", action="store_true",
+                        help="only the shapes of the rate accounting, into --out")
     arguments = parser.parse_args()
+    if arguments.accounting and arguments.out is None:
+        parser.error("--accounting needs --out")
 
     out = arguments.out or REPOSITORY / "tests" / "cases"
     if arguments.out is None and arguments.stepping == 2:
         out = out / SECOND_STEPPING
 
     print(f"{'case':<16} {'records':>8} {'beats':>7} {'entries':>8} {'nulls':>6} {'pages':>6}")
-    for name, records, beats, entries, nulls, pages in write_all(out, arguments.stepping):
+    for name, records, beats, entries, nulls, pages in write_all(out, arguments.stepping, arguments.accounting):
         print(f"{name:<16} {records:>8} {beats:>7} {entries:>8} {nulls:>6} {pages:>6}")
 
 

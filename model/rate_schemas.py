@@ -17,7 +17,8 @@ from dataclasses import dataclass, replace
 from fractions import Fraction
 from pathlib import Path
 
-from model.cases import MAX_RECORD_ENTRIES, SHORT_RATE_ENTRIES, WIDTHS, Case, random_value, record_entries, spread
+from model.cases import (MAX_RECORD_ENTRIES, SHORT_RATE_ENTRIES, WIDTHS, Case, narrow_columns, null_columns,
+                         random_value, record_entries, spread)
 from model.dremel import stripe
 from model.generate import write_case
 from model.lanes import Lanes
@@ -288,6 +289,17 @@ def schema_cases(seed, entries=SHORT_RATE_ENTRIES, stepping=1, mappings=MAPPINGS
     return result
 
 
+def listed_cases(entries=SHORT_RATE_ENTRIES, stepping=1):
+    """The drain bound's two listed streams, each with the floor that the bound gives it, so that the
+    regression holds at least these cases under 0.999."""
+    result = []
+    for case in (null_columns("listed_null_columns", minimum_entries=entries),
+                 narrow_columns("listed_narrow_columns", entries=entries)):
+        floor, reasons = case_floor(case.schema, stepping)
+        result.append(RateCase(case, 0, "listed", "packed", floor, reasons))
+    return result
+
+
 def describe(schema):
     leaves = schema.leaves()
     groups = [node for node in schema.nodes[1:] if not node.is_leaf]
@@ -311,19 +323,22 @@ def main():
         shutil.rmtree(arguments.out)
     arguments.out.mkdir(parents=True)
     first, count = arguments.seeds
-    jobs = [(seed, arguments) for seed in range(first, first + count)]
+    jobs = [(seed, arguments) for seed in [0] + list(range(first, first + count))]
     with multiprocessing.Pool(arguments.jobs) as pool:
         lines = [line for part in pool.starmap(write_schema, jobs) for line in part]
     (arguments.out / "cases.txt").write_text("\n".join(lines) + "\n")
-    print(f"{len(lines)} cases of {count} schemas in {arguments.out}")
+    print(f"{len(lines)} cases of {count} schemas and the listed streams in {arguments.out}")
 
 
 def write_schema(seed, arguments):
-    """Case folders of one schema, and a line of the case list for each: name, floor, seed, kind,
-    mapping, records, entries, what sets the floor, and the schema's size."""
+    """Case folders of one schema (seed 0 for the listed streams), and a line of the case list for
+    each: name, floor, seed, kind, mapping, records, entries, what sets the floor, and the schema's
+    size."""
     lanes_type = RunLanes if arguments.stepping == 2 else Lanes
     lines = []
-    for item in schema_cases(seed, arguments.entries, arguments.stepping):
+    items = listed_cases(arguments.entries, arguments.stepping) if seed == 0 else \
+        schema_cases(seed, arguments.entries, arguments.stepping)
+    for item in items:
         floor = FULL_RATE if arguments.hold_to_rule else item.floor
         expected = write_case(item.case, arguments.out / item.case.name, lanes_type)
         lines.append(f"{item.case.name} {float(floor):.6f} {item.seed} {item.kind} {item.mapping} "

@@ -48,12 +48,14 @@ cores=${CI_CORES:-$(nproc)}
 chain=$(( cores >= 10 ? cores / 5 : 1 ))
 function_budget=$(( cores - chain ))
 [ "$function_budget" -ge 5 ] || function_budget=5
+# The rate regression's two runs at a time come on top, and lengthen no path.
+RATE_JOBS=2
 share() {
   local threads=$(( function_budget * $1 / 12 ))
   [ "$threads" -ge 1 ] || threads=1
   echo "$threads"
 }
-echo "ci: $cores cores, flow chain $chain threads, function runs $function_budget threads"
+echo "ci: $cores cores, flow chain $chain threads, function runs $function_budget threads, rate regression $RATE_JOBS beside them"
 
 # Revision B's configurations read the patched copy that make revb writes,
 # so it comes first; if it fails, their runs fail too.
@@ -79,6 +81,17 @@ function_step ncs_lane_revb "$FUNCTION" "$(share 3)" &
 job_ncs_lane_revb=$!
 function_step ncs_top_revb lock,design,bench "$(share 1)" &
 job_ncs_top_revb=$!
+
+# Rate regression of both revisions on random schemas, beside the function runs
+rate_regression() {
+  local begin=$SECONDS
+  make rate-regression RATE_JOBS=$RATE_JOBS > build/ci/rate_regression.log 2>&1
+  local status=$?
+  echo "$((SECONDS - begin))" > build/ci/rate_regression.seconds
+  return $status
+}
+rate_regression &
+job_rate_regression=$!
 
 # Model tests of both steppings, side by side
 model_tests() {
@@ -110,6 +123,12 @@ for level in "${function_runs[@]}"; do
   grep -E '^(PASS|FAIL|OPEN) |^SIGNOFF' "build/ci/function_$level.log"
   record "function $level" $status "$(cat "build/ci/function_$level.seconds" 2>/dev/null || echo 0)"
 done
+
+echo "=== rate regression"
+wait "$job_rate_regression"
+status=$?
+grep -E '^(  Revision|LISTED MISS|FAIL|rate regression)' build/ci/rate_regression.log | grep -v '^  Revision [AB]: '
+record "rate regression" $status "$(cat build/ci/rate_regression.seconds 2>/dev/null || echo 0)"
 
 echo "=== longest steps"
 printf '%s\n' "${timings[@]}" | sort -rn | head -6

@@ -3,7 +3,9 @@
 
 A case passes when its run exited 0, printed BENCH PASS and gave its RATE line. The testbench has
 already held the case's rate to the floor in the case list. The script fails on a case without a log,
-an exit status, a verdict or a RATE line, and on a line of the case list that it cannot read.
+an exit status, a verdict or a RATE line, and on a line of the case list that it cannot read. A case
+in the list of misses is reported as a listed miss while it fails, and fails the script once it
+passes, so that the list follows the design.
 """
 
 import argparse
@@ -66,14 +68,34 @@ def read_log(case, folder):
     return figure, rate, None
 
 
+def read_misses(path):
+    """Listed misses: lines of 'LABEL | CASE | cause', with # comments."""
+    misses = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        parts = [part.strip() for part in line.split("|")]
+        if len(parts) != 3 or not all(parts):
+            raise ValueError(f"{path} line {number}: cannot read '{line}'")
+        misses[(parts[0], parts[1])] = parts[2]
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--folder", nargs=2, action="append", required=True, metavar=("LABEL", "FOLDER"))
+    parser.add_argument("--misses", type=Path, required=True, help="list of the listed misses")
     parser.add_argument("--output", type=Path, required=True)
     arguments = parser.parse_args()
 
     lines = []
     failures = []
+    listed = []
+    try:
+        misses = read_misses(arguments.misses)
+    except (OSError, ValueError) as error:
+        failures.append(str(error))
+        misses = {}
     for label, folder in arguments.folder:
         folder = Path(folder)
         try:
@@ -81,7 +103,8 @@ def main():
         except (OSError, ValueError) as error:
             failures.append(f"{label}: {error}")
             continue
-        lines.append(f"{label}: {len(cases)} cases of {len({case['seed'] for case in cases})} schemas, "
+        lines.append(f"{label}: {len(cases)} cases of {len({case['seed'] for case in cases} - {0})} schemas "
+                     f"and the listed streams, "
                      f"{sum(case['records'] for case in cases)} records, "
                      f"{sum(case['entries'] for case in cases)} entries")
         lines.append(f"  {'case':<22} {'floor':>6} {'rate':>8} {'figure':>6}  what sets the floor")
@@ -91,12 +114,18 @@ def main():
             figure, rate, failure = read_log(case, folder)
             shown = f"{rate:8.5f}" if rate is not None else f"{'-':>8}"
             shown_figure = f"{figure:6.3f}" if figure is not None else f"{'-':>6}"
-            lines.append(f"  {case['name']:<22} {case['floor']:6.3f} {shown} {shown_figure}  {case['reasons']}"
-                         + (f"  FAIL: {failure}" if failure else ""))
+            miss = misses.get((label, case["name"]))
+            mark = f"  LISTED MISS: {failure}" if failure and miss else f"  FAIL: {failure}" if failure else ""
+            lines.append(f"  {case['name']:<22} {case['floor']:6.3f} {shown} {shown_figure}  {case['reasons']}{mark}")
+            if failure and miss:
+                listed.append(f"{label} {case['name']}: {failure}; {miss}")
+                continue
             if failure:
                 failures.append(f"{label} {case['name']}: {failure}")
                 continue
-            mapping = case["mapping"]
+            if miss:
+                failures.append(f"{label} {case['name']}: passes, but it is a listed miss")
+            mapping = "listed streams" if case["kind"] == "listed" else case["mapping"]
             tally[mapping]["cases"] += 1
             tally[mapping]["at 1.000"] += figure >= 1.0
             tally[mapping]["under 0.999"] += figure < FULL_RATE
@@ -108,9 +137,12 @@ def main():
                          f"({lowest[mapping][1]})")
         lines.append("")
 
+    for miss in listed:
+        lines.append(f"LISTED MISS {miss}")
     for failure in failures:
         lines.append(f"FAIL {failure}")
-    lines.append(f"rate regression: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
+    lines.append(f"rate regression: {'FAIL' if failures else 'PASS'}, {len(failures)} failures, "
+                 f"{len(listed)} listed misses")
     arguments.output.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     sys.exit(1 if failures else 0)

@@ -1,8 +1,11 @@
-# Cycle accounting of the null rate shapes and the narrow-column shape, make rate-accounting, into
+# Cycle accounting of the null rate shapes and the narrow-column shapes, make rate-accounting, into
 # $(BUILD)/rate_accounting. The probe wraps the top testbench in the simulator and traces the emit stage
 # and the lanes; the script checks that every window's cycles add up and writes the tables of each run.
 RATE_ACCOUNTING = $(BUILD)/rate_accounting
 RATE_PROBE := tb/probe/ncs_rate_probe.sv
+# Narrow columns of 8 and 16 bits, and 1-bit columns of different parity, written by the model
+NARROW_SHAPES := narrow_8 narrow_16 narrow_parity
+NARROW_FLOOR := 0.99
 
 .PHONY: rate-accounting
 rate-accounting: BUILD := $(abspath $(BUILD))
@@ -33,3 +36,19 @@ rate-accounting: revb
 	$(PYTHON) scripts/rate_accounting.py --label "Revision B" --value-shape narrow_columns \
 	--log $(RATE_ACCOUNTING)/narrow_b.log --trace $(RATE_ACCOUNTING)/narrow_b.trace \
 	--output $(RATE_ACCOUNTING)/narrow_b.txt
+	$(PYTHON) -m model.generate --accounting --out $(RATE_ACCOUNTING)/cases_a
+	$(PYTHON) -m model.generate --accounting --stepping 2 --out $(RATE_ACCOUNTING)/cases_b/rates
+	for shape in $(NARROW_SHAPES); do \
+		$(call simulate_bench,tb/ncs_tb.f $(RATE_PROBE),ncs_rate_probe,+test=rate_case +seed=11 +case=$$shape \
+		+floor=$(NARROW_FLOOR) +cases=$(RATE_ACCOUNTING)/cases_a +probe_trace=$(RATE_ACCOUNTING)/$${shape}_a.trace) \
+		> $(RATE_ACCOUNTING)/$${shape}_a.log 2>&1 || { tail -20 $(RATE_ACCOUNTING)/$${shape}_a.log; exit 1; }; \
+		(cd $(REVB) && $(call simulate_bench,tb/ncs_tb.f $(CURDIR)/$(RATE_PROBE),ncs_rate_probe,+test=rate_case +seed=11 \
+		+case=$$shape +floor=$(NARROW_FLOOR) +cases=$(RATE_ACCOUNTING)/cases_b \
+		+probe_trace=$(RATE_ACCOUNTING)/$${shape}_b.trace)) > $(RATE_ACCOUNTING)/$${shape}_b.log 2>&1 \
+		|| { tail -20 $(RATE_ACCOUNTING)/$${shape}_b.log; exit 1; }; \
+		for revision in a b; do \
+			$(PYTHON) scripts/rate_accounting.py --label "Revision $$(echo $$revision | tr ab AB)" --value-shape $$shape \
+			--log $(RATE_ACCOUNTING)/$${shape}_$$revision.log --trace $(RATE_ACCOUNTING)/$${shape}_$$revision.trace \
+			--output $(RATE_ACCOUNTING)/$${shape}_$$revision.txt || exit 1; \
+		done; \
+	done
