@@ -289,14 +289,35 @@ def schema_cases(seed, entries=SHORT_RATE_ENTRIES, stepping=1, mappings=MAPPINGS
     return result
 
 
+def lane_nulls(entries=SHORT_RATE_ENTRIES):
+    """Nulls of six columns of one lane in consecutive cycles, under the rule. Instances of a
+    repeated item of 24 optional leaves alternate between every leaf present and lane 0's six leaves
+    absent, so lane 0 takes six nulls in a row at the end of every second instance. With 6 bits of
+    levels a word holds nine entry slots, so every second word turn falls on such a null while the
+    word before holds a present entry not yet written, and leaf 0 is 64 bits wide so that its pages
+    close on the entry after a burst."""
+    rng = random.Random(1021)
+    leaves = [Leaf(f"c{index}", OPTIONAL, 64 if index == 0 else 8, lane=lane, column=column, level_bits=(3, 3))
+              for index, (lane, column) in enumerate(spread(LANES * COLUMNS))]
+    case = Case("rule_lane_nulls", Schema(Group("root", REQUIRED, [Group("item", REPEATED, leaves)])))
+    total = 0
+    while total < entries:
+        full = {leaf.name: random_value(rng, leaf) for leaf in leaves}
+        gap = {leaf.name: random_value(rng, leaf) for leaf in leaves if leaf.lane != 0}
+        case.add({"item": [full, gap]})
+        total += 2 * len(leaves)
+    return case
+
+
 def listed_cases(entries=SHORT_RATE_ENTRIES, stepping=1):
     """The drain bound's two listed streams, each with the floor that the bound gives it, so that the
-    regression holds at least these cases under 0.999."""
+    regression holds at least these cases under 0.999, and a directed stream under the rule."""
     result = []
     for case in (null_columns("listed_null_columns", minimum_entries=entries),
                  narrow_columns("listed_narrow_columns", entries=entries)):
         floor, reasons = case_floor(case.schema, stepping)
         result.append(RateCase(case, 0, "listed", "packed", floor, reasons))
+    result.append(RateCase(lane_nulls(entries), 0, "directed", "rule", FULL_RATE, ["mapping rule"]))
     return result
 
 

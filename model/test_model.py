@@ -4,9 +4,10 @@ import filecmp
 import random
 import tempfile
 import unittest
+from fractions import Fraction
 from pathlib import Path
 
-from model import cases, generate
+from model import cases, generate, rate_schemas
 from model.dremel import stripe
 from model.lanes import Column, Lanes
 from model.schema import COLUMNS, ColumnSettings, Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
@@ -475,6 +476,70 @@ class VectorTest(unittest.TestCase):
             self.assertTrue(cases.SHORT_RATE_ENTRIES <= sizes[name] <= 34000, f"{name}: {sizes[name]}")
         others = long_cases + short_cases
         self.assertLess(sum(size for name, size in sizes.items() if name not in others), 40000)
+
+
+def rule_breaks(schema):
+    """Groups (the root and repeated groups with two or more leaves below) in which one lane holds
+    more than half of the leaves."""
+    broken = []
+    for node in schema.nodes:
+        if node.is_leaf or (node.index != 0 and node.repetition != REPEATED):
+            continue
+        leaves = schema.leaves_under(node.index)
+        if len(leaves) < 2:
+            continue
+        counts = [sum(schema.nodes[index].lane == lane for index in leaves) for lane in range(4)]
+        if 2 * max(counts) > len(leaves):
+            broken.append(node.name)
+    return broken
+
+
+class RateSchemaTest(unittest.TestCase):
+    def test_schemas_within_limits(self):
+        for seed in range(1, 41):
+            root = rate_schemas.random_tree(random.Random(seed))
+            for mapping in rate_schemas.MAPPINGS:
+                schema = rate_schemas.placed_schema(root, mapping, list(range(24)))
+                self.assertLessEqual(len(schema.nodes), 64)
+                self.assertLessEqual(len(schema.leaves()), 24)
+                self.assertLessEqual(max(node.depth for node in schema.nodes if not node.is_leaf), 15)
+
+    def test_mappings(self):
+        broken = 0
+        for seed in range(1, 41):
+            root = rate_schemas.random_tree(random.Random(seed))
+            rule = rate_schemas.placed_schema(root, "rule")
+            self.assertEqual(rule_breaks(rule), [], f"seed {seed}")
+            packed = rate_schemas.placed_schema(root, "packed")
+            broken += bool(rule_breaks(packed))
+            narrow = rate_schemas.placed_schema(root, "narrow")
+            wide_lanes = {node.lane for node in narrow.leaves() if node.description.width == 64}
+            narrow_leaves = [node for node in narrow.leaves() if node.description.width <= 16]
+            beside = sum(node.lane in wide_lanes for node in narrow_leaves)
+            self.assertEqual(beside, min(len(narrow_leaves), 5 * len(wide_lanes)), f"seed {seed}")
+        self.assertEqual(broken, 40)
+
+    def test_records(self):
+        rng = random.Random(7)
+        schema = rate_schemas.placed_schema(rate_schemas.random_tree(rng), "rule")
+        for kind in rate_schemas.KINDS:
+            records = rate_schemas.random_records(random.Random(3), schema, kind, 3000)
+            entries = [cases.record_entries(schema, data) for data in records]
+            self.assertTrue(all(count <= cases.MAX_RECORD_ENTRIES for count in entries))
+            self.assertGreaterEqual(sum(entries), 3000)
+
+    def test_floors(self):
+        # Fewest entries of a closed level word (specification, Drain bound and Level word writes)
+        self.assertEqual([rate_schemas.entries_per_word(bits, 1) for bits in (3, 8, 10)], [21, 8, 6])
+        self.assertEqual([rate_schemas.entries_per_word(bits, 2) for bits in (3, 8, 10)], [8, 6, 5])
+        listed = {item.case.name: item.floor for item in rate_schemas.listed_cases(2000, 1)}
+        self.assertEqual(listed, {"listed_null_columns": Fraction(8, 10), "listed_narrow_columns": Fraction(99, 100),
+                                  "rule_lane_nulls": Fraction(999, 1000)})
+        directed = rate_schemas.lane_nulls(2000)
+        self.assertEqual(rule_breaks(directed.schema), [])
+        for item in rate_schemas.schema_cases(3, 2000):
+            if item.mapping == "rule":
+                self.assertEqual(item.floor, Fraction(999, 1000))
 
 
 if __name__ == "__main__":

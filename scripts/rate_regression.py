@@ -125,7 +125,7 @@ def main():
                 continue
             if miss:
                 failures.append(f"{label} {case['name']}: passes, but it is a listed miss")
-            mapping = "listed streams" if case["kind"] == "listed" else case["mapping"]
+            mapping = {"listed": "listed streams", "directed": "directed"}.get(case["kind"], case["mapping"])
             tally[mapping]["cases"] += 1
             tally[mapping]["at 1.000"] += figure >= 1.0
             tally[mapping]["under 0.999"] += figure < FULL_RATE
