@@ -404,6 +404,10 @@ need more than the ports give when one lane takes nearly every entry:
   also serve its share of the 64-bit column's writes and reads at each
   page turn of the 1-bit columns. The stream is taken at 0.996 entries per
   cycle (the top testbench's ``narrow_columns`` shape, in both steppings).
+  Two columns of 8 or 16 bits in the same place, or two 1-bit columns of
+  different parity, are taken at one entry per cycle, because their
+  partial words change SRAM every 24 cycles or sooner, or lie in different
+  SRAMs.
 
 Mapping rule. Both streams need one lane to take entries of three or more of
 its columns in nearly every cycle. Every instance of a group gives every
@@ -426,6 +430,21 @@ lane, and those that the next instance gives it, may still come in
 consecutive cycles (up to twelve over six columns), and the lane takes such
 bursts at full rate. The rule is sufficient, not necessary, and it places no
 limit on value widths or level widths.
+
+The rule and the two exceptions are argued from port capacity, and they
+were run on seeded random schemas (``make rate-regression`` at commit
+4fe17a5). Eight schemas of 6 to 24 leaves, nested up to 15 groups deep,
+each carried four record sets of about 33,000 entries (random, mostly
+null, long lists, and a mix of the three). Every set ran in both steppings
+under the rule and under three mappings against it: six leaves to a lane
+in node order, the six leaves with the most entries in one lane, and every
+narrow leaf beside a 64-bit leaf of one lane. Each of the 256 cases
+measured a window of about 30,000 entries at 1.000 entries per cycle, so no
+stream outside the two exceptions was found under one entry per cycle. In
+the second stepping one of these cases, under a mapping against the rule,
+lost a level word, and so does a directed stream under the rule that gives
+one lane six nulls in a row (Second stepping, Level word writes). Both read
+1.000 entries per cycle, and both are known misses of that stepping.
 
 A schema never has more leaves than the 24 columns. Two leaves may share a
 column only if they never appear in the same record, and every record
@@ -851,10 +870,17 @@ entries per cycle: 0.94 with 3 bits of levels, 0.875 with 8 and 0.83 with
 extend long runs still write their level words through, one write for each
 null, and their pages hold few level words to read. Present entries cost at
 most 0.4 level SRAM accesses each and keep one entry per cycle. The plan
-derives the bound for each shape (Drain bound of the second stepping). A
-null still costs at most one level write and ``e`` is at least 5, so the
-mapping rule of Lane pages keeps every record at one entry per cycle in
-this stepping too.
+derives the bound for each shape (Drain bound of the second stepping).
+
+A null that starts a slot in the next word while the word before holds a
+present entry not yet written costs two level writes: the final write of
+the word before and its own. That happens at most once per level word of a
+column, so it adds at most ``1 / e`` of an access per entry, and with ``e``
+at least 5 the mapping rule of Lane pages keeps every record at one entry
+per cycle in this stepping too. Such nulls in consecutive cycles in several
+columns of one lane can still come faster than the level SRAM drains them,
+even under the mapping rule, and every one of those writes must be kept
+until the port is free.
 
 Example
 ~~~~~~~
