@@ -52,3 +52,23 @@ rate-accounting: revb
 			--output $(RATE_ACCOUNTING)/$${shape}_$$revision.txt || exit 1; \
 		done; \
 	done
+
+# Level write port of revision B's lane around the first queue overflow of each listed miss of the rate
+# regression, make queue-trace, into $(BUILD)/queue_trace. Both runs fail their testbench, as listed.
+QUEUE_TRACE = $(BUILD)/queue_trace
+QUEUE_PROBE := tb/probe/ncs_queue_probe.sv
+
+.PHONY: queue-trace
+queue-trace: BUILD := $(abspath $(BUILD))
+queue-trace: THREADS := 2
+queue-trace: revb
+	rm -rf $(QUEUE_TRACE)
+	mkdir -p $(QUEUE_TRACE) $(BUILD)/sim
+	$(PYTHON) -m model.rate_schemas $(QUEUE_TRACE)/cases/rates --stepping 2 --seeds 4 1 --jobs 2
+	cd $(REVB) && $(call simulate_bench,tb/ncs_tb.f $(CURDIR)/$(QUEUE_PROBE),ncs_queue_probe,+test=rate_case +seed=1 \
+	+case=rule_lane_nulls +floor=0.999 +cases=$(QUEUE_TRACE)/cases +probe_lane=0 +probe_from_ns=8625 \
+	+probe_to_ns=8642) > $(QUEUE_TRACE)/rule_lane_nulls.log 2>&1; echo "exit status $$?" >> $(QUEUE_TRACE)/rule_lane_nulls.log
+	cd $(REVB) && $(call simulate_bench,tb/ncs_tb.f $(CURDIR)/$(QUEUE_PROBE),ncs_queue_probe,+test=rate_case +seed=1 \
+	+case=s4_mixed_busiest +floor=0.75 +cases=$(QUEUE_TRACE)/cases +probe_lane=1 +probe_from_ns=40725 \
+	+probe_to_ns=40737) > $(QUEUE_TRACE)/s4_mixed_busiest.log 2>&1; echo "exit status $$?" >> $(QUEUE_TRACE)/s4_mixed_busiest.log
+	grep -h -E "^PROBE|no_queue_overflow|exit status" $(QUEUE_TRACE)/rule_lane_nulls.log $(QUEUE_TRACE)/s4_mixed_busiest.log
