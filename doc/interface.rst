@@ -433,8 +433,8 @@ limit on value widths or level widths.
 
 The rule and the two exceptions are argued from port capacity, and they
 were run on seeded random schemas (``make rate-regression`` at commit
-4fe17a5). Eight schemas of 6 to 24 leaves, nested up to 15 groups deep,
-each carried four record sets of about 33,000 entries (random, mostly
+4fe17a5). Eight schemas of 7 to 24 leaves and up to 37 nodes, with groups
+nested up to eight deep, each carried four record sets of about 33,000 entries (random, mostly
 null, long lists, and a mix of the three). Every set ran in both steppings
 under the rule and under three mappings against it: six leaves to a lane
 in node order, the six leaves with the most entries in one lane, and every
