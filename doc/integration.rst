@@ -392,6 +392,21 @@ gives every leaf an entry. A wider table is shredded in several passes of
 at most 24 leaves each, with a flush and a new schema between them, and
 each pass is mapped by the same rule.
 
+The rule was run on random schemas as well as argued. ``make
+rate-regression`` at commit 4fe17a5 drew eight schemas (seeds 1 to 8, 7 to
+24 leaves, groups up to eight deep) and gave each four record sets of about
+33,000 entries: random, mostly null, long lists, and a mix. Each set ran on
+both revisions' top testbenches under the rule and under three mappings
+that break it (six leaves to a lane in node order, the busiest six leaves
+in one lane, and the narrow leaves beside a 64-bit leaf), and all 256
+cases took 1.000 entries per cycle over windows of about 30,000 entries.
+The mappings that break the rule did no worse on these records, because
+ordinary records rarely give one lane nearly every entry, but the rule is
+still what keeps the two listed streams away. What the regression did find
+is revision B's lost level words (Known misses), which the rule does not
+prevent. The run record Rate regression on random schemas gives every
+case.
+
 Revisions
 ---------
 
@@ -429,9 +444,13 @@ header, since ``ID`` and the register map are the same.
 Known misses
 ------------
 
+Revision B can lose a level word. Until its lane is changed, revision B
+must not be used where a page must be exact, whatever the mapping.
+
 The two rate misses need a schema that breaks the mapping rule (Mapping
 leaves to columns). Every listed shape, run again with its leaves placed
-by the rule, takes 1.000 entries per cycle in both revisions.
+by the rule, takes 1.000 entries per cycle in both revisions, and so did
+every random schema of the rate regression.
 
 .. list-table::
    :header-rows: 1
@@ -461,6 +480,20 @@ by the rule, takes 1.000 entries per cycle in both revisions.
        owes about 50 page reads with about 20 cycles free, and the 64-bit
        column holds the lane for 37 cycles (run record Rate accounting of
        the listed shapes)
+   * - Revision B: level write queue overflow
+     - A level word is lost from a page, with no error flag. The rate
+       regression's ``rule_lane_nulls`` (24 leaves placed by the rule,
+       lane 0's six leaves absent from every second instance) and
+       ``s4_mixed_busiest`` (a random schema with six leaves in one lane)
+       fail revision B's top testbench and pass revision A's. Listed
+       misses of ``make rate-regression`` at 4fe17a5
+     - A null that starts a slot in the next level word, while the word
+       before holds a present entry not yet written, needs two writes.
+       Three or more such nulls of one lane in consecutive cycles, with
+       other nulls' writes still due before them or page closes right after
+       them, queue more words than the lane's four write slots hold, while
+       their own writes take every cycle of the level SRAM (run record
+       Rate regression on random schemas)
    * - SRAM timing
      - Every slack on an SRAM path is an estimate
      - The kit's SRAM Liberty is typical only

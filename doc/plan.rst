@@ -488,6 +488,19 @@ pages that close at the turn. An SRAM offset per column among the column
 settings, which the host would set so that two narrow columns of a lane
 start in different SRAMs, would give 1.000 in a later stepping. The
 mapping rule above keeps every record away from both shapes in this one.
+Narrow columns of 8 or 16 bits in the same place, and 1-bit columns of
+different parity, take one entry per cycle: the SRAM that holds both
+partial words changes every 24 or 12 cycles, or the partial words lie in
+different SRAMs, so neither SRAM runs short of reads at a page turn (run
+record Rate accounting of the listed shapes, Other widths and parities).
+
+The argument covers every mapping and record, and the rate regression runs
+it on seeded random schemas. ``make rate-regression`` writes eight random
+schemas with four record sets each and places every set by the rule and by
+three mappings that break it. At 4fe17a5 all 256 cases took 1.000 entries
+per cycle in both steppings, and only the two listed streams, which the
+regression also runs, fell under 0.999 (run record Rate regression on
+random schemas).
 
 Drain bound of the second stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,6 +511,18 @@ word on ``lp_``, which comes from flops and costs no SRAM access. A null
 still writes the level word that counts it through within two cycles,
 whether it starts a run or only extends one, and a word that a new slot
 leaves behind is written again only if it changed since its last write.
+A null that starts a slot in the next word while the word before holds a
+present entry not yet written therefore costs two writes, once per level
+word of its column. That adds at most ``1 / e`` of an access per entry,
+which the bounds below leave room for. It also puts a word into the level
+write queue in the same cycle as the null's own write-through becomes due,
+and six such nulls in a row, one in each column of a lane, queue six words
+while their write-throughs take the port for six cycles. Revision B's
+queue of four slots was sized for the two words of a page close in one
+cycle and overflows on such a burst, which the mapping rule does not
+prevent. That is a known miss of revision B (run record Rate regression on
+random schemas). A lane that keeps every spill needs about ten queue slots,
+or a hold term on the queue's fill with about as many.
 
 Let ``e`` be the entries that a closed level word holds. In the first
 stepping that is ``floor(64 / l)``. In the second it depends on the runs: a

@@ -1,17 +1,18 @@
-Hopeite-NCS release 1.3
+Hopeite-NCS release 1.4
 =======================
 
-Release 1.3 holds both revisions of the block. Revision A is the first
+Release 1.4 holds both revisions of the block. Revision A is the first
 stepping, and its RTL and layouts are those of release 1.0. Revision B is
 the second stepping, whose lanes code the levels of each column as runs
 (Hopeite-NCS interface specification, Second stepping: run-length coded
-levels), and its RTL and layouts are those of release 1.1. Release 1.3
-changes no design file of either revision. It gives the host a rule for
-mapping leaves to columns under which every record runs at one entry per
-cycle, shows it with testbench runs, measures the narrow-column shape in
-the sign-off testbenches, and signs both revisions off again from one clean
-build. Both share the walker, the top and the lane's outline and pins, and
-the chip integration notes cover both.
+levels), and its RTL and layouts are those of release 1.1. Release 1.4
+changes no design file of either revision. It runs the host's mapping rule
+and the drain bound's two exceptions on seeded random schemas in both
+revisions, in CI, and traces the narrow-column shape at other widths. The
+regression found that revision B's lane can lose a level word, under the
+mapping rule too, which stands as a listed miss. Both revisions share the
+walker, the top and the lane's outline and pins, and the chip integration
+notes cover both.
 
 Contents
 --------
@@ -43,46 +44,46 @@ Contents
      - ``signoff/ncs_walker.toml``, ``ncs_lane_revb.toml``,
        ``ncs_top_revb.toml``
 
-Changes since release 1.2
+Changes since release 1.3
 -------------------------
 
 No RTL, constraint, floorplan, layout script or layout of either revision
-changed: ``git diff`` between 1.2 (d18382c) and 1.3 (20760ce) is empty under
+changed: ``git diff`` between 1.3 (20760ce) and 1.4 is empty under
 ``rtl/``, ``constraints/``, ``flow/`` and ``eco/rtl/``.
 
-Mapping rule
-   The specification's Drain bound now states the condition of its two
-   exceptions. Both need one lane to take entries of three or more of its
-   columns in nearly every cycle. If no lane holds more than half of the
-   leaves below the root or below any repeated group with two or more
-   leaves, which leaf ``k`` in lane ``k mod 4`` and column ``k div 4``
-   gives, no record meets either. The integration notes give the rule with
-   a worked schema (Mapping leaves to columns).
-Rate shapes
-   Both top testbenches run every listed shape again with its leaves placed
-   by the rule: ``null_columns_spread`` in both revisions and
-   ``null_runs_spread`` and ``null_doubles_spread`` in revision B, each in
-   its own window with its own ``RATE`` line and the hard 0.999 check. All
-   give 1.000, as does ``lane_bursts``, which gives one lane twelve entries
-   of six columns in a row under the rule. The narrow-column shape
-   (``narrow_columns``, two 1-bit columns of one parity beside a 64-bit
-   column) is a rate shape of both top testbenches at 0.996, and 1.000
-   under the rule (``narrow_columns_spread``).
-First-stepping top testbench
-   It bounds each end of a rate window from every read of
-   ``RECORDS_COMMITTED``, as revision B's has since 1.2, so its new cases
-   hold about 33,000 entries. The five long cases keep their length and
-   their figures. The twelve runs take 24.3 s alone for ``ncs_top``, 26.7 s
-   for ``ncs_walker`` and 23.5 s for ``ncs_top_revb`` (runs/bench_time.rst).
-Rate accounting
-   ``make rate-accounting`` also traces both value SRAMs of the busiest
-   lane over the narrow shape's window. The loss is 37 cycles at each page
-   turn of the 1-bit columns, where the value SRAM that holds both 1-bit
-   partial words owes the reads of their pages. It is a loss of the fixed
-   word-to-SRAM map and not a port bound, since each SRAM is busy for 0.67
-   of its cycles. A per-column SRAM offset among the column settings would
-   remove it in a later stepping, and a deeper read-ahead would not
-   (runs/rate_accounting.rst, The narrow-column shape).
+Rate regression
+   ``make rate-regression`` draws eight random schemas from seeds 1 to 8
+   (``model/rate_schemas.py``), writes four record sets of about 33,000
+   entries for each (random, mostly null, long lists, mixed), and places
+   every set by the mapping rule and by three mappings against it: six
+   leaves to a lane in node order, the busiest six leaves in one lane, and
+   the narrow leaves beside a 64-bit leaf. Each case runs on both
+   revisions' top testbenches with its own window and RATE line, under the
+   rule against 0.999 and otherwise against a floor from the drain bound.
+   The drain bound's two listed streams and one directed stream run with
+   them. At 4fe17a5 all 256 random-schema cases read 1.000, and no stream
+   outside the two exceptions was found under one entry per cycle. CI runs
+   the regression beside the function checks (runs/rate_regression.rst).
+Revision B's level write queue
+   The regression found that revision B's level write queue of four slots
+   overflows and loses a level word when several nulls of one lane, each
+   starting a new level word while the word before holds an unwritten
+   entry, come in consecutive cycles. The random case ``s4_mixed_busiest``
+   and the directed ``rule_lane_nulls``, which meets the mapping rule,
+   fail revision B's testbench and pass revision A's. With no RTL change in
+   this release, both are listed misses, and the specification no longer
+   says that a null costs at most one level write.
+Top testbench
+   A ``rate_case`` test runs one rate case of any folder (``+case``,
+   ``+floor``, ``+cases``), which the regression and the rate accounting
+   use. The sign-off runs are unchanged.
+Narrow columns at other widths
+   ``make rate-accounting`` also traces two 8-bit and two 16-bit columns of
+   one parity, and two 1-bit columns of different parity, beside a 64-bit
+   column. All take one entry per cycle in both revisions, because the SRAM
+   that holds both partial words changes every 24 or 12 cycles or the
+   words lie in different SRAMs, and the specification's Drain bound says
+   so (runs/rate_accounting.rst, Other widths and parities).
 
 Verdicts
 --------
@@ -161,6 +162,14 @@ Open items
      - Both 1-bit partial words lie in one value SRAM, which owes the reads
        of their pages at each page turn and holds the lane for 37 cycles
        (runs/rate_accounting.rst)
+   * - Revision B loses a level word when several nulls of one lane,
+       each starting a new level word, come in consecutive cycles
+     - ``s4_mixed_busiest`` and ``rule_lane_nulls`` fail revision B's top
+       testbench, listed misses of ``make rate-regression``
+     - The level write queue of four slots takes a left-behind word for
+       each such null while the nulls' own writes hold the level SRAM. It
+       needs about ten slots, or a hold term on its fill
+       (runs/rate_regression.rst)
    * - Placed cells
      - 188,046 (revision A), 204,298 (revision B) against the planned
        118,000

@@ -53,6 +53,15 @@ the reader's reads. A page that closes on an entry that starts a slot in the
 next word leaves two level words in one cycle, so the level write queue takes
 two jobs at once and is four deep.
 
+Four slots are not enough. A null that leaves a word behind is also written
+through itself three cycles later, so nulls that start new words in several
+columns of one lane, one per cycle, queue a word each while their
+write-throughs hold the port. Six of them followed by a page close overflow
+the queue and lose a level word, even under the host's mapping rule. The
+rate regression's ``rule_lane_nulls`` and ``s4_mixed_busiest`` show it, and
+they stand as listed misses of revision B (run record Rate regression on
+random schemas, which also gives the fix that the lane needs).
+
 Per bank, the column latches the run count, the entry count and the words of
 the level section when the page closes. The reader sends the run-length
 header from those flops right after header word 3, and counts as in a page

@@ -465,14 +465,65 @@ its read-ahead full, leaves that cycle without a cause:
 
    FAIL Revision A narrow_columns: 1 cycles 'idle: unexplained, reader has words to read'
 
+Other widths and parities
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rate-accounting`` also traces three variants of the shape, each
+with the same records and the 64-bit column in lane 0, column 4. The model
+writes them into ``build/rate_accounting`` (``python3 -m model.generate
+--accounting``), and each runs on both revisions as ``+test=rate_case``
+with the floor 0.99. At commit e9279e1, every one takes one entry per
+cycle, and none holds the lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Columns
+     - Rate, A and B
+     - Stretch of one SRAM holding both partial words
+     - Load of each value SRAM
+   * - ``narrow_columns``
+     - 1-bit in 0 and 2
+     - 0.996, 0.996
+     - 192 cycles, 384 at a page turn
+     - 0.67
+   * - ``narrow_8``
+     - 8-bit in 0 and 2
+     - 1.000, 1.000
+     - 24 cycles, 48 at a page turn
+     - 0.71
+   * - ``narrow_16``
+     - 16-bit in 0 and 2
+     - 1.000, 1.000
+     - 12 cycles, 24 at a page turn
+     - 0.75
+   * - ``narrow_parity``
+     - 1-bit in 0 and 1
+     - 1.000, 1.000
+     - 1 to 6 cycles
+     - 0.67
+
+The lane ports took 32,925 entries in 32,925 cycles in each of the six
+runs, and the value SRAM tables hold no unexplained cycle. None of them
+loses a cycle to the cause of ``narrow_columns``. An 8-bit word fills in 8
+records and a 16-bit word in 4, so the SRAM that holds both partial words
+changes every 24 or 12 cycles, and 48 or 24 at a page turn, against 384
+for the 1-bit columns. While it holds them it is written in 0.83 of its
+cycles, as for the 1-bit columns, but the 117 cycles from a narrow close to
+the 64-bit column's hold point now span several such stretches on both
+SRAMs, and each SRAM has about half its cycles free for the 50 reads owed.
+1-bit columns of different parity put their partial words in different
+SRAMs, which is the split map above, and each SRAM is written in at most
+0.66 of its cycles.
+
 Not checked
 ~~~~~~~~~~~
 
-Only seed 11 and this one mapping were traced. The gain of the split map
-is arithmetic from this trace, not a simulation. It takes the write share
-of each SRAM as even over the 117 cycles and counts the owed reads from the
-close to the release, which includes a few 64-bit words read while the
-release reaches the sender (the hold rule needs about 45). Narrow columns
-of 8 or 16 bits, whose entries share word writes, were not traced. The
+Only seed 11 and one mapping of each width were traced. The gain of the
+split map is arithmetic from this trace, not a simulation. It takes the
+write share of each SRAM as even over the 117 cycles and counts the owed
+reads from the close to the release, which includes a few 64-bit words read
+while the release reaches the sender (the hold rule needs about 45). The
 probe reads the lane's internal names, so it must follow any rename in the
 value ports or the page reader.
