@@ -433,9 +433,10 @@ limit on value widths or level widths.
 
 The rule and the two exceptions are argued from port capacity, and they
 were run on seeded random schemas (``make rate-regression`` at commit
-4fe17a5). Eight schemas of 7 to 24 leaves and up to 37 nodes, with groups
-nested up to eight deep, each carried four record sets of about 33,000 entries (random, mostly
-null, long lists, and a mix of the three). Every set ran in both steppings
+4fe17a5). Eight schemas (seeds 1 to 8) of 7 to 24 leaves and up to 37
+nodes, with groups nested up to eight deep, each carried four record sets
+of about 33,000 entries (random, mostly null, long lists, and a mix of the
+three), some 207,000 records in all. Every set ran in both steppings
 under the rule and under three mappings against it: six leaves to a lane
 in node order, the six leaves with the most entries in one lane, and every
 narrow leaf beside a 64-bit leaf of one lane. Each of the 256 cases
@@ -444,7 +445,9 @@ stream outside the two exceptions was found under one entry per cycle. In
 the second stepping one of these cases, under a mapping against the rule,
 lost a level word, and so does a directed stream under the rule that gives
 one lane six nulls in a row (Second stepping, Level word writes). Both read
-1.000 entries per cycle, and both are known misses of that stepping.
+1.000 entries per cycle, and both are known misses of that stepping. The
+regression samples these schemas only, so for every other schema the rule
+still rests on the argument above.
 
 A schema never has more leaves than the 24 columns. Two leaves may share a
 column only if they never appear in the same record, and every record
