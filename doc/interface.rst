@@ -436,7 +436,7 @@ were run on seeded random schemas (``make rate-regression`` at commit
 4fe17a5). Eight schemas (seeds 1 to 8) of 7 to 24 leaves and up to 37
 nodes, with groups nested up to eight deep, each carried four record sets
 of about 33,000 entries (random, mostly null, long lists, and a mix of the
-three), some 207,000 records in all. Every set ran in both steppings
+three), some 207,000 records. Every set ran in both steppings
 under the rule and under three mappings against it: six leaves to a lane
 in node order, the six leaves with the most entries in one lane, and every
 narrow leaf beside a 64-bit leaf of one lane. Each of the 256 cases
