@@ -214,3 +214,51 @@ the whole machine with nothing else running, ended with ``ci: 14 passed, 0
 failed in 1058 s`` (17 min 43 s). The ``ncs_top`` function checks took
 887 s and the walker's 721 s, against 851 s and 695 s before the new rate
 shapes, and the flow chain stayed the longest path.
+
+Release 1.4 run
+---------------
+
+CI now also runs the rate regression (``make rate-regression``, 262 runs of
+the top testbenches of both revisions), two runs at a time beside the
+function checks, so 17 threads share the 15 cores. In a fresh clone of
+commit 13a01b3 with an empty home folder, on the whole machine with
+nothing else running, it ended with ``ci: 15 passed, 0 failed in 1146 s``
+(19 min 10 s wall time, 972% of a core). The commits after it up to the
+release change documents and the queue probe only, which CI does not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Wall time (s)
+   * - ``ncs_top`` function checks
+     - 4
+     - 947
+   * - ``ncs_walker`` function checks
+     - 2
+     - 790
+   * - ``ncs_lane`` function checks
+     - 2
+     - 736
+   * - ``ncs_lane_revb`` function checks (OPEN on its pending mutants)
+     - 3
+     - 717
+   * - Rate regression, beside the function checks
+     - 2
+     - 525
+   * - Early ``ncs_lane``
+     - 3
+     - 455
+   * - Floorplan targets
+     - 3
+     - 261
+
+The regression ended with ``rate regression: PASS, 0 failures, 2 listed
+misses``, the two revision-B cases that lose level words
+(runs/rate_regression.rst). The flow chain is still the longest path. The
+whole run took 88 s longer than at 247e3b9, and against the run at f1543f1
+in the first table the model tests took 91 s rather than 59 s, the early
+``ncs_lane`` check 455 s rather than 429 s and the floorplan step 261 s
+rather than 182 s, while the regression wrote its cases and ran beside
+them.
