@@ -1370,6 +1370,12 @@ The twelve runs are named by their ``+test=`` argument and use fixed seeds.
        in test mode. Last the register reset alone in mid-traffic, with a
        request held through it and one in the first cycle after it
 
+A thirteenth test, ``rate_case``, runs one rate case of any folder in its
+own window against the floor given with it (``+case``, ``+floor``,
+``+cases``). The sign-off runs do not use it. The rate regression runs
+every case of its random schemas with it, in both revisions, and the rate
+accounting its narrow-column variants.
+
 The design starts in an unknown state, so its assertions are held off until
 both resets have been low for 4 ``clk`` and 2 ``reg_clk`` edges, which
 reaches every register they guard. The protocol and known-value checks start
