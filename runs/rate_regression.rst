@@ -138,6 +138,26 @@ mapping at commit e31a94e, 256 cases, before the listed streams were added.
 All passed at 1.000, so ``s4_mixed_busiest`` is the only overflow among 40
 random schemas.
 
+Seeds 9 to 24 then ran in full at commit 925d0ca (``make rate-regression
+RATE_FIRST_SEED=9 RATE_SCHEMAS=16``, two runs at a time at low priority
+beside the release build). These sixteen schemas hold 7 to 24 leaves and
+11 to 49 nodes, and two of them nest groups 14 and 15 deep. All 512 random
+cases read 1.000 in both revisions, with about 348,000 records and 8.6
+million entries in each, and the only failure was the listed
+``rule_lane_nulls`` of revision B:
+
+.. code-block:: text
+
+   Revision A rule: 64 cases, 64 at 1.000, 0 under 0.999, lowest 1.000 (s9_plain_rule)
+   Revision A packed: 64 cases, 64 at 1.000, 0 under 0.999, lowest 1.000 (s9_plain_packed)
+   Revision A busiest: 64 cases, 64 at 1.000, 0 under 0.999, lowest 1.000 (s9_plain_busiest)
+   Revision A narrow: 64 cases, 64 at 1.000, 0 under 0.999, lowest 1.000 (s9_plain_narrow)
+   Revision B rule: 64 cases, 64 at 1.000, 0 under 0.999, lowest 1.000 (s9_plain_rule)
+   Revision B packed: 64 cases, 64 at 1.000, 0 under 0.999, lowest 1.000 (s9_plain_packed)
+   Revision B busiest: 64 cases, 64 at 1.000, 0 under 0.999, lowest 1.000 (s9_plain_busiest)
+   Revision B narrow: 64 cases, 64 at 1.000, 0 under 0.999, lowest 1.000 (s9_plain_narrow)
+   rate regression: PASS, 0 failures, 1 listed misses
+
 Level write queue overflow in revision B
 ----------------------------------------
 
@@ -211,8 +231,9 @@ argument for four, and this record supersedes them.
 Not checked
 -----------
 
-The regression samples eight schemas and one directed stream, and it
-proves nothing about the schemas that it did not draw. The floors of the
+CI runs eight schemas, and 24 random schemas have run in all, with one
+directed stream. The regression proves nothing about the schemas that it
+did not draw. The floors of the
 packed mappings come from the drain bound and were never approached, so
 they are not tested against a stream that sits between them and 0.999.
 Nothing bounds how often revision B's overflow occurs in real records.
