@@ -400,7 +400,8 @@ both revisions' top testbenches under the rule and under three mappings
 that break it (six leaves to a lane in node order, the busiest six leaves
 in one lane, and the narrow leaves beside a 64-bit leaf), and all 256
 cases took 1.000 entries per cycle over windows of about 30,000 entries.
-The mappings that break the rule did no worse on these records, because
+Sixteen more schemas (seeds 9 to 24, groups up to 15 deep) gave the same in
+512 cases at commit 925d0ca. The mappings that break the rule did no worse on these records, because
 ordinary records rarely give one lane nearly every entry, but the rule is
 still what keeps the two listed streams away. What the regression did find
 is revision B's lost level words (Known misses), which the rule does not
