@@ -465,7 +465,7 @@ every random schema of the rate regression.
        0.928 for nulls that each start a run with 3-bit levels (bound
        0.941) and 0.880 for nulls in runs of two (bound 0.889). Under the
        mapping rule 1.000 in every one of them. Top testbenches in ``make
-       signoff`` at 20760ce
+       signoff`` at a4dc2a2
      - Each null needs a level write within two cycles, and the page's level
        reads share the level SRAM's single port. The bound is e / (e + 1)
        for ``e`` entries in a level word (design plan, Drain bound and Drain
@@ -475,7 +475,7 @@ every random schema of the rate regression.
    * - Two 1-bit columns of one parity beside a 64-bit column of one lane
      - 0.996 entries per cycle in both revisions (``narrow_columns``), and
        1.000 under the mapping rule. Top testbenches in ``make signoff`` at
-       20760ce
+       a4dc2a2
      - Both 1-bit partial words lie in one value SRAM, which is written in
        five of every six cycles. At each page turn of the 1-bit columns it
        owes about 50 page reads with about 20 cycles free, and the 64-bit

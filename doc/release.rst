@@ -88,10 +88,12 @@ Narrow columns at other widths
 Verdicts
 --------
 
-The verdicts of 1.3 come from one ``make signoff`` at commit 20760ce, in a
-clean clone with an empty build folder (runs/release_1_3.rst). It rebuilt
+The verdicts of 1.4 come from one ``make signoff`` at commit a4dc2a2, in a
+clean clone with an empty build folder (runs/release_1_4.rst). No design
+file changed, but the sign-off reads the top testbench and the
+specification, which changed, so the build was run again. It rebuilt
 every level of both revisions from synthesis, with every routed DEF
-identical to 1.2's, and ran the five whole sign-off runs one at a time with
+identical to 1.3's, and ran the five whole sign-off runs one at a time with
 ``signoff run signoff/NAME.toml -j 14``. The walker and the lane, which
 have no row in ``signoff/pending``, ran with ``--release`` and their own
 ``--out``. The other three ran with ``--record``. The checks of our own
@@ -188,9 +190,9 @@ revisions with::
     make signoff
 
 It builds every level from synthesis and writes the hand-off views of both
-revisions (7 minutes on this machine), runs the five sign-off runs and the
+revisions (8 minutes on this machine), runs the five sign-off runs and the
 checks of our own, and ends with the table of verdicts. The release build
-took 3 hours 9 minutes on this machine's 15 cores, with sign-off runs of
-13, 15, 65, 22 and 64 minutes, while a CI run shared the machine for its
-first 25 minutes. It exits with 0 only when every
+took 3 hours 29 minutes on this machine's 15 cores, with sign-off runs of
+13, 17, 55, 33 and 78 minutes, while a rate regression at low priority
+shared the machine for its first 18 minutes. It exits with 0 only when every
 configuration gives SIGNOFF PASS and every check of our own passes.

@@ -375,3 +375,15 @@ give the details, and the sign-off verdicts are in ``first_full_pass.rst``.
      - as above
      - as above; every ``final.def`` identical to release 1.2's; walker and
        lane SIGNOFF PASS with ``--release``
+   * - Clean clone, ``make signoff`` at commit a4dc2a2 with an empty build
+       folder, release 1.4 (``release_1_4.rst``)
+     - all, both revisions
+     - routed, GDS
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - as above; every ``final.def`` identical to release 1.3's; walker and
+       lane SIGNOFF PASS with ``--release``
