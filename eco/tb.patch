@@ -94,7 +94,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1315,12 +1324,16 @@
+@@ -1384,12 +1393,16 @@
        end
      end
  
@@ -115,7 +115,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1342,6 +1355,11 @@
+@@ -1411,6 +1424,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -127,7 +127,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1358,10 +1376,11 @@
+@@ -1427,10 +1445,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -141,7 +141,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1372,6 +1391,44 @@
+@@ -1441,6 +1460,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -186,7 +186,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1406,8 +1463,7 @@
+@@ -1475,8 +1532,7 @@
        "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
@@ -196,7 +196,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        "workload": test_sustained("workload", 0.999);
        "wide_list": test_sustained("wide_list", 0.999);
        "wide_columns": begin
-@@ -1416,11 +1472,39 @@
+@@ -1485,11 +1541,39 @@
          test_sustained("narrow_columns_spread", 0.999);
        end
        "null_pairs": test_sustained("null_pairs", 0.999);

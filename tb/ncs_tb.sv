@@ -1264,6 +1264,75 @@ module ncs_tb;
     restart_after_reset(name, 1, 10);
   endtask
 
+  // Configuration written across a core reset of an idle block. The access is the first one after
+  // rst_n falls: raised at the falling reg_clk edge after rising edge WHEN_EDGE of the reset, or at
+  // the first falling edge after rst_n rises (WHEN_EDGE 0). It waits for the core and then finds it
+  // idle, so a write must be carried out and a STATUS read must show idle alone.
+  localparam logic [11:0] RESET_COLUMN_ADDRESS = ADDR_COLUMN + 12'h101;
+  localparam logic [31:0] RESET_COLUMN_DATA = 32'h0000_018D;
+  localparam logic [11:0] RESET_SCHEMA_ADDRESS = ADDR_SCHEMA + 12'd5;
+  localparam logic [31:0] RESET_SCHEMA_DATA = 32'h0514_2213;
+
+  task automatic access_across_reset(bit write, logic [11:0] address, logic [31:0] data, int when_edge);
+    logic [31:0] read_data;
+    bit acknowledged;
+    string label;
+
+    label = $sformatf("%s %h %s", write ? "write" : "read", address,
+                      when_edge == 0 ? "at the first reg_clk edge after core reset"
+                                     : $sformatf("from reg_clk edge %0d of core reset", when_edge));
+    assert_resets(1, 0);
+    if (when_edge == 0) begin
+      #(RESET_MIN_NS);
+      @(posedge reg_clk);
+      @(negedge clk);
+      release_resets(1, 0);
+      u_registers.access(write, address, data, read_data, acknowledged);
+    end else begin
+      fork
+        begin
+          repeat (when_edge) @(posedge reg_clk);
+          u_registers.access(write, address, data, read_data, acknowledged);
+        end
+        begin
+          #(RESET_MIN_NS);
+          release_resets(1, 0);
+        end
+      join
+    end
+    silence_pages_after_reset();
+    if (!acknowledged) begin
+      fail($sformatf("%s: not acknowledged", label));
+    end
+
+    if (write) begin
+      u_registers.read_expect(ADDR_ERROR, 32'h0, 32'h1, {"ERROR after a ", label});
+      u_registers.read_expect(address, data, '1, {"register after a ", label});
+      u_registers.write(ADDR_ERROR, 32'h1);
+    end else if ((read_data & 32'h7) !== 32'h1) begin
+      fail($sformatf("STATUS %h after a %s, expected idle alone", read_data, label));
+    end
+  endtask
+
+  task automatic test_reset_writes(string name);
+    int edges [4];
+
+    edges = '{3, 4, 5, 0};
+    power_up();
+    check_id();
+    load_case(name);
+    u_registers.configure(name);
+    start_traffic(0, 100);
+    wait_traffic_done();
+    finish_case(name);
+
+    foreach (edges[i]) begin
+      access_across_reset(1'b0, ADDR_STATUS, 32'h0, edges[i]);
+      access_across_reset(1'b1, RESET_COLUMN_ADDRESS, RESET_COLUMN_DATA, edges[i]);
+      access_across_reset(1'b1, RESET_SCHEMA_ADDRESS, RESET_SCHEMA_DATA, edges[i]);
+    end
+  endtask
+
   // Flat cases that the testbench builds itself, each after a core reset, all on lane 0. While the
   // output is held for HOLD_CYCLES, the lane backs up until its hold rules stop its input.
   localparam int HOLD_CYCLES = 600;
@@ -1433,12 +1502,15 @@ module ncs_tb;
       end
       // DR-4 and DR-7 commit latency
       "latency": test_latency();
-      // DR-9 resets, the first from a random start state
+      // DR-9 resets, the first from a random start state, and configuration written across a core
+      // reset
       "resets": begin
         test_both_resets();
         test_core_reset();
         test_register_reset();
+        test_reset_writes("flat");
       end
+      "reset_writes": test_reset_writes("flat");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
