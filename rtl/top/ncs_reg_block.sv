@@ -94,7 +94,21 @@ module ncs_reg_block
     .q  (request_seen)
   );
 
-  assign access_start = access_state == ACCESS_IDLE && request_seen && run;
+  // Settled after a core reset
+  // The idle monitor and the partitions' idle flags come out of reset low and take some cycles to
+  // rise. An access that waited through the reset starts only once idle has been seen, so that a
+  // schema or column write is not refused and STATUS reads the state that the reset left.
+  logic settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else if (idle) begin
+      settled <= 1'b1;
+    end
+  end
+
+  assign access_start = access_state == ACCESS_IDLE && request_seen && run && settled;
 
   // Captured request; the front end holds it stable until the acknowledge returns
   always_ff @(posedge clk) begin
