@@ -190,7 +190,8 @@ Scan and test
      - High for scan. Bypasses the reset synchronizers, so the reset pins
        act directly.
    * - ``scan_en``
-     - High to shift. Opens every clock gate.
+     - High to shift. Opens every clock gate whatever ``test_mode`` is, so it
+       must be held low while ``test_mode`` is low.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - Eight chains. Chains 0 to 6 are on ``clk``, chain 7 on ``reg_clk``.
 

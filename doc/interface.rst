@@ -59,7 +59,9 @@ Register reset alone (``reg_rst_n`` low, ``rst_n`` high) clears the
 sees the synchronized reset, and a request in progress is abandoned. If the
 core domain had already received that request, the core still carries it out
 (a write takes effect, a read result is dropped). The core domain and the
-streams are not affected.
+streams are not affected. A request that is still high when ``reg_rst_n``
+rises is served as a new access, so a requester that has seen ``reg_ack``
+must lower ``reg_req`` before the reset ends.
 
 Minimum reset lengths. Each reset must stay low for at least 60 ns
 (6 periods of ``reg_clk``, 51 periods of ``clk``). Core reset passes two
@@ -144,8 +146,9 @@ the enclosing groups at depths ``k-1`` down to ``k-c`` that end. The root
 ``rec_tlast`` ends the record after the last non-empty slot of its beat. At
 that point every group that is still open ends, innermost first, and then
 the root. A beat with ``rec_tlast`` and two empty slots is legal and is
-called an end step. A beat without ``rec_tlast`` and with two empty slots is
-taken and has no effect.
+called an end step. A beat without ``rec_tlast`` and with two empty slots
+adds no entry. It belongs to the record that the next ``rec_tlast`` ends, and
+may be its first beat.
 
 A record is given in schema order. Within a group instance, children appear
 in ascending node order, every instance of a repeated child is contiguous,
@@ -267,8 +270,11 @@ beat to the edge at which the lane SRAM captures the entry's value word (or
 level word for a null). For an entry that waits behind no other (record
 buffer empty, no null fill or earlier token ahead of it, every ready high)
 the latency is at most 12 cycles; the design gives 9, plus at most 2 of
-write merging. An entry that waits behind others is delayed by the emit
-rate only, one cycle per entry ahead of it.
+write merging. In a stream that the lanes take at one entry per cycle
+(Lane pages, Drain bound), with ``pg_tready`` high, an entry that waits
+behind others is captured at most 2 cycles after the later of 12 cycles
+from its own beat and one cycle after the bound of the entry ahead of it
+(an end step without nulls counts as an entry).
 
 The committed-record counter rises for a record once every entry of the
 record has reached lane SRAM in this sense (its value word, or its level
@@ -563,7 +569,7 @@ Register map
    * - 0x002
      - ``STATUS``
      - R
-     - Bit 0 ``idle``, bit 1 ``in_record``, bit 2 ``flush_pending``
+     - Bit 0 ``idle``, bit 1 ``in_record``, bit 2 ``flush_pending``, the same as ``CONTROL.flush``
    * - 0x003
      - ``ERROR``
      - R, W1C
@@ -656,22 +662,22 @@ Ordering cases
    * - Register access while the core is in reset
      - Waits, completes after the core leaves reset
    * - Register access while ``reg_rst_n`` is asserted
-     - Not acknowledged; the request is ignored until the reset ends
+     - Not acknowledged, but an acknowledge may still rise in the first two ``reg_clk`` edges of the reset; the request is ignored until the reset ends
    * - Request or beat in the first cycle after a reset ends
      - Taken as soon as the logic behind the port is out of reset, never lost
 
 Test ports
 ----------
 
-``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``. With
-``test_mode`` low the block works as above. Each ``scan_out`` bit is the
+``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
+``scan_en`` opens every clock gate whatever ``test_mode`` is, so it must be
+held low while ``test_mode`` is low. Each ``scan_out`` bit is the
 output of its chain's last flop, so it toggles with that flop in normal
 operation and has no meaning outside scan shift. The chains are stitched
 in the layout, and the RTL ties ``scan_out`` low.
 In scan shift (``test_mode`` and ``scan_en`` high) the eight chains shift at
 100 MHz on both clocks; chains 0 to 6 are on ``clk`` and chain 7 on
-``reg_clk``. ``test_mode`` bypasses the reset synchronizers and opens the
-clock gates while ``scan_en`` is high.
+``reg_clk``. ``test_mode`` bypasses the reset synchronizers.
 
 Second stepping: run-length coded levels
 ----------------------------------------
