@@ -12,7 +12,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      first = WINDOW_SKIP;
      last = case_records - 1 - WINDOW_SKIP;
      if (last <= first) begin
-@@ -773,13 +773,14 @@
+@@ -773,19 +773,20 @@
        fail($sformatf("%s: %0.5f entries per cycle, under %0.3f", name, rate + rate_error, minimum_rate));
      end
      wait_traffic_done();
@@ -29,9 +29,19 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +  // judges the figure against the shape's own bound.
 +  localparam real NULL_RATE_FLOOR = 5.0 / 6.0;
  
+   // Empty group instances that give three columns of lane 0 a null each, in turn and with a new pair
+-  // of 10-bit levels every time, close a page of a column every 60 entries. Of three to six columns
+-  // and every level width this is the slowest such stream, taken at 0.825 entries per cycle, under
+-  // the floor above, so it is held just under that figure.
+-  localparam real LEVEL_NULL_RATE_FLOOR = 0.824;
++  // of 10-bit levels every time or every second time, are taken at 0.798 entries per cycle. Of three
++  // to six columns and every level width these are the slowest such streams, under the floor above,
++  // so they are held just under that figure.
++  localparam real LEVEL_NULL_RATE_FLOOR = 0.797;
+ 
    // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column keep
    // that SRAM busy in nearly every cycle. The stream may fall short of one entry per cycle, but not by
-@@ -800,15 +801,17 @@
+@@ -806,15 +807,17 @@
    // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
    // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
    // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
@@ -52,7 +62,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      power_up();
      check_id();
      largest = 0;
-@@ -820,7 +823,8 @@
+@@ -826,7 +829,8 @@
        u_registers.configure(names[i]);
        u_pages.ready_percent = 100;
        case_largest = 0;
@@ -62,7 +72,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        for (int r = 0; r < timed_records; r++) begin
          u_records.start_records(r, r + 1);
          wait_beats(u_records.vectors.record_first_beat[r + 1]);
-@@ -830,20 +834,25 @@
+@@ -836,20 +840,25 @@
                                            LATENCY_GAP_CYCLES, r));
          u_registers.read(ADDR_COMMIT_LATENCY, latency);
          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
@@ -94,7 +104,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1384,12 +1393,16 @@
+@@ -1390,12 +1399,16 @@
        end
      end
  
@@ -115,7 +125,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1411,6 +1424,11 @@
+@@ -1417,6 +1430,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -127,7 +137,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1427,10 +1445,11 @@
+@@ -1433,10 +1451,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -141,7 +151,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1441,6 +1460,44 @@
+@@ -1447,6 +1466,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -186,7 +196,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1475,8 +1532,7 @@
+@@ -1481,8 +1538,7 @@
        "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
@@ -196,7 +206,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        "workload": test_sustained("workload", 0.999);
        "wide_list": test_sustained("wide_list", 0.999);
        "wide_columns": begin
-@@ -1485,11 +1541,39 @@
+@@ -1491,13 +1547,45 @@
          test_sustained("narrow_columns_spread", 0.999);
        end
        "null_pairs": test_sustained("null_pairs", 0.999);
@@ -206,23 +216,31 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +      // two, then 64-bit lists that start a run at every entry with 10, 6 and 4 bits of levels
 +      "null_runs": test_sustained("null_runs", NULL_RATE_FLOOR);
 +      "null_doubles": test_sustained("null_doubles", NULL_RATE_FLOOR);
++      "null_levels": test_sustained("null_levels", LEVEL_NULL_RATE_FLOOR);
++      "null_level_doubles": test_sustained("null_level_doubles", LEVEL_NULL_RATE_FLOOR);
++      "rule_lane_nulls": test_sustained("rule_lane_nulls", 0.999);
 +      "run_lists": test_sustained("run_lists", 0.999);
 +      "run_lists_6": test_sustained("run_lists_6", 0.999);
 +      "run_lists_4": test_sustained("run_lists_4", 0.999);
 +      // Every null shape in one run. It starts with the short lane-0 null shape of the run rules, so
 +      // that its level write queue is checked under the same load on the lane that the mutant check
-+      // changes.
++      // changes, and ends with six nulls of one lane in a row under the mapping rule.
 +      "null_rates": begin
 +        test_run_rules("run_null_columns");
 +        test_sustained("null_pairs", 0.999);
          test_sustained("null_columns", NULL_RATE_FLOOR);
 +        test_sustained("null_runs", NULL_RATE_FLOOR);
 +        test_sustained("null_doubles", NULL_RATE_FLOOR);
++        test_sustained("null_levels", LEVEL_NULL_RATE_FLOOR);
++        test_sustained("null_level_doubles", LEVEL_NULL_RATE_FLOOR);
          test_sustained("null_columns_spread", 0.999);
 +        test_sustained("null_runs_spread", 0.999);
 +        test_sustained("null_doubles_spread", 0.999);
          test_sustained("lane_bursts", 0.999);
+-        test_sustained("null_levels", LEVEL_NULL_RATE_FLOOR);
++        test_sustained("rule_lane_nulls", 0.999);
        end
+-      "null_levels": test_sustained("null_levels", LEVEL_NULL_RATE_FLOOR);
 +      // Every list shape in one run
 +      "list_rates": begin
 +        test_sustained("wide_list", 0.999);

@@ -436,6 +436,27 @@ def null_columns(name="null_columns", lane=3, seed=1017, minimum_entries=RATE_EN
     return case
 
 
+# Null streams with 10-bit levels are taken at about 0.8 entries per cycle and are held to a floor of
+# their own, not to 0.999, so a window of some 21,000 entries is enough
+LEVEL_NULL_ENTRIES = 24000
+
+
+def null_levels(name, count, level_bits=(5, 5), run=1, entries=LEVEL_NULL_ENTRIES):
+    """Empty tokens of a repeated group g around an optional group k of ``count`` optional leaves in
+    lane 0, two tokens a beat. Instances of g alternate, in runs of ``run``, between empty (def 1) and
+    holding an empty k (def 2), so each token gives one null to every column in turn, and with
+    ``run`` 1 each null starts a new pair in its column."""
+    leaves = [Leaf(f"n{column}", OPTIONAL, 8, lane=0, column=column, level_bits=level_bits)
+              for column in range(count)]
+    inner = Group("k", OPTIONAL, leaves)
+    case = Case(name, Schema(Group("root", REQUIRED, [Group("g", REPEATED, [inner])])))
+    tokens = MAX_RECORD_ENTRIES // count
+    instances = [{"k": {}} if (index // run) % 2 else {} for index in range(tokens)]
+    while len(case.records) * tokens * count < entries:
+        case.add({"g": instances})
+    return case
+
+
 def null_pairs(minimum_entries=RATE_ENTRIES + 6000):
     rng = random.Random(1018)
     # One group per pair of columns, each record a list of empty instances of one group, so the
@@ -498,6 +519,7 @@ def rate_shape_cases():
         narrow_columns(entries=SHORT_RATE_ENTRIES),
         narrow_columns("narrow_columns_spread", places=spread(3), entries=SHORT_RATE_ENTRIES),
         lane_bursts(SHORT_RATE_ENTRIES),
+        null_levels("null_levels", 3),
     ]
 
 

@@ -473,7 +473,8 @@ class VectorTest(unittest.TestCase):
         for name in long_cases:
             self.assertTrue(110000 <= sizes[name] <= 125000, f"{name}: {sizes[name]}")
         for name in short_cases:
-            self.assertTrue(cases.SHORT_RATE_ENTRIES <= sizes[name] <= 34000, f"{name}: {sizes[name]}")
+            lowest = cases.LEVEL_NULL_ENTRIES if name == "null_levels" else cases.SHORT_RATE_ENTRIES
+            self.assertTrue(lowest <= sizes[name] <= 34000, f"{name}: {sizes[name]}")
         others = long_cases + short_cases
         self.assertLess(sum(size for name, size in sizes.items() if name not in others), 40000)
 

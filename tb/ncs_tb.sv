@@ -781,6 +781,12 @@ module ncs_tb;
   // stream may fall under 6 / 7. Above that floor the top's goal judges the figure.
   localparam real NULL_RATE_FLOOR = 6.0 / 7.0;
 
+  // Empty group instances that give three columns of lane 0 a null each, in turn and with a new pair
+  // of 10-bit levels every time, close a page of a column every 60 entries. Of three to six columns
+  // and every level width this is the slowest such stream, taken at 0.825 entries per cycle, under
+  // the floor above, so it is held just under that figure.
+  localparam real LEVEL_NULL_RATE_FLOOR = 0.824;
+
   // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column keep
   // that SRAM busy in nearly every cycle. The stream may fall short of one entry per cycle, but not by
   // 1%.
@@ -1489,7 +1495,9 @@ module ncs_tb;
         test_sustained("null_columns", NULL_RATE_FLOOR);
         test_sustained("null_columns_spread", 0.999);
         test_sustained("lane_bursts", 0.999);
+        test_sustained("null_levels", LEVEL_NULL_RATE_FLOOR);
       end
+      "null_levels": test_sustained("null_levels", LEVEL_NULL_RATE_FLOOR);
       // One rate case of any folder, for example of the random-schema regression: +case=NAME, and
       // +floor=F for its lowest rate where the drain bound allows less than one entry per cycle
       "rate_case": begin
