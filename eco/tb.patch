@@ -206,7 +206,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        "workload": test_sustained("workload", 0.999);
        "wide_list": test_sustained("wide_list", 0.999);
        "wide_columns": begin
-@@ -1491,13 +1547,45 @@
+@@ -1491,13 +1547,46 @@
          test_sustained("narrow_columns_spread", 0.999);
        end
        "null_pairs": test_sustained("null_pairs", 0.999);
@@ -224,7 +224,9 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +      "run_lists_4": test_sustained("run_lists_4", 0.999);
 +      // Every null shape in one run. It starts with the short lane-0 null shape of the run rules, so
 +      // that its level write queue is checked under the same load on the lane that the mutant check
-+      // changes, and ends with six nulls of one lane in a row under the mapping rule.
++      // changes, and ends with six nulls of one lane in a row under the mapping rule. The pairs of
++      // null_level_doubles keep a test of their own, because they take exactly the cycles of
++      // null_levels.
 +      "null_rates": begin
 +        test_run_rules("run_null_columns");
 +        test_sustained("null_pairs", 0.999);
@@ -232,7 +234,6 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
 +        test_sustained("null_runs", NULL_RATE_FLOOR);
 +        test_sustained("null_doubles", NULL_RATE_FLOOR);
 +        test_sustained("null_levels", LEVEL_NULL_RATE_FLOOR);
-+        test_sustained("null_level_doubles", LEVEL_NULL_RATE_FLOOR);
          test_sustained("null_columns_spread", 0.999);
 +        test_sustained("null_runs_spread", 0.999);
 +        test_sustained("null_doubles_spread", 0.999);

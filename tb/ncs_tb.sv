@@ -1516,9 +1516,9 @@ module ncs_tb;
         test_both_resets();
         test_core_reset();
         test_register_reset();
-        test_reset_writes("flat");
+        test_reset_writes("end_step");
       end
-      "reset_writes": test_reset_writes("flat");
+      "reset_writes": test_reset_writes("end_step");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
