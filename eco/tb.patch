@@ -104,7 +104,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1390,12 +1399,16 @@
+@@ -1393,12 +1402,16 @@
        end
      end
  
@@ -125,7 +125,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1417,6 +1430,11 @@
+@@ -1420,6 +1433,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -137,7 +137,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1433,10 +1451,11 @@
+@@ -1436,10 +1454,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -151,7 +151,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1447,6 +1466,44 @@
+@@ -1450,6 +1469,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -196,7 +196,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1481,8 +1538,7 @@
+@@ -1484,8 +1541,7 @@
        "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
@@ -206,7 +206,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        "workload": test_sustained("workload", 0.999);
        "wide_list": test_sustained("wide_list", 0.999);
        "wide_columns": begin
-@@ -1491,13 +1547,46 @@
+@@ -1494,13 +1550,46 @@
          test_sustained("narrow_columns_spread", 0.999);
        end
        "null_pairs": test_sustained("null_pairs", 0.999);

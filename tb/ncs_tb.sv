@@ -1284,9 +1284,12 @@ module ncs_tb;
     bit acknowledged;
     string label;
 
-    label = $sformatf("%s %h %s", write ? "write" : "read", address,
-                      when_edge == 0 ? "at the first reg_clk edge after core reset"
-                                     : $sformatf("from reg_clk edge %0d of core reset", when_edge));
+    label = write ? $sformatf("write %h", address) : $sformatf("read %h", address);
+    if (when_edge == 0) begin
+      label = {label, " at the first reg_clk edge after core reset"};
+    end else begin
+      label = {label, $sformatf(" from reg_clk edge %0d of core reset", when_edge)};
+    end
     assert_resets(1, 0);
     if (when_edge == 0) begin
       #(RESET_MIN_NS);
