@@ -12,7 +12,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      first = WINDOW_SKIP;
      last = case_records - 1 - WINDOW_SKIP;
      if (last <= first) begin
-@@ -773,19 +773,20 @@
+@@ -773,20 +773,20 @@
        fail($sformatf("%s: %0.5f entries per cycle, under %0.3f", name, rate + rate_error, minimum_rate));
      end
      wait_traffic_done();
@@ -21,12 +21,13 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    endtask
  
    // Nulls that visit three or more columns of a lane in turn cost a level write each and a read for
--  // every closed level word. A level word holds at least 6 entries (10 bits of levels), so no null
--  // stream may fall under 6 / 7. Above that floor the top's goal judges the figure.
+-  // every closed level word. A level word holds at least 6 entries (10 bits of levels), which gives a
+-  // floor of 6 / 7 for the null shapes but the one below. Above that floor the top's goal judges the
+-  // figure.
 -  localparam real NULL_RATE_FLOOR = 6.0 / 7.0;
 +  // every closed level word. The fewest entries that such a word can hold are 5 (runs of two with
-+  // 10 bits of levels), so no null stream may fall under 5 / 6. Above that floor the top's goal
-+  // judges the figure against the shape's own bound.
++  // 10 bits of levels), which gives a floor of 5 / 6 for the null shapes but the two below. Above
++  // that floor the top's goal judges the figure against the shape's own bound.
 +  localparam real NULL_RATE_FLOOR = 5.0 / 6.0;
  
    // Empty group instances that give three columns of lane 0 a null each, in turn and with a new pair
@@ -41,7 +42,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
    // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column keep
    // that SRAM busy in nearly every cycle. The stream may fall short of one entry per cycle, but not by
-@@ -806,15 +807,17 @@
+@@ -807,15 +807,17 @@
    // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
    // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
    // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
@@ -62,7 +63,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      power_up();
      check_id();
      largest = 0;
-@@ -826,7 +829,8 @@
+@@ -827,7 +829,8 @@
        u_registers.configure(names[i]);
        u_pages.ready_percent = 100;
        case_largest = 0;
@@ -72,7 +73,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        for (int r = 0; r < timed_records; r++) begin
          u_records.start_records(r, r + 1);
          wait_beats(u_records.vectors.record_first_beat[r + 1]);
-@@ -836,20 +840,25 @@
+@@ -837,20 +840,25 @@
                                            LATENCY_GAP_CYCLES, r));
          u_registers.read(ADDR_COMMIT_LATENCY, latency);
          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
@@ -104,7 +105,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1393,12 +1402,16 @@
+@@ -1394,12 +1402,16 @@
        end
      end
  
@@ -125,7 +126,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1420,6 +1433,11 @@
+@@ -1421,6 +1433,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -137,7 +138,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1436,10 +1454,11 @@
+@@ -1437,10 +1454,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -151,7 +152,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1450,6 +1469,44 @@
+@@ -1451,6 +1469,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -196,7 +197,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1484,8 +1541,7 @@
+@@ -1485,8 +1541,7 @@
        "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
@@ -206,7 +207,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        "workload": test_sustained("workload", 0.999);
        "wide_list": test_sustained("wide_list", 0.999);
        "wide_columns": begin
-@@ -1494,13 +1550,46 @@
+@@ -1495,13 +1550,46 @@
          test_sustained("narrow_columns_spread", 0.999);
        end
        "null_pairs": test_sustained("null_pairs", 0.999);

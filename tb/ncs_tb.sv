@@ -777,8 +777,9 @@ module ncs_tb;
   endtask
 
   // Nulls that visit three or more columns of a lane in turn cost a level write each and a read for
-  // every closed level word. A level word holds at least 6 entries (10 bits of levels), so no null
-  // stream may fall under 6 / 7. Above that floor the top's goal judges the figure.
+  // every closed level word. A level word holds at least 6 entries (10 bits of levels), which gives a
+  // floor of 6 / 7 for the null shapes but the one below. Above that floor the top's goal judges the
+  // figure.
   localparam real NULL_RATE_FLOOR = 6.0 / 7.0;
 
   // Empty group instances that give three columns of lane 0 a null each, in turn and with a new pair
