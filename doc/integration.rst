@@ -174,9 +174,14 @@ partition. The analysis assumes supply bumps on a 40 um checkerboard, 9
 columns by 6 rows centred on the block, each with a 16 um pad on the nearest
 M9 strap of its own net, and feeds each strap at three points under each
 pad. A bump map that feeds the straps less densely must be checked again.
-The SRAM power assumed is 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW
-per 128x64 macro, 34 mW in all. The logic's power comes from the sustained
-workload at 850 MHz.
+The SRAM power assumed is 4 mW per 256x128 and 2.5 mW per 256x64 macro,
+set in each partition's sign-off configuration as the difference to the
+kit's Liberty, which gives every macro size 2.42 mW at 850 MHz. The 128x64
+level SRAMs keep the Liberty's 2.42 mW, 0.92 mW above the 1.5 mW of the
+statement of work, because the sign-off adds only a power above zero, so
+the lanes' and the top's drops are upper bounds. That makes 37.7 mW for
+the 14 SRAMs, where 34 mW is assumed. The logic's power comes from the
+sustained workload at 850 MHz.
 
 Scan and test
 -------------

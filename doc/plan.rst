@@ -1169,7 +1169,9 @@ Static IR drop is limited to 3% per rail, at the typical corner (0.7 V),
 which is 21 mV. The levels' drops add, so we split it as 2% (14 mV) for the
 top's grid and 1% (7 mV) inside each partition. The SRAM power for the
 analysis is that of the statement of work, 4 mW per 256x128, 2.5 mW per
-256x64 and 1.5 mW per 128x64 macro, 34 mW for all 14.
+256x64 and 1.5 mW per 128x64 macro, 34 mW for all 14. The sign-off counts
+the 128x64 macros at the kit's 2.42 mW instead, because it can only add to
+the Liberty's figure, which makes 37.7 mW.
 
 The logic's power comes from the sustained workload's activity. The
 accelerator's supply bumps sit on a 40 um checkerboard over the die, 9

@@ -7,7 +7,7 @@ ncs_lane,excepted_endpoints,0
 ncs_lane,exceptions,2
 ncs_lane,hold_slack_ns,0.008988
 ncs_lane,period_ns,1.176
-ncs_lane,power_mw,16.8267
+ncs_lane,power_mw,16.9787
 ncs_lane,setup_slack_ns,0.077569
 ncs_lane,synth_cells,33650
 ncs_lane,timed_endpoints,38537
@@ -64,7 +64,7 @@ ncs_walker,excepted_endpoints,0
 ncs_walker,exceptions,2
 ncs_walker,hold_slack_ns,0.008973
 ncs_walker,period_ns,1.176
-ncs_walker,power_mw,10.2214
+ncs_walker,power_mw,13.3656
 ncs_walker,setup_slack_ns,0.036471
 ncs_walker,synth_cells,18080
 ncs_walker,timed_endpoints,21564

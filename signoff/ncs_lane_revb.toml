@@ -21,6 +21,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# SRAM power for the IR analysis: the statement of work's 2.5 mW per 256x64
+# macro. The kit's Liberty gives every macro size the same 2.42 mW of clock
+# and leakage power at 850 MHz, so each 256x64 instance gets the difference.
+# The 128x64 macro keeps the Liberty's 2.42 mW, above the 1.5 mW assumed,
+# because an added power must be above zero.
+[power]
+macro_mw.fakeram_256x64 = 0.076
+
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
