@@ -3,6 +3,7 @@
 SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 PICTURE_TOOL := openroad
+FORMAL_TOOL := sby
 
 # $(call synthesize,LEVEL)
 define synthesize
