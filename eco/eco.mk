@@ -29,6 +29,24 @@ sim-revb: revb
 	@mkdir -p $(BUILD)/sim
 	cd $(REVB) && $(call simulate,$(RUN))
 
+# Proof that no write queue of the revision-B lane overflows, make formal-revb, into $(BUILD)/formal_revb.
+# The open frontend takes no clocked properties, so the lane's assertions are rewritten as immediate
+# ones in a copy. FORMAL_RTL can name another copy of the lane sources, and FORMAL_REVB another folder.
+FORMAL_REVB ?= $(BUILD)/formal_revb
+FORMAL_RTL ?= $(REVB)/rtl/lane
+
+.PHONY: formal-revb
+formal-revb: revb
+	rm -rf $(FORMAL_REVB)
+	mkdir -p $(FORMAL_REVB)
+	for file in $(notdir $(RTL_lane)); do \
+		$(PYTHON) eco/formal/immediate_assertions.py $(FORMAL_RTL)/$$file > $(FORMAL_REVB)/$$file || exit 1; \
+	done
+	cp rtl/common/ncs_pkg.sv eco/formal/*.sv eco/formal/write_queues.sby $(FORMAL_REVB)/
+	cd $(FORMAL_REVB) && $(FORMAL_TOOL) -f --sequential write_queues.sby > sby.log 2>&1 \
+	|| { grep -E "summary|DONE" sby.log; exit 1; }
+	@grep -E "DONE|successful" $(FORMAL_REVB)/sby.log
+
 # Synthesis of the revision-B lane: make synth-revb_lane, into $(BUILD)/revb_lane
 DESIGN_revb_lane := $(DESIGN_lane)
 MACROS_revb_lane := $(MACROS_lane)

@@ -196,17 +196,20 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
        .read_request(reader_value_request[m]),
        .read_address(reader_value_address[m]),
        .read_grant  (value_read_grant[m]),
-@@ -455,6 +516,9 @@
+@@ -455,6 +516,12 @@
    );
  
    // Level memory
-+  // A page that closes on an entry starting a run in the next word leaves two level words at once.
-+  localparam int LEVEL_QUEUE_DEPTH = 4;
++  // Spills, pushes at page closes and the nulls' write-throughs can keep the port busy for many
++  // cycles in a row. An entry adds at most one word to those queued or dirty in the pack registers,
++  // and the port writes one of them in every cycle in which the queue is not empty. At most COLUMNS
++  // words are dirty while the queue is empty, so the queue never holds more than COLUMNS + 1.
++  localparam int LEVEL_QUEUE_DEPTH = COLUMNS + 1;
 +
    logic        level_sram_enable;
    logic        level_sram_write;
    logic [6:0]  level_sram_address;
-@@ -462,7 +526,8 @@
+@@ -462,7 +529,8 @@
    logic [63:0] level_sram_rdata;
  
    ncs_lane_write_port #(
@@ -216,7 +219,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
    ) u_level_port (
      .clk         (clk),
      .reset       (reset),
-@@ -475,6 +540,11 @@
+@@ -475,6 +543,11 @@
      .push_address(level_job_address),
      .push_word   (level_job_word),
      .push_slack  (level_job_slack),
@@ -228,7 +231,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      .read_request(reader_level_request),
      .read_address(reader_level_address),
      .read_grant  (level_read_grant),
-@@ -510,6 +580,7 @@
+@@ -510,6 +583,7 @@
      .header_sequence   (header_sequence),
      .header_value_words(header_value_words),
      .header_level_words(header_level_words),
@@ -236,7 +239,7 @@ diff -ruN a/rtl/lane/ncs_lane.sv b/rtl/lane/ncs_lane.sv
      .header_minimum    (header_minimum),
      .header_maximum    (header_maximum),
      .value_request     (reader_value_request),
-@@ -548,6 +619,6 @@
+@@ -548,6 +622,6 @@
      end
    end
  
