@@ -26,6 +26,8 @@ Changes
        of their window into ``rates/``, or with ``--stepping 1`` the long
        first-stepping pages of the second stepping's shapes for the base
        testbench
+   * - ``formal/``
+     - The proof that the revision-B lane's write queues never overflow
    * - ``eco.mk``
      - Make rules, included by the Makefile
 
@@ -49,18 +51,21 @@ counts bit positions, at most ``max(12, 2l + 1)`` bits for each entry, where
 A level word that a new slot leaves behind is written only if it changed
 since its last write. It keeps the deadline of an unwritten null that it
 holds, or else enters the write queue without a deadline and goes ahead of
-the reader's reads. A page that closes on an entry that starts a slot in the
-next word leaves two level words in one cycle, so the level write queue takes
-two jobs at once and is four deep.
+the reader's reads.
 
-Four slots are not enough. A null that leaves a word behind is also written
-through itself three cycles later, so nulls that start new words in several
-columns of one lane, one per cycle, queue a word each while their
-write-throughs hold the port. Six of them followed by a page close overflow
-the queue and lose a level word, even under the host's mapping rule. The
-rate regression's ``rule_lane_nulls`` and ``s4_mixed_busiest`` show it, and
-they stand as listed misses of revision B (run record Rate regression on
-random schemas, which also gives the fix that the lane needs).
+The level write queue holds ``COLUMNS + 1`` words (seven). A spill, a push at
+a page close and a null's write-through can fall due in the same few cycles,
+so the queue is sized by counting words rather than jobs per cycle. Every
+level word that is queued, or dirty in a column's pack register, needs one
+write. An entry adds at most one such word, and the port writes one of them
+in every cycle in which the queue is not empty. While the queue is empty at
+most ``COLUMNS`` words are dirty, so it never holds more than ``COLUMNS + 1``.
+Seven are also needed, because six columns whose words hold present entries
+can close their pages in consecutive cycles on entries that start a new
+word, and each close queues two words while the port writes one. The value
+queues keep three slots. An entry there gives at most one value write,
+either a push or a later write-through, so a value queue holds at most the
+two write-throughs still due and one more.
 
 Per bank, the column latches the run count, the entry count and the words of
 the level section when the page closes. The reader sends the run-length
@@ -76,7 +81,21 @@ patches there with ``patch -p1``, and puts the version-2 vectors under
 ``$(BUILD)/revb/tests/cases/v2``: links to the committed folders, and the
 rate cases written by ``cases.py`` in its ``rates`` folder. ``make sim-revb RUN="+test=NAME +seed=N"``
 runs one testbench run in that copy, and ``make synth-revb_lane``
-synthesizes the revision-B lane into ``$(BUILD)/revb_lane``. The sign-off
+synthesizes the revision-B lane into ``$(BUILD)/revb_lane``.
+
+``make formal-revb`` proves ``no_queue_overflow`` of the revision-B lane's
+level port and both value ports, into ``$(BUILD)/formal_revb``. It runs on
+the whole lane as patched, with every input free and the page geometry of
+each column (word and slot positions, counts, banks) left free in every
+cycle, so any entry may start a word or close its page. The real columns do
+a subset of that. The level port is proved by induction together with the
+bound above (queued words plus dirty level words at most ``COLUMNS + 1``),
+the value ports by property-directed reachability. With four level slots the
+proof fails on a nine-cycle trace. The lane's clocked assertions are
+rewritten as immediate ones in the proof's copy, because the open frontend
+takes no clocked properties.
+
+The sign-off
 configurations read the copy through ``designs/ncs_top_revb.json`` and
 ``designs/ncs_lane_revb.json``, so ``make revb`` must run first with the
 default build folder.
