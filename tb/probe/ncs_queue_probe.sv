@@ -6,6 +6,9 @@ module ncs_queue_probe;
 
   ncs_tb bench ();
 
+  // Slots of the level write queue of revision B
+  localparam int SLOTS = COLUMNS + 1;
+
   int    lane = 1;
   real   from_ns = 0.0;
   real   to_ns = 0.0;
@@ -90,9 +93,9 @@ module ncs_queue_probe;
     input logic [COLUMNS-1:0] spill, input logic [COLUMNS-1:0] spill_lazy, input logic [COLUMNS-1:0][1:0] spill_slack,
     input logic [COLUMNS-1:0] push, input logic [COLUMNS-1:0][1:0] push_slack,
     input logic [COLUMNS-1:0] due, input logic [COLUMNS-1:0] closed,
-    input logic [COLUMNS-1:0] pack_grant, input logic [3:0] slot_grant, input logic read_grant,
-    input logic read_request, input logic [3:0] slot_valid, input logic [3:0] slot_lazy,
-    input logic [3:0][1:0] slot_slack, input logic em_ready);
+    input logic [COLUMNS-1:0] pack_grant, input logic [SLOTS-1:0] slot_grant, input logic read_grant,
+    input logic read_request, input logic [SLOTS-1:0] slot_valid, input logic [SLOTS-1:0] slot_lazy,
+    input logic [SLOTS-1:0][1:0] slot_slack, input logic em_ready);
     string entry = "          -          ";
     string jobs = "";
     string grant = "idle";
@@ -113,7 +116,7 @@ module ncs_queue_probe;
     if (pack_grant != '0) grant = $sformatf("%s c%s", (pack_grant & due) != '0 ? "write-through" : "flushed", columns(pack_grant));
     else if (slot_grant != '0) grant = $sformatf("queue slot%0d", $clog2(slot_grant));
     else if (read_grant) grant = "read";
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < SLOTS; j++) begin
       queue = {queue, slot_valid[j] ? $sformatf("%0d:%s ", j, slot_lazy[j] ? "L" : $sformatf("%0d", slot_slack[j])) : ". "};
     end
     $display("PROBE %10.3f | %s | %s| due %s closed %s | %s | n=%0d %s| rq%0d rdy%0d", time_ns, entry, jobs,

@@ -53,8 +53,8 @@ rate-accounting: revb
 		done; \
 	done
 
-# Level write port of revision B's lane around the first queue overflow of each listed miss of the rate
-# regression, make queue-trace, into $(BUILD)/queue_trace. Both runs fail their testbench, as listed.
+# Level write port of revision B's lane in the busiest bursts of the rate regression's rule_lane_nulls
+# and s4_mixed_busiest, make queue-trace, into $(BUILD)/queue_trace
 QUEUE_TRACE = $(BUILD)/queue_trace
 QUEUE_PROBE := tb/probe/ncs_queue_probe.sv
 
