@@ -22,7 +22,8 @@ Changes
        latency of nulls that only extend a run and the rate runs of run
        coding, against ``tb/``
    * - ``cases.py``
-     - Writes the sixteen rate cases of the second stepping at the length
+     - Writes the sixteen rate cases of the second stepping and
+       ``rule_lane_nulls`` of the rate regression at the length
        of their window into ``rates/``, or with ``--stepping 1`` the long
        first-stepping pages of the second stepping's shapes for the base
        testbench
@@ -197,8 +198,10 @@ Testbench runs
 
 ``ncs_lane_revb`` runs the lane testbench of ``tb/lane/`` with
 ``+version=2``, which reads ``tests/cases/v2`` and adds the second-stepping
-cases (design plan, Verification, Lane testbench). ``ncs_top_revb`` runs the
-top testbench patched by ``tb.patch``, in these twelve runs:
+cases (design plan, Verification, Lane testbench). Its test ``level_bursts``
+checks the pages of ``rule_lane_nulls`` in lane 0, where six nulls in a row
+each leave a level word to the write queue. ``ncs_top_revb`` runs the top
+testbench patched by ``tb.patch``, in these twelve runs:
 
 .. list-table::
    :header-rows: 1

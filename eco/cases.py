@@ -10,6 +10,7 @@ from model.cases import RATE_ENTRIES, Case, random_value
 from model.generate import write_case
 from model.lanes import Lanes
 from model.lanes_v2 import RunLanes
+from model.rate_schemas import lane_nulls
 from model.schema import Group, Leaf, OPTIONAL, REPEATED, REQUIRED, Schema
 
 
@@ -63,8 +64,9 @@ CASE_ENTRIES = base_cases.SHORT_RATE_ENTRIES
 
 def rate_cases():
     # Shorter copies of the committed rate cases, the same records cut off earlier, then the shapes
-    # of the second stepping, and the listed shapes again under the host's mapping rule. A workload
-    # record holds 47 entries on average.
+    # of the second stepping, the listed shapes again under the host's mapping rule, and the rate
+    # regression's burst of six spilling nulls in one lane. A workload record holds 47 entries on
+    # average.
     spread = base_cases.spread(3)
     return [
         base_cases.workload(records=CASE_ENTRIES // 47),
@@ -79,6 +81,7 @@ def rate_cases():
         base_cases.lane_bursts(CASE_ENTRIES),
         null_runs(CASE_ENTRIES, "null_runs_spread", spread),
         null_doubles(CASE_ENTRIES, "null_doubles_spread", spread),
+        lane_nulls(CASE_ENTRIES),
     ] + cases(CASE_ENTRIES)
 
 

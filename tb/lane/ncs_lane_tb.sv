@@ -982,6 +982,19 @@ module ncs_lane_tb;
     end
   endtask
 
+  // Six nulls of one lane in consecutive cycles, each starting a level word while the word before
+  // holds a present entry not yet written, then a page close. The level write queue takes a spilled
+  // word for each null beside their write-throughs. Lane 0 alone runs at the drain bound here, so the
+  // pages are checked and the rate is not.
+  task automatic test_level_bursts();
+    if (version != 2) begin
+      fail("level_bursts runs on the second stepping only");
+    end
+    power_up();
+    full_rate();
+    run_case("rates/rule_lane_nulls", 0);
+  endtask
+
   task automatic test_null_pairs();
     real lowest;
     power_up();
@@ -1149,6 +1162,7 @@ module ncs_lane_tb;
       "wide_columns": test_rate("wide_columns", 1, 0.999);
       "null_columns": test_null_columns();
       "null_pairs": test_null_pairs();
+      "level_bursts": test_level_bursts();
       "resets": test_resets();
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
