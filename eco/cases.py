@@ -65,8 +65,8 @@ CASE_ENTRIES = base_cases.SHORT_RATE_ENTRIES
 def rate_cases():
     # Shorter copies of the committed rate cases, the same records cut off earlier, then the shapes
     # of the second stepping, the listed shapes again under the host's mapping rule, nulls with 10
-    # bits of levels, and the rate regression's directed stream of lane nulls under the rule. A
-    # workload record holds 47 entries on average.
+    # bits of levels, and the rate regression's burst of six spilling nulls in one lane. A workload
+    # record holds 47 entries on average.
     spread = base_cases.spread(3)
     return [
         base_cases.workload(records=CASE_ENTRIES // 47),
