@@ -33,7 +33,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/revb/tests/cases/v2"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -46,7 +47,7 @@
       "+test=workload +seed=6 +version=2",
       "+test=wide_list +seed=7 +version=2",
       "+test=wide_columns +seed=8 +version=2",
-      "+test=null_columns +seed=9 +version=2",
+      "+test=null_columns +seed=9 +version=2 +cases=build/revb/tests/cases/v2",
       "+test=null_pairs +seed=10 +version=2",
       "+test=resets +seed=11 +version=2 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=registers +seed=12 +version=2"

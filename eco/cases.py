@@ -61,6 +61,9 @@ def cases(entries=RATE_ENTRIES):
 
 CASE_ENTRIES = base_cases.SHORT_RATE_ENTRIES
 
+# The bursts of spilling nulls recur every few records, so their pages need no full rate window
+BURST_ENTRIES = 16000
+
 
 def rate_cases():
     # Shorter copies of the committed rate cases, the same records cut off earlier, then the shapes
@@ -83,7 +86,7 @@ def rate_cases():
         null_doubles(CASE_ENTRIES, "null_doubles_spread", spread),
         base_cases.null_levels("null_levels", 3),
         base_cases.null_levels("null_level_doubles", 3, run=2),
-        lane_nulls(CASE_ENTRIES),
+        lane_nulls(BURST_ENTRIES),
     ] + cases(CASE_ENTRIES)
 
 

@@ -979,6 +979,9 @@ module ncs_lane_tb;
     if (version == 2) begin
       run_case("run_null_columns", 0);
       measure_rate(5.0 / 6.0);
+
+      // Level word bursts, pages only
+      run_case("rates/rule_lane_nulls", 0);
     end
   endtask
 
