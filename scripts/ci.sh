@@ -106,6 +106,9 @@ model_tests() {
 }
 step "model" model_tests
 
+# Proof that no write queue of the revision-B lane overflows
+step "write queues of revision B" make formal-revb
+
 # Flow chain
 step "flow through global placement" make ci-flow THREADS="$chain"
 step "equivalence of the placed lane" make ci-equivalence THREADS="$chain" EQUIVALENCE_THREADS="$chain"
