@@ -517,12 +517,13 @@ word of its column. That adds at most ``1 / e`` of an access per entry,
 which the bounds below leave room for. It also puts a word into the level
 write queue in the same cycle as the null's own write-through becomes due,
 and six such nulls in a row, one in each column of a lane, queue six words
-while their write-throughs take the port for six cycles. Revision B's
-queue of four slots was sized for the two words of a page close in one
-cycle and overflows on such a burst, which the mapping rule does not
-prevent. That is a known miss of revision B (run record Rate regression on
-random schemas). A lane that keeps every spill needs about ten queue slots,
-or a hold term on the queue's fill with about as many.
+while their write-throughs take the port for six cycles. The mapping rule
+does not prevent such a burst. The queue therefore holds ``COLUMNS + 1``
+words, seven: every level word that is queued or dirty in a column needs
+one write, an entry adds at most one such word, and the port writes one in
+every cycle with a queued word, so the count never exceeds the six dirty
+words of an empty queue plus one. A formal proof on the whole lane holds
+this (revision-B notes).
 
 Let ``e`` be the entries that a closed level word holds. In the first
 stepping that is ``floor(64 / l)``. In the second it depends on the runs: a

@@ -168,7 +168,7 @@ base's in both revisions.
        ``check-scan-revb`` on the revision-B netlists and
        ``check-flat-timing-revb``, ``check-clock-tree-revb``,
        ``check-targets-revb`` and ``check-floorplan-revb`` on
-       ``$(BUILD)/revb_levels``, which hold the lane to 55% in the frozen
+       ``$(BUILD)/revb_levels``, which hold the lane to 56% in the frozen
        outline. It ends with the table of ``make signoff`` for these two
        configurations and six checks, and exits with 0 only if both give
        SIGNOFF PASS and all six checks pass
@@ -198,9 +198,10 @@ Testbench runs
 
 ``ncs_lane_revb`` runs the lane testbench of ``tb/lane/`` with
 ``+version=2``, which reads ``tests/cases/v2`` and adds the second-stepping
-cases (design plan, Verification, Lane testbench). Its test ``level_bursts``
-checks the pages of ``rule_lane_nulls`` in lane 0, where six nulls in a row
-each leave a level word to the write queue. ``ncs_top_revb`` runs the top
+cases (design plan, Verification, Lane testbench). Its ``null_columns`` run
+ends with the pages of ``rule_lane_nulls`` in lane 0, where six nulls in a
+row each leave a level word to the write queue, and the test
+``level_bursts`` runs that case alone. ``ncs_top_revb`` runs the top
 testbench patched by ``tb.patch``, in these twelve runs:
 
 .. list-table::
@@ -211,7 +212,8 @@ testbench patched by ``tb.patch``, in these twelve runs:
    * - ``flat``, ``deep_empty``, ``nested``, ``random_1``, ``random_2``,
        ``latency``, ``resets``
      - As in the base, on the version-2 vectors. ``latency`` adds
-       ``run_latency``, whose nulls only extend open runs
+       ``run_latency``, whose nulls only extend open runs, and ``resets``
+       ends with register accesses raised during core resets
    * - ``workload``
      - The sustained rate of one shape
    * - ``wide_columns``
@@ -223,8 +225,8 @@ testbench patched by ``tb.patch``, in these twelve runs:
    * - ``null_rates``
      - ``run_null_columns`` under the run rules, then the rates of
        ``null_pairs``, ``null_columns``, ``null_runs``, ``null_doubles``,
-       ``null_columns_spread``, ``null_runs_spread``,
-       ``null_doubles_spread`` and ``lane_bursts``
+       ``null_levels``, ``null_columns_spread``, ``null_runs_spread``,
+       ``null_doubles_spread``, ``lane_bursts`` and ``rule_lane_nulls``
    * - ``run_rules``
      - ``run_saturation``, ``run_across_close``, ``run_flush``,
        ``run_one_page``, ``run_refill`` and ``run_null_columns``, most under
@@ -262,6 +264,10 @@ before its measurement window ends counts as 0.000.
    * - ``null_doubles``
      - Nulls in runs of two over three columns of lane 0, with 3-bit levels
      - 0.833
+   * - ``null_levels``
+     - Nulls that start a run at every entry over three columns of lane 0,
+       with 10-bit levels
+     - 0.797
    * - ``narrow_columns``
      - The first records of the base case: two 1-bit columns of one parity
        beside a 64-bit column of lane 0
@@ -275,18 +281,23 @@ before its measurement window ends counts as 0.000.
      - The first records of the base case: under the mapping rule, twelve
        entries of six columns of one lane in consecutive cycles
      - 0.999
+   * - ``rule_lane_nulls``
+     - The rate regression's burst under the mapping rule: lane 0's six
+       leaves absent in every second instance of a repeated group
+     - 0.999
 
 The drain bound keeps one entry per cycle for every shape but nulls over
 three or more columns of one lane and two 1-bit columns of one parity
-beside a 64-bit column. Nulls are taken at ``e / (e + 1)``, where ``e`` is
-the entries that a closed level word holds, and no level width or run
-length gives less than 5 / 6. The testbench fails a null shape only below
-that floor, and the narrow-column shape below 0.99, and the top's goal
-judges their figures. Under the mapping rule every shape must keep 0.999.
+beside a 64-bit column. Nulls are taken at no more than ``e / (e + 1)``,
+where ``e`` is the entries that a closed level word holds, and the lane
+loses a few more cycles at each of its holds. The testbench fails a null
+shape below 0.833, ``null_levels`` below its measured 0.798, and the
+narrow-column shape below 0.99, and the top's goal judges their figures.
+Under the mapping rule every shape must keep 0.999.
 
-Every rate case holds about 33,000 entries, and its window leaves out the
-first and last 24 records, so that the bench's twelve runs take about 23 s
-of simulation. The testbench bounds each end of a window from every read of
+Every rate case holds about 33,000 entries, ``null_levels`` 24,000 and
+``rule_lane_nulls`` 16,000, and its window leaves out the first and last 24
+records, so that the bench's twelve runs take about 25 s of simulation. The testbench bounds each end of a window from every read of
 the commit counter, to about 4 cycles, which tells 1.000 from 0.999 in
 30,000 entries (design plan, Verification, Rate windows of the second
 stepping). The base testbench places its windows the same way, and keeps
