@@ -8,8 +8,9 @@ schemas in both revisions. Every case under the rule reads 1.000 entries per
 cycle, and so does every case under the three mappings against it, so no
 stream outside the two exceptions turned up. The regression also found a
 fault in revision B: its level write queue can overflow and lose a level
-word, under the rule too. That stays a listed miss, because this release
-changes no RTL.
+word, under the rule too. It stood as a listed miss in release 1.4, and
+release 1.5 mends it with a level write queue of seven words (The mend,
+below).
 
 Cases
 -----
@@ -236,4 +237,50 @@ directed stream. The regression proves nothing about the schemas that it
 did not draw. The floors of the
 packed mappings come from the drain bound and were never approached, so
 they are not tested against a stream that sits between them and 0.999.
-Nothing bounds how often revision B's overflow occurs in real records.
+
+The mend
+--------
+
+Release 1.5 gives revision B's level port ``COLUMNS + 1`` slots, seven,
+with no hold on ``em_ready``. The bound counts words, not jobs: every level
+word that is queued or dirty in a column needs one write, an entry adds at
+most one such word, and the port writes one in every cycle with a queued
+word. So the queue holds at most the six dirty words of an empty queue plus
+one. Six columns that close their pages in consecutive cycles, each on an
+entry that starts a new word, reach all seven. A hold term was not used,
+because it would fire on streams under the mapping rule and need more
+slots for the five-entry look-ahead.
+
+``make formal-revb`` proves ``no_queue_overflow`` of the level port by
+k-induction (depth 16) and of both value ports by property-directed
+reachability, on the whole patched lane with free inputs and free page
+geometry. The same proof fails on the four-slot lane at step 9, on a
+six-slot copy at step 12, and on a copy with two value slots at step 10.
+It leaves out ``em_ready`` and lets flushes come with entries, which makes
+the environment wider than the real top, and it does not cover the
+reader's page queue, whose sixteen slots are argued only.
+
+The regression at commit 3062f5a, two runs at a time, passed with an empty
+list of misses:
+
+.. code-block:: text
+
+     Revision B listed streams: 2 cases, 0 at 1.000, 2 under 0.999, lowest 0.957 (listed_null_columns)
+     Revision B directed: 1 cases, 1 at 1.000, 0 under 0.999, lowest 1.000 (rule_lane_nulls)
+     Revision B rule: 32 cases, 32 at 1.000, 0 under 0.999, lowest 1.000 (s1_plain_rule)
+     Revision B packed: 32 cases, 32 at 1.000, 0 under 0.999, lowest 1.000 (s1_plain_packed)
+     Revision B busiest: 32 cases, 32 at 1.000, 0 under 0.999, lowest 1.000 (s1_plain_busiest)
+     Revision B narrow: 32 cases, 32 at 1.000, 0 under 0.999, lowest 1.000 (s1_plain_narrow)
+   rate regression: PASS, 0 failures, 0 listed misses
+
+Revision A's tallies are those of 4fe17a5. The queue probe (``make
+queue-trace``) peaks at five queued words of seven in both bursts. Both
+top testbenches of revision B now run ``rule_lane_nulls`` at 16,000
+entries, the lane testbench in its ``null_columns`` run and the top
+testbench in ``null_rates``. On the four-slot lane a top testbench run of
+that case alone stops on ``no_queue_overflow`` at 8636 ns; on the
+seven-slot lane it reads 1.000. The rates of every other shape of revision B are unchanged to
+the cycle. The queue adds 941 synthesized cells and 165 um2 to the lane,
+which takes its placement utilization in the frozen outline from 55.0% to
+56.3%.
+
