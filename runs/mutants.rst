@@ -743,3 +743,15 @@ Level queue slack and spill slack (``ncs_lane_write_port.sv`` line 128, ``!slot_
 The base lane's other survivors keep their arguments above: reader 0 done in
 the sender's page (line 489), the reader's page length constant (line
 193) and the flush-read guard (lines 146 and 147, control).
+
+With the seven-word level write queue and the level word bursts in the
+``null_columns`` run (``signoff run signoff/ncs_lane_revb.toml --only
+mutants`` at 3062f5a), the lane catches 23 of 30 and 15 of 20 again. The
+survivors are those above: reader 0 done (line 489), the slot look-ahead of
+columns 1 and 2 (lines 533 and 537), slot growth of column 0 (line 386),
+run count bit 11, the reader's page length constant (line 193), the level
+queue's slack (line 128), and among the control mutants the spill and push
+slack (lines 118 and 123), the flush-read guard (lines 146 and 147) and the
+slack decrement of value port 0 (line 129, stuck at 0 in ``slot_slack[j] -
+2'd1``). The last changes only when a queued value word comes due, as the
+level slack mutants do, so it too moves only the edge of a write.
