@@ -13,48 +13,48 @@ ncs_lane,synth_cells,33650
 ncs_lane,timed_endpoints,38537
 ncs_lane,wire_length_um,260491
 ncs_lane_revb,bench_leaves_per_cycle,1
-ncs_lane_revb,cell_area_um2,6285.93
+ncs_lane_revb,cell_area_um2,6457.82
 ncs_lane_revb,core_area_um2,14385.2
 ncs_lane_revb,die_area_um2,14911.6
 ncs_lane_revb,excepted_endpoints,0
 ncs_lane_revb,exceptions,2
-ncs_lane_revb,hold_slack_ns,0.009133
+ncs_lane_revb,hold_slack_ns,0.009485
 ncs_lane_revb,period_ns,1.176
-ncs_lane_revb,power_mw,17.0741
-ncs_lane_revb,setup_slack_ns,0.073563
-ncs_lane_revb,synth_cells,37151
-ncs_lane_revb,timed_endpoints,40771
-ncs_lane_revb,wire_length_um,278810
+ncs_lane_revb,power_mw,17.7834
+ncs_lane_revb,setup_slack_ns,0.056737
+ncs_lane_revb,synth_cells,38092
+ncs_lane_revb,timed_endpoints,41896
+ncs_lane_revb,wire_length_um,287878
 ncs_top,bench_entry_latency,12
 ncs_top,bench_leaves_per_cycle,1
-ncs_top,cell_area_um2,2940.39
+ncs_top,cell_area_um2,2879.93
 ncs_top,core_area_um2,91407
 ncs_top,die_area_um2,92764.7
-ncs_top,excepted_endpoints,1120
+ncs_top,excepted_endpoints,1122
 ncs_top,exceptions,10
-ncs_top,hold_slack_ns,0.009815
+ncs_top,hold_slack_ns,0.010311
 ncs_top,max_delays_ns,17.176
 ncs_top,period_ns,1.176
-ncs_top,power_mw,80.7777
-ncs_top,setup_slack_ns,0.106804
-ncs_top,synth_cells,9343
-ncs_top,timed_endpoints,24541
-ncs_top,wire_length_um,244279
+ncs_top,power_mw,84.4864
+ncs_top,setup_slack_ns,0.159155
+ncs_top,synth_cells,9361
+ncs_top,timed_endpoints,24546
+ncs_top,wire_length_um,240289
 ncs_top_revb,bench_entry_latency,12
 ncs_top_revb,bench_leaves_per_cycle,1
-ncs_top_revb,cell_area_um2,2940.39
+ncs_top_revb,cell_area_um2,2879.93
 ncs_top_revb,core_area_um2,91407
 ncs_top_revb,die_area_um2,92764.7
-ncs_top_revb,excepted_endpoints,1120
+ncs_top_revb,excepted_endpoints,1122
 ncs_top_revb,exceptions,10
-ncs_top_revb,hold_slack_ns,0.009815
+ncs_top_revb,hold_slack_ns,0.010311
 ncs_top_revb,max_delays_ns,17.176
 ncs_top_revb,period_ns,1.176
-ncs_top_revb,power_mw,81.6931
-ncs_top_revb,setup_slack_ns,0.106804
-ncs_top_revb,synth_cells,9343
-ncs_top_revb,timed_endpoints,24541
-ncs_top_revb,wire_length_um,244279
+ncs_top_revb,power_mw,87.636
+ncs_top_revb,setup_slack_ns,0.159155
+ncs_top_revb,synth_cells,9361
+ncs_top_revb,timed_endpoints,24546
+ncs_top_revb,wire_length_um,240289
 ncs_walker,bench_entry_latency,12
 ncs_walker,bench_leaves_per_cycle,1
 ncs_walker,cell_area_um2,3280.91
