@@ -399,7 +399,7 @@ at most 24 leaves each, with a flush and a new schema between them, and
 each pass is mapped by the same rule.
 
 The rule was run on random schemas as well as argued. ``make
-rate-regression`` at commit 4fe17a5 drew eight schemas (seeds 1 to 8, 7 to
+rate-regression`` at commit 4fe17a5, and again at 3062f5a, drew eight schemas (seeds 1 to 8, 7 to
 24 leaves, groups up to eight deep) and gave each four record sets of about
 33,000 entries: random, mostly null, long lists, and a mix. Each set ran on
 both revisions' top testbenches under the rule and under three mappings
@@ -409,10 +409,8 @@ cases took 1.000 entries per cycle over windows of about 30,000 entries.
 Sixteen more schemas (seeds 9 to 24, groups up to 15 deep) gave the same in
 512 cases at commit 925d0ca. The mappings that break the rule did no worse on these records, because
 ordinary records rarely give one lane nearly every entry, but the rule is
-still what keeps the two listed streams away. What the regression did find
-is revision B's lost level words (Known misses), which the rule does not
-prevent. The run record Rate regression on random schemas gives every
-case.
+still what keeps the two listed streams away. The run record Rate
+regression on random schemas gives every case.
 
 Revisions
 ---------
@@ -442,17 +440,14 @@ Revisions
      - Unchanged
    * - Lane
      - ``build/lane/``
-     - ``build/revb_lane/``, about 10% more synthesized cell area in the
-       same outline
+     - ``build/revb_lane/``, about 13% more synthesized cell area in the
+       same outline, with a level write queue of seven words
 
 The host tells the revisions apart by the format version in each page's
 header, since ``ID`` and the register map are the same.
 
 Known misses
 ------------
-
-Revision B can lose a level word. Until its lane is changed, revision B
-must not be used where a page must be exact, whatever the mapping.
 
 The two rate misses need a schema that breaks the mapping rule (Mapping
 leaves to columns). Every listed shape, run again with its leaves placed
@@ -466,12 +461,14 @@ every random schema of the rate regression.
      - Figure
      - Cause
    * - Nulls that visit three or more columns of one lane in turn
-     - Revision A: 0.865 entries per cycle with 8-bit levels (bound 0.889).
-       Revision B: 0.957 for nulls that extend long runs (bound 0.965),
-       0.928 for nulls that each start a run with 3-bit levels (bound
-       0.941) and 0.880 for nulls in runs of two (bound 0.889). Under the
-       mapping rule 1.000 in every one of them. Top testbenches in ``make
-       signoff`` at a4dc2a2
+     - Revision A: 0.825 entries per cycle with 10-bit levels, the worst
+       level width (bound 0.857), and 0.865 with 8-bit levels (bound
+       0.889). Revision B: 0.798 with 10-bit levels, each null a new run
+       or in runs of two (bound 0.833), 0.880 for nulls in runs of two
+       with 3-bit levels (bound 0.889), 0.928 for nulls that each start a
+       run with 3-bit levels (bound 0.941) and 0.957 for nulls that extend
+       long runs (bound 0.965). Under the mapping rule 1.000 in every one
+       of them. Top testbenches in ``make signoff`` at 5004f6e
      - Each null needs a level write within two cycles, and the page's level
        reads share the level SRAM's single port. The bound is e / (e + 1)
        for ``e`` entries in a level word (design plan, Drain bound and Drain
@@ -481,26 +478,12 @@ every random schema of the rate regression.
    * - Two 1-bit columns of one parity beside a 64-bit column of one lane
      - 0.996 entries per cycle in both revisions (``narrow_columns``), and
        1.000 under the mapping rule. Top testbenches in ``make signoff`` at
-       a4dc2a2
+       5004f6e
      - Both 1-bit partial words lie in one value SRAM, which is written in
        five of every six cycles. At each page turn of the 1-bit columns it
        owes about 50 page reads with about 20 cycles free, and the 64-bit
        column holds the lane for 37 cycles (run record Rate accounting of
        the listed shapes)
-   * - Revision B: level write queue overflow
-     - A level word is lost from a page, with no error flag. The rate
-       regression's ``rule_lane_nulls`` (24 leaves placed by the rule,
-       lane 0's six leaves absent from every second instance) and
-       ``s4_mixed_busiest`` (a random schema with six leaves in one lane)
-       fail revision B's top testbench and pass revision A's. Listed
-       misses of ``make rate-regression`` at 4fe17a5
-     - A null that starts a slot in the next level word, while the word
-       before holds a present entry not yet written, needs two writes.
-       Three or more such nulls of one lane in consecutive cycles, with
-       other nulls' writes still due before them or page closes right after
-       them, queue more words than the lane's four write slots hold, while
-       their own writes take every cycle of the level SRAM (run record
-       Rate regression on random schemas)
    * - SRAM timing
      - Every slack on an SRAM path is an estimate
      - The kit's SRAM Liberty is typical only

@@ -1,18 +1,18 @@
-Hopeite-NCS release 1.4
+Hopeite-NCS release 1.5
 =======================
 
-Release 1.4 holds both revisions of the block. Revision A is the first
-stepping, and its RTL and layouts are those of release 1.0. Revision B is
-the second stepping, whose lanes code the levels of each column as runs
-(Hopeite-NCS interface specification, Second stepping: run-length coded
-levels), and its RTL and layouts are those of release 1.1. Release 1.4
-changes no design file of either revision. It runs the host's mapping rule
-and the drain bound's two exceptions on seeded random schemas in both
-revisions, in CI, and traces the narrow-column shape at other widths. The
-regression found that revision B's lane can lose a level word, under the
-mapping rule too, which stands as a listed miss. Both revisions share the
-walker, the top and the lane's outline and pins, and the chip integration
-notes cover both.
+Release 1.5 holds both revisions of the block. Revision A is the first
+stepping, and revision B the second, whose lanes code the levels of each
+column as runs (Hopeite-NCS interface specification, Second stepping:
+run-length coded levels). Release 1.5 mends two design faults: revision B's
+lane no longer loses a level word, and a schema or column write made during
+a core reset, or just after it, is no longer refused. Both need RTL
+changes, so the top of both revisions and revision B's lane were laid out
+again. The power and IR analysis of every partition now counts the SRAM
+power of the statement of work, and the specification states the rate of
+nulls over several columns of one lane as a bound, beside the measured
+figures at the worst level width. Both revisions share the walker, the top
+and the lane's outline and pins, and the chip integration notes cover both.
 
 Contents
 --------
@@ -24,7 +24,7 @@ Contents
      - Revision A
      - Revision B
    * - RTL
-     - ``rtl/``, frozen at commit d4546e9
+     - ``rtl/``, with the top's register block as of commit 998ba04
      - ``rtl/`` with ``eco/rtl/lane.patch`` (``make revb``)
    * - Testbenches
      - The top testbench (``tb/``) for the walker and the top, the lane
@@ -32,8 +32,8 @@ Contents
      - The top testbench patched by ``eco/tb.patch`` for the top, the lane
        testbench with ``+version=2`` for the lane
    * - Layouts
-     - ``make route``: walker and lane as of commit 50d62ba, top as of
-       8eeb5a1
+     - ``make route``: walker and lane as of commit 50d62ba, top laid out
+       again from its changed netlist on the grid of 8eeb5a1
      - ``make revb-route`` on revision A's lane database, and revision A's
        top with the revision-B lane's views
    * - Hand-off views
@@ -44,60 +44,64 @@ Contents
      - ``signoff/ncs_walker.toml``, ``ncs_lane_revb.toml``,
        ``ncs_top_revb.toml``
 
-Changes since release 1.3
+Changes since release 1.4
 -------------------------
 
-No RTL, constraint, floorplan, layout script or layout of either revision
-changed: ``git diff`` between 1.3 (20760ce) and 1.4 is empty under
-``rtl/``, ``constraints/``, ``flow/`` and ``eco/rtl/``.
-
-Rate regression
-   ``make rate-regression`` draws eight random schemas from seeds 1 to 8
-   (``model/rate_schemas.py``), writes four record sets of about 33,000
-   entries for each (random, mostly null, long lists, mixed), and places
-   every set by the mapping rule and by three mappings against it: six
-   leaves to a lane in node order, the busiest six leaves in one lane, and
-   the narrow leaves beside a 64-bit leaf. Each case runs on both
-   revisions' top testbenches with its own window and RATE line, under the
-   rule against 0.999 and otherwise against a floor from the drain bound.
-   The drain bound's two listed streams and one directed stream run with
-   them. At 4fe17a5 all 256 random-schema cases read 1.000, and no stream
-   outside the two exceptions was found under one entry per cycle. CI runs
-   the regression beside the function checks (runs/rate_regression.rst).
+Core reset and register writes
+   A register access that waited through a core reset, or came in the first
+   ``reg_clk`` cycle after it, started two ``clk`` edges after the release,
+   while the idle monitor still held ``idle`` low. A schema or column write
+   was then refused, and a STATUS read returned 0x0. The register block
+   (``rtl/top/ncs_reg_block.sv``) now starts no access after a core reset
+   until it has seen ``idle``, in both revisions. The top testbench's
+   ``resets`` run raises STATUS reads and COLUMN and SCHEMA writes at
+   ``reg_clk`` edges 3 to 5 of a core reset and at the first edge after
+   it, and reads each back with ERROR. It fails on the 1.4 register block.
 Revision B's level write queue
-   The regression found that revision B's level write queue of four slots
-   overflows and loses a level word when several nulls of one lane, each
-   starting a new level word while the word before holds an unwritten
-   entry, come in consecutive cycles. The random case ``s4_mixed_busiest``
-   and the directed ``rule_lane_nulls``, which meets the mapping rule,
-   fail revision B's testbench and pass revision A's. With no RTL change in
-   this release, both are listed misses, and the specification no longer
-   says that a null costs at most one level write.
-Top testbench
-   A ``rate_case`` test runs one rate case of any folder (``+case``,
-   ``+floor``, ``+cases``), which the regression and the rate accounting
-   use. The sign-off runs are unchanged.
-Narrow columns at other widths
-   ``make rate-accounting`` also traces two 8-bit and two 16-bit columns of
-   one parity, and two 1-bit columns of different parity, beside a 64-bit
-   column. All take one entry per cycle in both revisions, because the SRAM
-   that holds both partial words changes every 24 or 12 cycles or the
-   words lie in different SRAMs, and the specification's Drain bound says
-   so (runs/rate_accounting.rst, Other widths and parities).
+   The level port of revision B's lane holds seven words, ``COLUMNS + 1``,
+   where it held four. Every level word that is queued or dirty in a column
+   needs one write, each entry adds at most one, and the port writes one in
+   every cycle with a queued word, so seven always suffice, and six columns
+   closing their pages in consecutive cycles need all seven. ``make
+   formal-revb`` proves that neither the level port nor the value ports
+   overflow, on the whole lane with free inputs, and fails on the four-slot
+   lane. CI runs it. ``rule_lane_nulls`` runs in both revision-B
+   testbenches, and the rate regression has no listed miss. No rate
+   changed. The lane's placement utilization in the frozen outline rose
+   from 55.0% to 56.3%.
+SRAM power in the IR analysis
+   The walker's and the lanes' sign-off configurations add the difference
+   between the statement of work's SRAM power and the kit's Liberty, which
+   gives every macro 2.42 mW at 850 MHz, so each 256x128 macro counts 4 mW
+   and each 256x64 macro 2.5 mW. The sign-off adds only a power above zero,
+   so the 128x64 level SRAMs keep 2.42 mW against the 1.5 mW assumed, and
+   the drops are upper bounds (tool row in ``signoff/pending``).
+Rate of nulls at the worst level width
+   The top testbenches measure nulls over three columns of lane 0 with 10
+   bits of levels, the widest the column settings allow, as the rate shape
+   ``null_levels``: 0.825 entries per cycle in revision A and 0.798 in
+   revision B. These are now the lowest rates of both tops, under the
+   drain bounds 0.857 and 0.833, and the pending rows give them. The
+   specification states ``e / (e + 1)`` as a bound beside what is measured.
+Specification
+   It now says that ``scan_en`` opens the clock gates whatever ``test_mode``
+   is, bounds the latency of an entry that waits behind others, places an
+   empty beat in the record that the next ``rec_tlast`` ends, defines
+   STATUS bit 2, and says what a requester must do with a request held
+   across a register reset.
 
 Verdicts
 --------
 
-The verdicts of 1.4 come from one ``make signoff`` at commit a4dc2a2, in a
-clean clone with an empty build folder (runs/release_1_4.rst). No design
-file changed, but the sign-off reads the top testbench and the
-specification, which changed, so the build was run again. It rebuilt
-every level of both revisions from synthesis, with every routed DEF
-identical to 1.3's, and ran the five whole sign-off runs one at a time with
-``signoff run signoff/NAME.toml -j 14``. The walker and the lane, which
-have no row in ``signoff/pending``, ran with ``--release`` and their own
-``--out``. The other three ran with ``--record``. The checks of our own
-followed, and the table ended the target.
+The verdicts of 1.5 come from one ``make signoff`` at commit 5004f6e, in a
+clean clone with an empty build folder (runs/release_1_5.rst). It rebuilt
+every level of both revisions from synthesis, with the walker's and
+revision A's lane's routed DEFs identical to 1.4's, and ran the five whole
+sign-off runs one at a time with ``signoff run signoff/NAME.toml -j 14``.
+The walker and the lane, which have no row in ``signoff/pending``, ran with
+``--release`` and their own ``--out``. The other three ran with
+``--record``. The checks of our own followed, and the table ended the
+target.
 
 .. list-table::
    :header-rows: 1
@@ -113,22 +117,25 @@ followed, and the table ended the target.
      -
    * - ``ncs_top``
      - SIGNOFF OPEN, 28 checks pass
-     - goals: ``bench_min_leaves_per_cycle`` 0.865 (pending)
+     - goals: ``bench_min_leaves_per_cycle`` 0.825 (pending)
    * - ``ncs_lane_revb``
      - SIGNOFF OPEN, 28 checks pass
      - mutants: 23 of 30 over all modules (pending); control 15 of 20 passes
    * - ``ncs_top_revb``
      - SIGNOFF OPEN, 27 checks pass
      - levels (the revision-B lane's run is OPEN), goals:
-       ``bench_min_leaves_per_cycle`` 0.880 (pending)
+       ``bench_min_leaves_per_cycle`` 0.798 (pending)
 
 The 29th check of the two ``--release`` runs is ``record``, which found
-every main figure within its bar of ``runs/signoff.csv``. The twelve checks of our
-own pass on both revisions: the four-state reset check, scan shift through
-every chain (38,886 flops in revision A and 40,702 in revision B, in 8
-chains), flat timing (+40.3 ps setup and +9.3 ps hold in both), the clock
-trees, the targets and the floorplan. The target exited non-zero, because
-three configurations are not SIGNOFF PASS.
+every main figure within its bar of ``runs/signoff.csv``, whose power
+figures of both partitions were recorded with the new SRAM power before the
+build. The twelve checks of our own
+pass on both revisions: the four-state reset check, scan shift through
+every chain (38,887 flops in revision A and 41,603 in revision B, in 8
+chains), flat timing (+40.3 ps setup in both, +8.0 ps hold in revision A
+and +9.3 ps in revision B), the clock trees, the targets and the
+floorplan. The target exited non-zero, because three
+configurations are not SIGNOFF PASS.
 
 Open items
 ----------
@@ -141,9 +148,11 @@ Open items
      - Cause
    * - Nulls that visit three or more columns of one lane in turn, under the
        top's goal of one entry per cycle
-     - Revision A: 0.865 in ``null_columns`` (bound 0.889). Revision
-       B: 0.957 in ``null_columns``, 0.928 in ``null_runs`` and 0.880 in
-       ``null_doubles`` (bounds 0.965, 0.941 and 0.889). Every one of them
+     - Revision A: 0.825 in ``null_levels`` with 10-bit levels (bound
+       0.857) and 0.865 in ``null_columns`` with 8-bit levels (bound
+       0.889). Revision B: 0.798 in ``null_levels`` (bound 0.833), 0.880 in
+       ``null_doubles``, 0.928 in ``null_runs`` and 0.957 in
+       ``null_columns`` (bounds 0.889, 0.941 and 0.965). Every one of them
        at 1.000 under the mapping rule
      - Each null's level word is written within two cycles, so the level
        SRAM takes a write for every entry, and the page's level reads share
@@ -164,16 +173,13 @@ Open items
      - Both 1-bit partial words lie in one value SRAM, which owes the reads
        of their pages at each page turn and holds the lane for 37 cycles
        (runs/rate_accounting.rst)
-   * - Revision B loses a level word when several nulls of one lane,
-       each starting a new level word, come in consecutive cycles
-     - ``s4_mixed_busiest`` and ``rule_lane_nulls`` fail revision B's top
-       testbench, listed misses of ``make rate-regression``
-     - The level write queue of four slots takes a left-behind word for
-       each such null while the nulls' own writes hold the level SRAM. It
-       needs about ten slots, or a hold term on its fill
-       (runs/rate_regression.rst)
+   * - SRAM power of the 128x64 macros in the IR analysis
+     - 2.42 mW each, where the statement of work assumes 1.5 mW
+     - The sign-off adds only a power above zero to the kit's Liberty,
+       which gives every macro 2.42 mW, so the drops are upper bounds (tool
+       row in ``signoff/pending``)
    * - Placed cells
-     - 188,046 (revision A), 204,298 (revision B) against the planned
+     - 187,654 (revision A), 205,870 (revision B) against the planned
        118,000
      - The lane's read-ahead and 128-bit page port; layout buffering
    * - SRAM timing
@@ -190,9 +196,8 @@ revisions with::
     make signoff
 
 It builds every level from synthesis and writes the hand-off views of both
-revisions (8 minutes on this machine), runs the five sign-off runs and the
+revisions (4 minutes on this machine), runs the five sign-off runs and the
 checks of our own, and ends with the table of verdicts. The release build
-took 3 hours 29 minutes on this machine's 15 cores, with sign-off runs of
-13, 17, 55, 33 and 78 minutes, while a rate regression at low priority
-shared the machine for its first 18 minutes. It exits with 0 only when every
-configuration gives SIGNOFF PASS and every check of our own passes.
+took 1 hour 51 minutes on this machine's 15 cores, with sign-off runs of
+8, 9, 34, 11 and 40 minutes. It exits with 0 only when every configuration
+gives SIGNOFF PASS and every check of our own passes.

@@ -287,3 +287,13 @@ All three stay within the 40 s rule. The same runs before the change took
 53564a5. Beside another sign-off run and the model's tests, the first run of
 ``ncs_top`` with long new cases took 47.0 s, so the margin matters in the
 release build, where the bench runs beside other checks.
+
+Release 1.5 added the rate shape ``null_levels`` (24,000 entries) to both
+tops, ``rule_lane_nulls`` (16,000 entries, cut from 33,000 because its
+bursts recur every few records) to revision B's, and register accesses
+during core resets to both ``resets`` runs. Alone, under the load of other
+short runs, ``ncs_top_revb``'s twelve runs took 20.4 s before and 25.4 s
+after, one at a time, and the simulated time grew by 3.9% in revision A and
+8.9% in revision B. In the release build the benches took 22.5 s (walker),
+21.3 s (top) and 28.4 s (revision-B top) beside the other checks of their
+runs (``release_1_5.rst``).

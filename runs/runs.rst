@@ -387,3 +387,36 @@ give the details, and the sign-off verdicts are in ``first_full_pass.rst``.
      - as above
      - as above; every ``final.def`` identical to release 1.3's; walker and
        lane SIGNOFF PASS with ``--release``
+   * - Clean clone, ``make signoff`` at commit 5004f6e with an empty build
+       folder, release 1.5 (``release_1_5.rst``): the top laid out again
+       with the register block that waits for ``idle`` after a core reset
+     - top
+     - routed, GDS
+     - 0 (+79.3)
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 74,391 (die 92,765)
+     - 18,354 (187,654 with partitions; 205,870 in revision B)
+   * - The same: the revision-B lane with the seven-word level write queue
+     - revision-B lane
+     - routed, GDS
+     - 0 (+42.3)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 8,283 (die 14,912)
+     - 41,637
+   * - The same
+     - walker, lane
+     - routed, GDS
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - as above; ``final.def`` identical to release 1.4's; SIGNOFF PASS
+       with ``--release``
