@@ -262,3 +262,12 @@ in the first table the model tests took 91 s rather than 59 s, the early
 ``ncs_lane`` check 455 s rather than 429 s and the floorplan step 261 s
 rather than 182 s, while the regression wrote its cases and ran beside
 them.
+
+At 438abc4, on a clean clone with an empty home folder, with nothing else
+on the machine, ``.ci/run`` passed all 16 steps in 849 s (14 min 12 s in
+all, with the packages). The new step, the proof that no write queue of
+revision B's lane overflows, took 87 s in the flow chain. The function run
+of ``ncs_top`` was the longest step at 837 s, the regression ended with
+``rate regression: PASS, 0 failures, 0 listed misses`` after 393 s, and
+``ncs_lane_revb`` ended OPEN on its listed mutants, which CI counts as
+passed.
