@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summary of the rate regression: one row per case from its testbench log, and a verdict.
+"""Summary of the rate regression or the null scan: one row per case from its testbench log, and a verdict.
 
 A case passes when its run exited 0, printed BENCH PASS and gave its RATE line. The testbench has
 already held the case's rate to the floor in the case list. The script fails on a case without a log,
@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--folder", nargs=2, action="append", required=True, metavar=("LABEL", "FOLDER"))
     parser.add_argument("--misses", type=Path, required=True, help="list of the listed misses")
     parser.add_argument("--output", type=Path, required=True)
+    parser.add_argument("--title", default="rate regression", help="name of the verdict line")
     arguments = parser.parse_args()
 
     lines = []
@@ -103,8 +104,9 @@ def main():
         except (OSError, ValueError) as error:
             failures.append(f"{label}: {error}")
             continue
-        lines.append(f"{label}: {len(cases)} cases of {len({case['seed'] for case in cases} - {0})} schemas "
-                     f"and the listed streams, "
+        schemas = len({case['seed'] for case in cases} - {0})
+        source = f"of {schemas} schemas and the listed streams" if schemas else "of fixed shapes"
+        lines.append(f"{label}: {len(cases)} cases {source}, "
                      f"{sum(case['records'] for case in cases)} records, "
                      f"{sum(case['entries'] for case in cases)} entries")
         lines.append(f"  {'case':<22} {'floor':>6} {'rate':>8} {'figure':>6}  what sets the floor")
@@ -141,7 +143,7 @@ def main():
         lines.append(f"LISTED MISS {miss}")
     for failure in failures:
         lines.append(f"FAIL {failure}")
-    lines.append(f"rate regression: {'FAIL' if failures else 'PASS'}, {len(failures)} failures, "
+    lines.append(f"{arguments.title}: {'FAIL' if failures else 'PASS'}, {len(failures)} failures, "
                  f"{len(listed)} listed misses")
     arguments.output.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -11,23 +11,43 @@ RATE_SCHEMAS ?= 8
 RATE_JOBS ?= 8
 RATE_HOLD_TO_RULE ?= 0
 
+# $(call rate_steppings,FOLDER,WRITER,OPTIONS,TITLE): the case writer's module WRITER, with OPTIONS,
+# writes each stepping's cases below FOLDER, each revision's top testbench runs them, and the summary
+# gives the verdict line TITLE
+define rate_steppings
+	rm -rf $(1)
+	mkdir -p $(1) $(BUILD)/sim
+	for stepping in 1 2; do \
+		$(PYTHON) -m $(2) $(1)/stepping_$$stepping/rates --stepping $$stepping --jobs $(RATE_JOBS) $(3) \
+		|| exit 1; \
+	done
+	$(MAKE) --no-print-directory rate-cases RATE_FOLDER=$(1)/stepping_1/rates \
+		RATE_ROOT=$(1)/stepping_1/rates RATE_SOURCES=$(CURDIR)
+	$(MAKE) --no-print-directory rate-cases RATE_FOLDER=$(1)/stepping_2/rates \
+		RATE_ROOT=$(1)/stepping_2 RATE_SOURCES=$(REVB)
+	$(PYTHON) scripts/rate_regression.py --folder "Revision A" $(1)/stepping_1/rates \
+		--folder "Revision B" $(1)/stepping_2/rates --misses tb/rate/misses.txt \
+		--output $(1)/summary.txt --title "$(4)"
+endef
+
 .PHONY: rate-regression rate-cases
 rate-regression: BUILD := $(abspath $(BUILD))
 rate-regression: revb
-	rm -rf $(RATE_REGRESSION)
-	mkdir -p $(RATE_REGRESSION) $(BUILD)/sim
-	for stepping in 1 2; do \
-		$(PYTHON) -m model.rate_schemas $(RATE_REGRESSION)/stepping_$$stepping/rates --stepping $$stepping \
-		--seeds $(RATE_FIRST_SEED) $(RATE_SCHEMAS) --jobs $(RATE_JOBS) \
-		$(if $(filter 1,$(RATE_HOLD_TO_RULE)),--hold-to-rule) || exit 1; \
-	done
-	$(MAKE) --no-print-directory rate-cases RATE_FOLDER=$(RATE_REGRESSION)/stepping_1/rates \
-		RATE_ROOT=$(RATE_REGRESSION)/stepping_1/rates RATE_SOURCES=$(CURDIR)
-	$(MAKE) --no-print-directory rate-cases RATE_FOLDER=$(RATE_REGRESSION)/stepping_2/rates \
-		RATE_ROOT=$(RATE_REGRESSION)/stepping_2 RATE_SOURCES=$(REVB)
-	$(PYTHON) scripts/rate_regression.py --folder "Revision A" $(RATE_REGRESSION)/stepping_1/rates \
-		--folder "Revision B" $(RATE_REGRESSION)/stepping_2/rates --misses tb/rate/misses.txt \
-		--output $(RATE_REGRESSION)/summary.txt
+	$(call rate_steppings,$(RATE_REGRESSION),model.rate_schemas,--seeds $(RATE_FIRST_SEED) $(RATE_SCHEMAS) \
+		$(if $(filter 1,$(RATE_HOLD_TO_RULE)),--hold-to-rule),rate regression)
+
+# Null scan, make null-scan, into $(BUILD)/null_scan: model/null_scan.py writes nulls over three to
+# six columns of one lane at every level width for each stepping, each case held to the lowest rate
+# that the specification gives such streams, and the top testbenches run them as the rate regression
+# runs its cases. NULL_SCAN_HOLD_TO_FULL_RATE=1 holds every case to 0.999, which the scan must fail.
+NULL_SCAN = $(BUILD)/null_scan
+NULL_SCAN_HOLD_TO_FULL_RATE ?= 0
+
+.PHONY: null-scan
+null-scan: BUILD := $(abspath $(BUILD))
+null-scan: revb
+	$(call rate_steppings,$(NULL_SCAN),model.null_scan,\
+		$(if $(filter 1,$(NULL_SCAN_HOLD_TO_FULL_RATE)),--hold-to-full-rate),null scan)
 
 # Every case of RATE_FOLDER on the testbench in RATE_SOURCES, which finds it below RATE_ROOT: revision
 # B's testbench takes its rate cases from the folder rates/ of its case folder. The first case runs
