@@ -404,9 +404,8 @@ need more than the ports give when one lane takes nearly every entry:
   (rep_bits + def_bits))`` level entries fill a level word (0.889 with 8
   bits of levels, 0.857 with 10). The lane also loses the level SRAM's idle
   cycles at each page turn, restart and empty emit stage, and takes such a
-  stream at 0.865 entries per cycle with 8 bits of levels and at 0.825 with
-  10, the worst level width (the top testbench's ``null_columns`` and
-  ``null_levels`` shapes).
+  stream at no less than 0.825 entries per cycle, its rate at 10 bits of
+  levels, the worst level width.
 * Two 1-bit columns of one lane with column numbers of the same parity and
   no level bits, beside a 64-bit column of that lane, taking entries in
   turn every cycle. The partial words of both 1-bit columns lie in the same
@@ -880,10 +879,8 @@ two it is the fewest, 8, 6 and 5. Nulls that start a new run in three or
 more columns of one lane in turn, every cycle, can be taken at no more than
 ``e / (e + 1)`` entries per cycle: 0.94 with 3 bits of levels, 0.875 with 8
 and 0.83 with 10, and nulls in runs of two at 0.889, 0.857 and 0.833. The
-lane takes them at 0.928 with 3 bits of levels and at 0.798 with 10, the
-worst level width, and nulls in runs of two at 0.880 with 3 bits and at
-0.798 with 10 (the top testbench's ``null_runs``, ``null_levels``,
-``null_doubles`` and ``null_level_doubles`` shapes). Nulls that only
+lane takes them at no less than 0.798, its rate at 10 bits of levels, the
+worst level width, in runs of two as well. Nulls that only
 extend long runs still write their level words through, one write for each
 null, and their pages hold few level words to read. Present entries cost at
 most 0.4 level SRAM accesses each and keep one entry per cycle. The plan
