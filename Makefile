@@ -213,8 +213,9 @@ ci:
 # command on each, then the checks that it does not make. Every step runs
 # whatever the ones before it gave. The table at the end takes each verdict
 # from the run's report and each own check's exit status from
-# SIGNOFF_RESULTS, and fails the target unless every configuration gives
-# SIGNOFF PASS and every own check passes.
+# SIGNOFF_RESULTS, shows a failed own check with a row of its name in
+# signoff/pending as open, and fails the target unless every configuration
+# gives SIGNOFF PASS and every own check passes.
 SIGNOFF_JOBS := 12
 # The command writes each run to build/signoff/NAME whatever BUILD is, and
 # the top's levels check reads the partitions' reports there.
@@ -246,7 +247,7 @@ endef
 # $(call signoff_table,CONFIGURATIONS,CHECKS)
 define signoff_table
 	$(PYTHON) scripts/signoff_table.py --reports $(SIGNOFF_REPORTS) --results $(SIGNOFF_RESULTS) \
-		--configurations $(1) --checks $(2)
+		--pending signoff/pending --configurations $(1) --checks $(2)
 endef
 
 signoff: handoff

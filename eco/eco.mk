@@ -134,10 +134,10 @@ handoff-revb: $(foreach level,revb_lane revb_top,$(BUILD)/$(level)/final.gds $(c
 	$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/final_func.sdc $(BUILD)/$(level)/final_shift.sdc)
 
 # Own checks of revision B on the folder of levels: flat timing, clock trees,
-# targets and floorplan. The second stepping, with its seven-word level write
-# queue, fills the frozen lane outline to about 56%, which its targets hold
-# within one point.
-REVB_LANE_UTILIZATION := 0.56
+# targets and floorplan. The statement of work puts the second stepping's
+# lane at about 55% of the frozen outline, which the targets and floorplan
+# checks hold within one point.
+REVB_LANE_UTILIZATION := 0.55
 REVB_LEVEL_CHECKS := check-flat-timing-revb check-clock-tree-revb check-targets-revb check-floorplan-revb
 .PHONY: $(REVB_LEVEL_CHECKS)
 $(REVB_LEVEL_CHECKS): override private SIGNOFF_OWN := $(BUILD)/signoff_own_revb

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Table of make signoff, from each configuration's report and each own check's exit status."""
+"""Table of make signoff, from each configuration's report and each own check's exit status.
+
+An own check that fails is open when signoff/pending has a row keyed by its name, and a row for an own
+check that passes fails it, as the sign-off treats its own rows."""
 import argparse
 import json
 import sys
@@ -31,8 +34,15 @@ def configuration_row(reports, name):
     return verdict, bars, "; ".join(missed)
 
 
-def check_row(results, name):
+def pending_rows(path):
+    """Keys of the rows of the pending list, the first word of each line that is not blank or a
+    comment."""
+    return {line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")}
+
+
+def check_row(results, name, pending):
     path = results / name
+    listed = name in pending
     try:
         status = int(path.read_text())
     except FileNotFoundError:
@@ -40,7 +50,11 @@ def check_row(results, name):
     except (OSError, ValueError):
         return "fail", f"unreadable result {path}"
     if status != 0:
+        if listed:
+            return "open", f"exit status {status}, listed in the pending list"
         return "fail", f"exit status {status}"
+    if listed:
+        return "fail", "passes, but the pending list has a row for it"
     return "pass", ""
 
 
@@ -50,10 +64,16 @@ def main():
     parser.add_argument("--results", type=Path, required=True)
     parser.add_argument("--configurations", nargs="+", required=True)
     parser.add_argument("--checks", nargs="+", required=True)
+    parser.add_argument("--pending", type=Path, required=True, help="the sign-off's pending list")
     arguments = parser.parse_args()
 
     configurations = [(name, *configuration_row(arguments.reports, name)) for name in arguments.configurations]
-    checks = [(name, *check_row(arguments.results, name)) for name in arguments.checks]
+    try:
+        pending = pending_rows(arguments.pending)
+    except OSError as error:
+        print(f"cannot read the pending list: {error}")
+        return 1
+    checks = [(name, *check_row(arguments.results, name, pending)) for name in arguments.checks]
 
     width = max(len(name) for name in ["configuration", *arguments.configurations, *arguments.checks]) + 2
     print()
@@ -68,9 +88,11 @@ def main():
 
     passed = sum(verdict == "PASS" for _, verdict, _, _ in configurations)
     checks_passed = sum(result == "pass" for _, result, _ in checks)
+    checks_open = sum(result == "open" for _, result, _ in checks)
     signed_off = passed == len(configurations) and checks_passed == len(checks)
     print(f"{'SIGNED OFF' if signed_off else 'NOT SIGNED OFF'}: SIGNOFF PASS in {passed} of {len(configurations)} "
-          f"configurations, {checks_passed} of {len(checks)} own checks pass")
+          f"configurations, {checks_passed} of {len(checks)} own checks pass"
+          + (f", {checks_open} open" if checks_open else ""))
     return 0 if signed_off else 1
 
 
