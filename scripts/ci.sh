@@ -48,14 +48,15 @@ cores=${CI_CORES:-$(nproc)}
 chain=$(( cores >= 10 ? cores / 5 : 1 ))
 function_budget=$(( cores - chain ))
 [ "$function_budget" -ge 5 ] || function_budget=5
-# The rate regression's two runs at a time come on top, and lengthen no path.
+# The rate regression's and then the null scan's two runs at a time come on
+# top, and lengthen no path.
 RATE_JOBS=2
 share() {
   local threads=$(( function_budget * $1 / 12 ))
   [ "$threads" -ge 1 ] || threads=1
   echo "$threads"
 }
-echo "ci: $cores cores, flow chain $chain threads, function runs $function_budget threads, rate regression $RATE_JOBS beside them"
+echo "ci: $cores cores, flow chain $chain threads, function runs $function_budget threads, rate runs $RATE_JOBS beside them"
 
 # Revision B's configurations read the patched copy that make revb writes,
 # so it comes first; if it fails, their runs fail too.
@@ -82,16 +83,18 @@ job_ncs_lane_revb=$!
 function_step ncs_top_revb lock,design,bench "$(share 1)" &
 job_ncs_top_revb=$!
 
-# Rate regression of both revisions on random schemas, beside the function runs
-rate_regression() {
+# Rate regression of both revisions on random schemas, then the null scan,
+# beside the function runs. Each leaves its time and exit status in build/ci.
+RATE_STEPS=(rate_regression null_scan)
+rate_step() {
   local begin=$SECONDS
-  make rate-regression RATE_JOBS=$RATE_JOBS > build/ci/rate_regression.log 2>&1
-  local status=$?
-  echo "$((SECONDS - begin))" > build/ci/rate_regression.seconds
-  return $status
+  make "${1//_/-}" RATE_JOBS=$RATE_JOBS > "build/ci/$1.log" 2>&1
+  echo $? > "build/ci/$1.status"
+  echo "$((SECONDS - begin))" > "build/ci/$1.seconds"
 }
-rate_regression &
-job_rate_regression=$!
+for name in "${RATE_STEPS[@]}"; do rm -f "build/ci/$name.status"; done
+(for name in "${RATE_STEPS[@]}"; do rate_step "$name"; done) &
+job_rates=$!
 
 # Model tests of both steppings, side by side
 model_tests() {
@@ -127,11 +130,14 @@ for level in "${function_runs[@]}"; do
   record "function $level" $status "$(cat "build/ci/function_$level.seconds" 2>/dev/null || echo 0)"
 done
 
-echo "=== rate regression"
-wait "$job_rate_regression"
-status=$?
-grep -E '^(  Revision|LISTED MISS|FAIL|rate regression)' build/ci/rate_regression.log | grep -v '^  Revision [AB]: '
-record "rate regression" $status "$(cat build/ci/rate_regression.seconds 2>/dev/null || echo 0)"
+wait "$job_rates"
+for name in "${RATE_STEPS[@]}"; do
+  echo "=== ${name//_/ }"
+  status=$(cat "build/ci/$name.status" 2>/dev/null || echo "no status")
+  grep -E '^(  Revision|LISTED MISS|FAIL|rate regression|null scan)' "build/ci/$name.log" | grep -v '^  Revision [AB]: '
+  [ "$status" = 0 ]
+  record "${name//_/ }" $? "$(cat "build/ci/$name.seconds" 2>/dev/null || echo 0)"
+done
 
 echo "=== longest steps"
 printf '%s\n' "${timings[@]}" | sort -rn | head -6
