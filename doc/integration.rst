@@ -461,14 +461,14 @@ every random schema of the rate regression.
      - Figure
      - Cause
    * - Nulls that visit three or more columns of one lane in turn
-     - Revision A: 0.825 entries per cycle with 10-bit levels, the worst
-       level width (bound 0.857), and 0.865 with 8-bit levels (bound
-       0.889). Revision B: 0.798 with 10-bit levels, each null a new run
-       or in runs of two (bound 0.833), 0.880 for nulls in runs of two
-       with 3-bit levels (bound 0.889), 0.928 for nulls that each start a
-       run with 3-bit levels (bound 0.941) and 0.957 for nulls that extend
-       long runs (bound 0.965). Under the mapping rule 1.000 in every one
-       of them. Top testbenches in ``make signoff`` at 5004f6e
+     - At no less than 0.825 entries per cycle in revision A and 0.798 in
+       revision B, their rates at 10 bits of levels, the worst level width
+       (interface specification). The null scan gives 0.825 to 0.950 in
+       revision A and 0.798 to 0.933 in revision B over three to six
+       columns of lane 0 and 3 to 10 bits of levels (``runs/null_scan.rst``,
+       ``make null-scan`` at 784b198). The rate shapes of the top
+       testbenches are in the table below. Under the mapping rule 1.000 in
+       every one of them
      - Each null needs a level write within two cycles, and the page's level
        reads share the level SRAM's single port. The bound is e / (e + 1)
        for ``e`` entries in a level word (design plan, Drain bound and Drain
@@ -478,7 +478,7 @@ every random schema of the rate regression.
    * - Two 1-bit columns of one parity beside a 64-bit column of one lane
      - 0.996 entries per cycle in both revisions (``narrow_columns``), and
        1.000 under the mapping rule. Top testbenches in ``make signoff`` at
-       5004f6e
+       0e64f10
      - Both 1-bit partial words lie in one value SRAM, which is written in
        five of every six cycles. At each page turn of the 1-bit columns it
        owes about 50 page reads with about 20 cycles free, and the 64-bit
@@ -487,3 +487,65 @@ every random schema of the rate regression.
    * - SRAM timing
      - Every slack on an SRAM path is an estimate
      - The kit's SRAM Liberty is typical only
+   * - Revision B's lane utilization
+     - 56.3% of the frozen outline at placement, against about 55%
+     - The seven-word level write queue, which keeps every level word, adds
+       941 cells in an outline and pins frozen from revision A. The lane
+       routes and meets timing (``make signoff`` at 0e64f10)
+
+The rate shapes of the top testbenches that stay under one entry per
+cycle, from ``make signoff`` at 0e64f10. The page output is always ready
+and the record input never waits. The bound of a null shape is ``e / (e +
+1)`` with ``e`` the fewest entries that a closed level word of the shape
+holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Records
+     - Revision A
+     - Revision B
+   * - ``null_levels``
+     - Three optional 8-bit leaves in columns 0 to 2 of lane 0, with 5 + 5
+       bits of levels, inside an optional group ``k`` inside the repeated
+       group ``g``. Each record holds 21 instances of ``g``, which
+       alternate between empty and holding an empty ``k``, two tokens a
+       beat, so that every null is a new pair of levels (``run`` 1 in
+       ``model/cases.py``)
+     - 0.825 (bound 0.857)
+     - 0.798 (bound 0.833)
+   * - ``null_columns``
+     - Four optional leaves of 1, 8, 32 and 64 bits in columns 0 to 3 of
+       lane 3, with 4 + 4 bits of levels, directly inside the repeated
+       group. Each record holds 12 to 16 empty instances (seeded), so that
+       a column's first null of a record has levels (0, 1) and the rest
+       (1, 1)
+     - 0.865 (bound 0.889)
+     - 0.957 (bound 0.965): after each record's first, every null extends
+       its column's run
+   * - ``null_doubles``
+     - Three optional 8-bit leaves in columns 0 to 2 of lane 0, with 1 + 2
+       bits of levels, inside an optional group ``h`` inside the repeated
+       group ``g``. Each record holds 21 instances of ``g``: the first
+       empty, then pairs that alternate between holding an empty ``h`` and
+       empty, so that a column's first null of a record stands alone and
+       the other 20 come in runs of two
+     - Not run
+     - 0.880 (bound 0.889)
+   * - ``null_runs``
+     - Three optional 8-bit leaves in columns 0 to 2 of lane 0, with 1 + 2
+       bits of levels, directly inside the repeated group. Each record
+       holds two empty instances, so that a column's nulls go (0, 1),
+       (1, 1) and each starts a run
+     - Not run
+     - 0.928 (bound 0.941)
+   * - ``narrow_columns``
+     - Two required 1-bit leaves in columns 0 and 2 of lane 0 and a
+       required 64-bit leaf in column 4, no level bits, flat records
+     - 0.996
+     - 0.996
+
+Revision B's testbench also runs the ``null_levels`` records in runs of
+two, as ``null_level_doubles`` (0.798), on its own and not in the
+sign-off bench.

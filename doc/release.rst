@@ -1,18 +1,17 @@
-Hopeite-NCS release 1.5
+Hopeite-NCS release 1.6
 =======================
 
-Release 1.5 holds both revisions of the block. Revision A is the first
+Release 1.6 holds both revisions of the block. Revision A is the first
 stepping, and revision B the second, whose lanes code the levels of each
 column as runs (Hopeite-NCS interface specification, Second stepping:
-run-length coded levels). Release 1.5 mends two design faults: revision B's
-lane no longer loses a level word, and a schema or column write made during
-a core reset, or just after it, is no longer refused. Both need RTL
-changes, so the top of both revisions and revision B's lane were laid out
-again. The power and IR analysis of every partition now counts the SRAM
-power of the statement of work, and the specification states the rate of
-nulls over several columns of one lane as a bound, beside the measured
-figures at the worst level width. Both revisions share the walker, the top
-and the lane's outline and pins, and the chip integration notes cover both.
+run-length coded levels). Its RTL and layouts are those of release 1.5.
+The specification states the rate of nulls over three or more columns of
+one lane as one figure for the whole kind of stream, the rate at the worst
+level width, and a scan of such streams holds both revisions to it.
+Revision B's lane is held to its utilization target of 55% again, which
+its 56.3% misses, and that stands as a listed miss. Both revisions share
+the walker, the top and the lane's outline and pins, and the chip
+integration notes cover both.
 
 Contents
 --------
@@ -44,64 +43,38 @@ Contents
      - ``signoff/ncs_walker.toml``, ``ncs_lane_revb.toml``,
        ``ncs_top_revb.toml``
 
-Changes since release 1.4
+Changes since release 1.5
 -------------------------
 
-Core reset and register writes
-   A register access that waited through a core reset, or came in the first
-   ``reg_clk`` cycle after it, started two ``clk`` edges after the release,
-   while the idle monitor still held ``idle`` low. A schema or column write
-   was then refused, and a STATUS read returned 0x0. The register block
-   (``rtl/top/ncs_reg_block.sv``) now starts no access after a core reset
-   until it has seen ``idle``, in both revisions. The top testbench's
-   ``resets`` run raises STATUS reads and COLUMN and SCHEMA writes at
-   ``reg_clk`` edges 3 to 5 of a core reset and at the first edge after
-   it, and reads each back with ERROR. It fails on the 1.4 register block.
-Revision B's level write queue
-   The level port of revision B's lane holds seven words, ``COLUMNS + 1``,
-   where it held four. Every level word that is queued or dirty in a column
-   needs one write, each entry adds at most one, and the port writes one in
-   every cycle with a queued word, so seven always suffice, and six columns
-   closing their pages in consecutive cycles need all seven. ``make
-   formal-revb`` proves that neither the level port nor the value ports
-   overflow, on the whole lane with free inputs, and fails on the four-slot
-   lane. CI runs it. ``rule_lane_nulls`` runs in both revision-B
-   testbenches, and the rate regression has no listed miss. No rate
-   changed. The lane's placement utilization in the frozen outline rose
-   from 55.0% to 56.3%.
-SRAM power in the IR analysis
-   The walker's and the lanes' sign-off configurations add the difference
-   between the statement of work's SRAM power and the kit's Liberty, which
-   gives every macro 2.42 mW at 850 MHz, so each 256x128 macro counts 4 mW
-   and each 256x64 macro 2.5 mW. The sign-off adds only a power above zero,
-   so the 128x64 level SRAMs keep 2.42 mW against the 1.5 mW assumed, and
-   the drops are upper bounds (tool row in ``signoff/pending``).
-Rate of nulls at the worst level width
-   The top testbenches measure nulls over three columns of lane 0 with 10
-   bits of levels, the widest the column settings allow, as the rate shape
-   ``null_levels``: 0.825 entries per cycle in revision A and 0.798 in
-   revision B. These are now the lowest rates of both tops, under the
-   drain bounds 0.857 and 0.833, and the pending rows give them. The
-   specification states ``e / (e + 1)`` as a bound beside what is measured.
-Specification
-   It now says that ``scan_en`` opens the clock gates whatever ``test_mode``
-   is, bounds the latency of an entry that waits behind others, places an
-   empty beat in the record that the next ``rec_tlast`` ends, defines
-   STATUS bit 2, and says what a requester must do with a request held
-   across a register reset.
+Rate of nulls over several columns of one lane
+   The specification gives the lowest rate of such streams, 0.825 entries
+   per cycle in revision A and 0.798 in revision B, their rates at 10 bits
+   of levels, the worst level width, in place of figures of particular
+   shapes at 8 and 3 bits of levels. ``make null-scan`` holds 128 streams
+   of that kind in each revision to those figures: three to six columns of
+   lane 0, 3 to 10 bits of levels, each null a new pair or in runs of two,
+   one instance a record or lists (``runs/null_scan.rst``). The integration
+   notes' Known misses describe the records of every rate shape that the
+   testbenches measure. No rate changed.
+Revision B's lane utilization
+   The targets and floorplan checks hold revision B's lane to 55% of the
+   frozen outline within one point again, as the statement of work puts
+   it. Its 56.3% at placement fails both, and both stand in
+   ``signoff/pending`` with their cause, the seven-word level write queue.
+   The table at the end of ``make signoff`` shows an own check with such a
+   row as open.
 
 Verdicts
 --------
 
-The verdicts of 1.5 come from one ``make signoff`` at commit 5004f6e, in a
-clean clone with an empty build folder (runs/release_1_5.rst). It rebuilt
-every level of both revisions from synthesis, with the walker's and
-revision A's lane's routed DEFs identical to 1.4's, and ran the five whole
-sign-off runs one at a time with ``signoff run signoff/NAME.toml -j 14``.
-The walker and the lane, which have no row in ``signoff/pending``, ran with
-``--release`` and their own ``--out``. The other three ran with
-``--record``. The checks of our own followed, and the table ended the
-target.
+The verdicts of 1.6 come from one ``make signoff`` at commit 0e64f10, in a
+clean clone with an empty build folder (runs/release_1_6.rst). It rebuilt
+every level of both revisions from synthesis, with every routed DEF
+identical to 1.5's, and ran the five whole sign-off runs one at a time
+with ``signoff run signoff/NAME.toml -j 14``. The walker and the lane,
+which have no row in ``signoff/pending``, ran with ``--release`` and their
+own ``--out``. The other three ran with ``--record``. The checks of our own
+followed, and the table ended the target.
 
 .. list-table::
    :header-rows: 1
@@ -127,15 +100,15 @@ target.
        ``bench_min_leaves_per_cycle`` 0.798 (pending)
 
 The 29th check of the two ``--release`` runs is ``record``, which found
-every main figure within its bar of ``runs/signoff.csv``, whose power
-figures of both partitions were recorded with the new SRAM power before the
-build. The twelve checks of our own
-pass on both revisions: the four-state reset check, scan shift through
+every main figure within its bar of ``runs/signoff.csv``. Ten of the twelve
+checks of our own pass: the four-state reset check, scan shift through
 every chain (38,887 flops in revision A and 41,603 in revision B, in 8
 chains), flat timing (+40.3 ps setup in both, +8.0 ps hold in revision A
-and +9.3 ps in revision B), the clock trees, the targets and the
-floorplan. The target exited non-zero, because three
-configurations are not SIGNOFF PASS.
+and +9.3 ps in revision B), the clock trees, and revision A's targets and
+floorplan. Revision B's targets and floorplan checks are open on the
+lane's utilization, 56.3% against 55% within one point, under their rows
+in ``signoff/pending``. The target exited non-zero, because three
+configurations are not SIGNOFF PASS and two own checks are open.
 
 Open items
 ----------
@@ -148,18 +121,20 @@ Open items
      - Cause
    * - Nulls that visit three or more columns of one lane in turn, under the
        top's goal of one entry per cycle
-     - Revision A: 0.825 in ``null_levels`` with 10-bit levels (bound
-       0.857) and 0.865 in ``null_columns`` with 8-bit levels (bound
-       0.889). Revision B: 0.798 in ``null_levels`` (bound 0.833), 0.880 in
-       ``null_doubles``, 0.928 in ``null_runs`` and 0.957 in
-       ``null_columns`` (bounds 0.889, 0.941 and 0.965). Every one of them
-       at 1.000 under the mapping rule
+     - At no less than 0.825 in revision A and 0.798 in revision B, their
+       rates at 10 bits of levels (``null_levels``); the other shapes and
+       the null scan are in the integration notes' Known misses. Every
+       shape at 1.000 under the mapping rule
      - Each null's level word is written within two cycles, so the level
        SRAM takes a write for every entry, and the page's level reads share
        its single port. The rest of each gap is idle level SRAM cycles at
        each hold of the lane: two at each page turn inside it, two at the
        restart and two while the emit stage is empty
        (runs/rate_accounting.rst).
+   * - Revision B's lane utilization at placement
+     - 56.3% of the frozen outline, against 55% within one point
+     - The seven-word level write queue added 941 cells in an outline and
+       pins frozen from revision A
    * - Revision B, mutants of the lane under the lane testbench
      - 23 of 30 (76.7%, at least 85) and 15 of 20 (75%, at least 70, met)
        in the release build
@@ -196,8 +171,8 @@ revisions with::
     make signoff
 
 It builds every level from synthesis and writes the hand-off views of both
-revisions (4 minutes on this machine), runs the five sign-off runs and the
+revisions (6 minutes on this machine), runs the five sign-off runs and the
 checks of our own, and ends with the table of verdicts. The release build
-took 1 hour 51 minutes on this machine's 15 cores, with sign-off runs of
-8, 9, 34, 11 and 40 minutes. It exits with 0 only when every configuration
+took 1 hour 58 minutes on this machine's 15 cores, with sign-off runs of
+10, 12, 36, 12 and 37 minutes. It exits with 0 only when every configuration
 gives SIGNOFF PASS and every check of our own passes.

@@ -168,10 +168,10 @@ base's in both revisions.
        ``check-scan-revb`` on the revision-B netlists and
        ``check-flat-timing-revb``, ``check-clock-tree-revb``,
        ``check-targets-revb`` and ``check-floorplan-revb`` on
-       ``$(BUILD)/revb_levels``, which hold the lane to 56% in the frozen
-       outline. It ends with the table of ``make signoff`` for these two
-       configurations and six checks, and exits with 0 only if both give
-       SIGNOFF PASS and all six checks pass
+       ``$(BUILD)/revb_levels``, which hold the lane to 55% of the frozen
+       outline within one point. It ends with the table of ``make signoff``
+       for these two configurations and six checks, and exits with 0 only
+       if both give SIGNOFF PASS and all six checks pass
 
 Sign-off
 --------
