@@ -271,3 +271,15 @@ of ``ncs_top`` was the longest step at 837 s, the regression ended with
 ``rate regression: PASS, 0 failures, 0 listed misses`` after 393 s, and
 ``ncs_lane_revb`` ended OPEN on its listed mutants, which CI counts as
 passed.
+
+At 793f833, on a clean clone with an empty home folder, ``.ci/run`` passed
+all 17 steps in 987 s (16 min 30 s in all, with the packages). The new
+step, the null scan, ran its 256 cases two at a time after the rate
+regression, beside the function runs, and took 326 s; it ended with
+``null scan: PASS, 0 failures, 0 listed misses`` at about 740 s, before
+the function run of ``ncs_top``, which was again the longest step at
+941 s. The regression ended PASS with no listed miss after 413 s. For
+the first ten minutes of this run a two-thread ``signoff run --only
+power,ir`` of the lane ran beside it on the same machine, so the function
+runs' times, 941 s for ``ncs_top`` against 837 s at 438abc4, are upper
+bounds.

@@ -129,5 +129,19 @@ The table's rule was tried on made-up results before the build: with
 the pending list has a row for it``, and a failed check without a row
 stayed ``fail``; the script exited 1.
 
+Tool row tried again
+--------------------
+
+The row ``sram_power_128x64`` was tried again after the build, with sign-off
+version 1.6d: a copy of ``signoff/ncs_lane.toml`` with
+``macro_mw.fakeram7_128x64 = -0.923`` added, run with ``--only power,ir``
+on the release build's lane, stopped both checks after 602 s with the same
+refusal, so the row stands:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 602 s
+           error run: power.macro_mw: fakeram7_128x64 must be a macro of the layout, with a power above zero
+
 Not run here: ``--release`` on the three configurations with open items,
 which fail it by rule.
