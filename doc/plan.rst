@@ -1359,11 +1359,13 @@ The twelve runs are named by their ``+test=`` argument and use fixed seeds.
        columns of one lane, every pair of columns in turn, figure
        ``leaves_per_cycle``
    * - ``latency``
-     - ``single_beat``, ``deep_closes``, ``full_schema``
+     - ``single_beat``, ``deep_closes``, ``full_schema``, ``held_latency``
      - Records one at a time, figure ``entry_latency``, a full 64-node schema;
        records in pairs and groups of four under the same latency bounds, a
-       ``COMMIT_LATENCY`` clear swept across a commit, and a dense stream of
-       one-token records (one every 7 cycles) under a pending flush
+       ``COMMIT_LATENCY`` clear swept across a commit, a dense stream of
+       one-token records (one every 7 cycles) under a pending flush, and
+       records whose latency lies under an earlier one's, read without a
+       clear between them
    * - ``resets``
      - ``nested_repeats``, ``random_1``
      - From a random start state, each reset and both in every cycle of a
@@ -1512,6 +1514,16 @@ latter. The
 each commit comes on the second slot. The ``deep_closes`` case (40 records
 of one token, a leaf at depth 16 that opens and closes all 15 groups above
 it) gives 11.
+
+The ``held_latency`` case checks that ``COMMIT_LATENCY`` keeps its largest
+reading. Each of its four groups starts with a leader, one beat of two empty
+instances whose 40 nulls the walker emits after the beat, so its latency is
+at least 40. Two followers of at most 20 entries come next, each within 31
+cycles, the bound that ``full_schema`` is held to, and the register must read
+the leader's latency after each of them. A clear follows, and the third
+follower's own latency is read. In the ``latency`` run on the RTL the
+register held 50 in every group and read 30 after the clear (``runs/mutants.rst``,
+The largest commit latency).
 
 The latency figure first came from the twelve runs on the RTL of commit
 99c37a2 in the bench stage of the sign-off command, all of which passed, and

@@ -42,13 +42,14 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
    // Two 1-bit columns that rewrite their partial words in one value SRAM beside a 64-bit column keep
    // that SRAM busy in nearly every cycle. The stream may fall short of one entry per cycle, but not by
-@@ -807,15 +807,17 @@
+@@ -807,15 +807,18 @@
    // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
    // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
    // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
--  // records of the full schema.
-+  // records of the full schema. The one-beat records of run_latency come last but one, with nulls
-+  // that only extend open runs.
+-  // records of the full schema, then records read without a clear after one of higher latency.
++  // records of the full schema, then records read without a clear after one of higher latency. The
++  // one-beat records of run_latency come after the single tokens, with nulls that only extend open
++  // runs.
    task automatic test_latency();
 -    string names [2];
 +    string names [3];
@@ -63,7 +64,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      power_up();
      check_id();
      largest = 0;
-@@ -827,7 +829,8 @@
+@@ -827,7 +830,8 @@
        u_registers.configure(names[i]);
        u_pages.ready_percent = 100;
        case_largest = 0;
@@ -73,7 +74,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        for (int r = 0; r < timed_records; r++) begin
          u_records.start_records(r, r + 1);
          wait_beats(u_records.vectors.record_first_beat[r + 1]);
-@@ -837,20 +840,25 @@
+@@ -837,20 +841,25 @@
                                            LATENCY_GAP_CYCLES, r));
          u_registers.read(ADDR_COMMIT_LATENCY, latency);
          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
@@ -105,7 +106,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        if (case_largest > largest) begin
          largest = case_largest;
        end
-@@ -1394,12 +1402,16 @@
+@@ -1464,12 +1473,16 @@
        end
      end
  
@@ -126,7 +127,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        u_registers.write(ADDR_CONTROL, 32'h0);
        u_registers.write(ADDR_CONTROL, 32'h2);
        wait_clk(HOLD_CYCLES);
-@@ -1421,6 +1433,11 @@
+@@ -1491,6 +1504,11 @@
      flat.add_leaf(0, 0, 3'd0, 0, 0);
      run_flat("long_column", flat, 1500, -1, 0);
  
@@ -138,7 +139,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
      // Column 0 closes a 32-bit page in the record where column 5 closes its 64-bit page, with the
      // output held from record 60. Column 5 must not close its next page while the reader is still in
      // column 0's page, because its following page would start in a bank that is not yet read.
-@@ -1437,10 +1454,11 @@
+@@ -1507,10 +1525,11 @@
      flat.add_leaf(0, 2, 3'd1, 2, 2);
      run_flat("held_refill", flat, 700, 0, 0, 100, 2);
  
@@ -152,7 +153,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
  
      // Two 8-bit columns of one parity keep one value SRAM busy beside a 64-bit column, so the two
      // value readers fall apart while the 64-bit column refills banks behind them
-@@ -1451,6 +1469,44 @@
+@@ -1521,6 +1540,44 @@
      run_flat("busy_side", flat, 252, -1, 0, 60);
    endtask
  
@@ -197,7 +198,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
    initial begin
      $assertoff;
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1485,8 +1541,7 @@
+@@ -1555,8 +1612,7 @@
        "random_1": test_cases("random_1", "", 30, 50);
        // DR-6, DR-7 and R2-4 register traffic, disable and flush in the stream
        "random_2": test_random2();
@@ -207,7 +208,7 @@ diff -ruN a/tb/ncs_tb.sv b/tb/ncs_tb.sv
        "workload": test_sustained("workload", 0.999);
        "wide_list": test_sustained("wide_list", 0.999);
        "wide_columns": begin
-@@ -1495,13 +1550,46 @@
+@@ -1565,13 +1621,46 @@
          test_sustained("narrow_columns_spread", 0.999);
        end
        "null_pairs": test_sustained("null_pairs", 0.999);

@@ -638,6 +638,27 @@ def full_schema():
     return case
 
 
+def held_latency():
+    """Records that COMMIT_LATENCY must not forget. A repeated group holds 20 optional leaves placed
+    by the mapping rule. A leader is one beat of two empty instances, 40 nulls that the walker emits
+    after the beat is taken; a follower has at most one token and at most 20 entries."""
+    rng = random.Random(1018)
+    widths = (8, 16, 32, 64, 1)
+    leaves = [Leaf(f"x{k}", OPTIONAL, widths[k % len(widths)], signed=k % 3 == 0) for k in range(20)]
+    case = Case("held_latency", Schema(Group("root", REQUIRED, [Group("g", REPEATED, leaves)])))
+
+    # Groups of a leader and three followers
+    for _ in range(4):
+        case.add({"g": [{}, {}]})
+        for _ in range(3):
+            if rng.random() < 0.5:
+                case.add({})
+            else:
+                leaf = rng.choice(leaves)
+                case.add({"g": [{leaf.name: random_value(rng, leaf)}]})
+    return case
+
+
 def long_pages():
     rng = random.Random(1014)
     bit = Leaf("a", REQUIRED, 1, lane=0, column=4)
@@ -723,6 +744,7 @@ def all_cases():
         single_beat(),
         deep_closes(),
         full_schema(),
+        held_latency(),
         long_pages(),
         open_groups(),
         bit_pages(),

@@ -755,3 +755,48 @@ slack (lines 118 and 123), the flush-read guard (lines 146 and 147) and the
 slack decrement of value port 0 (line 129, stuck at 0 in ``slot_slack[j] -
 2'd1``). The last changes only when a queued value word comes due, as the
 level slack mutants do, so it too moves only the edge of a write.
+
+The largest commit latency
+--------------------------
+
+A one-line fault of the commit tracker passed every run of CI at 2b934b9:
+``&&`` made ``||`` in the condition that raises ``latency_max``
+(``rtl/top/ncs_commit_tracker.sv`` line 135). A sample is zero whenever it is
+not valid, so the fault only lets every valid sample replace the register,
+which then shows the latest latency instead of the largest. Every earlier
+check read ``COMMIT_LATENCY`` after a single record, or after a group whose
+last record waits longest, and cleared it after each reading, so the latest
+latency was always the largest.
+
+The case ``held_latency`` and its part of the run ``latency``
+(``latency_held`` in the top testbench) show it. Each group of four
+one-beat records starts with a leader of 40 nulls, whose latency is at least
+40, and two followers of 20 entries, whose bound under ``latency_in_groups``
+is 31, so the register must read the leader's latency after each follower.
+A clear and a third follower end the group. The run checks at each follower
+that its bound lies under the leader's lowest latency, so a case that cannot
+show the fault fails instead of passing.
+
+Runs of ``make sim RUN="+test=latency +seed=9"``, each in a copy of the
+repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and case
+     - Result
+   * - As committed
+     - Passes. The register holds 50 after each leader and its two
+       followers, and reads 30 after the clear, in all four groups; the
+       revision-B top gives the same (``make sim-revb``)
+   * - Line 135 with ``||``
+     - Fails 8 times, twice in each group, for example ``held_latency
+       record 1: COMMIT_LATENCY 30 without a clear, after 50 for record 0``
+   * - Leaders of one empty instance (20 nulls) in the case's generator
+     - Fails at every follower, for example ``held_latency record 1: its
+       bound 31 does not lie under the leader's lowest latency 20``
+
+The command's mutant check on ``ncs_top`` with this bench (``signoff run
+signoff/ncs_top.toml --only lock,design,bench,coverage,mutants -j 6``, on
+the tree that became the commit adding the case) caught 28 of 30 and 17 of
+20, as before; its draw holds no mutant of line 135.

@@ -807,7 +807,7 @@ module ncs_tb;
   // Unwaited records one at a time, each committed within the gap after it. Flat one-beat records
   // come first, the last of them against a COMMIT_LATENCY clear, then single tokens that open and
   // close 15 groups (DR-4, DR-7), the last of them in a dense stream with a flush pending, then
-  // records of the full schema.
+  // records of the full schema, then records read without a clear after one of higher latency.
   task automatic test_latency();
     string names [2];
     logic [31:0] latency;
@@ -860,6 +860,8 @@ module ncs_tb;
 
     core_reset_between_cases();
     latency_in_groups("full_schema");
+    core_reset_between_cases();
+    latency_held("held_latency");
   endtask
 
   // A flush written while one-token records are taken every FLUSH_PITCH cycles. An entry reaches the
@@ -986,6 +988,74 @@ module ncs_tb;
       if (latency < lowest || latency > highest) begin
         fail($sformatf("%s records %0d to %0d: COMMIT_LATENCY %0d outside %0d to %0d", name, r,
                        r + count - 1, latency, lowest, highest));
+      end
+    end
+    finish_case(name);
+  endtask
+
+  // COMMIT_LATENCY keeps the largest latency until a clear. Each group of the case is a leader, a
+  // one-beat record whose entries the walker emits after its beat, then followers with fewer entries,
+  // one at a time. A follower's latency is at most its bound under latency_in_groups, which lies
+  // under the leader's lowest latency, so the register must read what it read after the leader until
+  // the clear. The last follower comes after the clear, and its own latency is read.
+  localparam int HELD_GROUP = 4;
+
+  task automatic latency_held(string name);
+    int entries;
+    int leader_lowest;
+    int follower_highest;
+    logic [31:0] held;
+    logic [31:0] latency;
+
+    load_case(name);
+    u_registers.configure(name);
+    u_pages.ready_percent = 100;
+    if (case_records == 0 || case_records % HELD_GROUP != 0) begin
+      fail($sformatf("%s: %0d records are not groups of %0d", name, case_records, HELD_GROUP));
+      return;
+    end
+
+    for (int r = 0; r < case_records; r++) begin
+      entries = u_records.vectors.record_entries[r];
+      u_records.start_records(r, r + 1);
+      wait_beats(u_records.vectors.record_first_beat[r + 1]);
+      wait_clk(LATENCY_GAP_CYCLES + entries);
+      u_registers.read_expect(ADDR_RECORDS_COMMITTED, r + 1, '1,
+                              $sformatf("%s: RECORDS_COMMITTED after record %0d", name, r));
+      u_registers.read(ADDR_COMMIT_LATENCY, latency);
+
+      if (r % HELD_GROUP == 0) begin
+        // The leader, after a reset or a clear
+        leader_lowest = entries - int'(u_records.record_last_cycle[r] - u_records.record_first_cycle[r]);
+        if (latency < leader_lowest || latency > LATENCY_LIMIT + entries - 1) begin
+          fail($sformatf("%s record %0d: COMMIT_LATENCY %0d outside %0d to %0d", name, r, latency,
+                         leader_lowest, LATENCY_LIMIT + entries - 1));
+        end
+        held = latency;
+        continue;
+      end
+
+      follower_highest = LATENCY_LIMIT + entries - 1;
+      if (follower_highest >= leader_lowest) begin
+        fail($sformatf("%s record %0d: its bound %0d does not lie under the leader's lowest latency %0d",
+                       name, r, follower_highest, leader_lowest));
+      end
+      if (r % HELD_GROUP < HELD_GROUP - 1) begin
+        if (latency != held) begin
+          fail($sformatf("%s record %0d: COMMIT_LATENCY %0d without a clear, after %0d for record %0d",
+                         name, r, latency, held, r - r % HELD_GROUP));
+        end
+        if (r % HELD_GROUP == HELD_GROUP - 2) begin
+          u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
+        end
+      end else begin
+        if (latency < 1 || latency > follower_highest) begin
+          fail($sformatf("%s record %0d: COMMIT_LATENCY %0d after a clear, outside 1 to %0d", name, r,
+                         latency, follower_highest));
+        end
+        u_registers.write(ADDR_COMMIT_LATENCY, 32'h0);
+        $display("%s records %0d to %0d: COMMIT_LATENCY held %0d, then %0d after the clear", name,
+                 r - HELD_GROUP + 1, r, held, latency);
       end
     end
     finish_case(name);
