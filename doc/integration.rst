@@ -478,7 +478,7 @@ every random schema of the rate regression.
    * - Two 1-bit columns of one parity beside a 64-bit column of one lane
      - 0.996 entries per cycle in both revisions (``narrow_columns``), and
        1.000 under the mapping rule. Top testbenches in ``make signoff`` at
-       0e64f10
+       e66c23d
      - Both 1-bit partial words lie in one value SRAM, which is written in
        five of every six cycles. At each page turn of the 1-bit columns it
        owes about 50 page reads with about 20 cycles free, and the 64-bit
@@ -491,10 +491,10 @@ every random schema of the rate regression.
      - 56.3% of the frozen outline at placement, against about 55%
      - The seven-word level write queue, which keeps every level word, adds
        941 cells in an outline and pins frozen from revision A. The lane
-       routes and meets timing (``make signoff`` at 0e64f10)
+       routes and meets timing (``make signoff`` at e66c23d)
 
 The rate shapes of the top testbenches that stay under one entry per
-cycle, from ``make signoff`` at 0e64f10. The page output is always ready
+cycle, from ``make signoff`` at e66c23d. The page output is always ready
 and the record input never waits. The bound of a null shape is ``e / (e +
 1)`` with ``e`` the fewest entries that a closed level word of the shape
 holds.

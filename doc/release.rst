@@ -1,15 +1,16 @@
-Hopeite-NCS release 1.6
+Hopeite-NCS release 1.7
 =======================
 
-Release 1.6 holds both revisions of the block. Revision A is the first
+Release 1.7 holds both revisions of the block. Revision A is the first
 stepping, and revision B the second, whose lanes code the levels of each
 column as runs (Hopeite-NCS interface specification, Second stepping:
-run-length coded levels). Its RTL and layouts are those of release 1.5.
-The specification states the rate of nulls over three or more columns of
-one lane as one figure for the whole kind of stream, the rate at the worst
-level width, and a scan of such streams holds both revisions to it.
-Revision B's lane is held to its utilization target of 55% again, which
-its 56.3% misses, and that stands as a listed miss. Both revisions share
+run-length coded levels). Its RTL, layouts and specification are those of
+release 1.6, and its top testbench checks that ``COMMIT_LATENCY`` keeps its
+largest reading. The specification states the rate of nulls over three or
+more columns of one lane as one figure for the whole kind of stream, the
+rate at the worst level width, and a scan of such streams holds both
+revisions to it. Revision B's lane is held to its utilization target of
+55%, which its 56.3% misses, and that stands as a listed miss. Both revisions share
 the walker, the top and the lane's outline and pins, and the chip
 integration notes cover both.
 
@@ -43,34 +44,27 @@ Contents
      - ``signoff/ncs_walker.toml``, ``ncs_lane_revb.toml``,
        ``ncs_top_revb.toml``
 
-Changes since release 1.5
+Changes since release 1.6
 -------------------------
 
-Rate of nulls over several columns of one lane
-   The specification gives the lowest rate of such streams, 0.825 entries
-   per cycle in revision A and 0.798 in revision B, their rates at 10 bits
-   of levels, the worst level width, in place of figures of particular
-   shapes at 8 and 3 bits of levels. ``make null-scan`` holds 128 streams
-   of that kind in each revision to those figures: three to six columns of
-   lane 0, 3 to 10 bits of levels, each null a new pair or in runs of two,
-   one instance a record or lists (``runs/null_scan.rst``). The integration
-   notes' Known misses describe the records of every rate shape that the
-   testbenches measure. No rate changed.
-Revision B's lane utilization
-   The targets and floorplan checks hold revision B's lane to 55% of the
-   frozen outline within one point again, as the statement of work puts
-   it. Its 56.3% at placement fails both, and both stand in
-   ``signoff/pending`` with their cause, the seven-word level write queue.
-   The table at the end of ``make signoff`` shows an own check with such a
-   row as open.
+Largest commit latency
+   The run ``latency`` of the top testbench gained the case
+   ``held_latency``: a record whose latency is at least 40 is followed by
+   records bound to 31 cycles, with no clear between them, and
+   ``COMMIT_LATENCY`` must still read the first record's latency. Before
+   it, every reading came after a clear and a single record or a group
+   whose last record waited longest, so a register that kept the latest
+   latency instead of the largest passed every run (runs/mutants.rst, The
+   largest commit latency). Both tops hold 50 and read 30 after the clear.
+   No RTL, constraint, layout or figure changed.
 
 Verdicts
 --------
 
-The verdicts of 1.6 come from one ``make signoff`` at commit 0e64f10, in a
-clean clone with an empty build folder (runs/release_1_6.rst). It rebuilt
+The verdicts of 1.7 come from one ``make signoff`` at commit e66c23d, in a
+clean clone with an empty build folder (runs/release_1_7.rst). It rebuilt
 every level of both revisions from synthesis, with every routed DEF
-identical to 1.5's, and ran the five whole sign-off runs one at a time
+identical to 1.6's, and ran the five whole sign-off runs one at a time
 with ``signoff run signoff/NAME.toml -j 14``. The walker and the lane,
 which have no row in ``signoff/pending``, ran with ``--release`` and their
 own ``--out``. The other three ran with ``--record``. The checks of our own
@@ -173,6 +167,6 @@ revisions with::
 It builds every level from synthesis and writes the hand-off views of both
 revisions (6 minutes on this machine), runs the five sign-off runs and the
 checks of our own, and ends with the table of verdicts. The release build
-took 1 hour 58 minutes on this machine's 15 cores, with sign-off runs of
-10, 12, 36, 12 and 37 minutes. It exits with 0 only when every configuration
+took 1 hour 55 minutes on this machine's 15 cores, with sign-off runs of
+9, 11, 39, 11 and 36 minutes. It exits with 0 only when every configuration
 gives SIGNOFF PASS and every check of our own passes.

@@ -283,3 +283,12 @@ the first ten minutes of this run a two-thread ``signoff run --only
 power,ir`` of the lane ran beside it on the same machine, so the function
 runs' times, 941 s for ``ncs_top`` against 837 s at 438abc4, are upper
 bounds.
+
+At e66c23d, which adds the ``held_latency`` case to the run ``latency``, on
+a clean clone with an empty home folder and nothing else on the machine,
+``.ci/run`` passed all 17 steps in 871 s (14 min 34 s in all, with the
+packages). The function run of ``ncs_top`` was the longest step at 859 s,
+then those of ``ncs_walker`` (656 s), ``ncs_lane_revb`` (606 s, OPEN on its
+listed mutants, which CI counts as passed) and ``ncs_lane`` (576 s). The
+regression ended PASS with no listed miss after 377 s, and the null scan
+with ``null scan: PASS, 0 failures, 0 listed misses`` after 259 s.
